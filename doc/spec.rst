@@ -1,0 +1,621 @@
+Libeccio-VFE specification
+==========================
+
+Libeccio-VFE is the decode command front end of one media engine of the
+transcode accelerator. It reads frame commands and slice parameter records for
+up to 16 video sessions over AXI, holds each frame back until every reference
+picture that it names has been decoded, and splits the frame into 128-bit work
+items for eight decode cores. The cores return one completion for each slice.
+The block is a single flat ASAP7 layout of about 50,000 cells and 14 SRAM
+macros, clocked at 850 MHz.
+
+Formats, registers and everything else that is seen at the ports are given in
+Libeccio-VFE interface. These notes describe how the block meets that
+interface, and how it is laid out, clocked, powered and tested. Figures marked
+(estimate) rest on the abstract or typical-only SRAM models, or on cell counts
+from before synthesis, and are replaced by measured ones as runs come in.
+
+Data flow
+---------
+
+A frame passes through the block in six steps.
+
+#. The host writes commands into a session's ring and rings the doorbell. The
+   ring fetcher picks sessions in round-robin order that have new commands and
+   free places in their 16-entry command queue, and reads up to eight commands
+   a burst into the command buffer.
+#. The session scheduler names a queued frame for a free half of the slice
+   buffer. The fetcher reads the frame's slice records, and the record parser
+   realigns them into that half at two words a record. The frame's header item
+   is built at this point, and the frame is then staged.
+#. The reference scoreboard marks a staged frame ready once every slot in its
+   reference mask is decoded and its output picture is not busy.
+#. The splitter takes the oldest ready staged frame and issues it. The header
+   item goes first, then one reference item for each named slot, read from the
+   slots as they stand at issue, then one slice item for each record. The
+   dispatch crossbar sends header and reference items to all eight links and
+   spreads slice items round robin over the links that can take them.
+#. The cores return a completion for each slice item. The completion arbiter
+   passes one completion a cycle to the scoreboard, which counts down every
+   pending slot that holds the completed picture.
+#. Once the last slice item of a frame has left the block, the session's
+   ``READ_POINTER`` moves past the command and is written back to the host.
+
+Units
+-----
+
+Each unit is one module. Flop counts are for 16 sessions (estimate).
+
+========================  =========  ====================================================================  =======
+module                    clock      job                                                                   flops
+========================  =========  ====================================================================  =======
+``register_port``         reg_clk    captures register requests, four-phase crossing to the core side        150
+``register_file``         core_clk   global and per-session registers, fetch pointers                       2,300
+``ring_fetcher``          core_clk   picks sessions to fetch, issues AXI reads, steers read data,             900
+                                     writes read pointers back
+``command_buffer``        core_clk   16-entry command queue per session, head-frame summary in flops          800
+``slice_buffer``          core_clk   two halves of four 256x64 macros, one frame's records in each            100
+``descriptor_table``      core_clk   512 picture descriptors in two 256x64 macros                             100
+``record_parser``         core_clk   aligns records out of beats, extracts fields, builds work items        1,800
+``reference_scoreboard``  core_clk   reference slots, busy marks, completion match and update, ready        2,700
+``session_scheduler``     core_clk   time slices, picks the frame to stage and the frame to split             250
+``completion_arbiter``    core_clk   completion link registers, one completion a cycle to the scoreboard      600
+``dispatch_crossbar``     core_clk   spreads slice items, broadcasts header items, link output registers    2,400
+========================  =========  ====================================================================  =======
+
+The SRAMs, clock gates and synchronizers sit behind the wrappers
+``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``sync_cell`` and
+``reset_sync``.
+
+The largest flop groups follow from the state that they hold:
+
+- The scoreboard holds 128 slots (16 sessions by 8) of 15 bits each (2 for the
+  state, 5 for the picture and 8 for the count), which is 1,920 flops, and 512
+  busy marks (16 sessions by 32 pictures).
+- The register file holds about 122 bits a session (ring base 34, ring size 4,
+  write and read pointers 16 each, write-back address 38, control 5, status 9)
+  and a 16-bit fetch pointer, about 2,200 flops for 16 sessions.
+- The crossbar holds the 129-bit link output registers of eight links and one
+  more stage on each side of the centre, about 2,100 flops.
+
+The total is about 12,100 flops. At roughly three gates a flop this is near
+the 50,000 cells of the plan. Synthesis counts cells at 16 sessions first, and
+``SESSIONS`` is then set within 12 to 16 to come nearest 50,000. Nothing is
+added or removed to reach the figure.
+
+Memories
+--------
+
+===================  ===============  =====  ============================  ==========================================
+group                macro            count  word                          organisation
+===================  ===============  =====  ============================  ==========================================
+command buffer       fakeram_256x128  4      512 bits, one command         address {session, slot[3:0]}
+slice buffer         fakeram_256x64   8      256 bits in each half         half h is macros 4h to 4h+3
+descriptor table     fakeram_256x64   2      64 bits, one descriptor       address {session, picture[4:1]},
+                                                                           picture[0] selects the macro
+===================  ===============  =====  ============================  ==========================================
+
+The command buffer's depth is used exactly: 16 sessions of 16 commands fill
+the 256 words. A command arrives as two 256-bit beats. The first beat is held
+in a register and the whole command is written with the second, so the buffer
+is written at most every other cycle and a read waits at most one cycle. With
+fewer sessions the upper words stay unused.
+
+A slice-buffer half is 256 words of 256 bits, 8 KB, which is 128 records of
+64 bytes at exactly two words each. The records start on a 16-byte boundary,
+so a record can span three beats and 128 records at an offset of 16 bytes span
+257 beats. The parser therefore realigns on the write side with a 128-bit
+carry register, and every record lands in two words whatever its offset. One
+half is written from AXI while the other is read by the splitter.
+
+The descriptor table holds 32 pictures for each of 16 sessions. It is written
+at issue with the frame's output descriptor and read for each reference item.
+
+Every macro sits behind its wrapper. The wrapper holds ``ce_in`` low while
+``scan_en`` or ``test_mode`` is high, and registers the read data in the cycle
+after the access, so an SRAM read takes two cycles. The simulation models of
+the macros correct the kit model, which ORs a write into the old word. Macro
+contents are not reset. Every word is written before it is read, and the
+valid state is kept in flops.
+
+Slots, references and pictures
+------------------------------
+
+The host-visible rules are in Libeccio-VFE interface, Frames and references.
+Here we give where each one is enforced.
+
+Each session has eight slots in flops. A completion is compared with all 128
+slots in one cycle, and every matching pending slot of that session and
+picture is counted down in the same cycle. A slot that reaches zero becomes
+decoded. A completion that matches no slot still counts down the session's
+slices in the cores.
+
+The scoreboard keeps a ready bit for the head staged frame of each session.
+The frame is ready when every slot in its reference mask is decoded and its
+output picture is not busy. The ready stage takes the refresh of the same
+cycle into account, so a ready bit is never one cycle stale.
+
+Issue order within a session is kept by three rules:
+
+- A session's next frame is judged for readiness, and its reference pictures
+  and descriptors are read, only after its predecessor's refresh and
+  descriptor write have landed.
+- A frame's own refresh follows its reference read, because a frame may
+  reference a slot that it refreshes.
+- A refresh and a completion that reach one slot in the same cycle resolve to
+  the refresh.
+
+Picture reuse is guarded by busy marks, 32 a session. At issue the frame's
+output picture and every picture that it references are marked. All marks of
+a session are cleared when its count of slices in the cores returns to 0. A
+frame whose output picture is marked is not ready. Without the marks, a late
+completion of an earlier frame with the same picture counts down the new
+frame's slot and marks it decoded too early. Note that an issue in the cycle in
+which the count returns to 0 keeps its own marks.
+
+The cost of the marks is that a session reuses a picture only once its frames
+in the cores have drained. A stream that keeps the cores busy must therefore
+rotate through enough of its 32 pictures.
+
+Scheduling
+----------
+
+Sessions take turns in round-robin order. The session in turn keeps the
+splitter for up to its time slice in frames, and gives it up at a frame
+boundary, or earlier at a boundary if its next frame is not ready.
+
+The two slice-buffer halves are the two staging places. When a half is free,
+the scheduler stages, in this order of preference:
+
+#. the current session's next frame, while its time slice lasts, even if that
+   frame's predecessor is only staged (its readiness is judged once the
+   predecessor has issued),
+#. a ready frame of the following sessions, in round-robin order,
+#. a blocked frame, only when no session has a ready frame.
+
+The splitter takes the oldest staged frame that is ready. A frame boundary
+costs no cycle when the next frame is already staged.
+
+A staged frame that is still blocked gives up its half at a frame boundary
+when both staged frames are blocked and another session has a ready frame.
+The younger of the two gives way. Beats still due for it are accepted and
+discarded, and the frame stays queued to be staged again later.
+
+The first preference keeps long time slices useful. A session's second queued
+frame cannot be judged while its predecessor is only staged, so a rule that
+staged only ready frames handed the half to another session, and a time slice
+of more than two frames was never used.
+
+Fetching and the read pointer
+-----------------------------
+
+Each session has an internal fetch pointer, which drives command fetching, and
+the host-visible ``READ_POINTER``, which releases ring entries. The fetcher
+reads commands while ``WRITE_POINTER`` is ahead of the fetch pointer and the
+command queue has room. A command burst carries up to eight commands (16
+beats). Record reads go out in bursts of up to 16 beats. Every burst stops at
+the ring's end and at 4 KB lines.
+
+Every read carries the same ID, so data returns in request order. The fetcher
+keeps a queue of its outstanding bursts, up to 16, each with its session,
+destination and beat count, and steers every beat by the head of that queue.
+Beats for a disabled session or a displaced frame are accepted and dropped.
+
+The fetcher requests a frame's records ahead of the release of the half that
+will hold them, by ``AXI_CONTROL.read_lead`` cycles, so the beats land as the
+half frees. The splitter's remaining time is known (two cycles a remaining
+slice). ``axi_rready`` is lowered only for beats whose half is still being
+split. At a fabric latency of L cycles, one beat a cycle needs L beats in
+flight. For the bench's 40 cycles that is three bursts of 16 beats, against
+the 16 allowed, so full bursts keep the rate up to a latency of 256 cycles.
+
+``READ_POINTER`` moves past a command once its frame has issued and the
+frame's last slice item has left the block. Before that the records may still
+be read from memory, so the host must not have them back. Frames of a session
+issue in order, so the pointer advances one command at a time. Each advance
+is written to the write-back address as a single-beat write. One write is
+outstanding at a time over all sessions. A session with an unsent advance
+keeps a pending flag, sessions with the flag are served in round-robin order,
+and the write carries the newest value when its data beat is formed.
+
+Session disable
+---------------
+
+Writing ``enable`` = 0 stops fetching at once, empties the session's slots and
+command queue, drops its staged frames and unsent slice items, and marks its
+read data still due for discarding. The session stays draining until all of
+the following hold:
+
+- no frame of the session is queued, staged or being split,
+- no AXI read or write of the session is outstanding, and a pending
+  write-back of its read pointer has been sent and answered,
+- its count of slices in the cores is 0.
+
+Only then is the session idle and can it be enabled again. Completions that
+arrive while it drains count down its slices in the cores and reach no slot.
+The earlier rule ended the drain on the slice count alone, which let a read
+still in flight land in the buffers of the re-enabled session.
+
+Errors
+------
+
+- A malformed command is found by the parser as the command lands, before the
+  frame can be staged. The session stops with ``error_code`` 1.
+- An AXI read response that is not OKAY, or that carries another ID, sets
+  ``AXI_ERROR``. The session at the head of the burst queue stops with
+  ``error_code`` 2, and the beats are dropped.
+- A write response that is not OKAY, or that carries another ID, sets
+  ``AXI_ERROR`` only.
+- A completion with a non-zero decode status sets ``decode_error`` and counts
+  down like any other.
+- A completion for a session with no slices in the cores, or for a session at
+  or above ``SESSIONS``, is counted in ``STRAY_COUNT`` and otherwise ignored.
+
+Resets
+------
+
+Each of ``core_rst_n`` and ``reg_rst_n`` goes through a reset synchronizer in
+its own domain, whose output is asserted at once and released on two edges of
+the domain's clock. The output resets the domain's flops synchronously,
+because ASAP7's scan flops have no reset pin. It also gates every valid and
+ready output of the domain after its register, so no such port accepts a
+transfer from the moment the reset is asserted.
+
+Each domain's reset state crosses into the other domain through an ordinary
+two-flop synchronizer, on both edges. The receiving domain's logic uses only
+the synchronized flag. An asynchronously asserted flag would change inside a
+running domain without reference to its clock.
+
+- ``core_rst_n`` alone returns every session, slot, queue and core-domain
+  register to its reset value. The reg side sees the flag within three
+  ``reg_clk`` edges. It then clears its acknowledge synchronizer and holds
+  ``reg_ack`` low from the next edge, and keeps an open request, which is
+  performed once after the core reset ends. The memory fabric and the decode
+  cores must be reset together with the block.
+- An acknowledge already in the synchronizer when the core reset is asserted
+  can still raise ``reg_ack`` before the flag arrives. It belongs to an access
+  that was performed before the reset, so the core side's read-data register
+  has no reset and keeps that access's data.
+- ``reg_rst_n`` alone clears the register port. The core side completes an
+  access already handed to it and lowers its acknowledge when it sees the
+  request low. After its reset the reg side takes no request until it sees
+  that acknowledge low.
+
+The minimum lengths follow from what each reset must reach. A two-flop
+synchronizer can need three edges of its clock before its output changes.
+
+===============  ===================================================  ============================  ========================  ==================
+reset            must reach                                           needs                         minimum                   margin
+===============  ===================================================  ============================  ========================  ==================
+``core_rst_n``   core flops (one ``core_clk`` edge), then the reg     4 ``reg_clk`` periods, 20 ns  32 ``core_clk`` cycles,   15 ``core_clk``
+                 side: flag seen in 3 ``reg_clk`` edges, acknowledge  (17 ``core_clk`` cycles)      37.6 ns                   cycles, 17.6 ns
+                 cleared on the 4th
+``reg_rst_n``    reg flops (one ``reg_clk`` edge), then the core      2 ``reg_clk`` periods, 10 ns  8 ``reg_clk`` cycles,     6 ``reg_clk``
+                 side: flag seen in 3 ``core_clk`` edges and used                                   40 ns                     cycles, 30 ns
+                 on the 4th (4.7 ns, within one ``reg_clk`` period)
+===============  ===================================================  ============================  ========================  ==================
+
+The testbench asserts each reset at its minimum length, alone and together,
+from a random state and in each cycle of a register transfer.
+
+Bench figures
+-------------
+
+The testbench prints three figures. Their measuring windows are defined in
+Libeccio-VFE interface, Figures measured by the testbench. Sign-off takes the
+workload's first two figures and the largest latency over all runs.
+
+==========================  =========================  =====  ===================================================
+figure printed              run                        limit  what sets it
+==========================  =========================  =====  ===================================================
+``cycles_per_read_beat``    ``+test=workload``         1.0    one beat a cycle while reads are outstanding
+``cycles_per_work_item``    ``+test=workload``         2.0    a record is two words, read at one word a cycle
+``unblock_latency_cycles``  ``+test=latency``, worst   15     the 13-cycle path below
+==========================  =========================  =====  ===================================================
+
+The work-item window counts only cycles in which a ready frame is staged and
+every core takes items, because otherwise the pace is set by the fabric or by
+the cores. The read window counts only cycles with a read outstanding, because
+the fetcher rightly stops reading while both halves are full.
+
+Note that the read window also counts the fabric latency before the first beat
+of every read stream that starts from idle. The figure is then 1 + 40k/N for
+N beats and k such starts, and exceeds 1.0 in any run. The window must start at
+the first beat that is due, not at the address, before this figure can pass.
+
+Unblock latency
+---------------
+
+From a completion at a north port to the first work item of the frame that it
+unblocks, without contention and with the frame's records on chip, the path
+takes 13 cycles, two within the limit of 15.
+
+=====  ===================================================================
+cycle  step
+=====  ===================================================================
+0      completion at a north port, captured in its link register
+1      carried along the north band to the arbiter
+2      arbiter picks one completion
+3      match against all 128 slots and update
+4      per-session ready
+5      scheduler picks the staged frame
+6-9    the header item, built at staging, moves into the crossbar
+10-12  carried along the north band to the link, and registered
+13     ``work_valid`` at the north port
+=====  ===================================================================
+
+Clocks
+------
+
+=============  ========  ==========================  =========================
+clock          mode      period                      source
+=============  ========  ==========================  =========================
+``core_clk``   func      1.176 ns (850 MHz)          west edge, middle
+``reg_clk``    func      5.0 ns, asynchronous        west edge
+both           shift     10.0 ns, in phase           the tester
+=============  ========  ==========================  =========================
+
+We use 1.176 ns rather than 1/850 MHz so that every file carries the same
+round period, which is never longer than the target. Setup uncertainty is
+35 ps and hold uncertainty 8 ps.
+
+The core_clk tree
+~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the middle of the west edge. It runs unbranched to the
+middle of the strip, and from there as a binary tree to eight taps, one at the
+centre of each eighth. On the 398.5 um strip every tap is then 374 um of wire
+from the pin (199 um of trunk, then branches of 100, 50 and 25 um). The trunk
+and branches run on M6 and M7 at double width and spacing, driven by strong
+LVT clock buffers every 100 to 150 um. The leaf trees below each tap are
+built and balanced by the flow, gated and ungated sinks together.
+
+We rejected a trunk along the strip from the west end with taps along it. At a
+buffer every 50 to 60 um it reaches the east end after eight stages of about
+36 ps at SS, about 290 ps before any leaf, and a gated register there lands
+near 400 ps with derate. Its unshared paths of about 300 ps also add about
+30 ps of derated skew.
+
+The binary tree reaches each tap in about five stages (two on the trunk, one
+at each branch point), about 180 ps at the same stage delay. That leaves about
+170 ps for a leaf tree and clock gate within the 350 ps limit (estimate, to be
+replaced by the trial tree). Two taps in different halves share only the
+trunk (about 70 ps), so about 280 ps of each path is unshared, and 5% OCV
+early and late costs about 28 ps of skew. The 80 ps skew limit is shared out
+as follows.
+
+==============================================  =======
+share of the skew limit                         ps
+==============================================  =======
+OCV on unshared paths                           28
+SRAM capture points against flops (below)       19
+balance of the leaf trees                       33
+total                                           80
+==============================================  =======
+
+Registers on port paths must lie within 30 ps of the mean arrival at the
+registers, because port budgets count from that mean.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+Each macro captures at an internal point that lies a fixed latency after its
+clock pin, 70 ps for the 256x128 and 40 ps for the 256x64 (estimate, as the
+models are abstract). This latency does not scale with the corner, while the
+tree does. At FF the tree's delays are about 0.57 of those at SS.
+
+A macro whose pin is clocked a ps ahead of the flops captures L - a after them
+at SS and L - 0.57a after them at FF, for an internal latency L. We choose a
+so that the two are equal and opposite, a = 2L / 1.57.
+
+=======  ===========  ===============  ================  ================
+macro    L (ps)       pin ahead, a     capture at SS     capture at FF
+=======  ===========  ===============  ================  ================
+256x128  70           89, about 90     19 ps early       19 ps late
+256x64   40           51, about 50     11 ps early       11 ps late
+=======  ===========  ===============  ================  ================
+
+Balancing the capture points at SS instead (a = L) would leave a 256x128
+capturing 30 ps late at FF, which costs hold buffers on all 1,292 SRAM data,
+address and control inputs. The flow and sign-off read the macros through
+timing views, derived at build time from the kit's, that carry the internal
+latency. They stay typical-only, so the 10% derate on them stays.
+
+reg_clk and scan
+~~~~~~~~~~~~~~~~
+
+``reg_clk`` has its own small tree at the west end, for the register port's
+150 flops. Its crossings to ``core_clk`` are the request, acknowledge and
+reset flags, each through a two-flop synchronizer. In shift mode both clocks
+run from the tester at 10 ns in phase.
+
+Floorplan
+---------
+
+The outline is a 4:1 strip between the decode core row to the north and the
+memory fabric to the south.
+
+Outline
+~~~~~~~
+
+The macros take 12,640 um2:
+
+- four 256x128 of 16.72 by 84.0 um, 5,618 um2,
+- ten 256x64 of 16.72 by 42.0 um, 7,022 um2.
+
+With about 8,000 um2 of synthesized cells at 16 sessions (estimate), 52%
+utilization gives a core of 39,700 um2. At 4:1 this is 99.6 um high, which is
+369 rows of 0.27 um (99.63 um), and 4 times that wide, 398.52 um (7,380
+sites). The synthesis at the chosen ``SESSIONS`` fixes the outline, and it is
+frozen at RTL freeze.
+
+The height must hold a macro column, its halo and the north band:
+
+==========================  =======  ======
+item                        rows     um
+==========================  =======  ======
+macro column (84.0 um)      312      84.24
+halo above the column       5        1.35
+north band                  52       14.04
+core height                 369      99.63
+==========================  =======  ======
+
+The band must be at least 12 um (45 rows), so the outline has 7 rows
+(1.89 um) to spare. It still holds the column with 362 rows (97.74 um), which
+needs at least 38,200 um2 of core, or 7,230 um2 of cells at 52%. Synthesis
+therefore has about 770 um2 (10%) of margin below the estimate. Macros are
+never turned by 90 degrees, which the FinFET kit does not allow, so a shorter
+outline cannot be saved by laying the 256x128 macros down. Should the cells
+come out below 7,230 um2, 52% utilization and the 4:1 ratio cannot both be
+kept, and the choice between them must be settled here before the outline is
+frozen.
+
+Macro columns and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand in nine columns on the south edge, each 84 um high:
+
+- four columns of one 256x128 each (command buffer),
+- one column of two 256x64 (descriptor table),
+- four columns of two 256x64, each column one 64-bit lane of both halves
+  (slice buffer).
+
+The command buffer and descriptor table lie west of the centre and the slice
+buffer east of it. The central logic between them holds the AXI interface,
+the fetcher, the parser, the scoreboard and the scheduler. The register port,
+its crossing and the register file lie at the west end, next to the clock and
+reset pins.
+
+All macro pins sit on the west edge in R0, on M4, with the clock pin at the
+top. The columns are oriented so that their pins face the channel with their
+logic, using only R0, R180, MX and MY:
+
+- west of the centre a single macro is MY, and in a stacked column the lower
+  macro is MY and the upper one R180, so the pins face east,
+- east of the centre the lower macro is R0 and the upper one MX, so the pins
+  face west.
+
+In a stacked column the two clock pins then meet at the middle of the
+column, and one leaf buffer can drive both.
+
+Each pin side carries about 266 signals for an 84 um column (for a 256x128,
+138 inputs and 128 outputs). The channel beside it holds the SRAM's input and
+read-data registers and its hold buffers:
+
+- 266 scan flops at 0.36 um2, about 97 um2,
+- up to five hold buffers an input (estimate) at 0.06 um2, about 40 um2.
+
+At half density that is 3.3 um of width over 84 um. We take a 5.4 um channel
+(100 sites) on the pin side and a 1.35 um halo all round each column. A column
+with its channel is then 24.8 um wide, nine of them 223 um, which leaves about
+175 um of the strip for the west-end logic, the central logic and the east
+end.
+
+::
+
+   north: link 0 ............................................... link 7
+   +------------------------------------------------------------------+
+   | north band: link registers, completion registers, clock trunk    |
+   | reg  |CB>|CB>|CB>|CB>|DT>|  fetcher, parser,  |<SB|<SB|<SB|<SB|  |
+   | port |   |   |   |   |DT>|  scoreboard,       |<SB|<SB|<SB|<SB|  |
+   | file |   |   |   |   |   |  scheduler, AXI    |   |   |   |   |  |
+   +------------------------------------------------------------------+
+   west (clocks, resets,       south: AXI pins in the middle third
+         register port, scan)
+
+The north band carries the link registers. Work items travel east and west
+from the crossbar at the centre with one register stage on each side, and
+completions return the same way. The band's east-west wires run on M4 and M6,
+and also cross the macro columns on M5 to M7, since the macros block only M1
+to M4.
+
+Pins
+~~~~
+
+==========  ===================================  =====  =====  ============================
+edge        pins                                 count  layer  placement
+==========  ===================================  =====  =====  ============================
+north       ``work_*`` and ``cpl_*`` of link k   164    M5     within eighth k, link 0 west
+south       ``axi_*``                            682    M5     middle third
+west        ``reg_*``                            79     M4     west edge
+west        clocks and resets                    4      M4     ``core_clk`` at the middle
+west        ``scan_*``, ``test_mode``            26     M4     west edge
+==========  ===================================  =====  =====  ============================
+
+A link's 164 pins at a pitch of six M5 tracks (0.288 um) take 47.2 um of its
+49.8 um eighth. The 682 AXI pins at four tracks (0.192 um) take 131 um of the
+133 um middle third. The order of pins within an eighth is given in
+Libeccio-VFE integration notes.
+
+Power
+-----
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, and an M8 and
+M9 mesh. M8 and M9 carry power only, and signals stay on M1 to M7. The macros'
+supply pins are M4 stripes across each macro. Each column gets M5 straps of
+its own over the macros, joined to M6 and up.
+
+Static IR drop is at most 3% on each rail, 21 mV at the 0.7 V typical corner
+at which the drop is checked. The block is fed over its M9 pins, and the chip
+grid above them has its own share (Libeccio-VFE integration notes).
+
+==================================  =======  ==========
+load                                mW       note
+==================================  =======  ==========
+four 256x128 at 4 mW                16       estimate
+ten 256x64 at 2.5 mW                25       estimate
+cells                               40       estimate
+total                               81       estimate
+==================================  =======  ==========
+
+At 0.7 V the total draws about 116 mA on each rail, and over the 0.0397 mm2
+core it is about 2 W/mm2. The macros draw half of it in 14 small areas, so
+their own straps must land on every M4 supply stripe that they cross.
+
+Test
+----
+
+Every flop is on a scan chain except the reset synchronizers' flops and the
+first stage of each crossing synchronizer. There are 12 chains, balanced so
+that the longest is at most 10% longer than the shortest. About 12,100 flops
+make about 1,010 a chain, and one load takes about 10 us at the 100 MHz shift
+clock. Chains are stitched by placement after the first global placement.
+ASAP7's scan flop has only an inverted output, so the data inverts along a
+chain.
+
+The 150 ``reg_clk`` flops form the tail of one chain behind a lockup latch,
+which absorbs the difference between the two trees in shift mode. ``scan_en``
+gets its own buffer tree.
+
+Registers that load on an enable are clock-gated through ``clock_gate``, an
+ICG wrapper whose test enable is ``scan_en``: link registers, staged frames,
+the aligner and the register file. In shift mode every gate is open. The SRAM
+wrappers hold ``ce_in`` low while ``scan_en`` or ``test_mode`` is high, so the
+macro contents are left alone in test. In functional mode ``scan_en`` and
+``test_mode`` are held at 0 by case analysis.
+
+Budgets
+-------
+
+=====================================  ===============================  ===============================================
+item                                   budget                           derivation and margin
+=====================================  ===============================  ===============================================
+cells, synthesized                     about 50,000                     12,100 flops at about three gates each
+cell area                              about 8,000 um2 (estimate)       at least 7,230 um2 for the outline to hold
+core                                   398.52 by 99.63 um               12,640 um2 of macros, 52%, 4:1
+north band                             14.04 um                         at least 12 um, 1.89 um to spare
+SLVT share                             at most 25% of cells             accelerator's leakage budget
+hold buffers                           under 10% of cell area           SRAM inputs up to 380 um2 (estimate), 4.7%,
+                                                                        as a line of their own
+core_clk insertion                     at most 350 ps to capture        about 180 ps to the taps, 170 ps below them
+                                       points, at SS                    (estimate)
+core_clk skew                          at most 80 ps                    28 OCV, 19 SRAM capture, 33 leaf balance
+port registers                         within 30 ps of mean arrival
+placed setup before freeze             within 59 ps (5% of 1.176 ns)    with scan, clock gates, OCV and uncertainty
+reads in flight                        16 bursts                        3 needed at 40 cycles, enough for 256 cycles
+cycles per work item                   at most 2.0                      no margin, a slice item takes two reads
+unblock latency                        at most 15 cycles                13 cycles, 2 to spare
+static IR drop                         3% a rail, 21 mV                 81 mW (estimate), 116 mA a rail
+core_rst_n minimum                     32 ``core_clk`` cycles           17 needed
+reg_rst_n minimum                      8 ``reg_clk`` cycles             2 needed
+=====================================  ===============================  ===============================================
