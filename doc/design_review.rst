@@ -1,0 +1,186 @@
+Libeccio-VFE design review
+==========================
+
+The plan of Libeccio-VFE was reviewed against its requirements before design
+work began, and again once the first fixes were in. Each row below is a fault
+shown with a concrete case, the fix now in Libeccio-VFE specification or
+Libeccio-VFE interface, and what covers it. Rows R and L are from the first
+review and rows S from the second. Bench runs are runs of ``vfe_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One session, every P frame references and refreshes slot 0. F1 is
+       staged and blocked on F0, and F2 is staged behind it. A reference item
+       built at staging names F0's picture, but F1 refreshes slot 0 before F2
+       issues.
+     - high
+     - The header is built at staging. Reference pictures and descriptors are
+       read only after the predecessor's refresh and descriptor write have
+       landed, and before the frame's own refresh.
+     - ``+test=ippp`` (every reference item checked) and ``model/scoreboard.m``
+   * - R2
+     - 128 records at a 16-byte offset span 257 beats against 256 words in a
+       half. The macros have no write mask, so the tail is lost or overwrites
+       record 0.
+     - high
+     - Records are realigned on the write side with a 128-bit carry register,
+       two words each.
+     - ``+test=slices`` (1 and 128 slices at offsets 0 and 16)
+   * - R3
+     - A half freed only at the end of its split, and read only then, gives
+       76 cycles a frame for 16 slices and 3 references at a fabric latency
+       of 40 cycles. That is 3.8 cycles an item and 0.42 beats a cycle.
+     - high
+     - Records are requested ``read_lead`` cycles before the half frees, and
+       ``axi_rready`` is lowered only for a half still being split. The
+       bench's fabric latency and both measuring windows are stated.
+     - ``+test=workload`` figures and ``+test=backpressure``. The read
+       window is still open (Libeccio-VFE specification, Bench figures).
+   * - R4
+     - Session 3 is disabled with 15 of 20 completions of picture 5
+       outstanding, then re-enabled. A new 4-slice frame with picture 5
+       refreshes slot 0, four stale completions mark it decoded, and a
+       dependent frame issues early.
+     - high
+     - Each session counts its slices in the cores. Disable empties the slots
+       and ends only at a count of 0, and re-enable is refused before. The
+       fabric and the cores are reset with ``core_rst_n``.
+     - ``+test=disable`` and ``model/messages.m``
+   * - R5
+     - The core side raises its acknowledge with read data, then
+       ``core_rst_n`` clears both. The reg side's synchronizer already holds
+       the acknowledge, and after the reset the access is repeated. The
+       extra acknowledge can answer the host's next request with stale data.
+     - high
+     - A peer-in-reset flag in each direction. While the core is in reset
+       the reg side clears its acknowledge synchronizer and holds ``reg_ack``
+       low. A pending request is performed once afterwards. After its own
+       reset the reg side waits for the acknowledge to be low.
+     - ``+test=reset_core`` and ``+test=reset_reg`` (each cycle of a
+       register transfer), and ``model/messages.m``
+   * - R6
+     - ASAP7's scan flops have no reset pin. With reset through D, a
+       registered ``cpl_ready`` of 1 still completes a handshake after
+       ``core_rst_n`` falls mid-cycle, and the completion is lost.
+     - high
+     - Scanned flops are reset synchronously, and the reset synchronizer's
+       output gates every valid and ready after its register. Minimum reset
+       lengths are given in cycles.
+     - ``+test=reset_core``, ``+test=reset_reg`` and ``+test=reset_both``
+       (mid-transfer on every port), and the scan shift simulation
+   * - R7
+     - A trunk from the west edge with a buffer every 50 to 60 um reaches the
+       east end after eight stages, about 290 ps, and a gated register there
+       near 400 ps. Its unshared paths add about 30 ps of derated skew.
+     - medium
+     - Trunk to the middle, then a binary tree to eight taps on double-width
+       M6 and M7. The flow builds the leaf trees.
+     - trial clock tree before freeze, and the clock report at SS in every
+       full run
+   * - R8
+     - The macros' internal latency does not scale, while the tree is about
+       0.57 as fast at FF. Balanced at SS, a 256x128 captures 30 ps late at
+       FF, and the 1,292 SRAM inputs need about 3,800 hold buffers.
+     - medium
+     - SRAM clock pins about 90 ps (256x128) and 50 ps (256x64) ahead of the
+       flops. SRAM-input hold cells are a line of their own.
+     - clock report at SS and FF, and the hold-buffer share check
+   * - R9
+     - 20,640 um2 at 52% and 4:1 gives 99.6 um of height. The 84.24 um column
+       and a 14 um band leave 1.4 um of halo, and at 7,300 um2 of cells the
+       band no longer fits.
+     - medium
+     - The height must hold the column, its halo and a band of at least
+       12 um. The cell area at which it still holds is derived.
+     - floorplan check (band, halos, orientation) and the first placed run
+   * - R10
+     - While a command burst lands, every cycle writes two of the four
+       single-port macros. No command can be read and no frame staged for
+       hundreds of cycles.
+     - medium
+     - The first beat is held in a register and the command written whole
+       with the second, so writes take at most every other cycle.
+     - ``+test=refill`` (work-item rate while every queue refills)
+   * - L1
+     - The ready bit was one cycle stale after a refresh.
+     - low
+     - The ready stage takes the refresh of the same cycle into account.
+     - ``model/scoreboard.m``
+   * - L2
+     - Which staged frame gives way to another session's ready frame was
+       unstated.
+     - low
+     - The younger one, and its beats still due are accepted and discarded.
+     - ``+test=slices`` (displaced while its reads are in flight)
+   * - L3
+     - No bound was set on the clock arrival at registers on port paths.
+     - low
+     - Within 30 ps of the mean arrival.
+     - clocks check of the sign-off timing, and the clock report
+   * - S1
+     - Session 2 is disabled with a record read outstanding and no slices in
+       the cores. Draining ends at once, the host re-enables, and the old
+       beats land in the half named for the new stream's first frame.
+     - high
+     - Draining ends only with no queued, staged or splitting frame, no
+       outstanding AXI read or write and no slices in the cores. Its
+       returning data and unsent slice items are discarded.
+     - ``+test=disable`` (a read and completions outstanding) and
+       ``model/messages.m``
+   * - S2
+     - Frame A writes picture 4 and is in the cores. Frame C of the same
+       session refreshes slot 1 with picture 4 as well, and A's late
+       completions count slot 1 down. A frame that references slot 1 issues
+       before C is decoded.
+     - high
+     - A picture is busy from the issue of a frame that writes or references
+       it until the session's slices in the cores return to 0. A frame whose
+       output picture is busy is not ready.
+     - ``+test=pictures``, ``model/messages.m`` and ``model/scoreboard.m``
+   * - S3
+     - ``READ_POINTER`` advanced when a command was fetched. The host reused
+       the ring entry and rewrote the frame's records while the frame waited,
+       and the block split the new records under the old header.
+     - high
+     - A separate fetch pointer drives fetching. ``READ_POINTER`` advances
+       only after the frame has issued and its slice items have left, and
+       each advance is written back.
+     - ``+test=backpressure`` (pointer held while the cores stall) and
+       ``model/messages.m``
+   * - S4
+     - ``core_rst_n`` falls just before a ``reg_clk`` edge. The flag reaches
+       some reg-side flops before the edge and others after it, so the
+       acknowledge synchronizer is cleared while the request logic still
+       sees the core running.
+     - high
+     - Each reset state crosses through a two-flop synchronizer on both
+       edges, and only the synchronized flag is used. Resets last at least
+       32 ``core_clk`` and 8 ``reg_clk`` cycles so that the other domain sees
+       them.
+     - ``+test=reset_core``, ``+test=reset_reg`` and ``+test=reset_both``
+       (minimum length, random state), and ``model/messages.m``
+   * - S5
+     - The fallback for a short outline turned the 256x128 macros by 90
+       degrees, which the FinFET kit does not allow.
+     - medium
+     - Macros are placed only in R0, R180, MX or MY, and the fallback is
+       withdrawn. The cell area below which the outline fails is checked at
+       synthesis.
+     - floorplan check (macro orientation and band height)
+   * - S6
+     - Session A has time slice 4. A1 is staged behind A0, and A2 cannot be
+       judged before A1 issues, so the free half goes to session B. A's
+       slice never exceeds two frames.
+     - medium
+     - While its slice lasts, the current session's next frame is staged
+       ahead of other sessions' frames and judged once its predecessor has
+       issued.
+     - ``+test=slices`` (order A0 to A3, then B0 to B3)
