@@ -79,7 +79,7 @@ The largest flop groups follow from the state that they hold:
   more stage on each side of the centre, about 2,100 flops.
 
 The total is about 12,100 flops. At roughly three gates a flop this is near
-the 50,000 cells of the plan. Synthesis counts cells at 16 sessions first, and
+the estimate of 50,000 cells. Synthesis counts cells at 16 sessions first, and
 ``SESSIONS`` is then set within 12 to 16 to come nearest 50,000. Nothing is
 added or removed to reach the figure.
 
@@ -95,8 +95,7 @@ descriptor table     fakeram_256x64   2      64 bits, one descriptor       addre
                                                                            picture[0] selects the macro
 ===================  ===============  =====  ============================  ==========================================
 
-The command buffer's depth is used exactly: 16 sessions of 16 commands fill
-the 256 words. A command arrives as two 256-bit beats. The first beat is held
+The command buffer's 256 words hold 16 commands for each of 16 sessions. A command arrives as two 256-bit beats. The first beat is held
 in a register and the whole command is written with the second, so the buffer
 is written at most every other cycle and a read waits at most one cycle. With
 fewer sessions the upper words stay unused.
@@ -182,9 +181,9 @@ The younger of the two gives way. Beats still due for it are accepted and
 discarded, and the frame stays queued to be staged again later.
 
 The first preference keeps long time slices useful. A session's second queued
-frame cannot be judged while its predecessor is only staged, so a rule that
-staged only ready frames handed the half to another session, and a time slice
-of more than two frames was never used.
+frame cannot be judged while its predecessor is only staged. A rule that
+staged only ready frames would hand the free half to another session, and a
+time slice of more than two frames would never be used.
 
 Fetching and the read pointer
 -----------------------------
@@ -233,8 +232,8 @@ the following hold:
 
 Only then is the session idle and can it be enabled again. Completions that
 arrive while it drains count down its slices in the cores and reach no slot.
-The earlier rule ended the drain on the slice count alone, which let a read
-still in flight land in the buffers of the re-enabled session.
+A drain that ended on the slice count alone would let a read still in flight
+land in the buffers of the re-enabled session.
 
 Errors
 ------
@@ -316,7 +315,8 @@ figure printed              run                        limit  what sets it
 The work-item window counts only cycles in which a ready frame is staged and
 every core takes items, because otherwise the pace is set by the fabric or by
 the cores. The read window counts only cycles with a read outstanding, because
-the fetcher rightly stops reading while both halves are full.
+the fetcher stops reading while both halves are full, and those cycles say
+nothing about the read path.
 
 Note that the read window also counts the fabric latency before the first beat
 of every read stream that starts from idle. The figure is then 1 + 40k/N for
@@ -404,9 +404,9 @@ clock pin, 70 ps for the 256x128 and 40 ps for the 256x64 (estimate, as the
 models are abstract). This latency does not scale with the corner, while the
 tree does. At FF the tree's delays are about 0.57 of those at SS.
 
-A macro whose pin is clocked a ps ahead of the flops captures L - a after them
-at SS and L - 0.57a after them at FF, for an internal latency L. We choose a
-so that the two are equal and opposite, a = 2L / 1.57.
+Take a macro with internal latency L whose clock pin leads the flops by a at
+SS. It captures L - a after the flops at SS and L - 0.57a after them at FF. We
+choose a so that the two are equal and opposite, which gives a = 2L / 1.57.
 
 =======  ===========  ===============  ================  ================
 macro    L (ps)       pin ahead, a     capture at SS     capture at FF
@@ -587,9 +587,10 @@ The 150 ``reg_clk`` flops form the tail of one chain behind a lockup latch,
 which absorbs the difference between the two trees in shift mode. ``scan_en``
 gets its own buffer tree.
 
-Registers that load on an enable are clock-gated through ``clock_gate``, an
-ICG wrapper whose test enable is ``scan_en``: link registers, staged frames,
-the aligner and the register file. In shift mode every gate is open. The SRAM
+Registers that load on an enable are clock-gated. They are the link
+registers, the staged frames, the aligner and the register file. Each gate is
+a ``clock_gate``, an ICG wrapper whose test enable is ``scan_en``, so every
+gate is open in shift mode. The SRAM
 wrappers hold ``ce_in`` low while ``scan_en`` or ``test_mode`` is high, so the
 macro contents are left alone in test. In functional mode ``scan_en`` and
 ``test_mode`` are held at 0 by case analysis.
@@ -611,8 +612,10 @@ core_clk insertion                     at most 350 ps to capture        about 18
                                        points, at SS                    (estimate)
 core_clk skew                          at most 80 ps                    28 OCV, 19 SRAM capture, 33 leaf balance
 port registers                         within 30 ps of mean arrival
-placed setup before freeze             within 59 ps (5% of 1.176 ns)    with scan, clock gates, OCV and uncertainty
+placed setup slack before freeze       no worse than -59 ps             5% of 1.176 ns, with scan, clock gates, OCV
+                                                                        and uncertainty
 reads in flight                        16 bursts                        3 needed at 40 cycles, enough for 256 cycles
+cycles per read beat                   at most 1.0                      open, the window counts the fabric latency
 cycles per work item                   at most 2.0                      no margin, a slice item takes two reads
 unblock latency                        at most 15 cycles                13 cycles, 2 to spare
 static IR drop                         3% a rail, 21 mV                 81 mW (estimate), 116 mA a rail
