@@ -12,25 +12,21 @@ gives to it.
 North edge
 ----------
 
-Link k, which serves decode core k, has its pins within the k-th eighth of the
-north edge, counted from the west. Eighth k runs from k W/8 to (k+1) W/8, with
-W the die width and x measured from the west die edge. Within its eighth a
-link's 164 pins run from west to east in this order, all on M5:
+Link k, which serves decode core k, has all its pins within the k-th eighth
+of the north edge, counted from the west. Eighth k runs from k W/8 to
+(k+1) W/8, with W the die width and x measured from the west die edge. A
+link has 164 pins on M5:
 
-==========  ===================================================
-positions   pins
-==========  ===================================================
-1           ``work_valid[k]``
-2           ``work_ready[k]``
-3 to 130    ``work_data[128k]`` up to ``work_data[128k+127]``
-131         ``cpl_valid[k]``
-132         ``cpl_ready[k]``
-133 to 164  ``cpl_data[32k]`` up to ``cpl_data[32k+31]``
-==========  ===================================================
+- ``work_valid[k]`` and ``work_ready[k]``,
+- ``work_data[128k+127]`` down to ``work_data[128k]``,
+- ``cpl_valid[k]`` and ``cpl_ready[k]``,
+- ``cpl_data[32k+31]`` down to ``cpl_data[32k]``.
 
-The exact coordinates are in the block's LEF and in the pin list written with
-the other views (below), one line a pin with its layer and centre. The core
-row's owner should take them from there.
+The pin placer sets their order within the eighth to shorten the wires to the
+link registers. The order and the exact position of every pin are in the pin
+list written with the other views (below), one line a pin with its link, its
+layer and its centre, sorted from west to east. The core row's owner should
+take the order from that list and from the block's LEF, which agree.
 
 Every north pin is registered inside the block. Of each 1.176 ns cycle the
 core row and the wires to it get 470 ps, in both directions. The budgets
@@ -45,8 +41,8 @@ Clocks
 block's insertion delay from its clock pin to its flops and SRAM capture
 points is held to the cores' limit (Libeccio-VFE specification, Budgets), so
 a spine that arrives at the block's pin and at the cores' pins together keeps
-the links' registers aligned. The clock report (below) gives the figures measured on the routed
-block.
+the links' registers aligned. The clock report (below) gives the figures
+measured on the routed block.
 
 ``reg_clk`` runs at 200 MHz from the host side and is asynchronous to
 ``core_clk``. In scan shift the tester drives both clocks at 100 MHz, in
@@ -131,7 +127,7 @@ netlist                ``vfe.v``                    final, with scan chains and 
 parasitics             ``vfe.spef``                 the kit has one set of RC rules
 constraints            ``vfe_func.sdc``,            the block's own, by mode
                        ``vfe_shift.sdc``
-north pin list         ``vfe_north_pins.csv``       pin, layer, x and y in um
+north pin list         ``vfe_north_pins.csv``       pin, link, layer, x and y in um, west to east
 clock report           ``vfe_clocks.rpt``           see below
 =====================  ===========================  ==============================================
 

@@ -364,8 +364,8 @@ The core_clk tree
 
 ``core_clk`` enters at the middle of the west edge. It runs unbranched to the
 middle of the strip, and from there as a binary tree to eight taps, one at the
-centre of each eighth. On the 398.5 um strip every tap is then 374 um of wire
-from the pin (199 um of trunk, then branches of 100, 50 and 25 um). The trunk
+centre of each eighth. On the 409 um die every tap is then 384 um of wire
+from the pin (205 um of trunk, then branches of 102, 51 and 26 um). The trunk
 and branches run on M6 and M7 at double width and spacing, driven by strong
 LVT clock buffers every 100 to 150 um. The leaf trees below each tap are
 built and balanced by the flow, gated and ungated sinks together.
@@ -444,31 +444,34 @@ The macros take 12,640 um2:
 - ten 256x64 of 16.72 by 42.0 um, 7,022 um2.
 
 With about 8,000 um2 of synthesized cells at 16 sessions (estimate), 52%
-utilization gives a core of 39,700 um2. At 4:1 this is 99.6 um high, which is
-369 rows of 0.27 um (99.63 um), and 4 times that wide, 398.52 um (7,380
-sites). The synthesis at the chosen ``SESSIONS`` fixes the outline, and it is
-frozen at RTL freeze.
+utilization gives a core of 39,690 um2. The 4:1 ratio applies to the die,
+which is the core with a margin of 2.16 um (8 rows) on every side for the
+pins. The die is then 409.32 by 102.33 um, and the core 405.0 by 98.01 um,
+which is 363 rows of 0.27 um and 7,500 sites. The synthesis at the chosen
+``SESSIONS`` fixes the outline, and it is frozen at RTL freeze.
 
-The height must hold a macro column, its halo and the north band:
+The core height must hold a macro column, its halo and the north band:
 
 ==========================  =======  ======
 item                        rows     um
 ==========================  =======  ======
 macro column (84.0 um)      312      84.24
-halo above the column       5        1.35
-north band                  52       14.04
-core height                 369      99.63
+halo above the column       4        1.08
+north band                  47       12.69
+core height                 363      98.01
 ==========================  =======  ======
 
-The band must be at least 12 um (45 rows), so the outline has 7 rows
-(1.89 um) to spare. It still holds the column with 362 rows (97.74 um), which
-needs at least 38,200 um2 of core, or 7,230 um2 of cells at 52%. Synthesis
-therefore has about 770 um2 (10%) of margin below the estimate. Macros are
-never turned by 90 degrees, which the FinFET kit does not allow, so a shorter
-outline cannot be saved by laying the 256x128 macros down. Should the cells
-come out below 7,230 um2, 52% utilization and the 4:1 ratio cannot both be
-kept, and the choice between them must be settled here before the outline is
-frozen.
+The band must be at least 12 um (45 rows), so the outline has only 2 rows
+(0.54 um) to spare. It still holds with a core of 361 rows (97.47 um), which
+is reached down to about 7,720 um2 of cells. The margin on the cell estimate
+is therefore about 280 um2 (3.5%), and the north band is the figure most
+likely to fail when synthesis comes in.
+
+Macros are never turned by 90 degrees, which the FinFET kit does not allow,
+so a short outline cannot be saved by laying the 256x128 macros down. Should
+the cells come out below 7,720 um2, 52% utilization and the 4:1 ratio cannot
+both be kept with a 12 um band, and the choice between them must be settled
+here before the outline is frozen.
 
 Macro columns and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -505,11 +508,12 @@ read-data registers and its hold buffers:
 - 266 scan flops at 0.36 um2, about 97 um2,
 - up to five hold buffers an input (estimate) at 0.06 um2, about 40 um2.
 
-At half density that is 3.3 um of width over 84 um. We take a 5.4 um channel
-(100 sites) on the pin side and a 1.35 um halo all round each column. A column
-with its channel is then 24.8 um wide, nine of them 223 um, which leaves about
-175 um of the strip for the west-end logic, the central logic and the east
-end.
+At half density that is 3.3 um of width over 84 um. We take a 6.48 um channel
+(120 sites) on the pin side, which leaves room for the wires that fan out of
+the pins, and a 1.08 um halo all round each column. A column with its channel
+is then 25.36 um wide, nine of them 228.2 um. That leaves 176.8 um of the core
+for the logic, which we share out as 28% at the west end, 64% in the centre
+and 8% at the east end.
 
 ::
 
@@ -542,10 +546,11 @@ west        clocks and resets                    4      M4     ``core_clk`` at t
 west        ``scan_*``, ``test_mode``            26     M4     west edge
 ==========  ===================================  =====  =====  ============================
 
-A link's 164 pins at a pitch of six M5 tracks (0.288 um) take 47.2 um of its
-49.8 um eighth. The 682 AXI pins at four tracks (0.192 um) take 131 um of the
-133 um middle third. The order of pins within an eighth is given in
-Libeccio-VFE integration notes.
+A link's 164 pins at a pitch of six M5 tracks (0.288 um) would take 47.2 um
+of its 51.2 um eighth. The 682 AXI pins at four tracks (0.192 um) would take
+131 um of the 136 um middle third. The pin placer sets the order within each
+range, and the result is handed to the chip as a pin list (Libeccio-VFE
+integration notes).
 
 Power
 -----
@@ -602,9 +607,10 @@ Budgets
 item                                   budget                           derivation and margin
 =====================================  ===============================  ===============================================
 cells, synthesized                     about 50,000                     12,100 flops at about three gates each
-cell area                              about 8,000 um2 (estimate)       at least 7,230 um2 for the outline to hold
-core                                   398.52 by 99.63 um               12,640 um2 of macros, 52%, 4:1
-north band                             14.04 um                         at least 12 um, 1.89 um to spare
+cell area                              about 8,000 um2 (estimate)       at least 7,720 um2 for the outline to hold
+die, core                              409.32 by 102.33 um, 405.0 by     12,640 um2 of macros, 52%, 4:1 on the die
+                                       98.01 um
+north band                             12.69 um                         at least 12 um, 0.54 um to spare
 SLVT share                             at most 25% of cells             accelerator's leakage budget
 hold buffers                           under 10% of cell area           SRAM inputs up to 380 um2 (estimate), 4.7%,
                                                                         as a line of their own
