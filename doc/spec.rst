@@ -95,10 +95,11 @@ descriptor table     fakeram_256x64   2      64 bits, one descriptor       addre
                                                                            picture[0] selects the macro
 ===================  ===============  =====  ============================  ==========================================
 
-The command buffer's 256 words hold 16 commands for each of 16 sessions. A command arrives as two 256-bit beats. The first beat is held
-in a register and the whole command is written with the second, so the buffer
-is written at most every other cycle and a read waits at most one cycle. With
-fewer sessions the upper words stay unused.
+The command buffer's 256 words hold 16 commands for each of 16 sessions. A
+command arrives as two 256-bit beats. The first beat is held in a register and
+the whole command is written with the second, so the buffer is written at most
+every other cycle and a read waits at most one cycle. With fewer sessions the
+upper words stay unused.
 
 A slice-buffer half is 256 words of 256 bits, 8 KB, which is 128 records of
 64 bytes at exactly two words each. The records start on a 16-byte boundary,
@@ -555,10 +556,10 @@ integration notes).
 Power
 -----
 
-The grid has M1 and M2 rails along the rows, M5 and M6 straps, and an M8 and
-M9 mesh. M8 and M9 carry power only, and signals stay on M1 to M7. The macros'
-supply pins are M4 stripes across each macro. Each column gets M5 straps of
-its own over the macros, joined to M6 and up.
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, and M7 straps
+under an M8 and M9 mesh. M8 and M9 carry power only, and signals stay on M1 to
+M7. The macros' supply pins are M4 bars across each macro. The core's M5
+straps run on over the macros, and a macro grid adds the vias from M4 to M5.
 
 Static IR drop is at most 3% on each rail, 21 mV at the 0.7 V typical corner
 at which the drop is checked. The block is fed over its M9 pins, and the chip
@@ -575,7 +576,7 @@ total                               81       estimate
 
 At 0.7 V the total draws about 116 mA on each rail, and over the 0.0397 mm2
 core it is about 2 W/mm2. The macros draw half of it in 14 small areas, so
-their own straps must land on every M4 supply stripe that they cross.
+the M5 straps must take vias onto every M4 supply bar that they cross.
 
 Test
 ----
