@@ -1,0 +1,72 @@
+lassign $argv out sessions
+file mkdir $out/reports
+
+# LIBRARIES
+read_liberty -dont_use [concat $env(DONT_USE) $env(SLVT_DONT_USE)] {*}$env(SLOW_LIBS)
+read_liberty {*}$env(SRAM_VIEWS)
+read_lef {*}$env(TECH_LEF) {*}$env(CELL_LEFS)
+flow_source $env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $env(THREADS)
+
+# DESIGN
+set sources {}
+set list [open rtl/files.f]
+foreach line [split [read $list] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
+    lappend sources $line
+}
+close $list
+set parameters {}
+if {$sessions ne ""} { set parameters [list -parameter SESSIONS=$sessions] }
+read_rtl -top vfe {*}$parameters {*}$sources
+
+# REGISTERS
+# Registers keep their names and are neither joined nor inverted, so that the sign-off
+# RTL check and the equivalence check can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs {core_rst_n reg_rst_n}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+
+# CONSTRAINTS
+read_sdc -read_dir /opt/signoff constraints/vfe_func.sdc
+
+# The wrappers' clock gates stay, also those that no enable ever closes.
+set gates {}
+foreach cell [get_cells -hierarchical *] {
+    if {[string match ICG* [get_property $cell ref_name]]} { lappend gates $cell }
+}
+set_dont_touch $gates
+puts "kept clock gates: [llength $gates]"
+
+# SYNTHESIS
+synthesize -stages $out/stages
+write_netlist $out/vfe.v
+
+# REPORTS
+report_results > $out/reports/results.rpt
+report_cell_usage > $out/reports/cells.rpt
+report_design_area > $out/reports/area.rpt
+report_estimate -path_count 4 > $out/reports/estimate.rpt
+report_checks -path_count 200 -format end > $out/reports/endpoints.rpt
+report_checks -path_count 10 > $out/reports/paths.rpt
+write_register_record $out/reports/registers.tsv
+
+set flavours {}
+set total 0
+foreach cell [get_cells *] {
+    set ref [get_property $cell ref_name]
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} $ref -> flavour]} continue
+    dict incr flavours $flavour
+    incr total
+}
+set report [open $out/reports/vt.rpt w]
+puts $report [format "%-6s %8s %7s" flavour cells share]
+foreach {name flavour} {SLVT SL LVT L RVT R} {
+    set count [expr {[dict exists $flavours $flavour] ? [dict get $flavours $flavour] : 0}]
+    puts $report [format "%-6s %8d %6.1f%%" $name $count [expr {100.0 * $count / max($total, 1)}]]
+}
+puts $report [format "%-6s %8d" total $total]
+close $report
