@@ -1,0 +1,58 @@
+# CLOCKS
+create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Functional mode holds the test pins at 0.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are typical-only, so their delays get twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x*]
+
+# CORE_CLK: NORTH LINKS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+set north_inputs [get_ports {work_ready* cpl_valid* cpl_data*}]
+set north_outputs [get_ports {work_valid* work_data* cpl_ready*}]
+set_input_delay {*}$core_outside -max 470 $north_inputs
+set_input_delay {*}$core_outside -min 0 $north_inputs
+set_output_delay {*}$core_outside -max 470 $north_outputs
+set_output_delay {*}$core_outside -min 0 $north_outputs
+
+# CORE_CLK: SOUTH AXI
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
+set_input_delay {*}$core_outside -max 530 $axi_inputs
+set_input_delay {*}$core_outside -min 0 $axi_inputs
+set_output_delay {*}$core_outside -max 530 $axi_outputs
+set_output_delay {*}$core_outside -min 0 $axi_outputs
+
+# REG_CLK: WEST REGISTER PORT
+set reg_outside [at_mean_arrival reg_clk]
+
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set reg_outputs [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$reg_outside -max 2500 $reg_inputs
+set_input_delay {*}$reg_outside -min 0 $reg_inputs
+set_output_delay {*}$reg_outside -max 2500 $reg_outputs
+set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+# TEST PORTS
+# The chains are stitched at layout and shift only with scan_en high, so their outputs
+# carry nothing in functional mode.
+set_false_path -to [get_ports scan_out*]

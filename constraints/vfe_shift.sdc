@@ -1,0 +1,45 @@
+# CLOCKS
+# The tester drives both clocks in phase, so paths between them are timed as synchronous.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are typical-only, so their delays get twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x*]
+
+# CORE_CLK: NORTH, SOUTH AND SCAN PORTS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+set core_inputs [get_ports {work_ready* cpl_valid* cpl_data* axi_* scan_in*} -filter "direction == input"]
+set core_outputs [get_ports {work_valid* work_data* cpl_ready* axi_* scan_out*} -filter "direction == output"]
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# REG_CLK: WEST REGISTER PORT
+set reg_outside [at_mean_arrival reg_clk]
+
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set reg_outputs [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$reg_outside -max 4000 $reg_inputs
+set_input_delay {*}$reg_outside -min 0 $reg_inputs
+set_output_delay {*}$reg_outside -max 4000 $reg_outputs
+set_output_delay {*}$reg_outside -min 0 $reg_outputs
