@@ -321,8 +321,9 @@ nothing about the read path.
 
 Note that the read window also counts the fabric latency before the first beat
 of every read stream that starts from idle. The figure is then 1 + 40k/N for
-N beats and k such starts, and exceeds 1.0 in any run. The window must start at
-the first beat that is due, not at the address, before this figure can pass.
+N beats and k such starts, and exceeds 1.0 in any run. Before this figure can
+pass, a cycle must count only once the oldest outstanding burst has a beat
+due, which at the bench's fabric is 40 cycles after its address was taken.
 
 Unblock latency
 ---------------
