@@ -451,8 +451,12 @@ Each reset clears its own domain alone, and is held low for at least 32
 synchronizers, the synchronizers that carry each domain's reset state into
 the other, and the clearing of the register handshake. While a reset is
 asserted, and from the moment it is asserted, no port of its domain accepts
-a transfer: every ``valid`` and ``ready`` output of the domain and
-``reg_ack`` are low.
+a transfer: every ``valid`` and ``ready`` output of the domain is low.
+``reg_ack`` is low while ``reg_rst_n`` is asserted. A core reset reaches the
+register port through a synchronizer, so ``reg_ack`` falls, or is kept from
+rising, within four ``reg_clk`` cycles of ``core_rst_n`` falling. An
+acknowledge that rises in that time still carries the read data of an access
+that was performed: the core side's read-data register has no reset.
 
 - ``core_rst_n`` alone: every session, slot, queue and register of the core
   domain returns to its reset value. The memory fabric and the decode cores
@@ -467,10 +471,12 @@ a transfer: every ``valid`` and ``ready`` output of the domain and
 Figures measured by the testbench
 ---------------------------------
 
-- ``cycles_per_read_beat``: ``core_clk`` cycles in which at least one read
-  burst is outstanding, over the read beats accepted in those cycles, during
-  the sustained workload. The bench's memory answers a burst 40 cycles after
-  its address is taken, at one beat a cycle.
+- ``cycles_per_read_beat``: ``core_clk`` cycles in which the oldest
+  outstanding read burst has a beat due, over the read beats accepted in those
+  cycles, during the sustained workload. The bench's memory answers a burst 40
+  cycles after its address is taken, at one beat a cycle, so a beat is due from
+  that cycle until the burst's last beat is taken. The fabric latency before a
+  stream of reads that starts from idle is therefore not counted.
 - ``cycles_per_work_item``: cycles over work items sent (a broadcast item
   counts once), over the cycles in which a ready frame is staged and every
   ``work_ready`` is high.
