@@ -1,0 +1,262 @@
+// Time slices, staging of frames into the two halves and the choice of the frame to split.
+module session_scheduler #(
+  parameter int SESSIONS = 16
+) (
+  input  logic                     clock,
+  input  logic                     in_reset,
+
+  // SESSION STATE
+  input  logic [SESSIONS-1:0]      session_enable,
+  input  logic [SESSIONS-1:0]      session_error,
+  input  logic [SESSIONS-1:0][3:0] time_slice,
+  input  logic [SESSIONS-1:0]      disable_pulse,
+  input  logic                     read_error,
+  input  logic [3:0]               read_error_session,
+
+  // QUEUE HEADS AND READINESS
+  input  logic [SESSIONS-1:0]      head_valid,
+  input  logic [SESSIONS-1:0][7:0] head_ref_mask,
+  input  logic [SESSIONS-1:0][4:0] head_picture,
+  input  logic [SESSIONS-1:0]      ready,
+  output logic [SESSIONS-1:0]      first_valid,
+  output logic [SESSIONS-1:0][7:0] first_ref_mask,
+  output logic [SESSIONS-1:0][4:0] first_picture,
+
+  // HALVES
+  input  logic                     stage_data_valid,
+  input  logic                     stage_data_half,
+  input  logic [1:0]               records_done,
+  input  logic                     sequencer_free,
+  output logic [1:0]               half_named,
+  output logic [1:0]               half_cmd_loaded,
+  output logic [1:0][3:0]          half_session,
+  output logic                     older_half,
+  output logic [SESSIONS-1:0]      staged,
+
+  // DECISIONS
+  output logic                     name_valid,
+  output logic                     name_half,
+  output logic [3:0]               name_session,
+  output logic                     evict_valid,
+  output logic [3:0]               evict_session,
+  output logic [1:0]               half_drop,
+  output logic                     issue_valid,
+  output logic                     issue_half,
+  output logic [3:0]               issue_session
+);
+
+  logic [1:0]               cmd_wait;
+  logic [1:0]               records_loaded;
+  logic [1:0][7:0]          half_ref_mask;
+  logic [1:0][4:0]          half_picture;
+  logic [3:0]               turn_session;
+  logic                     turn_valid;
+  logic [3:0]               turn_count;
+  logic                     issue_settle;
+
+  logic [SESSIONS-1:0][1:0] in_half;
+  logic [SESSIONS-1:0]      stageable;
+  logic [SESSIONS-1:0]      head_ready;
+  logic [1:0]               half_first;
+  logic [1:0]               half_ready;
+  logic [1:0]               half_stopped;
+  logic [1:0]               candidate;
+  logic                     settle;
+  logic                     can_name;
+  logic                     free_half;
+  logic [3:0]               turn_limit;
+  logic                     keep_turn;
+  logic                     ready_found;
+  logic [3:0]               ready_pick;
+  logic                     blocked_found;
+  logic [3:0]               blocked_pick;
+  logic                     name_now;
+  logic [3:0]               name_pick;
+  logic                     evict_now;
+  logic                     evict_half;
+  logic                     issue_now;
+  logic                     issue_pick;
+  logic [1:0]               drop_now;
+
+  // STAGED FRAMES BY SESSION
+  always_comb begin
+    for (int s = 0; s < SESSIONS; s++) begin
+      for (int h = 0; h < 2; h++) begin
+        in_half[s][h] = half_named[h] & (half_session[h] == 4'(s));
+      end
+      staged[s] = |in_half[s];
+    end
+    half_first[0] = ~(half_named[1] & (half_session[1] == half_session[0]) & ~older_half);
+    half_first[1] = ~(half_named[0] & (half_session[0] == half_session[1]) & older_half);
+  end
+
+  // OLDEST UNISSUED FRAME OF EACH SESSION
+  always_comb begin
+    for (int s = 0; s < SESSIONS; s++) begin
+      if (in_half[s][0] & half_first[0]) begin
+        first_ref_mask[s] = half_ref_mask[0];
+        first_picture[s] = half_picture[0];
+      end else if (in_half[s][1]) begin
+        first_ref_mask[s] = half_ref_mask[1];
+        first_picture[s] = half_picture[1];
+      end else begin
+        first_ref_mask[s] = head_ref_mask[s];
+        first_picture[s] = head_picture[s];
+      end
+      first_valid[s] = staged[s] | head_valid[s];
+    end
+  end
+
+  // CANDIDATES
+  always_comb begin
+    for (int s = 0; s < SESSIONS; s++) begin
+      stageable[s] = head_valid[s] & session_enable[s] & ~session_error[s] & ~disable_pulse[s];
+      head_ready[s] = stageable[s] & ~staged[s] & ready[s];
+    end
+    for (int h = 0; h < 2; h++) begin
+      half_ready[h] = half_first[h] & ready[half_session[h]];
+      half_stopped[h] = disable_pulse[half_session[h]] | (read_error & (read_error_session == half_session[h]));
+      candidate[h] = half_named[h] & half_cmd_loaded[h] & records_loaded[h] & half_ready[h] & ~half_stopped[h];
+    end
+  end
+
+  round_robin_pick #(.WIDTH(SESSIONS), .INDEX_BITS(4)) u_ready_pick (
+    .request (head_ready),
+    .last    (turn_session),
+    .found   (ready_found),
+    .index   (ready_pick)
+  );
+
+  round_robin_pick #(.WIDTH(SESSIONS), .INDEX_BITS(4)) u_blocked_pick (
+    .request (stageable),
+    .last    (turn_session),
+    .found   (blocked_found),
+    .index   (blocked_pick)
+  );
+
+  // STAGING
+  // Readiness is one cycle behind an issue, so no staging decision is taken until it settles.
+  assign settle = issue_valid | issue_settle;
+  assign free_half = ~(~half_named[0] & ~cmd_wait[0]);
+  assign can_name = ((~half_named[0] & ~cmd_wait[0]) | (~half_named[1] & ~cmd_wait[1])) & ~settle & ~name_valid & ~evict_valid;
+  assign turn_limit = (time_slice[turn_session] == 4'd0) ? 4'd1 : time_slice[turn_session];
+  assign keep_turn = turn_valid & stageable[turn_session] & ready[turn_session] & (turn_count < turn_limit);
+  assign name_now = can_name & (keep_turn | ready_found | blocked_found);
+
+  always_comb begin
+    if (keep_turn) begin
+      name_pick = turn_session;
+    end else if (ready_found) begin
+      name_pick = ready_pick;
+    end else begin
+      name_pick = blocked_pick;
+    end
+  end
+
+  // GIVING WAY
+  // Both halves blocked while another session has a ready frame: the younger frame leaves.
+  assign evict_now = (&half_named) & ~half_ready[0] & ~half_ready[1] & (|head_ready) & ~settle & ~name_valid & ~evict_valid;
+  assign evict_half = ~older_half;
+
+  // SPLITTING
+  assign issue_now = sequencer_free & ~issue_valid & (|candidate);
+  assign issue_pick = (&candidate) ? older_half : candidate[1];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      drop_now[h] = half_named[h] & (half_stopped[h] | (evict_now & (evict_half == 1'(h))));
+    end
+  end
+
+  // HALF STATE
+  always_ff @(posedge clock) begin
+    for (int h = 0; h < 2; h++) begin
+      if (in_reset | drop_now[h] | (issue_now & (issue_pick == 1'(h)))) begin
+        half_named[h] <= 1'b0;
+      end else if (name_now & (free_half == 1'(h))) begin
+        half_named[h] <= 1'b1;
+      end
+
+      if (in_reset) begin
+        cmd_wait[h] <= 1'b0;
+      end else if (name_now & (free_half == 1'(h))) begin
+        cmd_wait[h] <= 1'b1;
+      end else if (stage_data_valid & (stage_data_half == 1'(h))) begin
+        cmd_wait[h] <= 1'b0;
+      end
+
+      if (in_reset | (name_now & (free_half == 1'(h)))) begin
+        half_cmd_loaded[h] <= 1'b0;
+      end else if (stage_data_valid & (stage_data_half == 1'(h)) & half_named[h]) begin
+        half_cmd_loaded[h] <= 1'b1;
+      end
+
+      if (in_reset | (name_now & (free_half == 1'(h)))) begin
+        records_loaded[h] <= 1'b0;
+      end else if (records_done[h] & half_named[h]) begin
+        records_loaded[h] <= 1'b1;
+      end
+
+      if (name_now & (free_half == 1'(h))) begin
+        half_session[h] <= name_pick;
+        half_ref_mask[h] <= head_ref_mask[name_pick];
+        half_picture[h] <= head_picture[name_pick];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      older_half <= 1'b0;
+    end else if (name_now) begin
+      older_half <= half_named[~free_half] ? ~free_half : free_half;
+    end
+  end
+
+  // TURN
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      turn_valid <= 1'b0;
+      turn_session <= 4'd0;
+      turn_count <= 4'd0;
+    end else if (name_now) begin
+      turn_valid <= 1'b1;
+      turn_session <= name_pick;
+      turn_count <= keep_turn ? turn_count + 4'd1 : 4'd1;
+    end else if (evict_now | disable_pulse[turn_session]) begin
+      turn_valid <= 1'b0;
+    end
+  end
+
+  // EVENTS
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      name_valid <= 1'b0;
+      evict_valid <= 1'b0;
+      issue_valid <= 1'b0;
+      issue_settle <= 1'b0;
+      half_drop <= 2'b00;
+    end else begin
+      name_valid <= name_now;
+      evict_valid <= evict_now;
+      issue_valid <= issue_now;
+      issue_settle <= issue_valid;
+      half_drop <= drop_now;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (name_now) begin
+      name_half <= free_half;
+      name_session <= name_pick;
+    end
+    if (evict_now) begin
+      evict_session <= half_session[evict_half];
+    end
+    if (issue_now) begin
+      issue_half <= issue_pick;
+      issue_session <= half_session[issue_pick];
+    end
+  end
+
+endmodule
