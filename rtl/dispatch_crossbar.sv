@@ -1,0 +1,332 @@
+// Work-item queue, spreading of items over the eight links and the link output registers.
+module dispatch_crossbar #(
+  parameter int SESSIONS = 16
+) (
+  input  logic                clock,
+  input  logic                in_reset,
+  input  logic                scan_en,
+
+  // ITEMS FROM THE SPLITTER
+  input  logic                item_valid,
+  input  logic [127:0]        item_data,
+  input  logic                item_broadcast,
+  input  logic                item_release,
+  input  logic [3:0]          item_session,
+  output logic [1:0]          item_space,
+
+  // LINKS
+  output logic [7:0]          work_valid,
+  input  logic [7:0]          work_ready,
+  output logic [1023:0]       work_data,
+
+  // FRAMES WHOSE SLICE ITEMS HAVE ALL LEFT
+  output logic                release_valid,
+  output logic [3:0]          release_session,
+  output logic [SESSIONS-1:0] release_pending
+);
+
+  // ITEM QUEUE
+  logic [2:0]        queue_valid;
+  logic [2:0][127:0] queue_data;
+  logic [2:0]        queue_broadcast;
+  logic [2:0]        queue_release;
+  logic [2:0][3:0]   queue_session;
+  logic [1:0]        queue_head;
+  logic [1:0]        queue_tail;
+  logic [1:0]        queue_count;
+  logic              pop;
+  logic [127:0]      head_data;
+  logic              head_broadcast;
+  logic              head_release;
+  logic [3:0]        head_session;
+
+  function automatic logic [1:0] next_index(input logic [1:0] index);
+    return (index == 2'd2) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  for (genvar i = 0; i < 3; i++) begin : g_queue
+    logic         entry_clock;
+    logic [127:0] data;
+    logic         broadcast;
+    logic         release_mark;
+    logic [3:0]   session;
+
+    clock_gate u_gate (
+      .clock       (clock),
+      .enable      (item_valid & (queue_tail == 2'(i))),
+      .scan_en     (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data <= item_data;
+      broadcast <= item_broadcast;
+      release_mark <= item_release;
+      session <= item_session;
+    end
+
+    assign queue_data[i] = data;
+    assign queue_broadcast[i] = broadcast;
+    assign queue_release[i] = release_mark;
+    assign queue_session[i] = session;
+  end
+
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      queue_valid <= 3'd0;
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
+      queue_count <= 2'd0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (item_valid & (queue_tail == 2'(i))) begin
+          queue_valid[i] <= 1'b1;
+        end else if (pop & (queue_head == 2'(i))) begin
+          queue_valid[i] <= 1'b0;
+        end
+      end
+      if (item_valid) begin
+        queue_tail <= next_index(queue_tail);
+      end
+      if (pop) begin
+        queue_head <= next_index(queue_head);
+      end
+      queue_count <= queue_count + 2'(item_valid) - 2'(pop);
+    end
+  end
+
+  assign head_data = queue_data[queue_head];
+  assign head_broadcast = queue_broadcast[queue_head];
+  assign head_release = queue_release[queue_head];
+  assign head_session = queue_session[queue_head];
+  assign item_space = 2'd3 - queue_count + 2'(pop);
+
+  // DISPATCH
+  // Each link has three places past the queue: its band register and two output entries.
+  logic [7:0][1:0] credit;
+  logic [7:0][1:0] credit_next;
+  logic [7:0]      has_credit;
+  logic [7:0]      returned;
+  logic [7:0]      sent;
+  logic            slice_found;
+  logic [2:0]      slice_pick;
+  logic [2:0]      last_link;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      has_credit[k] = credit[k] != 2'd0;
+    end
+  end
+
+  round_robin_pick #(.WIDTH(8), .INDEX_BITS(3)) u_link_pick (
+    .request (has_credit),
+    .last    (last_link),
+    .found   (slice_found),
+    .index   (slice_pick)
+  );
+
+  always_comb begin
+    if (~queue_valid[queue_head]) begin
+      sent = 8'd0;
+    end else if (head_broadcast) begin
+      sent = (&has_credit) ? 8'hFF : 8'd0;
+    end else begin
+      sent = slice_found ? (8'd1 << slice_pick) : 8'd0;
+    end
+    pop = |sent;
+    for (int k = 0; k < 8; k++) begin
+      credit_next[k] = credit[k] - 2'(sent[k]) + 2'(returned[k]);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      credit <= {8{2'd3}};
+      last_link <= 3'd0;
+    end else begin
+      credit <= credit_next;
+      if (pop & ~head_broadcast) begin
+        last_link <= slice_pick;
+      end
+    end
+  end
+
+  // BAND AND LINK REGISTERS
+  logic [7:0]        band_valid;
+  logic [7:0]        out_valid;
+  logic [7:0][127:0] out_data;
+  logic [7:0]        skid_valid;
+  logic [7:0]        taken;
+  logic [7:0]        move_in;
+  logic [7:0]        out_load;
+  logic [7:0]        skid_load;
+
+  assign work_valid = out_valid & {8{~in_reset}};
+  assign taken = work_valid & work_ready;
+
+  for (genvar k = 0; k < 8; k++) begin : g_link
+    logic         band_clock;
+    logic         out_clock;
+    logic         skid_clock;
+    logic [127:0] band;
+    logic [127:0] out;
+    logic [127:0] skid;
+
+    // The band register moves on only while the link has a free entry, judged without work_ready.
+    assign move_in[k] = band_valid[k] & ~(out_valid[k] & skid_valid[k]);
+    assign out_load[k] = (~out_valid[k] | taken[k]) & (skid_valid[k] | move_in[k]);
+    assign skid_load[k] = move_in[k] & out_valid[k] & (skid_valid[k] | ~taken[k]);
+
+    clock_gate u_band_gate (
+      .clock       (clock),
+      .enable      (sent[k]),
+      .scan_en     (scan_en),
+      .gated_clock (band_clock)
+    );
+
+    clock_gate u_out_gate (
+      .clock       (clock),
+      .enable      (out_load[k]),
+      .scan_en     (scan_en),
+      .gated_clock (out_clock)
+    );
+
+    clock_gate u_skid_gate (
+      .clock       (clock),
+      .enable      (skid_load[k]),
+      .scan_en     (scan_en),
+      .gated_clock (skid_clock)
+    );
+
+    always_ff @(posedge band_clock) begin
+      band <= head_data;
+    end
+
+    always_ff @(posedge out_clock) begin
+      out <= skid_valid[k] ? skid : band;
+    end
+
+    always_ff @(posedge skid_clock) begin
+      skid <= band;
+    end
+
+    assign out_data[k] = out;
+
+    always_ff @(posedge clock) begin
+      if (in_reset) begin
+        band_valid[k] <= 1'b0;
+        out_valid[k] <= 1'b0;
+        skid_valid[k] <= 1'b0;
+        returned[k] <= 1'b0;
+      end else begin
+        band_valid[k] <= sent[k] | (band_valid[k] & ~move_in[k]);
+        out_valid[k] <= out_load[k] | (out_valid[k] & ~taken[k]);
+        skid_valid[k] <= skid_load[k] | (skid_valid[k] & ~(~out_valid[k] | taken[k]));
+        returned[k] <= taken[k];
+      end
+    end
+
+    assign work_data[128*k +: 128] = out_data[k];
+  end
+
+  // RELEASE
+  // A frame is released once every link has passed the items it held when the last slice went out.
+  logic [7:0]            frame_on_link;
+  logic [2:0]            pending_valid;
+  logic [2:0][3:0]       pending_session;
+  logic [2:0][7:0][1:0]  pending_count;
+  logic [2:0][7:0][1:0]  count_after;
+  logic [2:0]            next_valid;
+  logic [2:0][3:0]       next_session;
+  logic [2:0][7:0][1:0]  next_count;
+  logic [7:0][1:0]       new_count;
+  logic                  head_done;
+  logic                  create;
+  logic                  placed;
+
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      frame_on_link <= 8'd0;
+    end else if (pop & head_broadcast) begin
+      frame_on_link <= 8'd0;
+    end else begin
+      frame_on_link <= frame_on_link | sent;
+    end
+  end
+
+  assign create = pop & head_release;
+  assign head_done = pending_valid[0] & (pending_count[0] == 16'd0);
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      new_count[k] = (frame_on_link[k] | sent[k]) ? 2'd3 - credit_next[k] : 2'd0;
+    end
+    for (int e = 0; e < 3; e++) begin
+      for (int k = 0; k < 8; k++) begin
+        count_after[e][k] = pending_count[e][k] - 2'(returned[k] & (pending_count[e][k] != 2'd0));
+      end
+    end
+
+    // shift out the released head
+    for (int e = 0; e < 3; e++) begin
+      if (head_done) begin
+        next_valid[e] = (e < 2) ? pending_valid[(e + 1) % 3] : 1'b0;
+        next_session[e] = pending_session[(e + 1) % 3];
+        next_count[e] = count_after[(e + 1) % 3];
+      end else begin
+        next_valid[e] = pending_valid[e];
+        next_session[e] = pending_session[e];
+        next_count[e] = count_after[e];
+      end
+    end
+
+    // append the new frame
+    placed = 1'b0;
+    for (int e = 0; e < 3; e++) begin
+      if (create & ~placed & ~next_valid[e]) begin
+        next_valid[e] = 1'b1;
+        next_session[e] = head_session;
+        next_count[e] = new_count;
+        placed = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      pending_valid <= 3'd0;
+    end else begin
+      pending_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    pending_session <= next_session;
+    pending_count <= next_count;
+  end
+
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= head_done;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (head_done) begin
+      release_session <= pending_session[0];
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SESSIONS; s++) begin
+      release_pending[s] = 1'b0;
+      for (int e = 0; e < 3; e++) begin
+        release_pending[s] = release_pending[s] | (pending_valid[e] & (pending_session[e] == 4'(s)));
+      end
+      release_pending[s] = release_pending[s] | (release_valid & (release_session == 4'(s)));
+    end
+  end
+
+endmodule
