@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+load_design scan
+
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+save_stage global
+
+check_constrained
+check_macros
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+save_stage place
+
+# REPORTS
+source [file join [file dirname [info script]] report.tcl]
+report_stage place

@@ -1,0 +1,88 @@
+# Timing, area and the long paths by unit after a stage. The figures also
+# go to NAME.metrics, one "key value" a line, for the run table.
+
+proc unit_of {pin} {
+  if {[regexp {^\\?([A-Za-z0-9_]+)[./]} $pin -> unit] && [string match u_* $unit]} {
+    return $unit
+  }
+  return top
+}
+
+proc report_stage {name} {
+  set reports $::env(RESULTS_DIR)/reports
+  file mkdir $reports
+  set block [ord::get_db_block]
+
+  # TIMING
+  estimate_parasitics -placement
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+    -digits 1 > $reports/$name.setup.rpt
+  report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/$name.hold.rpt
+  set setup_wns [sta::worst_slack_cmd max]
+  set setup_tns [sta::total_negative_slack_cmd max]
+  set hold_wns [sta::worst_slack_cmd min]
+  set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+
+  # PATHS BY UNIT
+  set units [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_full_name [$path_end pin]]
+    set start [get_full_name [lindex [[$path_end path] pins] end]]
+    set key "[unit_of $start] -> [unit_of $end]"
+    set slack [$path_end slack]
+    if {![dict exists $units $key]} {
+      dict set units $key [list 0 $slack $start $end]
+    }
+    lassign [dict get $units $key] count worst
+    if {$slack < $worst} {
+      dict set units $key [list [incr count] $slack $start $end]
+    } else {
+      dict set units $key [lreplace [dict get $units $key] 0 0 [incr count]]
+    }
+  }
+  set file [open $reports/$name.units.rpt w]
+  puts $file [format "%-50s %6s %9s  %s" "start unit -> end unit" ends "worst ps" "worst path"]
+  foreach {key value} [lsort -stride 2 -real -index {1 1} $units] {
+    lassign $value count worst start end
+    puts $file [format "%-50s %6d %9.1f  %s -> %s" $key $count [expr {$worst * 1e12}] $start $end]
+  }
+  close $file
+
+  # AREA
+  set cell_area 0.0
+  set macro_area 0.0
+  set slvt 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE"} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+  set metrics [open $::env(RESULTS_DIR)/$name.metrics w]
+  foreach {key value} [list \
+      stage $name \
+      setup_wns_ps [format %.1f [expr {$setup_wns * 1e12}]] \
+      setup_tns_ps [format %.1f [expr {$setup_tns * 1e12}]] \
+      setup_failing_ends $failing \
+      hold_wns_ps [format %.1f [expr {$hold_wns * 1e12}]] \
+      cells $cells \
+      cell_area_um2 [format %.1f $cell_area] \
+      utilization_pct [format %.1f $utilization] \
+      slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]] {
+    puts $metrics "$key $value"
+    puts [format "%-20s %s" $key $value]
+  }
+  close $metrics
+}

@@ -1,0 +1,63 @@
+# A value given in the environment wins over the one written here.
+proc setting {name value} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) [regsub -all {\$\{(\w+)\}} $value {$::env(\1)}]
+    set ::env($name) [subst -nobackslashes -nocommands $::env($name)]
+  }
+}
+
+# SETUP
+setting DESIGN_NAME        vfe
+setting PLATFORM_DIR       {${FLOW_HOME}/platforms/asap7}
+setting NETLIST            build/synth/vfe.v
+setting SDC_FILE           constraints/vfe.sdc
+setting RESULTS_DIR        build/layout
+setting VT_FLAVORS         {R L SL}
+setting MACRO_MASTERS      {fakeram_256x128 fakeram_256x64}
+setting MACRO_VIEWS_DIR    build/views
+setting OCV_DERATE         0.05
+setting MACRO_DERATE       0.10
+setting DONT_USE_CELLS     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+setting MIN_ROUTING_LAYER  M2
+setting MAX_ROUTING_LAYER  M7
+setting MIN_CLK_ROUTING_LAYER M4
+
+# FLOORPLAN
+setting CORE_UTILIZATION   52
+setting CORE_ASPECT_RATIO  0.25
+setting CORE_MARGIN        2.16
+setting MACRO_HALO         {1.08 1.08}
+setting COLUMN_HEIGHT      84.24
+setting NORTH_BAND_MIN     12.0
+setting PLACED_UTILIZATION_MAX 62
+setting CHANNEL_WIDTH      6.48
+setting ZONE_SHARES        {0.28 0.64 0.08}
+setting COMMAND_MACROS     {u_command_buffer.*}
+setting DESCRIPTOR_MACROS  {u_descriptor_table.*}
+setting SLICE_MACROS       {u_slice_buffer.*}
+setting TAP_DISTANCE       25
+
+# PINS
+setting IO_PLACER_H        M4
+setting IO_PLACER_V        M5
+setting NORTH_PINS         {work_valid work_ready work_data cpl_valid cpl_ready cpl_data}
+setting SOUTH_PINS         {axi_*}
+setting WEST_PINS          {reg_* core_clk reg_clk core_rst_n reg_rst_n scan_* test_mode}
+
+# POWER GRID
+setting PDN_STRAP_PITCH    5.4
+setting PDN_MESH_PITCH     21.6
+setting PDN_MESH_WIDTH     1.6
+setting PDN_M7_WIDTH       0.544
+setting M8_RESISTANCE      8.4e-3
+setting M9_RESISTANCE      8.9e-3
+
+# SCAN
+setting SCAN_SWAP          {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3 DFFLQx4 SDFLx4}
+setting SCAN_EXCLUDE       {u_core_reset.* u_reg_reset.* *_sync.first_stage*}
+setting SCAN_ENABLE_PORT   scan_en
+setting SCAN_CHAINS        12
+
+# PLACE
+setting PLACE_DENSITY      0.62
+setting PLACE_SEED         1

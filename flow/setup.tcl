@@ -1,0 +1,129 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+file mkdir $results
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+
+# LIBRARIES
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor $::env(VT_FLAVORS) {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach master $::env(MACRO_MASTERS) {
+  read_lef $platform/lef/$master.lef
+}
+
+foreach flavor $::env(VT_FLAVORS) {
+  foreach group {AO_ OA_ SIMPLE_ INVBUF_ SEQ_} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}${flavor}VT_SS_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+foreach master $::env(MACRO_MASTERS) {
+  read_liberty $::env(MACRO_VIEWS_DIR)/$master.lib
+}
+
+# Reads the netlist or a stage's database, then the constraints.
+proc load_design {source} {
+  global platform
+  if {$source eq "netlist"} {
+    read_verilog $::env(NETLIST)
+    link_design $::env(DESIGN_NAME)
+  } else {
+    read_db $::env(RESULTS_DIR)/$source.odb
+  }
+  read_constraints $::env(SDC_FILE)
+
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance $::env(M8_RESISTANCE) -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance $::env(M9_RESISTANCE) -capacitance 1e-10
+  set_layers
+
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  # OCV
+  set_timing_derate -early [expr {1.0 - $::env(OCV_DERATE)}]
+  set_timing_derate -late [expr {1.0 + $::env(OCV_DERATE)}]
+  foreach master $::env(MACRO_MASTERS) {
+    set_timing_derate -cell_delay -early [expr {1.0 - $::env(MACRO_DERATE)}] [get_lib_cells */$master]
+    set_timing_derate -cell_delay -late [expr {1.0 + $::env(MACRO_DERATE)}] [get_lib_cells */$master]
+  }
+}
+
+# Routing layers need the tracks, which the floorplan makes.
+proc set_layers {} {
+  if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+}
+
+# A pattern in the constraints that names no object stops the run. The
+# object queries are wrapped while the file is read, pattern by pattern.
+proc read_constraints {file} {
+  global sdc_misses
+  set sdc_misses {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::sdc_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      global sdc_misses
+      set found [sdc_QUERY {*}$args]
+      if {"-of_objects" ni $args} {
+        set options {}
+        set patterns {}
+        for {set i 0} {$i < [llength $args]} {incr i} {
+          set word [lindex $args $i]
+          if {$word in {-filter -hsc}} {
+            lappend options $word [lindex $args [incr i]]
+          } elseif {[string match -* $word]} {
+            lappend options $word
+          } else {
+            lappend patterns {*}$word
+          }
+        }
+        if {"-quiet" ni $options} {
+          foreach pattern $patterns {
+            if {[llength [sdc_QUERY -quiet {*}$options $pattern]] == 0} {
+              lappend sdc_misses "QUERY $pattern"
+            }
+          }
+        }
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::sdc_$query ::$query
+  }
+  if {$failed} {
+    error $message
+  }
+  if {[llength $sdc_misses] > 0} {
+    foreach miss $sdc_misses {
+      puts "Constraint matches nothing: $miss"
+    }
+    error "[llength $sdc_misses] constraint queries in $file match nothing"
+  }
+}
+
+# Writes the database for the next stage and a DEF for other tools.
+proc save_stage {name} {
+  write_db $::env(RESULTS_DIR)/$name.odb
+  write_def $::env(RESULTS_DIR)/$name.def
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
