@@ -1,0 +1,64 @@
+# LAYOUT
+# Floorplan, pins, power grid, scan swap and placement. Each stage is run
+# again when the content of one of its inputs changes, not its date: the
+# .sum file beside a stage's database holds the sums of its inputs and is
+# rewritten only when they differ.
+
+LAYOUT_DIR      ?= build/layout/vfe
+LAYOUT_THREADS  ?= 4
+LAYOUT_NETLIST  ?= build/synth/vfe.v
+LAYOUT_SDC      ?= constraints/vfe.sdc
+LAYOUT_VIEWS    ?= build/views
+OPENROAD_EXE    ?= openroad
+PYTHON          ?= python3
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+
+LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) MACRO_VIEWS_DIR=$(LAYOUT_VIEWS) \
+  RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# STAGES
+# layout_stage NAME, script inputs, data inputs
+define layout_stage
+$(LAYOUT_DIR)/$(1).sum: $(LAYOUT_COMMON) $(2) $(3) layout-force
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(filter-out layout-force,$$^); echo '$$(LAYOUT_ENV)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
+	@echo "layout: $(1)"
+	@$$(LAYOUT_ENV) $$(OPENROAD_EXE) -exit -no_init flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+	  || { tail -40 $(LAYOUT_DIR)/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/$(1).log"; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(LAYOUT_NETLIST) $(LAYOUT_SDC) \
+  $(LAYOUT_VIEWS)/fakeram_256x128.lib $(LAYOUT_VIEWS)/fakeram_256x64.lib))
+$(eval $(call layout_stage,pins,flow/pins.tcl,$(LAYOUT_DIR)/floorplan.odb))
+$(eval $(call layout_stage,pdn,flow/pdn.tcl,$(LAYOUT_DIR)/pins.odb))
+$(eval $(call layout_stage,scan,flow/scan.tcl,$(LAYOUT_DIR)/pdn.odb))
+$(eval $(call layout_stage,place,flow/place.tcl flow/checks.tcl flow/report.tcl,$(LAYOUT_DIR)/scan.odb))
+
+# CHECKS AND PICTURE
+$(LAYOUT_DIR)/place.check: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.py scripts/layout_def.py
+	$(LAYOUT_ENV) $(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/place.def --floorplan $(LAYOUT_DIR)/floorplan.def \
+	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb scripts/layout_picture.py scripts/layout_def.py
+	$(PYTHON) scripts/layout_picture.py $(LAYOUT_DIR)/place.def $@ $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
+
+.PHONY: floorplan place layout-ci layout-test layout-clean layout-force
+floorplan: $(LAYOUT_DIR)/scan.odb
+place: $(LAYOUT_DIR)/place.check $(LAYOUT_DIR)/place.png
+
+layout-test:
+	$(PYTHON) -m pytest -q tests/floorplan
+
+layout-ci: place layout-test
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)
