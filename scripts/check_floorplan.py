@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_def import UPRIGHT, footprint, read_def, read_lef_sizes  # noqa: E402
+
+# Signal routing stays on M1 to M7, which is the specification's target.
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
+
+
+def read_settings(path):
+    """The flow settings as the flow sees them: the file, then the environment."""
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^setting\s+(\w+)\s+(.*?)\s*$", line)
+            if not match:
+                continue
+            name, value = match.groups()
+            if value.startswith("{") and value.endswith("}"):
+                value = value[1:-1]
+            values[name] = re.sub(r"\$\{(\w+)\}", lambda found: os.environ.get(found.group(1), ""), value)
+    for name in values:
+        if name in os.environ:
+            values[name] = os.environ[name]
+    return values
+
+
+def matches(name, patterns):
+    plain = name.replace("\\", "")
+    return any(fnmatch.fnmatchcase(plain, pattern) or fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, title, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {title}: {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def overlap(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--floorplan", help="DEF of the floorplan, before scan and repairs")
+    parser.add_argument("--settings", default=SETTINGS)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    design = read_def(args.def_file)
+    sizes = read_lef_sizes(args.lef)
+    result = Checker()
+
+    missing = sorted({component.master for component in design.components} - set(sizes))
+    if missing:
+        result.check("cell sizes", False, f"no LEF for {', '.join(missing[:5])}")
+        return 1
+    if not design.rows:
+        result.check("rows", False, "the DEF has no rows")
+        return 1
+
+    die_x0, die_y0, die_x1, die_y1 = design.die
+    core = (min(row[0] for row in design.rows), min(row[1] for row in design.rows),
+            max(row[2] for row in design.rows), max(row[1] for row in design.rows))
+    row_height = sorted({round(b[1] - a[1], 4) for a, b in zip(sorted(design.rows, key=lambda r: r[1]),
+                                                             sorted(design.rows, key=lambda r: r[1])[1:])
+                         if b[1] > a[1]})[0]
+    core = (core[0], core[1], core[2], core[3] + row_height)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macros = [component for component in design.components if sizes[component.master][2] == "BLOCK"]
+    cells = [component for component in design.components
+             if sizes[component.master][2] == "CORE" and not component.master.startswith("TAPCELL")]
+
+    # OUTLINE AND UTILIZATION
+    ratio = (die_x1 - die_x0) / (die_y1 - die_y0)
+    wanted_ratio = 1.0 / float(settings["CORE_ASPECT_RATIO"])
+    result.check("aspect ratio", abs(ratio - wanted_ratio) <= 0.05 * wanted_ratio,
+                 f"die {die_x1 - die_x0:.2f} x {die_y1 - die_y0:.2f} um, {ratio:.2f}:1 against {wanted_ratio:.0f}:1")
+    placed = [component for component in design.components if component.status == "UNPLACED"]
+    result.check("placement", not placed, f"{len(placed)} unplaced components")
+    cell_area = sum(sizes[c.master][0] * sizes[c.master][1] for c in cells)
+    macro_area = sum(sizes[c.master][0] * sizes[c.master][1] for c in macros)
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    limit = float(settings["PLACED_UTILIZATION_MAX"])
+    result.check("utilization", utilization <= limit,
+                 f"{utilization:.1f}% of the core ({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros), "
+                 f"at most {limit:.0f}%")
+
+    if args.floorplan:
+        start = read_def(args.floorplan)
+        start_area = sum(sizes[c.master][0] * sizes[c.master][1] for c in start.components
+                         if sizes[c.master][2] in ("CORE", "BLOCK") and not c.master.startswith("TAPCELL"))
+        start_utilization = 100.0 * start_area / core_area
+        wanted = float(settings["CORE_UTILIZATION"])
+        result.check("starting utilization", abs(start_utilization - wanted) <= 0.5,
+                     f"{start_utilization:.1f}% of the core at the floorplan, {wanted:.0f}% wanted")
+
+    # MACROS
+    halo_x, halo_y = (float(value) for value in settings["MACRO_HALO"].split())
+    groups = {
+        "command": (settings["COMMAND_MACROS"].split(), "fakeram_256x128", 4),
+        "descriptor": (settings["DESCRIPTOR_MACROS"].split(), "fakeram_256x64", 2),
+        "slice": (settings["SLICE_MACROS"].split(), "fakeram_256x64", 8),
+    }
+    members = {}
+    for group, (patterns, master, count) in groups.items():
+        members[group] = [m for m in macros if m.master == master and matches(m.name, patterns)]
+        result.check(f"{group} macros", len(members[group]) == count,
+                     f"{len(members[group])} of {master} found, {count} expected")
+    result.check("macro count", len(macros) == 14, f"{len(macros)} macros, 14 expected")
+
+    turned = [f"{m.name} {m.orient}" for m in macros if m.orient not in UPRIGHT]
+    result.check("macro orientation", not turned, "all R0, R180, MX or MY" if not turned else ", ".join(turned))
+    loose = [m.name for m in macros if m.status not in ("FIXED", "COVER")]
+    result.check("macros fixed", not loose, f"{len(loose)} macros not fixed")
+    outside = [m.name for m in macros if not (core[0] - 1e-6 <= footprint(m, sizes)[0]
+                                               and footprint(m, sizes)[2] <= core[2] + 1e-6
+                                               and core[1] - 1e-6 <= footprint(m, sizes)[1]
+                                               and footprint(m, sizes)[3] <= core[3] + 1e-6)]
+    result.check("macros in the core", not outside, ", ".join(outside) or "all inside")
+
+    # Pins face the channel that holds their logic: east for the command
+    # buffer and descriptor table west of the centre, west for the slice buffer.
+    centre = (die_x0 + die_x1) / 2.0
+    wrong_side = []
+    for group, facing in (("command", "east"), ("descriptor", "east"), ("slice", "west")):
+        for macro in members[group]:
+            box = footprint(macro, sizes)
+            pins_east = macro.orient in ("FN", "S")
+            west_of_centre = box[2] <= centre
+            if pins_east != (facing == "east") or west_of_centre != (facing == "east"):
+                wrong_side.append(f"{macro.name} {macro.orient} at x {box[0]:.1f}")
+    result.check("macro pins face their logic", not wrong_side, ", ".join(wrong_side) or
+                 "command and descriptor macros west of the centre facing east, slice macros east facing west")
+
+    columns = sorted({round(m.x, 3) for m in macros})
+    result.check("macro columns", len(columns) == 9, f"{len(columns)} columns, 9 expected")
+    if len(members["slice"]) == 8:
+        ordered = sorted(members["slice"], key=lambda m: [int(n) for n in re.findall(r"\d+", m.name)])
+        split = [f"{ordered[lane].name}" for lane in range(4) if abs(ordered[lane].x - ordered[lane + 4].x) > 1e-6]
+        result.check("slice lanes", not split, "macros j and j+4 share a column" if not split else
+                     "not in one column with their other half: " + ", ".join(split))
+    if len(members["descriptor"]) == 2:
+        pair = members["descriptor"]
+        result.check("descriptor column", abs(pair[0].x - pair[1].x) < 1e-6, "both descriptor macros in one column")
+
+    # HALOS
+    halos = [(b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y)
+             for b in (footprint(m, sizes) for m in macros)]
+    intruders = []
+    for cell in cells:
+        box = footprint(cell, sizes)
+        for halo in halos:
+            if overlap(box, halo):
+                intruders.append(cell.name)
+                break
+    result.check("macro halos", not intruders,
+                 f"no cell within {halo_x} x {halo_y} um of a macro" if not intruders else
+                 f"{len(intruders)} cells in a halo, such as {intruders[0]}")
+
+    # NORTH BAND
+    column_top = max(footprint(m, sizes)[3] for m in macros) if macros else core[1]
+    band = core[3] - column_top - halo_y
+    band_minimum = float(settings["NORTH_BAND_MIN"])
+    result.check("north band", band >= band_minimum - 1e-6,
+                 f"{band:.2f} um above the macro columns and their halo, at least {band_minimum:.2f} um")
+
+    # PINS
+    signal_pins = [pin for pin in design.pins if not pin.special]
+    unplaced = [pin.name for pin in signal_pins if pin.layer == ""]
+    result.check("pins placed", not unplaced, f"{len(unplaced)} of {len(signal_pins)} ports without a place")
+
+    def side(pin):
+        distances = {"west": pin.x - die_x0, "east": die_x1 - pin.x, "south": pin.y - die_y0,
+                     "north": die_y1 - pin.y}
+        return min(distances, key=distances.get)
+
+    north_buses = settings["NORTH_PINS"].split()
+    misplaced = []
+    for pin in signal_pins:
+        if pin.layer == "":
+            continue
+        bus, _, bit = pin.name.partition("[")
+        where = side(pin)
+        if bus in north_buses:
+            bit = int(bit.rstrip("]"))
+            link = bit // 128 if bus == "work_data" else bit // 32 if bus == "cpl_data" else bit
+            eighth = (die_x1 - die_x0) / 8.0
+            if where != "north" or not (link * eighth <= pin.x - die_x0 <= (link + 1) * eighth):
+                misplaced.append(f"{pin.name} ({where}, x {pin.x:.1f}) outside link {link}'s eighth")
+        elif matches(pin.name, settings["SOUTH_PINS"].split()):
+            third = (die_x1 - die_x0) / 3.0
+            if where != "south" or not (third <= pin.x - die_x0 <= 2 * third):
+                misplaced.append(f"{pin.name} ({where}, x {pin.x:.1f}) outside the middle third of the south edge")
+        elif matches(bus, settings["WEST_PINS"].split()):
+            if where != "west":
+                misplaced.append(f"{pin.name} on the {where} edge")
+        else:
+            misplaced.append(f"{pin.name} belongs to no edge")
+    result.check("pin sides and link order", not misplaced,
+                 "north links in order, AXI in the middle third, the rest on the west" if not misplaced else
+                 f"{len(misplaced)} pins, such as {misplaced[0]}")
+
+    # ROUTING LAYERS
+    layers = [settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"], settings["MIN_CLK_ROUTING_LAYER"]]
+    result.check("routing layers", all(layer in SIGNAL_LAYERS for layer in layers),
+                 f"signals {layers[0]} to {layers[1]}, clocks from {layers[2]}, within M1 to M7")
+    high = [pin.name for pin in signal_pins if pin.layer and pin.layer not in SIGNAL_LAYERS]
+    result.check("pin layers", not high, "every signal pin on M1 to M7" if not high else ", ".join(high[:5]))
+
+    # SCAN
+    excluded = settings["SCAN_EXCLUDE"].split()
+    flops = [c for c in cells if re.match(r"^(DFF|SDF|ASYNC_DFF)", c.master)]
+    plain = [c for c in flops if not c.master.startswith("SDF")]
+    unexplained = [c.name for c in plain if not matches(c.name, excluded)]
+    result.check("scan flops", not unexplained and flops,
+                 f"{len(flops) - len(plain)} of {len(flops)} flops scanned, {len(plain)} kept out by SCAN_EXCLUDE"
+                 if not unexplained else f"{len(unexplained)} flops neither scanned nor excluded, "
+                                         f"such as {unexplained[0]}")
+
+    print(f"{result.failures} checks failed" if result.failures else "floorplan checks passed")
+    return 1 if result.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
