@@ -86,8 +86,8 @@ module session_scheduler #(
       end
       staged[s] = |in_half[s];
     end
-    half_first[0] = ~(half_named[1] & (half_session[1] == half_session[0]) & ~older_half);
-    half_first[1] = ~(half_named[0] & (half_session[0] == half_session[1]) & older_half);
+    half_first[0] = ~(half_named[1] & (half_session[1] == half_session[0]) & older_half);
+    half_first[1] = ~(half_named[0] & (half_session[0] == half_session[1]) & ~older_half);
   end
 
   // OLDEST UNISSUED FRAME OF EACH SESSION
