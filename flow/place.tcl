@@ -6,7 +6,7 @@ set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 save_stage global
 
 check_constrained
@@ -20,6 +20,12 @@ optimize_mirroring
 check_placement -verbose
 check_supplies
 save_stage place
+
+# ROUTABILITY
+# A global route on the placed cells, kept out of the saved stage, gives
+# the overflow that detailed routing will meet.
+file delete -force $reports/place.congestion.rpt
+global_route -allow_congestion -congestion_report_file $reports/place.congestion.rpt
 
 # REPORTS
 source [file join [file dirname [info script]] report.tcl]

@@ -70,6 +70,14 @@ proc report_stage {name} {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
+  # A congestion report is written only where the route overflows.
+  set overflow 0
+  if {[file exists $reports/$name.congestion.rpt]} {
+    set file [open $reports/$name.congestion.rpt]
+    set overflow [regexp -all {<item>} [read $file]]
+    close $file
+  }
+
   set metrics [open $::env(RESULTS_DIR)/$name.metrics w]
   foreach {key value} [list \
       stage $name \
@@ -77,6 +85,7 @@ proc report_stage {name} {
       setup_tns_ps [format %.1f [expr {$setup_tns * 1e12}]] \
       setup_failing_ends $failing \
       hold_wns_ps [format %.1f [expr {$hold_wns * 1e12}]] \
+      overflow $overflow \
       cells $cells \
       cell_area_um2 [format %.1f $cell_area] \
       utilization_pct [format %.1f $utilization] \

@@ -4,65 +4,12 @@ load_design pdn
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc clock_root {net} {
-  while {$net ne "NULL" && $net ne ""} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL"} {
-      return [$inst getName]
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-# Follows a D input back through buffers and inverters to the register or
-# port that drives it.
-proc data_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return [list port [$net getName]]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(INV|BUF|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-      continue
-    }
-    set clock [$inst findITerm CLK]
-    if {$clock ne "NULL"} {
-      return [list register [clock_root [$clock getNet]]]
-    }
-    return [list logic {}]
-  }
-  return [list none {}]
-}
-
 # SWAP
-# Every flop with a scan twin is replaced, but for the first stage of a
-# crossing synchronizer (by name, or found from a register of another clock
-# driving its D directly) and reset synchronizers, whose flops have an
-# asynchronous reset and no twin. SDFH has QN alone: a flop that had Q gets
-# an inverter behind the new QN so that every net keeps its polarity.
+# Every flop with a scan twin is replaced, but for the first stages of the
+# crossing synchronizers, named in SCAN_EXCLUDE. The reset synchronizers'
+# flops have an asynchronous reset and no twin. SDFH has QN alone: a flop
+# that had Q gets an inverter behind the new QN so that every net keeps its
+# polarity.
 set swap [dict create {*}$::env(SCAN_SWAP)]
 set scan_enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 if {$scan_enable eq "NULL"} {
@@ -86,11 +33,6 @@ foreach inst [$block getInsts] {
     if {[string match $pattern $name]} {
       set excluded 1
     }
-  }
-  lassign [data_source [$inst findITerm D]] kind source_clock
-  set own_clock [clock_root [[$inst findITerm CLK] getNet]]
-  if {$kind eq "register" && $source_clock ne $own_clock} {
-    set excluded 1
   }
   if {$excluded} {
     lappend kept $name

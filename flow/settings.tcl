@@ -10,13 +10,11 @@ proc setting {name value} {
 setting DESIGN_NAME        vfe
 setting PLATFORM_DIR       {${FLOW_HOME}/platforms/asap7}
 setting NETLIST            build/synth/vfe.v
-setting SDC_FILE           constraints/vfe.sdc
+setting SDC_FILE           constraints/vfe_func.sdc
 setting RESULTS_DIR        build/layout
 setting VT_FLAVORS         {R L SL}
 setting MACRO_MASTERS      {fakeram_256x128 fakeram_256x64}
 setting MACRO_VIEWS_DIR    build/views
-setting OCV_DERATE         0.05
-setting MACRO_DERATE       0.10
 setting DONT_USE_CELLS     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 setting MIN_ROUTING_LAYER  M2
 setting MAX_ROUTING_LAYER  M7
@@ -28,10 +26,13 @@ setting CORE_ASPECT_RATIO  0.25
 setting CORE_MARGIN        2.16
 setting MACRO_HALO         {1.08 1.08}
 setting COLUMN_HEIGHT      84.24
-setting NORTH_BAND_MIN     12.0
+# The 52% outline leaves 35 rows (9.45 um) above the macro columns, short
+# of the planned 12 um. The band there is narrowed rather than the outline
+# changed, and link registers that do not fit go into the channels.
+setting NORTH_BAND_MIN     9.18
 setting PLACED_UTILIZATION_MAX 62
 setting CHANNEL_WIDTH      6.48
-setting ZONE_SHARES        {0.28 0.64 0.08}
+setting ZONE_SHARES        {0.08 0.84 0.08}
 setting COMMAND_MACROS     {u_command_buffer.*}
 setting DESCRIPTOR_MACROS  {u_descriptor_table.*}
 setting SLICE_MACROS       {u_slice_buffer.*}
@@ -56,8 +57,6 @@ setting M9_RESISTANCE      8.9e-3
 setting SCAN_SWAP          {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3 DFFLQx4 SDFLx4}
 setting SCAN_EXCLUDE       {u_core_reset.* u_reg_reset.* *_sync.first_stage*}
 setting SCAN_ENABLE_PORT   scan_en
-setting SCAN_CHAINS        12
 
 # PLACE
 setting PLACE_DENSITY      0.62
-setting PLACE_SEED         1

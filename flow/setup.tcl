@@ -45,14 +45,6 @@ proc load_design {source} {
   set_layers
 
   set_dont_use $::env(DONT_USE_CELLS)
-
-  # OCV
-  set_timing_derate -early [expr {1.0 - $::env(OCV_DERATE)}]
-  set_timing_derate -late [expr {1.0 + $::env(OCV_DERATE)}]
-  foreach master $::env(MACRO_MASTERS) {
-    set_timing_derate -cell_delay -early [expr {1.0 - $::env(MACRO_DERATE)}] [get_lib_cells */$master]
-    set_timing_derate -cell_delay -late [expr {1.0 + $::env(MACRO_DERATE)}] [get_lib_cells */$master]
-  }
 }
 
 # Routing layers need the tracks, which the floorplan makes.

@@ -7,7 +7,7 @@
 LAYOUT_DIR      ?= build/layout/vfe
 LAYOUT_THREADS  ?= 4
 LAYOUT_NETLIST  ?= build/synth/vfe.v
-LAYOUT_SDC      ?= constraints/vfe.sdc
+LAYOUT_SDC      ?= constraints/vfe_func.sdc
 LAYOUT_VIEWS    ?= build/views
 OPENROAD_EXE    ?= openroad
 PYTHON          ?= python3
@@ -16,6 +16,9 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) MACRO_VIEWS_DIR=$(LAYOUT_VIEWS) \
   RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl
+# A setting given to make or in the environment counts as an input too.
+LAYOUT_SETTINGS = $(shell sed -n 's/^setting \([A-Z0-9_]*\) .*/\1/p' flow/settings.tcl)
+LAYOUT_OVERRIDES = $(foreach name,$(LAYOUT_SETTINGS),$(if $(filter environment command%,$(origin $(name))),$(name)=$($(name))))
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -25,7 +28,7 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 define layout_stage
 $(LAYOUT_DIR)/$(1).sum: $(LAYOUT_COMMON) $(2) $(3) layout-force
 	@mkdir -p $$(@D)
-	@{ sha256sum $$(filter-out layout-force,$$^); echo '$$(LAYOUT_ENV)'; } > $$@.new
+	@{ sha256sum $$(filter-out layout-force,$$^); echo '$$(LAYOUT_ENV) $$(strip $$(LAYOUT_OVERRIDES))'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
