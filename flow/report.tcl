@@ -2,8 +2,11 @@
 # go to NAME.metrics, one "key value" a line, for the run table.
 
 proc unit_of {pin} {
-  if {[regexp {^\\?([A-Za-z0-9_]+)[./]} $pin -> unit] && [string match u_* $unit]} {
+  if {[regexp {^\\?(u_[A-Za-z0-9_]+)\.} $pin -> unit]} {
     return $unit
+  }
+  if {[string first / $pin] < 0} {
+    return port
   }
   return top
 }
@@ -24,10 +27,12 @@ proc report_stage {name} {
   set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 
   # PATHS BY UNIT
+  # The 2,000 latest ends, counted by the units where their paths start and end.
   set units [dict create]
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+  foreach path_end [lrange $ends 0 1999] {
     set end [get_full_name [$path_end pin]]
-    set start [get_full_name [lindex [[$path_end path] pins] end]]
+    set start [get_full_name [[[$path_end path] start_path] pin]]
     set key "[unit_of $start] -> [unit_of $end]"
     set slack [$path_end slack]
     if {![dict exists $units $key]} {
