@@ -1,0 +1,193 @@
+Floorplan and placement
+=======================
+
+Libeccio-VFE is laid out as one flat strip, four times as wide as it is high,
+with the decode core row to the north and the memory fabric to the south. The
+14 SRAM macros stand in nine columns on the south edge, the link registers run
+along the north edge, and the logic fills the centre and the channels between
+the columns. This page derives the outline, the columns, the pins and the
+power grid as the layout scripts in ``flow/`` build them, with the figures of
+the latest synthesis of the RTL. The targets themselves are those of the
+specification (Floorplan, Power and Test).
+
+.. figure:: floorplan.png
+
+   Placed cells (blue), macros (grey) with their pin edges (orange) and the
+   ports (red), from a synthesis of the current RTL at 16 sessions.
+
+Outline
+-------
+
+The outline follows from the synthesized netlist: its cells and macros at 52%
+utilization give the core area, and the die, which is the core with a margin
+of 2.16 um (8 rows) on every side, is 4:1. The margin is a multiple of both
+the row height (0.27 um) and the M4 track pitch (0.048 um), so that the rows
+line up with the M2 tracks and the macro pins on M4 lie on track.
+
+==================================  ==================  ======================
+item                                value               from
+==================================  ==================  ======================
+synthesized cells                   6,709 um2           16 sessions (estimate)
+macros                              12,640 um2          4 x 1,404 + 10 x 702
+core area                           37,210 um2          (6,709 + 12,640) / 0.52
+die                                 396.95 x 99.09 um   4:1 with the margin
+core                                392.63 x 94.77 um   351 rows, 7,271 sites
+==================================  ==================  ======================
+
+The synthesis at the chosen ``SESSIONS`` fixes the outline until RTL freeze,
+so every figure below moves with the netlist. The floorplan script computes
+them anew on each run.
+
+Height and the north band
+-------------------------
+
+===========================  =====  =======
+item                         rows   um
+===========================  =====  =======
+macro column (84.0 um)       312    84.24
+halo above the column        4      1.08
+north band                   35     9.45
+core height                  351    94.77
+===========================  =====  =======
+
+The specification asks for a north band of at least 12 um above the columns. With
+6,709 um2 of cells the 52% outline is 2.6 um too short for that, and macros
+are never turned, so the columns cannot be laid down instead. We keep the
+outline and narrow the band above the columns to what it leaves (35 rows,
+9.45 um). The band is full height wherever there is no column, in the
+channels and in the logic zones, and the link registers that do not fit
+above the columns are placed in the channels and the centre.
+
+The link registers need about 2,600 scan flops (two stages of 8 x 164 bits),
+950 um2, against about 3,700 um2 of band along the strip. The floorplan check
+holds the band to at least 9.18 um (34 rows), one row under what the outline
+gives now. Should the cells shrink further, the run stops and the band has to
+be settled again.
+
+Macro columns and channels
+--------------------------
+
+The macros are found by instance name and master, and sorted by their index:
+
+==============================  ========================  ======  ==============
+column                          macros                    side    orientation
+==============================  ========================  ======  ==============
+command buffer, 4 columns       ``u_command_buffer``      west    MY
+descriptor table, 1 column      ``u_descriptor_table``    west    MY, R180 above
+slice buffer lane j, 4 columns  ``u_slice_buffer``        east    R0, MX above
+==============================  ========================  ======  ==============
+
+Every macro pin lies on the left edge in R0. West of the centre the columns
+are mirrored so that their pins face east, toward the central logic, and east
+of it they stay in R0 so that their pins face west. A slice-buffer column holds
+macro j of half 0 below and macro j of half 1 above, so each column is one
+64-bit lane of both halves. The upper macro of a pair is mirrored, which puts
+both clock pins at the middle of the column. The upper macro starts 156 rows
+(42.12 um) above the lower one.
+
+Each pin side carries up to 266 signals (for a 256x128, 138 inputs and 128
+outputs). Its channel holds the input and read-data registers and the hold
+buffers of the SRAM inputs:
+
+- 266 scan flops of 0.36 um2, 97 um2,
+- five BUFx2 an input (estimate), 138 x 5 x 0.073 um2, 50 um2.
+
+At half density that is 3.5 um over the 84 um of the column. We take a 6.48 um
+channel (120 sites), which also leaves room for the wires that fan out of the
+pins, and a 1.08 um halo around each macro, in which no rows are made. A
+column with its channel is 25.36 um wide, and nine of them take 228.24 um.
+
+The 164.39 um left of the core width is shared out as 8% at the west end,
+84% in the centre and 8% at the east end (13.15, 138.09 and 13.15 um). The
+specification's first floorplan gave 28% to the west end for the register
+port and register file. On the synthesized RTL that zone stayed empty,
+because the register file talks mostly to the central units and the placer
+drew it to the centre. Giving the width to the centre raised the worst setup
+slack after placement from +51.5 to +63.0 ps (Layout runs, run 3).
+
+Pins
+----
+
+==========  ==================================  =====  =====  =============================
+edge        ports                               count  layer  place
+==========  ==================================  =====  =====  =============================
+north       ``work_*``, ``cpl_*`` of link k     1,312  M5     eighth k of the edge, link 0 west
+south       ``axi_*``                           682    M5     middle third
+west        ``core_clk``                        1      M4     middle of the edge, within 1 um
+west        ``reg_*``, other clock and resets   82     M4     anywhere on the edge
+west        ``scan_*``, ``test_mode``           26     M4     anywhere on the edge
+==========  ==================================  =====  =====  =============================
+
+Each group is found by name, and a name that matches no port stops the run,
+as does a port that belongs to no group. Within its range the pin placer sets
+the order. An eighth of the north edge keeps 1 um free at each end, so that
+the links do not meet, and the corners keep 2 um free.
+
+Power grid
+----------
+
+=========  ====================  ========  =========  ==================================
+layer      use                   width um  pitch um   vias
+=========  ====================  ========  =========  ==================================
+M1, M2     rails along the rows  0.018     0.54       M1 to M2, M2 to M5
+M5         straps                0.12      5.4        M5 to M6; M4 to M5 over the macros
+M6         straps                0.288     5.4        M6 to M7, cut pitch 0.078
+M7         straps                0.544     21.6       M7 to M8
+M8         mesh                  1.6       21.6       M8 to M9, cut pitch 0.114
+M9         mesh and block pins   1.6       21.6
+=========  ====================  ========  =========  ==================================
+
+M8 and M9 carry power only. The macros' supply bars lie on M4, and the core's
+M5 straps run on over them, so the macro grid only adds the vias from M4 to M5
+within each macro and its halo. The vias between M6 and M7 keep a cut pitch of
+0.078 um and those between M8 and M9 0.114 um: the default arrays break the
+kit's via spacing there. The platform gives M8 and M9 no resistance, so the
+flow sets them to the extraction rules' 8.4e-3 and 8.9e-3. The block is fed at
+its M9 straps, which are its supply pins.
+
+Rows, taps and routing layers
+-----------------------------
+
+Taps stand every 25 um along each row, and a tap cell also ends each row, so
+the short rows in the channels have taps at both ends. Signals route on M2 to
+M7 (M1 holds the cell pins only) and clocks on M4 to M7. The floorplan check
+holds both ranges within M1 to M7.
+
+Scan
+----
+
+After the floorplan every flop with a scan twin is replaced by it:
+``DFFHQNx1`` to ``x3`` by ``SDFHx1`` to ``x3``, which keep the inverted
+output. A flop with a true output (``DFFHQx4``) would get an inverter behind
+the twin's QN, so that no net changes polarity. The reset synchronizers' flops
+have an asynchronous reset and no twin, and the first stages of the crossing
+synchronizers are kept out by name (``*_sync.first_stage*``). Every scan
+enable goes to ``scan_en``, and until the chains are stitched after the first
+global placement each flop shifts from its own output. On the current RTL
+11,892 flops are swapped and 4 kept out.
+
+Placement
+---------
+
+Global placement is timing-driven at a target density of 0.62, followed by
+``repair_design``, detailed placement and a pass that mirrors cells for
+shorter wires. A global route of the placed cells gives the overflow. Setup
+is reported at the slow corner (SS, 0.63 V, 100 C) with the functional
+constraints' 5% OCV, the doubled derate on the typical-only SRAM views and
+35 ps of uncertainty, and hold with 8 ps. The 2,000 latest ends are also
+counted by the units where their paths start and end, so that long paths can
+be taken back to the RTL.
+
+The placement stops, and CI with it, on:
+
+- a timing end or register that no constraint reaches,
+- a pattern in the constraints that matches no object,
+- a macro that is turned, loose, off the site grid, outside the core or on
+  another macro,
+- a supply pin without a net, or a supply net that the grid does not join.
+
+The floorplan check then holds the placed DEF to the outline (4:1, 52% at the
+floorplan, at most 62% after placement, which leaves about 2,500 um2 for the
+clock tree and the hold buffers), the macro groups, orientations, columns and
+halos, the north band, the pin edges and link order, the routing layers and
+the scan swap.
