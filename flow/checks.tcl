@@ -1,6 +1,3 @@
-# Checks that stop the flow: a timing end that no constraint reaches, a
-# macro out of place, and a supply pin or grid that is not connected.
-
 proc check_constrained {} {
   if {![check_setup -unconstrained_endpoints -no_clock -verbose]} {
     error "unconstrained timing ends or unclocked registers (see check_setup above)"

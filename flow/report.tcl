@@ -1,6 +1,3 @@
-# Timing, area and the long paths by unit after a stage. The figures also
-# go to NAME.metrics, one "key value" a line, for the run table.
-
 proc unit_of {pin} {
   if {[regexp {^\\?(u_[A-Za-z0-9_]+)\.} $pin -> unit]} {
     return $unit
@@ -11,6 +8,8 @@ proc unit_of {pin} {
   return top
 }
 
+# The figures also go to NAME.metrics, one "key value" a line, for the
+# run table.
 proc report_stage {name} {
   set reports $::env(RESULTS_DIR)/reports
   file mkdir $reports

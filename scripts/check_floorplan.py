@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the flow settings to the floorplan and scan targets."""
-
 import argparse
 import fnmatch
 import os

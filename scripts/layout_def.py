@@ -1,5 +1,3 @@
-"""Reading of placed DEF files and LEF cell sizes for the layout scripts."""
-
 import re
 from dataclasses import dataclass, field
 

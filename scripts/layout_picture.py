@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Draws a placed DEF as a small PNG: cells, macros, halos and pins."""
-
 import argparse
 import os
 import struct

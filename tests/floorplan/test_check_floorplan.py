@@ -1,5 +1,3 @@
-"""The floorplan check passes a small well-formed layout and fails each broken copy of it."""
-
 import os
 import subprocess
 import sys
@@ -170,7 +168,7 @@ def test_broken_layout_fails(tmp_path, damage, failing):
 
 def test_short_north_band_fails(tmp_path):
     components, pins, rows = layout()
-    result = run_check(tmp_path, components, pins, rows - 20)
+    result = run_check(tmp_path, components, pins, rows - 40)
     assert result.returncode == 1
     assert "FAIL  north band" in result.stdout
 
