@@ -162,8 +162,9 @@ output. A flop with a true output (``DFFHQx4``) would get an inverter behind
 the twin's QN, so that no net changes polarity. The reset synchronizers' flops
 have an asynchronous reset and no twin, and the first stages of the crossing
 synchronizers are kept out by name (``*_sync.first_stage*``). Every scan
-enable goes to ``scan_en``, and until the chains are stitched after the first
-global placement each flop shifts from its own output. On the current RTL
+enable goes to ``scan_en``, and until the 12 chains are stitched after the
+first global placement each flop shifts from its own output. ``scan_en`` gets
+its own buffer tree with the chains. On the current RTL
 11,892 flops are swapped and 4 kept out.
 
 Placement
