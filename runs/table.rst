@@ -16,8 +16,9 @@ run  netlist                      stage reached       WNS ps    TNS ps   hold ps
 2    synthesis of the RTL         floorplan (failed)  --        --       --       --        --    --
 3a   RTL, macros kept, 28/64/8    detailed placement  +51.5     0        -6.5     0         0     7,900 (55.2%)
 3b   RTL, macros kept, 8/84/8     detailed placement  +63.0     0        -6.3     0         0     7,859 (55.1%)
+4    synthesis of the RTL         detailed placement  +63.0     0        -6.3     0         0     7,859 (55.1%)
 ===  ===========================  ==================  ========  =======  =======  ========  ====  ===============
 
 The records of the runs are "Run 1: the flow on a scratch top", "Run 2:
-synthesis drops six macros" and "Run 3: the band and the zone shares on the
-RTL".
+synthesis drops six macros", "Run 3: the band and the zone shares on the
+RTL" and "Run 4: the project's netlist through make".
