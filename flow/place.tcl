@@ -20,6 +20,7 @@ optimize_mirroring
 check_placement -verbose
 check_supplies
 save_stage place
+
 # Taps have no function, and the equivalence check reads the netlist.
 write_verilog -remove_cells [list TAPCELL_ASAP7_75t_[lindex $::env(VT_FLAVORS) 0]] $::env(RESULTS_DIR)/place.v
 
