@@ -195,13 +195,9 @@ module vfe_tb;
         check_core_idle("in core reset");
       return;
     end
-    if (read_window_armed && axi_rvalid && axi_rready) begin
-      read_window = 1;
-      read_window_armed = 0;
-    end
-    if (read_window) begin
-      if (burst_address.size() > 0)
-        read_cycles++;
+    // a cycle counts once the oldest outstanding burst has a beat due
+    if (read_window && burst_address.size() > 0 && burst_due[0] <= cycle) begin
+      read_cycles++;
       if (axi_rvalid && axi_rready)
         read_beats++;
     end

@@ -170,7 +170,6 @@ longint item_eighths = 0;        // a broadcast item counts an eighth on each li
 int stall_run = 0;
 int longest_stall = 0;
 bit read_window = 0;
-bit read_window_armed = 0;
 longint read_cycles = 0;
 longint read_beats = 0;
 

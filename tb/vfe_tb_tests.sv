@@ -108,30 +108,53 @@ endfunction
 static task automatic test_workload();
   real cycles_per_beat;
   real cycles_per_item;
+  bit started;
+  bit supplied;
+  longint first;
   set_axi_control(9, 40);
   completion_delay_min = 16;
   completion_delay_max = 48;
   for (int s = 0; s < SESSIONS; s++)
-    session_start(s, (s % 4) == 3 ? 5 : 4, 1 + (s % 4));
+    session_start(s, 4, 1 + (s % 4));
   // each stream keeps its own slice count, from 4 to 24
   for (int s = 0; s < SESSIONS; s++)
-    queue_stream(s, 18, 4 + 4 * (s % 6), 4 + 4 * (s % 6), 3, 15);
+    queue_stream(s, 40, 4 + 4 * (s % 6), 4 + 4 * (s % 6), 3, 15);
   feeder_batch = 4;
   feeder_interval = 8;
   feeder_on = 1;
-  item_window = 1;
-  read_window_armed = 1;
   fork
     feeder();
   join_none
-  wait_quiet(200000, "workload");
-  feeder_on = 0;
+
+  // The figures are taken while the workload is sustained: from the moment every stream has
+  // commands in its ring until the host has placed the last frame of some stream.
+  do begin
+    @(posedge core_clk);
+    started = 1;
+    for (int s = 0; s < SESSIONS; s++)
+      if (s_frames[s].size() == s_epoch[s])
+        started = 0;
+  end while (!started);
+  item_window = 1;
+  read_window = 1;
+  first = cycle;
+  do begin
+    @(posedge core_clk);
+    supplied = 1;
+    for (int s = 0; s < SESSIONS; s++)
+      if (h_pending[s].size() == 0)
+        supplied = 0;
+  end while (supplied);
   item_window = 0;
   read_window = 0;
+  note($sformatf("sustained from cycle %0d to %0d, %0d frames issued by then", first, cycle, issue_log.size()));
+
+  wait_quiet(200000, "workload");
+  feeder_on = 0;
   check_all_done("workload");
   cycles_per_beat = read_beats == 0 ? 1.0e9 : real'(read_cycles) / real'(read_beats);
   cycles_per_item = per_item();
-  note($sformatf("%0d frames, %0d read beats in %0d cycles with a read outstanding, %0.1f work items in %0d window cycles",
+  note($sformatf("%0d frames, %0d read beats in %0d cycles with a beat due, %0.1f work items in %0d window cycles",
                  issue_log.size(), read_beats, read_cycles, real'(item_eighths) / 8.0, item_cycles));
   $display("FIGURE cycles_per_read_beat %0.4f", cycles_per_beat);
   $display("FIGURE cycles_per_work_item %0.4f", cycles_per_item);
