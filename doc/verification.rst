@@ -1,0 +1,239 @@
+Libeccio-VFE verification
+=========================
+
+The top-level testbench ``vfe_tb`` (``tb/vfe_tb.sv`` and the files it
+includes) is written from Libeccio-VFE interface alone. It drives every port
+of ``vfe`` with models of the neighbours, predicts every work item, pointer and
+status value from its own model of the sessions, and fails on the first
+difference. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and prints its
+figures as ``FIGURE name value`` lines.
+
+The testbench
+-------------
+
+The bench contains the following parts, all in ``core_clk`` or ``reg_clk``
+cycles of their own domain:
+
+- Clocks. ``core_clk`` runs at the period given by ``+period_ns`` (1.176 ns
+  when it is missing) and ``reg_clk`` at 5.0 ns, starting 0.737 ns later, so
+  that the edges of the two clocks slide along each other.
+- Memory fabric. A sparse AXI memory answers each read burst 40 cycles after
+  its address is taken, one beat a cycle, in order. It takes the data when the
+  address is taken, so data still due after a ring is rewritten is the old
+  data. Write responses follow two cycles after both halves of a write.
+  Back-pressure runs stall ``arready``, ``awready`` and ``wready``, leave gaps
+  in ``rvalid`` and delay ``bvalid`` at random. Error runs answer one chosen
+  burst with SLVERR, DECERR or a wrong ID.
+- Decode cores. Core k takes work items on link k and answers each slice item
+  with a completion on completion link k after a random delay. The reserved
+  top byte of each completion is random. A test can hold back the completions
+  of chosen sessions, stall chosen links, and send stray completions.
+- Host. The host programs sessions through the four-phase register port
+  (request driven on the falling edge of ``reg_clk``, acknowledge sampled on
+  the rising edge), writes commands and records into memory, rings the
+  doorbell and refills each ring from the read pointer that the block writes
+  back. As soon as the write-back releases a command, the host overwrites its
+  ring entry with a command of opcode 0 and its records with garbage, so a
+  block that reads them again fails.
+- Resets. The fabric and the cores are reset with ``core_rst_n``, and the
+  host's request with ``reg_rst_n``.
+
+Every run starts with both resets asserted. All stimulus comes from one
+random generator seeded by ``+seed`` (1 when it is missing), and record
+contents are a hash of the frame and slice numbers, so the checker needs no
+copy of them.
+
+What is checked
+---------------
+
+The model keeps, for every session, the eight reference slots (state,
+picture, count), the descriptor of each picture, the busy marks, the count of
+slices in the cores, the ring, the commands in command order and the frames
+that have issued. A frame issues in the cycle in which its header first shows
+on any link. The design decides a few cycles earlier, and completions reach
+the model a few cycles before they reach the design, so a frame that the
+design may issue is always ready in the model as well.
+
+- Work items. Every bit of every item is compared: the header with the
+  command's fields, each reference item with the slot's picture as the slot
+  stands at issue and that picture's latest descriptor, and each slice item
+  with the fields of its record. Other bits must be 0.
+- Order. Frames of one session issue in command order. On every link the
+  items of a frame come as header, references in slot order, then slices.
+  Header and reference items reach all eight links, and each slice item
+  exactly one link, with each slice index once and the last flag on the last.
+- Issue rules. A frame issues only with every referenced slot decoded, with
+  its output picture not busy, from an enabled session without an error, and
+  never when malformed. A picture is busy from the issue of a frame that
+  writes or references it until all slices of the session's issued frames
+  have completed.
+- Progress. Every frame that can issue does issue. A run waits at most a
+  stated number of cycles for its traffic to finish, and then lists the
+  frames that are stuck with their slots and load state.
+- Read pointer. Every ``READ_POINTER`` read and every write-back value may
+  count a command only if its frame has issued and at most 32 of its slice
+  items are still to be taken. Those 32 are the items that can stand between
+  the slice buffer and the north ports (a crossbar stage, two register stages
+  on each of eight links, and the slice buffer read). Write-back values must
+  grow, be zero-extended, and end at the number of finished commands, and
+  ``READ_POINTER`` must read the same.
+- AXI. Reads of 1 to 16 beats of 32 bytes, aligned, INCR, within a 4 KB line,
+  with ``AXI_CONTROL.id``, at most 16 outstanding, and only from a ring or a
+  record area of a programmed session. Single-beat writes to the write-back
+  address with the four strobes of that address, one at a time, and
+  ``bready`` high outside reset. Every valid output holds its data until
+  ready, on AXI and on the work-item links.
+- Registers. The register map (reset values, writable bits, read-only and
+  unmapped addresses, address bits 1:0), ``STATUS`` after enable, disable,
+  drain, errors and decode errors, the refused enable while draining, ring
+  registers ignored while the session is not idle, ``STRAY_COUNT`` with its
+  saturation and clear, and ``AXI_ERROR`` with the session of the first error.
+- Resets. From the moment a reset is asserted, every valid and ready output
+  of its domain is low, checked 20 ps after the reset falls and at every edge
+  while it is low. ``reg_ack`` is low during ``reg_rst_n``, and falls within
+  four ``reg_clk`` cycles of ``core_rst_n`` falling. ``reg_ack`` never rises
+  without a request, and the first access after each reset returns its own
+  data.
+
+A disabled session may still show frames for 48 cycles after the disable is
+acknowledged, since the write reaches the core domain before its
+acknowledge returns. After that no new frame of the session may issue, while
+slice items that had already left the slice buffer may still be taken.
+
+Figures
+-------
+
+The workload run measures both rates while the workload is sustained: from
+the cycle in which every stream has commands in its ring until the host has
+placed the last frame of some stream. The latency run prints the worst of its
+cases.
+
+==========================  ======================================================  =====
+figure                      window as measured                                      limit
+==========================  ======================================================  =====
+``cycles_per_read_beat``    cycles in which the oldest outstanding burst has a      1.0
+                            beat due (40 cycles after its address was taken),
+                            over the beats accepted in them
+``cycles_per_work_item``    cycles in which every ``work_ready`` is high and a      2.0
+                            ready frame is staged, over the items taken in them
+                            (a broadcast item counts once)
+``unblock_latency_cycles``  from the cycle in which the unblocking completion is    15
+                            taken to the first cycle of ``work_valid`` with the
+                            header of the frame that it unblocks
+==========================  ======================================================  =====
+
+The bench cannot see inside the block, so a frame counts as staged once its
+last record beat has been accepted, and as ready once its references are
+decoded and its picture is free in the model. A frame that is splitting (its
+header shown and items still due) keeps the window open as well. The refill
+run prints ``refill_cycles_per_work_item`` by the same window and
+``refill_longest_wait_cycles``, the longest run of cycles with a fetched,
+ready frame waiting and no item taken.
+
+Runs
+----
+
+Runs are chosen by plusargs. ``+period_ns`` is added to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 30 18
+
+   * - plusargs
+     - drives
+     - checks in particular
+     - covers
+   * - ``+test=workload``
+     - 16 sessions, 40 frames each, slice counts 4 to 24 a stream, up to
+       three references, time slices 1 to 4, AXI ID 9, rings kept full
+     - the two rate figures, all items and pointers
+     - interface, Figures measured by the testbench; review R3
+   * - ``+test=latency``
+     - eight cases, one at a time: a frame blocked on a reference, on two
+       references, or on a reused picture, with its records loaded
+     - ``unblock_latency_cycles`` at most 15
+     - interface, Figures; specification, Unblock latency
+   * - ``+test=backpressure +seed=1``, ``+seed=2``
+     - eight sessions, random stalls on every AXI channel and link, long and
+       random decode delays, all links stalled for 400 cycles, held sessions
+     - everything, with no deadlock
+     - every port's handshake; review R3 and S3
+   * - ``+test=errors``
+     - the register map; five malformed commands; SLVERR, DECERR and a wrong
+       ID on reads; SLVERR and a wrong ID on write responses; a decode error;
+       stray completions, also 65,600 of them
+     - ``STATUS`` error codes 1 and 2, ``AXI_ERROR`` and its first session,
+       ``decode_error``, ``STRAY_COUNT`` saturating at 65,535, re-enable
+       after an error
+     - interface, Registers and Errors
+   * - ``+test=stream``
+     - an IPPP stream that stages the next frame while its predecessor waits;
+       frames of 128, 127, 2 and 1 slices at record offsets 0, 16, 32 and 48;
+       a reused picture and a referenced picture; two sessions with time
+       slice 4; a 128-slice frame with its links stalled
+     - every reference item; issue order A0 to A3, B0 to B3, A4 to A7, B4 to
+       B7; no issue while a picture is busy; ``READ_POINTER`` held
+     - review R1, R2, S2, S3 and S6
+   * - ``+test=disable``
+     - disable with completions outstanding, with a read outstanding and with
+       a write-back outstanding; enable while draining; stale completions;
+       re-enable with new ring contents
+     - ``draining`` until the last completion, read and write response; the
+       refused enable; empty slots after re-enable; no stale command or record
+     - review R4 and S1; interface, Session disable
+   * - ``+test=refill``
+     - 16 sessions with two frames each, then 14 more written into every
+       ring while the first ones split
+     - work-item rate and the longest wait while the command buffers fill
+     - review R10
+   * - ``+test=displace``
+     - two blocked frames staged, their records in flight, then a frame of
+       another session becomes ready
+     - the younger frame gives way, its records are read again, all items
+       correct
+     - review L2; interface, Scheduling
+   * - ``+test=core_reset``
+     - core reset at a random moment in traffic with each port busy in turn
+       (AR, R, AW, W, B, work links, completion links, register port), at
+       its minimum length; then a reset at every ``core_clk`` step of a
+       register write and a register read
+     - outputs low at once; a stray completion in the first cycle after the
+       reset and a register read in the first ``reg_clk`` cycle; a held
+       access performed once after the reset, or its data from before it
+     - review R5, R6 and S4; interface, Resets
+   * - ``+test=reg_reset``
+     - register reset at random moments while the host rings doorbells, and
+       at every ``core_clk`` step of a register write and read
+     - traffic unaffected; no late acknowledge; a cut write either lands or
+       not
+     - review R5 and S4; interface, Resets
+   * - ``+test=both_resets``
+     - both resets together, core first and register first, mid-traffic,
+       and at every step of a register write
+     - as for each reset alone
+     - review R6 and S4; interface, Resets
+
+Every run lasts well under a second of processor time, so the twelve runs
+together stay far below the 40 seconds that sign-off allows.
+
+Running the bench
+-----------------
+
+``tb/run.sh`` builds the bench with Verilator into ``build/tb`` and makes
+every run, four at a time, printing each run's verdict, time and figures.
+Names such as ``test=latency`` pick single runs. Two plusargs help when a run
+fails: ``+trace`` prints every read, write-back, issue, register access and
+acknowledge edge, and ``+errors=N`` lets the run go on to N errors.
+
+What is not checked
+-------------------
+
+- That ``axi_rready`` is lowered only for a half still being split
+  (review R3). The halves cannot be seen from the ports. The back-pressure
+  runs show only that the stalls neither lose nor reorder data.
+- That a write-back carries the newest value gathered while the previous
+  write was outstanding. Only growth and the final value are checked.
+- Pointer wrap at 2^16 commands, which would take 65,536 frames.
+- Scan. ``scan_en`` and ``test_mode`` are held at 0.
+- The random start state is given by the build (``--x-initial unique``), not
+  by the bench. The bench judges no output in the first three cycles.
