@@ -7,6 +7,12 @@ file mkdir $reports
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] stitch.tcl]
+foreach file $::env(EXTRA_SDC_FILES) {
+  read_constraints $file
+}
 save_stage global
 
 check_constrained

@@ -11,6 +11,7 @@ setting DESIGN_NAME        vfe
 setting PLATFORM_DIR       {${FLOW_HOME}/platforms/asap7}
 setting NETLIST            build/synth/vfe.v
 setting SDC_FILE           constraints/vfe_func.sdc
+setting EXTRA_SDC_FILES    flow/scan_func.sdc
 setting RESULTS_DIR        build/layout
 setting VT_FLAVORS         {R L SL}
 setting MACRO_MASTERS      {fakeram_256x128 fakeram_256x64}
@@ -57,6 +58,15 @@ setting M9_RESISTANCE      8.9e-3
 setting SCAN_SWAP          {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3 DFFLQx4 SDFLx4}
 setting SCAN_EXCLUDE       {u_core_reset.* u_reg_reset.* *_sync.first_stage*}
 setting SCAN_ENABLE_PORT   scan_en
+setting SCAN_CHAINS        12
+setting SCAN_IN_PORT       scan_in
+setting SCAN_OUT_PORT      scan_out
+setting SCAN_OUT_BUFFER    BUFx2_ASAP7_75t_R
+setting SCAN_TAIL_CLOCK    reg_clk
+setting SCAN_LOCKUP_CLOCK  core_clk
+setting SCAN_LOCKUP_CELL   DLLx1_ASAP7_75t_R
+# Loads a buffer and its cell, level by level from the scan enable pins up.
+setting SCAN_ENABLE_LEVELS {24 BUFx4_ASAP7_75t_R 12 BUFx8_ASAP7_75t_R 8 BUFx12f_ASAP7_75t_R}
 
 # PLACE
 setting PLACE_DENSITY      0.62

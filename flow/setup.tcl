@@ -38,6 +38,13 @@ proc load_design {source} {
     read_db $::env(RESULTS_DIR)/$source.odb
   }
   read_constraints $::env(SDC_FILE)
+  # The extra constraints name what the chain stitching adds, so they come
+  # in once it has run.
+  if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+    foreach file $::env(EXTRA_SDC_FILES) {
+      read_constraints $file
+    }
+  }
 
   source $platform/setRC.tcl
   set_layer_rc -layer M8 -resistance $::env(M8_RESISTANCE) -capacitance 1e-10

@@ -5,7 +5,7 @@
 # rewritten only when they differ.
 
 LAYOUT_DIR      ?= build/layout/vfe
-LAYOUT_THREADS  ?= 4
+LAYOUT_THREADS  ?= 8
 LAYOUT_NETLIST  ?= build/synth/vfe.v
 LAYOUT_SDC      ?= constraints/vfe_func.sdc
 LAYOUT_VIEWS    ?= build/views
@@ -15,7 +15,7 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) MACRO_VIEWS_DIR=$(LAYOUT_VIEWS) \
   RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
-LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl
+LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/scan_func.sdc
 # A setting given to make or in the environment counts as an input too.
 LAYOUT_SETTINGS = $(shell sed -n 's/^setting \([A-Z0-9_]*\) .*/\1/p' flow/settings.tcl)
 LAYOUT_OVERRIDES = $(foreach name,$(LAYOUT_SETTINGS),$(if $(filter environment command%,$(origin $(name))),$(name)=$($(name))))
@@ -42,7 +42,7 @@ $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(LAYOUT_NETLIST) $(LAYO
 $(eval $(call layout_stage,pins,flow/pins.tcl,$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(LAYOUT_DIR)/pins.odb))
 $(eval $(call layout_stage,scan,flow/scan.tcl,$(LAYOUT_DIR)/pdn.odb))
-$(eval $(call layout_stage,place,flow/place.tcl flow/checks.tcl flow/report.tcl,$(LAYOUT_DIR)/scan.odb))
+$(eval $(call layout_stage,place,flow/place.tcl flow/stitch.tcl flow/checks.tcl flow/report.tcl,$(LAYOUT_DIR)/scan.odb))
 
 # CHECKS AND PICTURE
 $(LAYOUT_DIR)/place.check: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.py scripts/layout_def.py
