@@ -8,3 +8,7 @@ EQUIVALENCE  = tools/eqcheck.sh
 # LAYOUT
 # The layout scripts in flow/ keep to OpenROAD's commands; the router runs them.
 OPENROAD_EXE = laypnr
+
+# SIMULATION
+# A netlist with the kit's cell models, for the scan shift check.
+SIMULATE_NETLIST = tools/simulate_netlist.sh
