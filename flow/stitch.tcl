@@ -268,7 +268,7 @@ foreach {limit cell} $::env(SCAN_ENABLE_LEVELS) {
   foreach group [split_group $loads $limit] {
     set name scan_enable_${level}_[incr index]
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_output]
     set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
     $buffer setLocation [dbu $x] [dbu $y]

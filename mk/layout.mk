@@ -54,12 +54,25 @@ $(LAYOUT_DIR)/place.check: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.py sc
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb scripts/layout_picture.py scripts/layout_def.py
 	$(PYTHON) scripts/layout_picture.py $(LAYOUT_DIR)/place.def $@ $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
 
-.PHONY: floorplan place layout-ci layout-test layout-clean layout-force
+# SCAN SHIFT
+# Every chain of the netlist is followed and shifted in the simulator.
+SCAN_NETLIST ?= $(LAYOUT_DIR)/place.v
+SCAN_MODELS   = $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/fakeram_256x64.v
+
+scan-check: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_shift_check.py $(SCAN_NETLIST) --chains-record $(LAYOUT_DIR)/scan_chains.tsv \
+	  --simulator $(SIMULATE_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell \
+	  $(foreach model,$(SCAN_MODELS),--model $(model)) --work $(LAYOUT_DIR)/scan_check \
+	  --clock core_clk --clock reg_clk --hold scan_en=1 --hold test_mode=1
+
+$(LAYOUT_DIR)/place.v: $(LAYOUT_DIR)/place.odb
+
+.PHONY: floorplan place scan-check layout-ci layout-test layout-clean layout-force
 floorplan: $(LAYOUT_DIR)/scan.odb
 place: $(LAYOUT_DIR)/place.check $(LAYOUT_DIR)/place.png
 
 layout-test:
-	$(PYTHON) -m pytest -q tests/floorplan
+	$(PYTHON) -m pytest -q tests/floorplan tests/scan
 
 layout-ci: place layout-test
 

@@ -1,0 +1,82 @@
+import os
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+CASES = os.path.join(ROOT, "tests", "cases", "scan")
+SCRIPT = os.path.join(ROOT, "scripts", "scan_shift_check.py")
+SIMULATOR = os.path.join(ROOT, "tools", "simulate_netlist.sh")
+CELLS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
+
+
+def run_check(tmp_path, netlist_text):
+    netlist = tmp_path / "scan_pair.v"
+    netlist.write_text(netlist_text)
+    result = subprocess.run(
+        [sys.executable, SCRIPT, str(netlist),
+         "--chains-record", os.path.join(CASES, "scan_pair_chains.tsv"),
+         "--simulator", SIMULATOR, "--cells", CELLS, "--work", str(tmp_path / "work"),
+         "--clock", "clock", "--hold", "scan_en=1", "--chains", "2"],
+        capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def original():
+    with open(os.path.join(CASES, "scan_pair.v")) as handle:
+        return handle.read()
+
+
+def test_both_chains_shift(tmp_path):
+    code, output = run_check(tmp_path, original())
+    assert code == 0, output
+    assert "PASS  chain 0: 3 flops" in output
+    assert "PASS  chain 1: 3 flops" in output
+
+
+def test_a_skipped_flop_fails(tmp_path):
+    broken = original().replace(".SI(a0_inverted));", ".SI(scan_in[0]));")
+    assert broken != original()
+    code, output = run_check(tmp_path, broken)
+    assert code == 1
+    assert "FAIL  chain 0" in output
+
+
+def test_a_flop_that_does_not_shift_fails(tmp_path):
+    # The chain is wired right, but one flop has its scan enable held low, so
+    # only the simulation can find it.
+    text = original()
+    start = text.index("SDFHx1_ASAP7_75t_R b1")
+    broken = text[:start] + text[start:].replace(".SE(scan_en)", ".SE(1'b0)", 1)
+    code, output = run_check(tmp_path, broken)
+    assert code == 1
+    assert "FAIL  chain 1" in output
+    assert "PASS  chain 0" in output
+
+
+def test_an_unbalanced_record_fails(tmp_path):
+    record = tmp_path / "chains.tsv"
+    with open(os.path.join(CASES, "scan_pair_chains.tsv")) as handle:
+        rows = [line for line in handle if not line.startswith("0\t3\t")]
+    record.write_text("".join(rows))
+    netlist = tmp_path / "scan_pair.v"
+    netlist.write_text(original())
+    result = subprocess.run(
+        [sys.executable, SCRIPT, str(netlist), "--chains-record", str(record),
+         "--simulator", SIMULATOR, "--cells", CELLS, "--work", str(tmp_path / "work"),
+         "--clock", "clock", "--hold", "scan_en=1", "--chains", "2"],
+        capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "differ by more than" in result.stdout
+
+
+def test_a_simulator_that_cannot_run_fails(tmp_path):
+    netlist = tmp_path / "scan_pair.v"
+    netlist.write_text(original())
+    result = subprocess.run(
+        [sys.executable, SCRIPT, str(netlist),
+         "--chains-record", os.path.join(CASES, "scan_pair_chains.tsv"),
+         "--simulator", "false", "--cells", CELLS, "--work", str(tmp_path / "work"),
+         "--clock", "clock", "--hold", "scan_en=1", "--chains", "2"],
+        capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "did not run to its end" in result.stdout
