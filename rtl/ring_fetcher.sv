@@ -314,7 +314,7 @@ module ring_fetcher #(
 
   always_comb begin
     for (int s = 0; s < SESSIONS; s++) begin
-      eligible[s] = session_enable[s] & ~session_error[s] & ~disable_pulse[s] & (write_pointer[s] != fetch_pointer[s]) & (free_slots[s] != 5'd0);
+      eligible[s] = session_enable[s] & ~session_error[s] & ~enable_pulse[s] & ~disable_pulse[s] & (write_pointer[s] != fetch_pointer[s]) & (free_slots[s] != 5'd0);
     end
   end
 
