@@ -923,6 +923,7 @@ static task automatic core_reset_in_transfer(int step, bit write);
 endtask
 
 static task automatic test_core_reset();
+  int frame;
   for (int port = 0; port < 8; port++) begin
     start_traffic(0, 4, 10, 1);
     core_cycles(300 + 97 * port);
@@ -942,6 +943,23 @@ static task automatic test_core_reset();
     core_reset_in_transfer(step, 1);
     core_reset_in_transfer(step, 0);
   end
+
+  // slots are empty after a core reset, so a frame that references one waits
+  session_start(0, 4, 1);
+  host_submit(0, make_frame(0, 1, 8'h00, 8'hFF, 3, 0));
+  wait_quiet(5000, "before a core reset");
+  #(core_period * random_phase());
+  core_reset_pulse();
+  core_cycles(10);
+  session_start(0, 4, 1);
+  frame = make_frame(0, 2, 8'hFF, 8'h00, 2, 0);
+  host_submit(0, frame);
+  core_cycles(1500);
+  if (f_issued[frame])
+    fail("a frame issued on slots filled before the core reset");
+  session_disable(0);
+  wait_idle(0, "disable after a core reset");
+
   start_traffic(0, 8, 8, 1);
   wait_quiet(200000, "after core resets");
   feeder_on = 0;
