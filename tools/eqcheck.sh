@@ -43,8 +43,14 @@ if [ -n "${SESSIONS:-}" ]; then
     parameters=(-G "SESSIONS=$SESSIONS")
 fi
 sources=$(grep -v '^\s*\(#\|//\|$\)' rtl/files.f)
-gatesyn ref --top vfe "${library_flags[@]}" "${removed[@]}" "${parameters[@]}" \
+gatesyn ref --top vfe --all-boxes "${library_flags[@]}" "${removed[@]}" "${parameters[@]}" \
     --threads "$THREADS" --findings "$work/in/ref.found" -o "$work/in/ref.v" $sources
+
+# An x that the RTL leaves (a read past an end, say) may then be any value in the netlist.
+golden_x=free
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found"; then
+    golden_x=dont_care
+fi
 
 hints=""
 if [ -d "$root/build/synth/stages" ]; then
@@ -55,7 +61,7 @@ fi
 # JOB
 quoted=$(printf "'%s', " "${libraries[@]}")
 sed -e "s|@LIBERTY@|${quoted%, }|" -e "s|@CONSTANTS@|$constants|" -e "s|@HINTS@|$hints|" \
-    -e "s|@THREADS@|$THREADS|" tools/eqcheck.yaml > "$work/job.yaml"
+    -e "s|@THREADS@|$THREADS|" -e "s|@GOLDEN_X@|$golden_x|" tools/eqcheck.yaml > "$work/job.yaml"
 
 cd "$work"
 start=$(date +%s)

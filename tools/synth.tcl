@@ -33,13 +33,17 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/vfe_func.sdc
 
-# The wrappers' clock gates stay, also those that no enable ever closes.
+# The wrappers' clock gates stay, also those that no enable ever closes, and so do the
+# SRAM macros, also one whose read data nothing uses yet.
 set gates {}
+set macros {}
 foreach cell [get_cells -hierarchical *] {
-    if {[string match ICG* [get_property $cell ref_name]]} { lappend gates $cell }
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} { lappend gates $cell }
+    if {[string match fakeram_* $master]} { lappend macros $cell }
 }
-set_dont_touch $gates
-puts "kept clock gates: [llength $gates]"
+set_dont_touch [concat $gates $macros]
+puts "kept: [llength $gates] clock gates, [llength $macros] SRAM macros"
 
 # SYNTHESIS
 synthesize -stages $out/stages
