@@ -104,8 +104,3 @@ set_false_path -hold -from $read_data -to $read_capture
 # The core side's reset state, carried as the reg side's peer-in-reset flag.
 set_max_delay -ignore_clock_latency 5000 -from $core_reset -to $core_reset_first
 set_false_path -hold -from $core_reset -to $core_reset_first
-
-# TEST PORTS
-# The chains are stitched at layout and shift only with scan_en high, so their outputs
-# carry nothing in functional mode.
-set_false_path -to [get_ports scan_out*]

@@ -6,7 +6,9 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
+# Shift mode holds the scan enable and test mode high.
 set_case_analysis 1 [get_ports scan_en]
+# The SRAM wrappers keep the macros idle under test mode.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -22,6 +24,16 @@ set_timing_derate -late -net_delay 1.05
 # The SRAM views are typical-only, so their delays get twice the derate of the cells.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x*]
+
+# RESETS
+# The tester holds both resets, which still enter their synchronizers asynchronously: each
+# is bounded to one shift period and has no hold check.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# The register port's reset, likewise.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
 
 # CORE_CLK: NORTH, SOUTH AND SCAN PORTS
 source /opt/signoff/sdc.tcl
