@@ -2,8 +2,11 @@ lassign $argv out sessions
 file mkdir $out/reports
 
 # LIBRARIES
-read_liberty -dont_use [concat $env(DONT_USE) $env(SLVT_DONT_USE)] {*}$env(SLOW_LIBS)
+read_liberty {*}$env(SLOW_LIBS)
 read_liberty {*}$env(SRAM_VIEWS)
+set_dont_use [concat $env(DONT_USE) *_ASAP7_75t_SL]
+unset_dont_use [lmap cell $env(SLVT_CELLS) { string cat $cell _ASAP7_75t_SL }]
+set_dont_use $env(DONT_USE)
 read_lef {*}$env(TECH_LEF) {*}$env(CELL_LEFS)
 flow_source $env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $env(THREADS)
