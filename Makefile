@@ -16,8 +16,11 @@ SLOW_LIBS    = $(foreach flavour,LVT RVT SLVT,$(KIT_LIBS)/asap7sc7p5t_SEQ_$(flav
 # The *xp* and *x1p* cells are barred as in the kit's own flow. Scan flops come in at layout
 # and clock gates only where the RTL places them. DFFHQx4 has no scan twin, and latches and
 # falling-edge flops are not used by the design.
-DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
-SLVT_DONT_USE =
+DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+
+# SLVT is allowed only for the simple gates that late paths need most, which bounds its share
+# of cells (at most 25%) from synthesis on.
+SLVT_CELLS = INVx* BUFx* NAND2x* NOR2x* AND2x* OR2x* AOI21x* OAI21x* AO21x* OA21x* XOR2x* XNOR2x*
 
 # SRAM VIEWS
 MACROS     = fakeram_256x128 fakeram_256x64
@@ -28,7 +31,7 @@ RTL       = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f 2>/dev/null)
 SESSIONS ?=
 THREADS  ?= 4
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS SRAM_VIEWS DONT_USE SLVT_DONT_USE THREADS
+export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS SRAM_VIEWS DONT_USE SLVT_CELLS THREADS
 
 include tools/tools.mk
 include $(wildcard mk/*.mk)
