@@ -6,7 +6,7 @@ function automatic void core_accept(int link, int s, bit [4:0] picture, int inde
   bit [7:0] status;
   status = 8'h00;
   if (decode_error_session == s) begin
-    status = 8'h5A;
+    status = decode_error_status;
     decode_error_session = -1;
   end
   word = {8'(random32()), status, 7'(index), picture, 4'(s)};

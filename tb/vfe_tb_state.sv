@@ -110,6 +110,7 @@ bit [31:0] core_queue_word [LINKS][$];
 longint core_queue_due [LINKS][$];
 bit [31:0] stray_queue [LINKS][$];
 int decode_error_session = -1;    // the next slice of this session completes with an error status
+bit [7:0] decode_error_status = 8'h01;
 longint last_completion_cycle [SESSIONS];
 
 // FRAME TABLE
@@ -188,7 +189,7 @@ bit [15:0] h_seen_pointer [SESSIONS];
 int h_pending [SESSIONS][$];
 int h_in_ring [SESSIONS][$];
 bit feeder_on = 0;
-int feeder_batch = 4;
+int feeder_batch = 6;
 int feeder_interval = 16;
 
 // STREAM GENERATOR

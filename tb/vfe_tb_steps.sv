@@ -161,22 +161,25 @@ static task automatic host_submit(int s, int frame);
   doorbell(s);
 endtask
 
-// The host keeps every enabled ring topped up from its pending frames.
+// The host keeps every enabled ring topped up from its pending frames, a random number of
+// commands for each doorbell, so that command bursts start anywhere in the ring.
 static task automatic feeder();
   int epoch;
   int count;
+  int wanted;
   epoch = core_reset_epoch;
   while (feeder_on && epoch == core_reset_epoch) begin
     for (int s = 0; s < SESSIONS && epoch == core_reset_epoch; s++) begin
       if (!h_enabled[s])
         continue;
       host_collect(s);
+      wanted = random_range(1, feeder_batch);
       count = ring_space(s);
       if (count > h_pending[s].size())
         count = h_pending[s].size();
-      if (count > feeder_batch)
-        count = feeder_batch;
-      if (count > 0 && (count == feeder_batch || count == h_pending[s].size())) begin
+      if (count > wanted)
+        count = wanted;
+      if (count > 0 && (count == wanted || count == h_pending[s].size())) begin
         for (int n = 0; n < count; n++)
           host_place(s, h_pending[s].pop_front());
         doorbell(s);

@@ -119,7 +119,7 @@ static task automatic test_workload();
   // each stream keeps its own slice count, from 4 to 24
   for (int s = 0; s < SESSIONS; s++)
     queue_stream(s, 40, 4 + 4 * (s % 6), 4 + 4 * (s % 6), 3, 15);
-  feeder_batch = 4;
+  feeder_batch = 6;
   feeder_interval = 8;
   feeder_on = 1;
   fork
@@ -438,16 +438,24 @@ static task automatic test_errors();
   register_write(AXI_ERROR, 32'h0);
 
   // DECODE STATUS
+  // Each of three sessions gets one completion whose status has a single bit set.
   session_start(13, 4, 1);
-  decode_error_session = 13;
-  host_place(13, random_frame(13, 2, 4, 0, 100));
-  host_place(13, random_frame(13, 2, 4, 1, 0));
-  doorbell(13);
+  for (int n = 0; n < 3; n++) begin
+    int s;
+    s = n == 0 ? 13 : n == 1 ? 9 : 10;
+    decode_error_session = s;
+    decode_error_status = n == 0 ? 8'h80 : n == 1 ? 8'h01 : 8'h10;
+    host_place(s, random_frame(s, 2, 4, 0, 100));
+    host_place(s, random_frame(s, 2, 4, 1, 0));
+    doorbell(s);
+    while (s_decode_error[s] != 1)
+      core_cycles(10);
+  end
   wait_quiet(40000, "errors");
   feeder_on = 0;
-  if (s_decode_error[13] != 1)
-    fail("the decode error was never sent");
   status_expect(13, 1, 0, 0, 0, 32'h0000_0007, "decode error");
+  status_expect(9, 1, 0, 0, 0, 32'h0000_0007, "decode error");
+  status_expect(10, 1, 0, 0, 0, 32'h0000_0007, "decode error");
   status_expect(0, 1, 0, 0, 0, 32'h0000_0007, "no decode error");
   check_all_done("errors");
 
@@ -494,11 +502,49 @@ static task automatic test_errors();
 endtask
 
 // REVIEW CASES
+// Two sessions with the same time slice and only ready frames must issue in alternating runs of
+// that many frames. With one-frame runs the first two frames may go either way, while the other
+// session's commands are still being fetched.
+static task automatic time_slice_case(int first, int second, int time_slice, int frames, int slices);
+  int order [$];
+  int counts [2];
+  int run;
+  int skip;
+  run = time_slice == 0 ? 1 : time_slice;
+  skip = run == 1 ? 2 : 0;
+  session_start(first, 4, time_slice);
+  session_start(second, 4, time_slice);
+  for (int n = 0; n < frames; n++)
+    host_place(first, make_frame(first, 5'(n), 0, 8'(1 << n), slices, 16 * (n % 4)));
+  for (int n = 0; n < frames; n++)
+    host_place(second, make_frame(second, 5'(n), 0, 8'(1 << n), slices, 16 * (n % 4)));
+  issue_log.delete();
+  doorbell(first);
+  doorbell(second);
+  wait_quiet(20000, "time slices");
+  foreach (issue_log[n])
+    if (f_session[issue_log[n]] == first || f_session[issue_log[n]] == second)
+      order.push_back(f_session[issue_log[n]]);
+  if (order.size() != 2 * frames) begin
+    fail($sformatf("time slices: %0d frames of sessions %0d and %0d issued, expected %0d", order.size(), first,
+                   second, 2 * frames));
+    return;
+  end
+  // the runs alternate until one session has issued all its frames
+  counts[0] = 0;
+  counts[1] = 0;
+  for (int n = 0; n < 2 * frames && counts[0] < frames && counts[1] < frames; n++) begin
+    if (n >= skip && order[n] != (((n - skip) / run) % 2 == 0 ? order[skip] : first + second - order[skip]))
+      fail($sformatf("time slices of %0d frames: frame %0d of the issue order is of session %0d, order %p",
+                     run, n, order[n], order));
+    counts[order[n] == first ? 0 : 1]++;
+  end
+endtask
+
 static task automatic test_stream();
   int frame;
   int previous;
   int staged_early;
-  int order [$];
   bit [15:0] pointer;
   int big;
 
@@ -570,27 +616,9 @@ static task automatic test_stream();
   hold_sessions[4] = 1'b0;
   wait_quiet(5000, "picture reuse");
 
-  // time slices of four frames
-  session_start(5, 4, 4);
-  session_start(6, 4, 4);
-  for (int n = 0; n < 8; n++)
-    host_place(5, make_frame(5, 5'(n), 0, 8'(1 << n), 4, 16 * (n % 4)));
-  for (int n = 0; n < 8; n++)
-    host_place(6, make_frame(6, 5'(n), 0, 8'(1 << n), 4, 16 * (n % 4)));
-  issue_log.delete();
-  doorbell(5);
-  doorbell(6);
-  wait_quiet(20000, "time slices");
-  foreach (issue_log[n])
-    if (f_session[issue_log[n]] == 5 || f_session[issue_log[n]] == 6)
-      order.push_back(f_session[issue_log[n]]);
-  if (order.size() != 16)
-    fail($sformatf("time slices: %0d frames of sessions 5 and 6 issued, expected 16", order.size()));
-  else
-    for (int n = 0; n < 16; n++)
-      if (order[n] != ((n / 4) % 2 == 0 ? order[0] : 11 - order[0]))
-        fail($sformatf("time slices: frame %0d of the issue order is of session %0d; runs of four are expected, order %p",
-                       n, order[n], order));
+  // time slices of four frames, then of one frame (time_slice 0 acts as 1)
+  time_slice_case(5, 6, 4, 8, 4);
+  time_slice_case(8, 9, 0, 6, 24);
 
   // READ_POINTER stays while slice items of the frame are still inside
   session_start(7, 4, 1);
