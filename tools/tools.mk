@@ -12,3 +12,5 @@ OPENROAD_EXE = laypnr
 # SIMULATION
 # A netlist with the kit's cell models, for the scan shift check.
 SIMULATE_NETLIST = tools/simulate_netlist.sh
+# The RTL from X through its resets, for the four-state check.
+SIMULATE_FOUR_STATE = tools/simulate_four_state.sh
