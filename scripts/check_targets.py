@@ -1,0 +1,316 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import fnmatch
+import glob
+import json
+import os
+import re
+import sys
+import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from targets_layout import loads_by_driver, plain, read_def, read_lef  # noqa: E402
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+CHECKS = ["outline", "slvt_share", "hold_buffers", "latency", "clocks", "scan"]
+
+# TARGETS
+ASPECT = 4.0
+ASPECT_TOLERANCE = 0.01
+START_UTILIZATION = 52.0
+UTILIZATION_TOLERANCE = 0.5
+SLVT_MAX_PCT = 25.0
+HOLD_MAX_PCT = 10.0
+LATENCY_MAX_CYCLES = 15
+INSERTION_MAX_PS = 350.0
+SKEW_MAX_PS = 80.0
+
+# The macros' capture points lie this far behind their clock pins (ps).
+SRAM_LATENCY_PS = {"fakeram_256x128": 70.0, "fakeram_256x64": 40.0}
+
+LATENCY_FIGURES = ["bench_max_unblock_latency_cycles", "bench_unblock_latency_cycles"]
+
+
+class CannotRun(Exception):
+    pass
+
+
+def first_existing(paths):
+    for path in paths:
+        if path and os.path.exists(path):
+            return path
+    return None
+
+
+def lefs(args):
+    if not args.lef:
+        raise CannotRun("no LEF given for the cell sizes")
+    missing = [path for path in args.lef if not os.path.exists(path)]
+    if missing:
+        raise CannotRun(f"no LEF {missing[0]}")
+    return read_lef(args.lef)
+
+
+def load_def(path, cells, nets=False):
+    try:
+        layout = read_def(path, nets=nets)
+    except (OSError, ValueError) as error:
+        raise CannotRun(str(error))
+    unknown = sorted({master for master in layout.components.values() if master not in cells})
+    if unknown:
+        raise CannotRun(f"{path}: no LEF for {', '.join(unknown[:3])}")
+    if not layout.components:
+        raise CannotRun(f"{path}: no components")
+    return layout
+
+
+def final_def(args, placed_too):
+    """The routed DEF that sign-off reads, else the flow's last stage."""
+    if args.def_file:
+        if not os.path.exists(args.def_file):
+            raise CannotRun(f"no DEF {args.def_file}")
+        return args.def_file
+    candidates = []
+    if os.path.exists(args.signoff_config):
+        with open(args.signoff_config, "rb") as handle:
+            listed = tomllib.load(handle).get("files", {}).get("def")
+        if listed:
+            candidates.append(os.path.join(ROOT, listed))
+    candidates += [os.path.join(args.layout_dir, f"{stage}.def") for stage in ("final", "route")]
+    if placed_too:
+        candidates.append(os.path.join(args.layout_dir, "place.def"))
+    found = first_existing(candidates)
+    if not found:
+        raise CannotRun(f"none of {', '.join(os.path.relpath(path, ROOT) for path in candidates)}")
+    return found
+
+
+def function_cells(layout, cells):
+    return {name: master for name, master in layout.components.items()
+            if not cells[master].macro and not cells[master].physical}
+
+
+# OUTLINE
+def check_outline(args):
+    cells = lefs(args)
+    path = args.floorplan_def or os.path.join(args.layout_dir, "floorplan.def")
+    if not os.path.exists(path):
+        raise CannotRun(f"no floorplan DEF {path}")
+    layout = load_def(path, cells)
+    x0, y0, x1, y1 = layout.die
+    ratio = (x1 - x0) / (y1 - y0)
+    core_x0, core_y0, core_x1, core_y1 = layout.core()
+    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
+    used = sum(cells[master].area for master in layout.components.values() if not cells[master].physical)
+    utilization = 100.0 * used / core_area
+    passed = (abs(ratio - ASPECT) <= ASPECT_TOLERANCE * ASPECT
+              and abs(utilization - START_UTILIZATION) <= UTILIZATION_TOLERANCE)
+    return passed, (f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, {ratio:.3f}:1 ({ASPECT:.0f}:1 within "
+                    f"{100 * ASPECT_TOLERANCE:.0f}%), starting utilization {utilization:.1f}% "
+                    f"({START_UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE} points), {os.path.relpath(path)}"), []
+
+
+# SLVT SHARE
+def check_slvt(args):
+    cells = lefs(args)
+    path = final_def(args, placed_too=True)
+    layout = load_def(path, cells)
+    counted = function_cells(layout, cells)
+    if not counted:
+        raise CannotRun(f"{path}: no standard cells")
+    slvt = sum(1 for master in counted.values() if master.endswith("_SL"))
+    share = 100.0 * slvt / len(counted)
+    return share <= SLVT_MAX_PCT, (f"{share:.1f}% SLVT ({slvt:,} of {len(counted):,} cells), at most "
+                                   f"{SLVT_MAX_PCT:.0f}%, {os.path.relpath(path)}"), []
+
+
+# HOLD BUFFERS
+def check_hold(args):
+    cells = lefs(args)
+    path = final_def(args, placed_too=False)
+    layout = load_def(path, cells, nets=True)
+    if not layout.routed:
+        raise CannotRun(f"{path} is not routed, so hold repair may still be to come")
+    counted = function_cells(layout, cells)
+    cell_area = sum(cells[master].area for master in counted.values())
+    hold = {name for name in counted if fnmatch.fnmatchcase(plain(name), args.hold_pattern)}
+    hold_area = sum(cells[counted[name]].area for name in hold)
+
+    # Buffers on SRAM inputs: those that drive a macro pin, directly or through
+    # more hold buffers.
+    fanout = {}
+    for (driver, _), targets in loads_by_driver(layout, cells).items():
+        if driver in hold:
+            fanout.setdefault(driver, []).extend(target for target, _ in targets)
+    macros = {name for name, master in layout.components.items() if cells[master].macro}
+    on_sram = set()
+    changed = True
+    while changed:
+        changed = False
+        for name in hold - on_sram:
+            if any(target in macros or target in on_sram for target in fanout.get(name, [])):
+                on_sram.add(name)
+                changed = True
+    sram_area = sum(cells[counted[name]].area for name in on_sram)
+
+    share = 100.0 * hold_area / cell_area
+    line = (f"{len(hold):,} hold buffers of {hold_area:.1f} um2, {share:.2f}% of {cell_area:,.1f} um2 "
+            f"of standard cells, under {HOLD_MAX_PCT:.0f}%, {os.path.relpath(path)}")
+    detail = (f"on SRAM inputs: {len(on_sram):,} buffers of {sram_area:.1f} um2, "
+              f"{100.0 * sram_area / cell_area:.2f}% of the standard cells")
+    return share < HOLD_MAX_PCT, line, [detail]
+
+
+# LATENCY
+def check_latency(args):
+    reports = []
+    for path in glob.glob(args.signoff_reports):
+        try:
+            with open(path) as handle:
+                report = json.load(handle)
+        except (OSError, ValueError) as error:
+            raise CannotRun(f"{path}: {error}")
+        if "bench" in report.get("checks", {}):
+            reports.append((os.path.getmtime(path), path, report))
+    if not reports:
+        raise CannotRun(f"no sign-off report that ran the bench ({args.signoff_reports})")
+    _, path, report = max(reports)
+    figures = report.get("figures", {})
+    name = next((figure for figure in LATENCY_FIGURES if figure in figures), None)
+    if name is None:
+        raise CannotRun(f"{path}: none of {', '.join(LATENCY_FIGURES)}")
+    try:
+        value = float(figures[name])
+    except (TypeError, ValueError):
+        raise CannotRun(f"{path}: {name} is {figures[name]!r}")
+    runs = [item for item in report["checks"]["bench"].get("items", []) if "test=latency" in item.get("name", "")]
+    states = ", ".join(f"{item['name']} {item.get('status')}" for item in runs)
+    return value <= LATENCY_MAX_CYCLES, (f"{name} {value:g} cycles, at most {LATENCY_MAX_CYCLES}, "
+                                         f"{os.path.relpath(path)}{f' ({states})' if states else ''}"), []
+
+
+# CLOCKS
+def check_clocks(args):
+    path = args.clock_report or first_existing(
+        os.path.join(args.layout_dir, "reports", f"{stage}.clock.tsv") for stage in ("final", "route", "cts"))
+    if not path or not os.path.exists(path):
+        raise CannotRun(f"no clock report {args.clock_report or os.path.join(args.layout_dir, 'reports', '*.clock.tsv')}")
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    wanted = {"corner", "clock", "kind", "pin", "early_ps", "late_ps"}
+    if not rows or not wanted <= set(rows[0]):
+        raise CannotRun(f"{path}: no rows, or not the columns {', '.join(sorted(wanted))}")
+
+    # Capture times by corner: flops at their pins, macros behind theirs.
+    arrivals = {}
+    flops = set()
+    srams = set()
+    for number, row in enumerate(rows, start=2):
+        if row["clock"] != args.clock or row["kind"] == "latch":
+            continue
+        try:
+            early, late = float(row["early_ps"]), float(row["late_ps"])
+        except (TypeError, ValueError):
+            raise CannotRun(f"{path}, line {number}: unread arrival")
+        if row["kind"] == "flop":
+            flops.add(row["pin"])
+        elif row["kind"] in SRAM_LATENCY_PS:
+            early += SRAM_LATENCY_PS[row["kind"]]
+            late += SRAM_LATENCY_PS[row["kind"]]
+            srams.add(row["pin"])
+        else:
+            raise CannotRun(f"{path}, line {number}: no capture latency for {row['kind']}")
+        arrivals.setdefault(row["corner"], []).append((early, late))
+    if not flops:
+        raise CannotRun(f"{path}: no {args.clock} flops")
+    if len(srams) != args.srams:
+        raise CannotRun(f"{path}: {len(srams)} SRAM clock pins on {args.clock}, {args.srams} expected")
+    slow = args.slow_corner if args.slow_corner in arrivals else None
+    if slow is None:
+        raise CannotRun(f"{path}: no corner {args.slow_corner}")
+
+    # With no path sharing in the report, skew is the latest late arrival
+    # against the earliest early one, which counts the derate on the shared
+    # trunk too.
+    insertion = max(late for _, late in arrivals[slow])
+    skews = {corner: max(late for _, late in values) - min(early for early, _ in values)
+             for corner, values in arrivals.items()}
+    passed = insertion <= INSERTION_MAX_PS and all(skew <= SKEW_MAX_PS for skew in skews.values())
+    skew_text = ", ".join(f"{skew:.1f} ps at {corner}" for corner, skew in sorted(skews.items()))
+    return passed, (f"{args.clock} insertion {insertion:.1f} ps at {slow} (at most {INSERTION_MAX_PS:.0f}), "
+                    f"skew {skew_text} (at most {SKEW_MAX_PS:.0f}), {len(flops):,} flops and {len(srams)} "
+                    f"SRAM capture points, {os.path.relpath(path)}"), []
+
+
+# SCAN
+def check_scan(args):
+    path = args.scan_log
+    if not os.path.exists(path):
+        raise CannotRun(f"no log of the scan shift check {path}")
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle]
+    header = next((re.match(r"netlist (\S+): \d+ cells, (\d+) chains of (\d+) to (\d+) flops", line)
+                   for line in lines if line.startswith("netlist ")), None)
+    if not header:
+        raise CannotRun(f"{path}: no netlist line")
+    netlist, chains, shortest, longest = header.group(1), int(header.group(2)), header.group(3), header.group(4)
+    if not os.path.exists(netlist):
+        raise CannotRun(f"{path}: the netlist {netlist} is gone")
+    if os.path.getmtime(netlist) > os.path.getmtime(path):
+        raise CannotRun(f"{path} is older than {netlist}")
+    shifted = sum(1 for line in lines if re.match(r"PASS  chain \d+:", line))
+    failed = [line for line in lines if line.startswith("FAIL")]
+    passed = bool(lines) and lines[-1] == "scan shift check passed" and shifted == chains and not failed
+    text = f"{shifted} of {chains} chains of {shortest} to {longest} flops shifted, {netlist}"
+    if failed:
+        text += f", first fault: {failed[0][6:]}"
+    return passed, text, []
+
+
+RUNNERS = {
+    "outline": check_outline,
+    "slvt_share": check_slvt,
+    "hold_buffers": check_hold,
+    "latency": check_latency,
+    "clocks": check_clocks,
+    "scan": check_scan,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds the build outputs to the targets that sign-off does not measure.")
+    parser.add_argument("checks", nargs="*", metavar="CHECK", help=f"any of {', '.join(CHECKS)}; all when none is named")
+    parser.add_argument("--layout-dir", default=os.path.join(ROOT, "build", "layout", "vfe"))
+    parser.add_argument("--floorplan-def", help="DEF of the floorplan stage")
+    parser.add_argument("--def", dest="def_file", help="routed DEF, instead of the one that sign-off reads")
+    parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEFs")
+    parser.add_argument("--signoff-config", default=os.path.join(ROOT, "signoff", "vfe.toml"))
+    parser.add_argument("--signoff-reports", default=os.path.join(ROOT, "build", "signoff", "*", "report.json"))
+    parser.add_argument("--clock-report", help="arrivals at the clock sinks, from the layout flow")
+    parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--slow-corner", default="slow")
+    parser.add_argument("--srams", type=int, default=14, help="SRAM clock pins expected on the clock")
+    parser.add_argument("--hold-pattern", default="hold*", help="instance names that the router's hold repair gives")
+    parser.add_argument("--scan-log", default=os.path.join(ROOT, "build", "targets", "scan_shift.log"))
+    args = parser.parse_args()
+    unknown = [name for name in args.checks if name not in CHECKS]
+    if unknown:
+        parser.error(f"no check {', '.join(unknown)}; the checks are {', '.join(CHECKS)}")
+
+    failures = 0
+    for name in args.checks or CHECKS:
+        try:
+            passed, text, details = RUNNERS[name](args)
+        except CannotRun as reason:
+            passed, text, details = False, f"can't run: {reason}", []
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<13} {text}")
+        for line in details:
+            print(f"      {'':<13} {line}")
+        failures += not passed
+    print(f"targets: {failures} failed" if failures else "targets: all passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
