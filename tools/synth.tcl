@@ -59,6 +59,10 @@ report_design_area > $out/reports/area.rpt
 report_estimate -path_count 4 > $out/reports/estimate.rpt
 report_checks -path_count 200 -format end > $out/reports/endpoints.rpt
 report_checks -path_count 10 > $out/reports/paths.rpt
+report_checks -from [all_inputs] -path_count 50 -format end > $out/reports/inputs.rpt
+report_checks -to [all_outputs] -path_count 50 -format end > $out/reports/outputs.rpt
+report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_count 50 -format end \
+    > $out/reports/internal.rpt
 write_register_record $out/reports/registers.tsv
 
 set flavours {}
