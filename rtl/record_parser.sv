@@ -7,6 +7,8 @@ module record_parser #(
   input  logic                     scan_en,
 
   input  logic [SESSIONS-1:0]      disable_pulse,
+  input  logic                     read_error,
+  input  logic [3:0]               read_error_session,
 
   // STAGED FRAMES
   input  logic                     stage_data_valid,
@@ -22,7 +24,10 @@ module record_parser #(
   input  logic                     beat_first,
   input  logic                     beat_offset,
   input  logic                     beat_last,
+  input  logic                     name_valid,
+  input  logic                     name_half,
   output logic [1:0]               records_done,
+  output logic [1:0]               records_near,
   output logic                     record_write,
   output logic                     record_write_half,
   output logic [7:0]               record_write_address,
@@ -32,6 +37,7 @@ module record_parser #(
   input  logic                     issue_valid,
   input  logic                     issue_half,
   input  logic [3:0]               issue_session,
+  input  logic                     issue_loaded,
   output logic [4:0]               issue_picture,
   output logic [7:0]               issue_ref_mask,
   output logic [7:0]               issue_refresh_mask,
@@ -61,6 +67,7 @@ module record_parser #(
   // SPLITTER STATE
   output logic                     sequencer_free,
   output logic [SESSIONS-1:0]      splitting,
+  output logic [1:0]               half_holding,
   output logic [1:0]               half_reading,
   output logic [8:0]               split_remaining,
   output logic                     slice_sent,
@@ -74,8 +81,7 @@ module record_parser #(
 
   localparam logic [1:0] TAG_HEADER = 2'd0;
   localparam logic [1:0] TAG_REF = 2'd1;
-  localparam logic [1:0] TAG_WORD0 = 2'd2;
-  localparam logic [1:0] TAG_WORD1 = 2'd3;
+  localparam logic [1:0] TAG_SLICE = 2'd2;
 
   // STAGED FRAME FIELDS
   logic [1:0][4:0]   half_picture;
@@ -130,44 +136,79 @@ module record_parser #(
   assign issue_slice_count = half_slice_count[issue_half];
 
   // ALIGNER
-  // Records start on a 16-byte boundary; an odd start carries the upper half of each beat over.
+  // Each record keeps its bytes 0 to 15 and 32 to 47, which hold every field, as one word.
+  // Those come from the lower halves of two beats, or the upper halves when the records start
+  // 16 bytes into a beat; the first of the two beats is held in the carry register.
   logic         carry_clock;
   logic [127:0] carry;
   logic         offset_mode;
-  logic [7:0]   word_count;
-  logic         first_carry_only;
+  logic         odd_beat;
+  logic [7:0]   record_count;
+  logic         offset_now;
+  logic         second_part;
+
+  assign offset_now = beat_first ? beat_offset : offset_mode;
+  assign second_part = ~beat_first & odd_beat;
 
   clock_gate u_carry_gate (
     .clock       (clock),
-    .enable      (beat_valid),
+    .enable      (beat_valid & ~second_part),
     .scan_en     (scan_en),
     .gated_clock (carry_clock)
   );
 
   always_ff @(posedge carry_clock) begin
-    carry <= beat_data[255:128];
+    carry <= offset_now ? beat_data[255:128] : beat_data[127:0];
   end
 
-  assign first_carry_only = beat_first & beat_offset;
-  assign record_write = beat_valid & ~first_carry_only;
+  assign record_write = beat_valid & second_part;
   assign record_write_half = beat_half;
-  assign record_write_address = beat_first ? 8'd0 : word_count;
-  assign record_write_data = (beat_first ? beat_offset : offset_mode) ? {beat_data[127:0], carry} : beat_data;
+  assign record_write_address = record_count;
+  assign record_write_data = {offset_mode ? beat_data[255:128] : beat_data[127:0], carry};
 
   always_ff @(posedge clock) begin
     if (in_reset) begin
       offset_mode <= 1'b0;
-      word_count <= 8'd0;
+      odd_beat <= 1'b0;
+      record_count <= 8'd0;
     end else if (beat_valid) begin
       if (beat_first) begin
         offset_mode <= beat_offset;
+        odd_beat <= 1'b1;
+        record_count <= 8'd0;
+      end else begin
+        odd_beat <= ~odd_beat;
+        record_count <= record_count + 8'(odd_beat);
       end
-      word_count <= record_write_address + 8'(record_write);
     end
   end
 
-  assign records_done[0] = beat_valid & beat_last & ~beat_half;
-  assign records_done[1] = beat_valid & beat_last & beat_half;
+  // RECORD PROGRESS
+  // Beats for the half that the splitter holds unloaded belong to the frame being split;
+  // the rest belong to the frame staged in that half.
+  logic [1:0]      frame_done;
+  logic [1:0]      for_splitter;
+  logic [1:0][7:0] records_written;
+  logic            seq_loaded;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      frame_done[h] = beat_valid & beat_last & (beat_half == 1'(h));
+      for_splitter[h] = half_holding[h] & ~seq_loaded;
+      records_done[h] = frame_done[h] & ~for_splitter[h];
+      records_near[h] = (half_slice_count[h] - records_written[h]) <= 8'd2;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int h = 0; h < 2; h++) begin
+      if (name_valid & (name_half == 1'(h))) begin
+        records_written[h] <= 8'd0;
+      end else if (record_write & (record_write_half == 1'(h)) & ~for_splitter[h]) begin
+        records_written[h] <= records_written[h] + 8'd1;
+      end
+    end
+  end
 
   // SPLITTER
   logic [1:0]  phase;
@@ -181,7 +222,6 @@ module record_parser #(
   logic [15:0] seq_frame_number;
   logic [63:0] seq_descriptor;
   logic [6:0]  slice_index;
-  logic        word;
   logic        descriptor_done;
 
   logic        first_valid;
@@ -198,15 +238,13 @@ module record_parser #(
   logic [2:0]  second_slot;
   logic [6:0]  second_index;
   logic        second_last;
-  logic [71:0] word0_fields;
 
   logic        aborted;
   logic [1:0]  items_in_flight;
   logic        item_credit;
   logic        header_op;
   logic        ref_op;
-  logic        word0_op;
-  logic        word1_op;
+  logic        slice_op;
   logic        last_slice;
   logic [2:0]  ref_slot;
   logic [7:0]  refs_after;
@@ -214,8 +252,8 @@ module record_parser #(
   logic        op_valid;
   logic [1:0]  op_tag;
 
-  assign aborted = disable_pulse[seq_session];
-  assign items_in_flight = 2'(first_valid & (first_tag != TAG_WORD0)) + 2'(second_valid & (second_tag != TAG_WORD0));
+  assign aborted = disable_pulse[seq_session] | (read_error & (read_error_session == seq_session));
+  assign items_in_flight = 2'(first_valid) + 2'(second_valid);
   assign item_credit = item_space > items_in_flight;
 
   always_comb begin
@@ -232,20 +270,17 @@ module record_parser #(
   assign start_header = issue_valid & ~disable_pulse[issue_session] & item_credit;
   assign header_op = start_header | ((phase == HEADER) & ~aborted & item_credit);
   assign ref_op = (phase == REFS) & ~aborted & item_credit;
-  assign word0_op = (phase == SLICES) & ~aborted & ~word;
-  assign word1_op = (phase == SLICES) & ~aborted & word & item_credit;
+  assign slice_op = (phase == SLICES) & ~aborted & seq_loaded & item_credit;
   assign last_slice = {1'b0, slice_index} == seq_slice_count - 8'd1;
-  assign op_valid = header_op | ref_op | word0_op | word1_op;
+  assign op_valid = header_op | ref_op | slice_op;
 
   always_comb begin
     if (header_op) begin
       op_tag = TAG_HEADER;
     end else if (ref_op) begin
       op_tag = TAG_REF;
-    end else if (word0_op) begin
-      op_tag = TAG_WORD0;
     end else begin
-      op_tag = TAG_WORD1;
+      op_tag = TAG_SLICE;
     end
   end
 
@@ -283,8 +318,19 @@ module record_parser #(
       phase <= (seq_ref_mask != 8'd0) ? REFS : SLICES;
     end else if (ref_op & (refs_after == 8'd0)) begin
       phase <= SLICES;
-    end else if (word1_op & last_slice) begin
+    end else if (slice_op & last_slice) begin
       phase <= IDLE;
+    end
+  end
+
+  // A frame may issue while its last records land; its slices wait for them.
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      seq_loaded <= 1'b0;
+    end else if (issue_valid) begin
+      seq_loaded <= issue_loaded | frame_done[issue_half];
+    end else if (frame_done[seq_half]) begin
+      seq_loaded <= 1'b1;
     end
   end
 
@@ -292,16 +338,12 @@ module record_parser #(
     if (issue_valid) begin
       refs_left <= half_ref_mask[issue_half];
       slice_index <= 7'd0;
-      word <= 1'b0;
       descriptor_done <= 1'b0;
     end else begin
       if (ref_op) begin
         refs_left <= refs_after;
       end
-      if (word0_op | word1_op) begin
-        word <= ~word;
-      end
-      if (word1_op) begin
+      if (slice_op) begin
         slice_index <= slice_index + 7'd1;
       end
       if (phase == SLICES) begin
@@ -312,9 +354,9 @@ module record_parser #(
 
   // MEMORY PORTS
   // The descriptor is written after the reference reads, because a frame may name its own picture.
-  assign record_read = word0_op | word1_op;
+  assign record_read = slice_op;
   assign record_read_half = seq_half;
-  assign record_read_address = {slice_index, word};
+  assign record_read_address = {1'b0, slice_index};
   assign descriptor_read = ref_op;
   assign descriptor_write = (phase == SLICES) & ~aborted & ~descriptor_done;
   assign descriptor_session = seq_session;
@@ -347,38 +389,33 @@ module record_parser #(
     second_last <= first_last;
   end
 
-  always_ff @(posedge clock) begin
-    if (second_valid & (second_tag == TAG_WORD0)) begin
-      word0_fields <= {record_read_data[95:64], record_read_data[39:0]};
-    end
-  end
-
   // WORK ITEMS
   always_comb begin
     case (second_tag)
       TAG_HEADER: item_data = {seq_descriptor, 8'd0, seq_flags, seq_frame_number, seq_ref_mask, 3'd0, seq_picture, seq_slice_count, second_session, 4'd1};
       TAG_REF: item_data = {descriptor_read_data, 43'd0, second_picture, 5'd0, second_slot, second_session, 4'd2};
-      default: item_data = {record_read_data[31:24], record_read_data[23:16], record_read_data[15:0], word0_fields[71:40], word0_fields[39:0], 3'd0, second_picture, second_last, second_index, second_session, 4'd3};
+      default: item_data = {record_read_data[159:152], record_read_data[151:144], record_read_data[143:128], record_read_data[95:64], record_read_data[39:0], 3'd0, second_picture, second_last, second_index, second_session, 4'd3};
     endcase
   end
 
-  assign item_valid = second_valid & (second_tag != TAG_WORD0);
-  assign item_broadcast = (second_tag == TAG_HEADER) | (second_tag == TAG_REF);
-  assign item_release = (second_tag == TAG_WORD1) & second_last;
+  assign item_valid = second_valid;
+  assign item_broadcast = second_tag != TAG_SLICE;
+  assign item_release = (second_tag == TAG_SLICE) & second_last;
   assign item_session = second_session;
 
   // SPLITTER STATE
-  assign sequencer_free = ((phase == IDLE) & ~issue_valid) | ((phase != IDLE) & aborted) | (word1_op & last_slice);
-  assign slice_sent = word1_op;
+  assign sequencer_free = ((phase == IDLE) & ~issue_valid) | ((phase != IDLE) & aborted) | (slice_op & last_slice);
+  assign slice_sent = slice_op;
   assign slice_session = seq_session;
-  assign split_remaining = {seq_slice_count - {1'b0, slice_index}, 1'b0} - 9'(word);
+  assign split_remaining = {1'b0, seq_slice_count - {1'b0, slice_index}};
 
   always_comb begin
     for (int s = 0; s < SESSIONS; s++) begin
       splitting[s] = (phase != IDLE) & (seq_session == 4'(s));
     end
     for (int h = 0; h < 2; h++) begin
-      half_reading[h] = (phase != IDLE) & (seq_half == 1'(h));
+      half_holding[h] = (phase != IDLE) & (seq_half == 1'(h));
+      half_reading[h] = half_holding[h] & seq_loaded;
     end
   end
 

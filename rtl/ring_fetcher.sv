@@ -40,6 +40,7 @@ module ring_fetcher #(
   input  logic                      name_half,
   input  logic [1:0][35:0]          half_record_address,
   input  logic [1:0][7:0]           half_slice_count,
+  input  logic [1:0]                half_holding,
   input  logic [1:0]                half_reading,
   input  logic [8:0]                split_remaining,
 
@@ -98,6 +99,7 @@ module ring_fetcher #(
   logic [15:0]      burst_offset;
   logic [15:0]      burst_last;
   logic [15:0]      burst_discard;
+  logic [15:0][3:0] burst_tag;        // record fetch that the burst belongs to
   logic [3:0]       burst_head;
   logic [3:0]       burst_tail;
   logic [4:0]       burst_count;
@@ -114,12 +116,24 @@ module ring_fetcher #(
   logic [3:0]       error_session;
   logic [15:0]      mark;
   logic             push_mark;
+  logic [1:0]       requested;
+  logic [1:0]       drop_fetch;
+  logic [1:0][3:0]  half_tag;
+  logic [3:0]       record_tag;
+  logic [3:0]       next_tag;
 
+  // A dropped frame's record bursts are found by the tag of its fetch, since the same half may
+  // still be loading the frame that the splitter holds.
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      mark[i] = disable_pulse[burst_session[i]] | (error_now & (burst_session[i] == error_session)) | (burst_record[i] & half_drop[burst_half[i]]);
+    for (int h = 0; h < 2; h++) begin
+      drop_fetch[h] = half_drop[h] & requested[h];
     end
-    push_mark = disable_pulse[push_session] | (error_now & (push_session == error_session)) | (push_record & half_drop[push_half]);
+    for (int i = 0; i < 16; i++) begin
+      mark[i] = disable_pulse[burst_session[i]] | (error_now & (burst_session[i] == error_session))
+              | (burst_record[i] & drop_fetch[0] & (burst_tag[i] == half_tag[0]))
+              | (burst_record[i] & drop_fetch[1] & (burst_tag[i] == half_tag[1]));
+    end
+    push_mark = disable_pulse[push_session] | (error_now & (push_session == error_session));
   end
 
   always_ff @(posedge clock) begin
@@ -140,6 +154,7 @@ module ring_fetcher #(
         burst_first[i] <= push_first;
         burst_offset[i] <= half_record_address[push_half][0];
         burst_last[i] <= push_last;
+        burst_tag[i] <= record_tag;
         burst_discard[i] <= push_mark;
       end else if (mark[i]) begin
         burst_discard[i] <= 1'b1;
@@ -205,7 +220,6 @@ module ring_fetcher #(
 
   // RECORD FETCH
   // Records of the next frame in a half are requested once its split has at most read_lead cycles left.
-  logic [1:0]  requested;
   logic        record_active;
   logic        record_half;
   logic [3:0]  record_session;
@@ -223,13 +237,13 @@ module ring_fetcher #(
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       record_candidate[h] = half_named[h] & half_cmd_loaded[h] & ~requested[h] & ~half_drop[h];
-      lead_reached[h] = ~half_reading[h] | (split_remaining <= {1'b0, read_lead});
+      lead_reached[h] = ~half_holding[h] | (half_reading[h] & (split_remaining <= {1'b0, read_lead}));
     end
   end
 
   assign record_pick = (&record_candidate) ? older_half : record_candidate[1];
   assign record_start = ~record_active & (|record_candidate) & lead_reached[record_pick];
-  assign record_abort = half_drop[record_half];
+  assign record_abort = drop_fetch[record_half] & (half_tag[record_half] == record_tag);
   assign record_go = record_active & ~record_abort;
 
   assign line_beats = 8'd128 - {1'b0, record_address[6:0]};
@@ -263,6 +277,21 @@ module ring_fetcher #(
       record_active <= 1'b1;
     end else if (load_record & (record_length == record_beats_left)) begin
       record_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      next_tag <= 4'd0;
+    end else if (record_start) begin
+      next_tag <= next_tag + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (record_start) begin
+      half_tag[record_pick] <= next_tag;
+      record_tag <= next_tag;
     end
   end
 

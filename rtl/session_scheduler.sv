@@ -26,6 +26,7 @@ module session_scheduler #(
   input  logic                     stage_data_valid,
   input  logic                     stage_data_half,
   input  logic [1:0]               records_done,
+  input  logic [1:0]               records_near,
   input  logic                     sequencer_free,
   output logic [1:0]               half_named,
   output logic [1:0]               half_cmd_loaded,
@@ -42,7 +43,8 @@ module session_scheduler #(
   output logic [1:0]               half_drop,
   output logic                     issue_valid,
   output logic                     issue_half,
-  output logic [3:0]               issue_session
+  output logic [3:0]               issue_session,
+  output logic                     issue_loaded
 );
 
   logic [1:0]               cmd_wait;
@@ -116,7 +118,7 @@ module session_scheduler #(
     for (int h = 0; h < 2; h++) begin
       half_ready[h] = half_first[h] & ready[half_session[h]];
       half_stopped[h] = disable_pulse[half_session[h]] | (read_error & (read_error_session == half_session[h]));
-      candidate[h] = half_named[h] & half_cmd_loaded[h] & records_loaded[h] & half_ready[h] & ~half_stopped[h];
+      candidate[h] = half_named[h] & half_cmd_loaded[h] & (records_loaded[h] | records_near[h]) & half_ready[h] & ~half_stopped[h];
     end
   end
 
@@ -256,6 +258,7 @@ module session_scheduler #(
     if (issue_now) begin
       issue_half <= issue_pick;
       issue_session <= half_session[issue_pick];
+      issue_loaded <= records_loaded[issue_pick] | records_done[issue_pick];
     end
   end
 

@@ -199,6 +199,7 @@ module vfe #(
   logic [3:0]               name_session;
   logic [1:0][35:0]         half_record_address;
   logic [1:0][7:0]          half_slice_count;
+  logic [1:0]               half_holding;
   logic [1:0]               half_reading;
   logic [8:0]               split_remaining;
 
@@ -235,6 +236,7 @@ module vfe #(
     .name_half           (name_half),
     .half_record_address (half_record_address),
     .half_slice_count    (half_slice_count),
+    .half_holding        (half_holding),
     .half_reading        (half_reading),
     .split_remaining     (split_remaining),
     .beat_data           (beat_data),
@@ -333,6 +335,8 @@ module vfe #(
 
   // RECORD PARSER AND SPLITTER
   logic [1:0]          records_done;
+  logic [1:0]          records_near;
+  logic                issue_loaded;
   logic                record_write;
   logic                record_write_half;
   logic [7:0]          record_write_address;
@@ -368,6 +372,8 @@ module vfe #(
     .in_reset              (core_in_reset),
     .scan_en               (scan_en),
     .disable_pulse         (disable_pulse),
+    .read_error            (read_error),
+    .read_error_session    (read_error_session),
     .stage_data_valid      (stage_data_valid),
     .stage_data_half       (stage_data_half),
     .stage_data            (stage_data),
@@ -379,7 +385,10 @@ module vfe #(
     .beat_first            (beat_first),
     .beat_offset           (beat_offset),
     .beat_last             (beat_last),
+    .name_valid            (name_valid),
+    .name_half             (name_half),
     .records_done          (records_done),
+    .records_near          (records_near),
     .record_write          (record_write),
     .record_write_half     (record_write_half),
     .record_write_address  (record_write_address),
@@ -387,6 +396,7 @@ module vfe #(
     .issue_valid           (issue_valid),
     .issue_half            (issue_half),
     .issue_session         (issue_session),
+    .issue_loaded          (issue_loaded),
     .issue_picture         (issue_picture),
     .issue_ref_mask        (issue_ref_mask),
     .issue_refresh_mask    (issue_refresh_mask),
@@ -410,6 +420,7 @@ module vfe #(
     .item_session          (item_session),
     .sequencer_free        (sequencer_free),
     .splitting             (splitting),
+    .half_holding          (half_holding),
     .half_reading          (half_reading),
     .split_remaining       (split_remaining),
     .slice_sent            (slice_sent),
@@ -516,6 +527,7 @@ module vfe #(
     .stage_data_valid   (stage_data_valid),
     .stage_data_half    (stage_data_half),
     .records_done       (records_done),
+    .records_near       (records_near),
     .sequencer_free     (sequencer_free),
     .half_named         (half_named),
     .half_cmd_loaded    (half_cmd_loaded),
@@ -530,7 +542,8 @@ module vfe #(
     .half_drop          (half_drop),
     .issue_valid        (issue_valid),
     .issue_half         (issue_half),
-    .issue_session      (issue_session)
+    .issue_session      (issue_session),
+    .issue_loaded       (issue_loaded)
   );
 
   // DISPATCH
