@@ -79,7 +79,7 @@ def final_def(args, placed_too):
             candidates.append(os.path.join(ROOT, listed))
     candidates += [os.path.join(args.layout_dir, f"{stage}.def") for stage in ("final", "route")]
     if placed_too:
-        candidates.append(os.path.join(args.layout_dir, "place.def"))
+        candidates += [os.path.join(args.layout_dir, f"{stage}.def") for stage in ("cts", "place")]
     found = first_existing(candidates)
     if not found:
         raise CannotRun(f"none of {', '.join(os.path.relpath(path, ROOT) for path in candidates)}")
@@ -304,6 +304,8 @@ def main():
             passed, text, details = RUNNERS[name](args)
         except CannotRun as reason:
             passed, text, details = False, f"can't run: {reason}", []
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            passed, text, details = False, f"can't run: {type(error).__name__}: {error}", []
         print(f"{'PASS' if passed else 'FAIL'}  {name:<13} {text}")
         for line in details:
             print(f"      {'':<13} {line}")
