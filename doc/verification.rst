@@ -31,8 +31,9 @@ cycles of their own domain:
 - Host. The host programs sessions through the four-phase register port
   (request driven on the falling edge of ``reg_clk``, acknowledge sampled on
   the rising edge), writes commands and records into memory, rings the
-  doorbell and refills each ring from the read pointer that the block writes
-  back. As soon as the write-back releases a command, the host overwrites its
+  doorbell after a random number of commands (so command bursts start
+  anywhere in a ring) and refills each ring from the read pointer that the
+  block writes back. As soon as the write-back releases a command, the host overwrites its
   ring entry with a command of opcode 0 and its records with garbage, so a
   block that reads them again fails.
 - Resets. The fabric and the cores are reset with ``core_rst_n``, and the
@@ -160,8 +161,9 @@ Runs are chosen by plusargs. ``+period_ns`` is added to each.
      - every port's handshake; review R3 and S3
    * - ``+test=errors``
      - the register map; five malformed commands; SLVERR, DECERR and a wrong
-       ID on reads; SLVERR and a wrong ID on write responses; a decode error;
-       stray completions, also 65,600 of them
+       ID on reads; SLVERR and a wrong ID on write responses; decode statuses
+       with bit 7, 0 or 4 set on three sessions; stray completions, also
+       65,600 of them
      - ``STATUS`` error codes 1 and 2, ``AXI_ERROR`` and its first session,
        ``decode_error``, ``STRAY_COUNT`` saturating at 65,535, re-enable
        after an error
@@ -170,9 +172,11 @@ Runs are chosen by plusargs. ``+period_ns`` is added to each.
      - an IPPP stream that stages the next frame while its predecessor waits;
        frames of 128, 127, 2 and 1 slices at record offsets 0, 16, 32 and 48;
        a reused picture and a referenced picture; two sessions with time
-       slice 4; a 128-slice frame with its links stalled
+       slice 4 and two with time slice 0; a 128-slice frame with its links
+       stalled
      - every reference item; issue order A0 to A3, B0 to B3, A4 to A7, B4 to
-       B7; no issue while a picture is busy; ``READ_POINTER`` held
+       B7, and single frames in turn for time slice 0; no issue while a
+       picture is busy; ``READ_POINTER`` held
      - review R1, R2, S2, S3 and S6
    * - ``+test=disable``
      - disable with completions outstanding, with a read outstanding and with
@@ -196,10 +200,11 @@ Runs are chosen by plusargs. ``+period_ns`` is added to each.
      - core reset at a random moment in traffic with each port busy in turn
        (AR, R, AW, W, B, work links, completion links, register port), at
        its minimum length; then a reset at every ``core_clk`` step of a
-       register write and a register read
+       register write and a register read; a reset after slots were filled
      - outputs low at once; a stray completion in the first cycle after the
        reset and a register read in the first ``reg_clk`` cycle; a held
-       access performed once after the reset, or its data from before it
+       access performed once after the reset, or its data from before it;
+       empty slots after the reset
      - review R5, R6 and S4; interface, Resets
    * - ``+test=reg_reset``
      - register reset at random moments while the host rings doorbells, and
@@ -237,3 +242,39 @@ What is not checked
 - Scan. ``scan_en`` and ``test_mode`` are held at 0.
 - The random start state is given by the build (``--x-initial unique``), not
   by the bench. The bench judges no output in the first three cycles.
+
+Results
+-------
+
+All twelve runs pass on the RTL of commit 5668429, and take 3.6 s of
+processor time together in the sign-off build.
+
+==============================  ======  =====================================================
+run                             result  figures
+==============================  ======  =====================================================
+``+test=workload``              pass    ``cycles_per_read_beat`` 1.0000,
+                                        ``cycles_per_work_item`` 1.3247
+``+test=latency``               pass    ``unblock_latency_cycles`` 12
+``+test=backpressure +seed=1``  pass
+``+test=backpressure +seed=2``  pass
+``+test=errors``                pass
+``+test=stream``                pass
+``+test=disable``               pass
+``+test=refill``                pass    ``refill_cycles_per_work_item`` 1.3720,
+                                        ``refill_longest_wait_cycles`` 37
+``+test=displace``              pass
+``+test=core_reset``            pass
+``+test=reg_reset``             pass
+``+test=both_resets``           pass
+==============================  ======  =====================================================
+
+The bench found two faults in earlier RTL, both since fixed:
+
+- After a disable and a new enable with ``WRITE_POINTER`` equal to
+  ``READ_POINTER``, the fetcher issued a 32-beat command read from
+  ``READ_POINTER`` that crossed a 4 KB line, and then issued the stale
+  command it found there (runs ``errors`` and ``disable``). Fixed in 535ee65.
+- The workload gave 2.19 cycles per work item. At frame boundaries where the
+  next frame's last records landed just in time, its header took 8 more
+  cycles to reach the links. Fixed in 5668429, which splits a slice in one
+  cycle and issues a frame while its last records land.
