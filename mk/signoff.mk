@@ -1,8 +1,6 @@
 # SIGN-OFF
-# make signoff builds every level from the checkout to GDS, then runs the
-# sign-off command, the scan shift check, the four-state simulation and the
-# target checks. Every step runs on whatever the steps before it left, and
-# the run fails unless all of them pass.
+# Every step runs even when an earlier one failed, so that each verdict is
+# printed, and the run fails unless all of them pass.
 
 SIGNOFF_CONFIG  = signoff/vfe.toml
 SIGNOFF_OUT     = build/signoff/vfe
