@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import csv
 import fnmatch
 import glob
 import json
 import os
 import re
+import subprocess
 import sys
 import tomllib
 
@@ -28,6 +28,7 @@ SKEW_MAX_PS = 80.0
 
 # The macros' capture points lie this far behind their clock pins (ps).
 SRAM_LATENCY_PS = {"fakeram_256x128": 70.0, "fakeram_256x64": 40.0}
+SRAM_COUNT = {"fakeram_256x128": 4, "fakeram_256x64": 10}
 
 LATENCY_FIGURES = ["bench_max_unblock_latency_cycles", "bench_unblock_latency_cycles"]
 
@@ -191,56 +192,56 @@ def check_latency(args):
 
 
 # CLOCKS
+def clock_report(args):
+    """The layout flow's clock report, run on the latest table of arrivals unless one is given."""
+    if args.clock_report:
+        if not os.path.exists(args.clock_report):
+            raise CannotRun(f"no clock report {args.clock_report}")
+        return args.clock_report
+    arrivals = first_existing(os.path.join(args.layout_dir, "reports", f"{stage}.clock.tsv")
+                              for stage in ("final", "route", "cts"))
+    if not arrivals:
+        raise CannotRun(f"no clock arrivals {os.path.join(args.layout_dir, 'reports', '*.clock.tsv')}")
+    script = os.path.join(ROOT, "scripts", "clock_report.py")
+    if not os.path.exists(script):
+        raise CannotRun(f"no clock report script {script}")
+    output = os.path.join(args.work, "clock_report.txt")
+    os.makedirs(args.work, exist_ok=True)
+    if os.path.exists(output):
+        os.remove(output)
+    command = [sys.executable, script, arrivals, "--out", output, "--clock", args.clock,
+               "--max-insertion", f"{INSERTION_MAX_PS:g}", "--max-skew", f"{SKEW_MAX_PS:g}"]
+    for macro, latency in SRAM_LATENCY_PS.items():
+        command += ["--latency", f"{macro}={latency:g}", "--expect", f"{macro}={SRAM_COUNT[macro]}"]
+    subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    if not os.path.exists(output):
+        raise CannotRun(f"the clock report on {arrivals} wrote nothing")
+    return output
+
+
 def check_clocks(args):
-    path = args.clock_report or first_existing(
-        os.path.join(args.layout_dir, "reports", f"{stage}.clock.tsv") for stage in ("final", "route", "cts"))
-    if not path or not os.path.exists(path):
-        raise CannotRun(f"no clock report {args.clock_report or os.path.join(args.layout_dir, 'reports', '*.clock.tsv')}")
+    path = clock_report(args)
     with open(path) as handle:
-        rows = list(csv.DictReader(handle, delimiter="\t"))
-    wanted = {"corner", "clock", "kind", "pin", "early_ps", "late_ps"}
-    if not rows or not wanted <= set(rows[0]):
-        raise CannotRun(f"{path}: no rows, or not the columns {', '.join(sorted(wanted))}")
+        lines = [line.rstrip("\n") for line in handle]
 
-    # Capture times by corner: flops at their pins, macros behind theirs.
-    arrivals = {}
-    flops = set()
-    srams = set()
-    for number, row in enumerate(rows, start=2):
-        if row["clock"] != args.clock or row["kind"] == "latch":
-            continue
-        try:
-            early, late = float(row["early_ps"]), float(row["late_ps"])
-        except (TypeError, ValueError):
-            raise CannotRun(f"{path}, line {number}: unread arrival")
-        if row["kind"] == "flop":
-            flops.add(row["pin"])
-        elif row["kind"] in SRAM_LATENCY_PS:
-            early += SRAM_LATENCY_PS[row["kind"]]
-            late += SRAM_LATENCY_PS[row["kind"]]
-            srams.add(row["pin"])
-        else:
-            raise CannotRun(f"{path}, line {number}: no capture latency for {row['kind']}")
-        arrivals.setdefault(row["corner"], []).append((early, late))
-    if not flops:
-        raise CannotRun(f"{path}: no {args.clock} flops")
-    if len(srams) != args.srams:
-        raise CannotRun(f"{path}: {len(srams)} SRAM clock pins on {args.clock}, {args.srams} expected")
-    slow = args.slow_corner if args.slow_corner in arrivals else None
-    if slow is None:
-        raise CannotRun(f"{path}: no corner {args.slow_corner}")
-
-    # With no path sharing in the report, skew is the latest late arrival
-    # against the earliest early one, which counts the derate on the shared
-    # trunk too.
-    insertion = max(late for _, late in arrivals[slow])
-    skews = {corner: max(late for _, late in values) - min(early for early, _ in values)
-             for corner, values in arrivals.items()}
-    passed = insertion <= INSERTION_MAX_PS and all(skew <= SKEW_MAX_PS for skew in skews.values())
-    skew_text = ", ".join(f"{skew:.1f} ps at {corner}" for corner, skew in sorted(skews.items()))
-    return passed, (f"{args.clock} insertion {insertion:.1f} ps at {slow} (at most {INSERTION_MAX_PS:.0f}), "
-                    f"skew {skew_text} (at most {SKEW_MAX_PS:.0f}), {len(flops):,} flops and {len(srams)} "
-                    f"SRAM capture points, {os.path.relpath(path)}"), []
+    # Only insertion and skew are judged here, against the limits above. Port
+    # registers are held to their mean arrival by sign-off.
+    insertion = {}
+    skew = {}
+    for line in lines:
+        found = re.match(rf"^(PASS|FAIL)  {re.escape(args.clock)} (\S+): (insertion delay|skew) (-?[\d.]+) ps", line)
+        if found:
+            table = insertion if found.group(3) == "insertion delay" else skew
+            table[found.group(2)] = float(found.group(4))
+        elif line.startswith("FAIL  ") and " port registers " not in line:
+            raise CannotRun(f"{path}: {line[6:]}")
+    if not insertion or set(insertion) != set(skew):
+        raise CannotRun(f"{path}: no insertion and skew of {args.clock} at the same corners")
+    passed = (all(value <= INSERTION_MAX_PS for value in insertion.values())
+              and all(value <= SKEW_MAX_PS for value in skew.values()))
+    figures = ", ".join(f"{insertion[corner]:.1f} and {skew[corner]:.1f} ps at {corner}" for corner in sorted(insertion))
+    return passed, (f"{args.clock} insertion and skew {figures} (at most {INSERTION_MAX_PS:.0f} and "
+                    f"{SKEW_MAX_PS:.0f}), {os.path.relpath(path)}"), []
 
 
 # SCAN
@@ -287,12 +288,11 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEFs")
     parser.add_argument("--signoff-config", default=os.path.join(ROOT, "signoff", "vfe.toml"))
     parser.add_argument("--signoff-reports", default=os.path.join(ROOT, "build", "signoff", "*", "report.json"))
-    parser.add_argument("--clock-report", help="arrivals at the clock sinks, from the layout flow")
+    parser.add_argument("--clock-report", help="output of the layout flow's clock report")
     parser.add_argument("--clock", default="core_clk")
-    parser.add_argument("--slow-corner", default="slow")
-    parser.add_argument("--srams", type=int, default=14, help="SRAM clock pins expected on the clock")
     parser.add_argument("--hold-pattern", default="hold*", help="instance names that the router's hold repair gives")
     parser.add_argument("--scan-log", default=os.path.join(ROOT, "build", "targets", "scan_shift.log"))
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "targets"), help="folder for the clock report")
     args = parser.parse_args()
     unknown = [name for name in args.checks if name not in CHECKS]
     if unknown:

@@ -15,7 +15,7 @@ def run_check(tmp_path, checks, *options):
     command = [sys.executable, SCRIPT, *checks, "--layout-dir", str(tmp_path / "layout"),
                "--signoff-config", str(tmp_path / "none.toml"), "--lef", os.path.join(CASES, "cells.lef"),
                "--signoff-reports", str(tmp_path / "signoff" / "*" / "report.json"),
-               "--scan-log", str(tmp_path / "scan_shift.log"), *options]
+               "--scan-log", str(tmp_path / "scan_shift.log"), "--work", str(tmp_path / "work"), *options]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout
 
@@ -172,46 +172,59 @@ def test_a_report_that_did_not_run_the_bench_fails(tmp_path):
 
 # CLOCKS
 def test_clocks_pass(tmp_path):
-    code, output = run_check(tmp_path, "clocks", "--clock-report", case_copy(tmp_path, "clock.tsv"), "--srams", "2")
+    code, output = run_check(tmp_path, "clocks", "--clock-report", case_copy(tmp_path, "clock_report.txt"))
     assert code == 0, output
-    assert "insertion 274.6 ps at slow" in output
-    assert "46.6 ps at slow" in output
+    assert "166.3 and 28.1 ps at fast, 260.9 and 22.4 ps at slow" in output
 
 
-def test_a_late_flop_fails(tmp_path):
-    path = case_copy(tmp_path, "clock.tsv", "247.200\t274.600", "247.200\t361.000")
-    code, output = run_check(tmp_path, "clocks", "--clock-report", path, "--srams", "2")
+def test_a_late_capture_point_fails(tmp_path):
+    path = case_copy(tmp_path, "clock_report.txt", "PASS  core_clk slow: insertion delay 260.9 ps",
+                     "FAIL  core_clk slow: insertion delay 361.0 ps")
+    code, output = run_check(tmp_path, "clocks", "--clock-report", path)
     assert code == 1
-    assert "insertion 361.0 ps at slow" in output
+    assert "361.0 and 22.4 ps at slow" in output
 
 
 def test_a_wide_skew_fails(tmp_path):
-    # The 256x128 captures 70 ps behind its pin, so an early pin gives an
-    # early capture point.
-    path = case_copy(tmp_path, "clock.tsv", "slow\tcore_clk\tfakeram_256x128\t0\tu_queue.u_macro/clk\t160.000",
-                     "slow\tcore_clk\tfakeram_256x128\t0\tu_queue.u_macro/clk\t110.000")
-    code, output = run_check(tmp_path, "clocks", "--clock-report", path, "--srams", "2")
+    path = case_copy(tmp_path, "clock_report.txt", "PASS  core_clk fast: skew 28.1 ps", "FAIL  core_clk fast: skew 94.6 ps")
+    code, output = run_check(tmp_path, "clocks", "--clock-report", path)
     assert code == 1
-    assert "94.6 ps at slow" in output
+    assert "166.3 and 94.6 ps at fast" in output
 
 
-def test_a_missing_sram_fails(tmp_path):
-    code, output = run_check(tmp_path, "clocks", "--clock-report", case_copy(tmp_path, "clock.tsv"), "--srams", "3")
+def test_a_limit_passed_by_the_report_is_still_held(tmp_path):
+    # The figure alone is judged, whatever limit the report was given.
+    path = case_copy(tmp_path, "clock_report.txt", "PASS  core_clk slow: skew 22.4 ps across flops and SRAM capture "
+                     "points, at most 80", "PASS  core_clk slow: skew 84.0 ps across flops and SRAM capture points, "
+                     "at most 90")
+    code, output = run_check(tmp_path, "clocks", "--clock-report", path)
     assert code == 1
-    assert "2 SRAM clock pins on core_clk, 3 expected" in output
+    assert "FAIL  clocks" in output
 
 
-def test_a_macro_of_unknown_latency_fails(tmp_path):
-    path = case_copy(tmp_path, "clock.tsv", "fakeram_256x64", "fakeram_512x64")
-    code, output = run_check(tmp_path, "clocks", "--clock-report", path, "--srams", "2")
+def test_a_report_that_misses_an_sram_fails(tmp_path):
+    path = case_copy(tmp_path, "clock_report.txt", "PASS  core_clk fast: skew 28.1 ps across flops and SRAM capture "
+                     "points, at most 80", "PASS  core_clk fast: skew 28.1 ps across flops and SRAM capture points, "
+                     "at most 80\nFAIL  1 fakeram_256x64 on core_clk at the fast corner, 2 expected")
+    code, output = run_check(tmp_path, "clocks", "--clock-report", path)
     assert code == 1
-    assert "no capture latency for fakeram_512x64" in output
+    assert "can't run" in output
+    assert "2 expected" in output
 
 
-def test_clocks_without_a_report_fail(tmp_path):
+def test_a_report_without_skew_fails(tmp_path):
+    text = open(os.path.join(CASES, "clock_report.txt")).read()
+    path = tmp_path / "clock_report.txt"
+    path.write_text("\n".join(line for line in text.splitlines() if "skew" not in line) + "\n")
+    code, output = run_check(tmp_path, "clocks", "--clock-report", str(path))
+    assert code == 1
+    assert "no insertion and skew of core_clk" in output
+
+
+def test_clocks_without_arrivals_fail(tmp_path):
     code, output = run_check(tmp_path, "clocks")
     assert code == 1
-    assert "no clock report" in output
+    assert "no clock arrivals" in output
 
 
 # SCAN
