@@ -70,3 +70,21 @@ setting SCAN_ENABLE_LEVELS {24 BUFx4_ASAP7_75t_R 12 BUFx8_ASAP7_75t_R 8 BUFx12f_
 
 # PLACE
 setting PLACE_DENSITY      0.62
+
+# CLOCK TREE
+setting CLOCK_PORT         core_clk
+setting REG_CLOCK_PORT     reg_clk
+setting CLOCK_WIRE_LAYER   M5
+setting CLOCK_LEAF_CELLS   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+setting CLOCK_MAX_SKEW     30
+# Each SRAM clock pin leads the mean flop arrival by this much (ps), so that
+# its capture point lies as early at SS as it lies late at FF.
+setting SRAM_CLOCK_LEAD    {fakeram_256x128 90 fakeram_256x64 50}
+setting SRAM_CLOCK_TOLERANCE 8
+setting SRAM_CLOCK_CELL    BUFx12f_ASAP7_75t_L
+# A buffer or repeater on the way from a tree net to the pins is first taken
+# to add SRAM_CLOCK_COST ps, and repeaters stand SRAM_CLOCK_STEP um apart.
+setting SRAM_CLOCK_COST    40
+setting SRAM_CLOCK_STEP    80
+setting SRAM_CLOCK_REPEATER BUFx16f_ASAP7_75t_L
+setting SRAM_CLOCK_TRIES   8

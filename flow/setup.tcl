@@ -17,15 +17,32 @@ foreach master $::env(MACRO_MASTERS) {
   read_lef $platform/lef/$master.lef
 }
 
-foreach flavor $::env(VT_FLAVORS) {
-  foreach group {AO_ OA_ SIMPLE_ INVBUF_ SEQ_} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}${flavor}VT_SS_nldm_*.lib*] {
-      read_liberty $lib
+# A stage that sets corners before this file is sourced times the slow and the
+# fast corner at once. The SRAM views are typical-only and serve both.
+if {![info exists corners]} {
+  set corners {slow}
+}
+set corner_libraries {slow SS fast FF}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set options {}
+  if {[llength $corners] > 1} {
+    set options [list -corner $corner]
+  }
+  # Each corner reads the same releases as the slow one.
+  set kind [dict get $corner_libraries $corner]
+  foreach flavor $::env(VT_FLAVORS) {
+    foreach group {AO_ OA_ SIMPLE_ INVBUF_ SEQ_} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}${flavor}VT_SS_nldm_*.lib*] {
+        read_liberty {*}$options [string map [list _SS_ _${kind}_] $lib]
+      }
     }
   }
-}
-foreach master $::env(MACRO_MASTERS) {
-  read_liberty $::env(MACRO_VIEWS_DIR)/$master.lib
+  foreach master $::env(MACRO_MASTERS) {
+    read_liberty {*}$options $::env(MACRO_VIEWS_DIR)/$master.lib
+  }
 }
 
 # Reads the netlist or a stage's database, then the constraints.
@@ -49,6 +66,9 @@ proc load_design {source} {
   source $platform/setRC.tcl
   set_layer_rc -layer M8 -resistance $::env(M8_RESISTANCE) -capacitance 1e-10
   set_layer_rc -layer M9 -resistance $::env(M9_RESISTANCE) -capacitance 1e-10
+  # Clock wires are estimated as the layer they mostly take, not as the
+  # platform's blend, which is about three times as resistive.
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   set_layers
 
   set_dont_use $::env(DONT_USE_CELLS)

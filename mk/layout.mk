@@ -43,6 +43,7 @@ $(eval $(call layout_stage,pins,flow/pins.tcl,$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(LAYOUT_DIR)/pins.odb))
 $(eval $(call layout_stage,scan,flow/scan.tcl,$(LAYOUT_DIR)/pdn.odb))
 $(eval $(call layout_stage,place,flow/place.tcl flow/stitch.tcl flow/checks.tcl flow/report.tcl,$(LAYOUT_DIR)/scan.odb))
+$(eval $(call layout_stage,cts,flow/cts.tcl flow/checks.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/place.odb))
 
 # CHECKS AND PICTURE
 $(LAYOUT_DIR)/place.check: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.py scripts/layout_def.py
@@ -67,9 +68,21 @@ scan-check: $(SCAN_NETLIST)
 
 $(LAYOUT_DIR)/place.v: $(LAYOUT_DIR)/place.odb
 
-.PHONY: floorplan place scan-check layout-ci layout-test layout-clean layout-force
+# CLOCK REPORT
+# Insertion delay and skew at SS and FF, per SRAM shape at its capture point
+# and for the flops, and the spread of the port registers.
+CLOCK_STAGE ?= cts
+CLOCK_REPORT_ARGS = --latency fakeram_256x128=70 --latency fakeram_256x64=40 \
+  --expect fakeram_256x128=4 --expect fakeram_256x64=10 --max-insertion 350 --max-skew 80 --port-spread 30
+
+clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
+	$(PYTHON) scripts/clock_report.py $(LAYOUT_DIR)/reports/$(CLOCK_STAGE).clock.tsv \
+	  --out $(LAYOUT_DIR)/reports/$(CLOCK_STAGE).clock.rpt $(CLOCK_REPORT_ARGS)
+
+.PHONY: floorplan place cts clock-report scan-check layout-ci layout-test layout-clean layout-force
 floorplan: $(LAYOUT_DIR)/scan.odb
 place: $(LAYOUT_DIR)/place.check $(LAYOUT_DIR)/place.png
+cts: $(LAYOUT_DIR)/cts.odb
 
 layout-test:
 	$(PYTHON) -m pytest -q tests/floorplan tests/scan
