@@ -104,3 +104,13 @@ set_false_path -hold -from $read_data -to $read_capture
 # The core side's reset state, carried as the reg side's peer-in-reset flag.
 set_max_delay -ignore_clock_latency 5000 -from $core_reset -to $core_reset_first
 set_false_path -hold -from $core_reset -to $core_reset_first
+
+# TEST PORTS
+# The chains shift only with scan_en high, so in this mode their ports carry no functional
+# timing. Like the resets they keep a bound of one core_clk period and no hold check.
+set_max_delay -ignore_clock_latency 1176 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+
+# The chains' outputs, likewise.
+set_max_delay -ignore_clock_latency 1176 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]

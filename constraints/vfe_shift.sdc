@@ -40,17 +40,18 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
 set core_inputs [get_ports {work_ready* cpl_valid* cpl_data* axi_* scan_in*} -filter "direction == input"]
-set core_outputs [get_ports {work_valid* work_data* cpl_ready* axi_* scan_out*} -filter "direction == output"]
+set core_outputs [get_ports {work_valid* work_data* cpl_ready* axi_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]} -filter "direction == output"]
 set_input_delay {*}$core_outside -max 4000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# REG_CLK: WEST REGISTER PORT
+# REG_CLK: WEST REGISTER PORT AND THE LAST CHAIN
+# The reg_clk flops end the last scan chain.
 set reg_outside [at_mean_arrival reg_clk]
 
 set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set reg_outputs [get_ports {reg_ack reg_rdata*}]
+set reg_outputs [get_ports {reg_ack reg_rdata* scan_out[11]}]
 set_input_delay {*}$reg_outside -max 4000 $reg_inputs
 set_input_delay {*}$reg_outside -min 0 $reg_inputs
 set_output_delay {*}$reg_outside -max 4000 $reg_outputs
