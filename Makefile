@@ -31,7 +31,7 @@ RTL       = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f 2>/dev/null)
 SESSIONS ?=
 THREADS  ?= 4
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS SRAM_VIEWS DONT_USE SLVT_CELLS THREADS
+export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS SRAM_VIEWS DONT_USE SLVT_CELLS THREADS SESSIONS
 
 include tools/tools.mk
 include $(wildcard mk/*.mk)
