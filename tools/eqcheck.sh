@@ -1,5 +1,4 @@
 #!/bin/bash
-# Usage: tools/eqcheck.sh NETLIST WORK
 set -euo pipefail
 netlist=$(realpath "$1")
 root=$(pwd)
