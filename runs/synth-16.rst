@@ -66,6 +66,27 @@ Every other input port has over 350 ps to spare, and every output over
 outputs gated by the core reset synchronizer's output, which also reaches
 every core flop. Its tree will cost those paths in layout.
 
+Macros that nothing reads
+-------------------------
+
+Synthesis keeps all 14 macros under ``set_dont_touch``, because at this
+commit six of them are written but never read, and would otherwise be
+removed with their write logic (the layout's "Run 2: synthesis drops six
+macros"). Of the bits that the macros give, the netlist reads:
+
+==========================================  ==============
+macro                                       read bits used
+==========================================  ==============
+command buffer, macros 0 and 1              101 and 64 of 128
+command buffer, macros 2 and 3              none
+slice buffer, lanes 0 and 1 of each half    40 and 32 of 64
+slice buffer, lanes 2 and 3 of each half    none
+descriptor table, both banks                all
+==========================================  ==============
+
+These macros serve no function until the RTL reads them, and the cell count
+above holds their write logic.
+
 Checks on the netlist
 ---------------------
 
