@@ -1,5 +1,5 @@
 Scan ports in the early constraint check
-=======================================
+========================================
 
 The early sign-off check of the constraints passed on the synthesized netlist,
 where the scan ports are still open or tied low. We ran it again on a stitched

@@ -66,6 +66,19 @@ Every other input port has over 350 ps to spare, and every output over
 outputs gated by the core reset synchronizer's output, which also reaches
 every core flop. Its tree will cost those paths in layout.
 
+The RTL of commit 5668429, which keeps one word per slice record, gave
+47,495 standard cells, 11,990 registers, 6,782 um2 and 1.5% SLVT, with a
+worst setup slack of -149.4 ps and a total of -8,435.1 ps. Its worst paths
+are of the same kinds:
+
+::
+
+   Endpoint u_ring_fetcher.burst_discard[2]$_DFFE_PP_/D, slack -149.3691, from axi_arready
+   Endpoint u_ring_fetcher.burst_discard[2]$_DFFE_PP_/D, slack -66.8455, from u_ring_fetcher.half_tag[6]
+   Endpoint u_reference_scoreboard.in_cores[..]$_SDFF_PP0_/D, slack -28.6545, from u_dispatch_crossbar.last_link[..]
+   Endpoint u_ring_fetcher.size_address[..]$_DFFE_PP_/D, slack -19.9565, from u_ring_fetcher.command_fetch_session[..]
+   Endpoint u_reference_scoreboard.ready[..]$_SDFF_PP0_/D, slack -12.7173, from u_session_scheduler.half_session[..]
+
 Macros that nothing reads
 -------------------------
 
