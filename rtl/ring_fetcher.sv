@@ -43,6 +43,7 @@ module ring_fetcher #(
   input  logic [1:0]                half_holding,
   input  logic [1:0]                half_reading,
   input  logic [8:0]                split_remaining,
+  output logic [1:0]                records_requested,
 
   // READ DATA
   output logic [255:0]              beat_data,
@@ -120,6 +121,7 @@ module ring_fetcher #(
   logic [1:0]       drop_fetch;
   logic [1:0][3:0]  half_tag;
   logic [3:0]       record_tag;
+  logic             record_offset;
   logic [3:0]       next_tag;
 
   // A dropped frame's record bursts are found by the tag of its fetch, since the same half may
@@ -152,7 +154,7 @@ module ring_fetcher #(
         burst_half[i] <= push_half;
         burst_slot[i] <= push_slot;
         burst_first[i] <= push_first;
-        burst_offset[i] <= half_record_address[push_half][0];
+        burst_offset[i] <= record_offset;
         burst_last[i] <= push_last;
         burst_tag[i] <= record_tag;
         burst_discard[i] <= push_mark;
@@ -242,6 +244,7 @@ module ring_fetcher #(
   end
 
   assign record_pick = (&record_candidate) ? older_half : record_candidate[1];
+  assign records_requested = requested;
   assign record_start = ~record_active & (|record_candidate) & lead_reached[record_pick];
   assign record_abort = drop_fetch[record_half] & (half_tag[record_half] == record_tag);
   assign record_go = record_active & ~record_abort;
@@ -302,6 +305,7 @@ module ring_fetcher #(
       record_address <= half_record_address[record_pick][35:1];
       record_beats_left <= {half_slice_count[record_pick], 1'b0} + 9'(half_record_address[record_pick][0]);
       record_first <= 1'b1;
+      record_offset <= half_record_address[record_pick][0];
     end else if (load_record) begin
       record_address <= record_address + 35'(record_length);
       record_beats_left <= record_beats_left - record_length;

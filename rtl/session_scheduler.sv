@@ -27,6 +27,7 @@ module session_scheduler #(
   input  logic                     stage_data_half,
   input  logic [1:0]               records_done,
   input  logic [1:0]               records_near,
+  input  logic [1:0]               records_requested,
   input  logic                     sequencer_free,
   output logic [1:0]               half_named,
   output logic [1:0]               half_cmd_loaded,
@@ -118,7 +119,7 @@ module session_scheduler #(
     for (int h = 0; h < 2; h++) begin
       half_ready[h] = half_first[h] & ready[half_session[h]];
       half_stopped[h] = disable_pulse[half_session[h]] | (read_error & (read_error_session == half_session[h]));
-      candidate[h] = half_named[h] & half_cmd_loaded[h] & (records_loaded[h] | records_near[h]) & half_ready[h] & ~half_stopped[h];
+      candidate[h] = half_named[h] & half_cmd_loaded[h] & (records_loaded[h] | (records_near[h] & records_requested[h])) & half_ready[h] & ~half_stopped[h];
     end
   end
 

@@ -202,6 +202,7 @@ module vfe #(
   logic [1:0]               half_holding;
   logic [1:0]               half_reading;
   logic [8:0]               split_remaining;
+  logic [1:0]               records_requested;
 
   ring_fetcher #(.SESSIONS(SESSIONS)) u_ring_fetcher (
     .clock               (core_clk),
@@ -239,6 +240,7 @@ module vfe #(
     .half_holding        (half_holding),
     .half_reading        (half_reading),
     .split_remaining     (split_remaining),
+    .records_requested   (records_requested),
     .beat_data           (beat_data),
     .beat_valid          (beat_valid),
     .beat_half           (beat_half),
@@ -528,6 +530,7 @@ module vfe #(
     .stage_data_half    (stage_data_half),
     .records_done       (records_done),
     .records_near       (records_near),
+    .records_requested  (records_requested),
     .sequencer_free     (sequencer_free),
     .half_named         (half_named),
     .half_cmd_loaded    (half_cmd_loaded),
