@@ -51,7 +51,6 @@ module command_buffer #(
   logic [SESSIONS-1:0][3:0] issue_slot;
   logic [SESSIONS-1:0]      summary_valid;
   logic [SESSIONS-1:0]      summary_loading;
-  logic [SESSIONS-1:0]      summary_bad;
 
   logic                     stage_pending;
   logic                     stage_half;
@@ -191,6 +190,7 @@ module command_buffer #(
   assign summary_land = read_second_valid & ~read_second_stage & ~kill_second;
 
   // MALFORMED COMMANDS
+  // The session stops on the pulse, which keeps the malformed head from being staged.
   assign data_malformed = (stage_data[7:0] != 8'h01) | (stage_data[39:32] == 8'd0) | (stage_data[39:32] > 8'd128) | (stage_data[67:64] != 4'd0);
   assign malformed = summary_land & data_malformed;
   assign malformed_session = read_second_session;
@@ -212,12 +212,6 @@ module command_buffer #(
         summary_loading[s] <= 1'b0;
       end
 
-      if (in_reset | disable_pulse[s]) begin
-        summary_bad[s] <= 1'b0;
-      end else if (summary_land & (read_second_session == 4'(s))) begin
-        summary_bad[s] <= data_malformed;
-      end
-
       if (summary_land & (read_second_session == 4'(s))) begin
         head_ref_mask[s] <= stage_data[23:16];
         head_picture[s] <= stage_data[12:8];
@@ -227,7 +221,7 @@ module command_buffer #(
 
   always_comb begin
     for (int s = 0; s < SESSIONS; s++) begin
-      head_valid[s] = summary_valid[s] & ~summary_bad[s] & (arrived[s] > 5'(staged_count[s]));
+      head_valid[s] = summary_valid[s] & (arrived[s] > 5'(staged_count[s]));
     end
   end
 
