@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-module smoke_tb;
+module smoke_tb #(parameter int SESSIONS = 16);
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -55,7 +55,7 @@ module smoke_tb;
   logic [31:0]   reg_rdata;
   logic [11:0]   scan_out;
 
-  vfe dut (
+  vfe #(.SESSIONS(SESSIONS)) dut (
     .core_clk, .reg_clk, .core_rst_n, .reg_rst_n,
     .work_valid, .work_ready, .work_data,
     .cpl_valid, .cpl_ready, .cpl_data,
