@@ -119,12 +119,7 @@ module reference_scoreboard #(
 
   // PICTURES OF THE ISSUING FRAME
   always_comb begin
-    issuing_slot_picture = slot_picture[0];
-    for (int s = 1; s < SESSIONS; s++) begin
-      if (issue_session == 4'(s)) begin
-        issuing_slot_picture = slot_picture[s];
-      end
-    end
+    issuing_slot_picture = slot_picture[issue_session];
     busy_set = 32'd1 << issue_picture;
     for (int j = 0; j < 8; j++) begin
       if (issue_ref_mask[j]) begin

@@ -9,9 +9,10 @@ module round_robin_pick #(
   output logic [INDEX_BITS-1:0] index
 );
 
-  logic [WIDTH-1:0] after_last;
-  logic [WIDTH-1:0] above;
-  logic [WIDTH-1:0] candidates;
+  logic [WIDTH-1:0]      after_last;
+  logic [WIDTH-1:0]      above;
+  logic [INDEX_BITS-1:0] above_index;
+  logic [INDEX_BITS-1:0] any_index;
 
   always_comb begin
     for (int i = 0; i < WIDTH; i++) begin
@@ -20,16 +21,27 @@ module round_robin_pick #(
   end
 
   assign above = request & after_last;
-  assign candidates = (|above) ? above : request;
   assign found = |request;
 
-  always_comb begin
-    index = '0;
-    for (int i = WIDTH - 1; i >= 0; i--) begin
-      if (candidates[i]) begin
-        index = INDEX_BITS'(i);
-      end
+  // Both lowest-set searches run side by side as prefix trees; the choice comes last.
+  assign above_index = lowest_set(above);
+  assign any_index = lowest_set(request);
+  assign index = (|above) ? above_index : any_index;
+
+  function automatic logic [INDEX_BITS-1:0] lowest_set(input logic [WIDTH-1:0] bits);
+    logic [WIDTH-1:0]      seen;
+    logic [WIDTH-1:0]      first;
+    logic [INDEX_BITS-1:0] position;
+    seen = bits;
+    for (int step = 1; step < WIDTH; step = step * 2) begin
+      seen = seen | (seen << step);
     end
-  end
+    first = bits & ~(seen << 1);
+    position = '0;
+    for (int i = 0; i < WIDTH; i++) begin
+      position = position | (first[i] ? INDEX_BITS'(i) : '0);
+    end
+    return position;
+  endfunction
 
 endmodule
