@@ -55,6 +55,10 @@ module command_buffer #(
   logic                     stage_pending;
   logic                     stage_half;
   logic [3:0]               stage_session;
+  logic [7:0]               stage_address;
+  logic                     summary_request;
+  logic [3:0]               summary_session;
+  logic [7:0]               summary_address;
 
   logic                     read_first_valid;
   logic                     read_first_stage;
@@ -76,6 +80,8 @@ module command_buffer #(
   logic                     read_port_free;
   logic                     stage_read;
   logic                     summary_read;
+  logic                     summary_take;
+  logic                     summary_kill;
   logic [3:0]               read_session;
   logic [7:0]               read_address;
   logic                     kill_first;
@@ -129,11 +135,14 @@ module command_buffer #(
     .index   (summary_pick)
   );
 
+  // The queue head's slot is looked up a cycle ahead, so the macro address comes from registers.
   assign read_port_free = ~(write_valid & ~write_beat);
+  assign summary_kill = disable_pulse[summary_session] | evicting[summary_session];
   assign stage_read = read_port_free & stage_pending;
-  assign summary_read = read_port_free & ~stage_pending & summary_found;
-  assign read_session = stage_pending ? stage_session : summary_pick;
-  assign read_address = {read_session, issue_slot[read_session] + 4'(staged_count[read_session]) - 4'(stage_pending)};
+  assign summary_read = read_port_free & ~stage_pending & summary_request & ~summary_kill;
+  assign summary_take = summary_found & (~summary_request | summary_read | summary_kill);
+  assign read_session = stage_pending ? stage_session : summary_session;
+  assign read_address = stage_pending ? stage_address : summary_address;
 
   always_ff @(posedge clock) begin
     if (in_reset) begin
@@ -149,14 +158,26 @@ module command_buffer #(
     if (name_valid) begin
       stage_half <= name_half;
       stage_session <= name_session;
+      stage_address <= {name_session, issue_slot[name_session] + 4'(staged_count[name_session])};
     end
   end
 
   always_ff @(posedge clock) begin
     if (in_reset) begin
+      summary_request <= 1'b0;
       last_summary <= 4'd0;
-    end else if (summary_read) begin
+    end else if (summary_take) begin
+      summary_request <= 1'b1;
       last_summary <= summary_pick;
+    end else if (summary_read | summary_kill) begin
+      summary_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (summary_take) begin
+      summary_session <= summary_pick;
+      summary_address <= {summary_pick, issue_slot[summary_pick] + 4'(staged_count[summary_pick])};
     end
   end
 
@@ -206,7 +227,7 @@ module command_buffer #(
 
       if (in_reset | disable_pulse[s] | evicting[s]) begin
         summary_loading[s] <= 1'b0;
-      end else if (summary_read & (summary_pick == 4'(s))) begin
+      end else if (summary_take & (summary_pick == 4'(s))) begin
         summary_loading[s] <= 1'b1;
       end else if (summary_land & (read_second_session == 4'(s))) begin
         summary_loading[s] <= 1'b0;
