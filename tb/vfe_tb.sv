@@ -206,7 +206,7 @@ module vfe_tb;
     links_edge();
     stability_edge();
     for (int s = 0; s < SESSIONS; s++)
-      if (s_stopping[s] && cycle >= s_stop_cycle[s] + DISABLE_GRACE)
+      if (s_stopping[s] && cycle >= s_stop_cycle[s] + STOP_GRACE)
         session_stop_done(s);
   endfunction
 
@@ -298,8 +298,9 @@ module vfe_tb;
   end
 
   initial begin
-    #1_500_000;
-    $display("BENCH FAIL: watchdog, run %s did not finish in 1.5 ms of simulated time", test_name);
+    #400_000;
+    report_stuck();
+    $display("BENCH FAIL: watchdog, run %s did not finish in 400 us of simulated time", test_name);
     $finish;
   end
 

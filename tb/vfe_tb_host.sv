@@ -54,7 +54,8 @@ function automatic int make_frame(int s, bit [4:0] picture, bit [7:0] ref_mask, 
 endfunction
 
 // A random frame of a stream: an intra frame or one with up to max_refs references to filled
-// slots, with an output picture that no slot holds.
+// slots, with an output picture that no slot holds. Pictures rotate through a pool, and a small
+// pool makes a picture come back while its earlier frame may still be in the cores.
 function automatic int random_frame(int s, int min_slices, int max_slices, int max_refs, int intra_percent);
   bit [7:0] refs;
   bit [7:0] refresh;
@@ -76,10 +77,10 @@ function automatic int random_frame(int s, int min_slices, int max_slices, int m
   for (int k = 0; k < 8; k++)
     if (g_slot_valid[s][k])
       held[g_slot_picture[s][k]] = 1'b1;
-  picture = g_next_picture[s];
+  picture = g_next_picture[s] % picture_pool;
   while (held[picture])
-    picture = (picture + 1) % 32;
-  g_next_picture[s] = (picture + 1) % 32;
+    picture = (picture + 1) % picture_pool;
+  g_next_picture[s] = (picture + 1) % picture_pool;
   if (refs == 0)
     refresh = 8'(1 << random_range(0, 7)) | (chance(30) ? 8'(1 << random_range(0, 7)) : 8'h00);
   else if (chance(75))

@@ -91,6 +91,7 @@ function automatic void read_address_taken();
   burst_beats.push_back(beats);
   burst_due.push_back(due);
   burst_fault.push_back(fault);
+  burst_fault_session.push_back(read_fault_session);
   for (int beat = 0; beat < beats; beat++)
     beat_data.push_back(memory_line(address[39:5] + 35'(beat)));
 endfunction
@@ -100,6 +101,8 @@ function automatic void read_beat_taken();
   address = burst_address[0] + 40'(32 * beat_index);
   if (burst_fault[0] == 0)
     note_line_arrival(address[39:5]);
+  else if (burst_fault[0] != 2 ? beat_index == 0 : beat_index == burst_beats[0] - 1)
+    session_read_failed(burst_fault_session[0]);
   beat_data.pop_front();
   beat_index++;
   if (beat_index == burst_beats[0]) begin
@@ -107,6 +110,7 @@ function automatic void read_beat_taken();
     burst_beats.pop_front();
     burst_due.pop_front();
     burst_fault.pop_front();
+    burst_fault_session.pop_front();
     beat_index = 0;
   end
 endfunction
@@ -274,6 +278,7 @@ function automatic void memory_reset();
   burst_beats.delete();
   burst_due.delete();
   burst_fault.delete();
+  burst_fault_session.delete();
   beat_data.delete();
   beat_index = 0;
   aw_address.delete();

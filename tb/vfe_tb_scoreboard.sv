@@ -18,6 +18,7 @@ function automatic int new_frame(int session, bit [511:0] command);
   f_malformed[frame] = command_opcode(command) != 8'h01 || slices == 0 || slices > 128 || records[3:0] != 0;
   f_issued[frame] = 0;
   f_dead[frame] = 0;
+  f_abandoned[frame] = 0;
   f_issue_cycle[frame] = -1;
   f_header_links[frame] = 0;
   f_broadcasts[frame] = 0;
@@ -94,7 +95,7 @@ function automatic void frame_issue(int frame);
     fail($sformatf("malformed %s issued", frame_text(frame)));
   if (!s_enabled[s] && !s_stopping[s])
     fail($sformatf("%s issued while its session is disabled", frame_text(frame)));
-  if (s_error[s])
+  if (s_error[s] && cycle > s_error_cycle[s] + STOP_GRACE)
     fail($sformatf("%s issued after its session stopped on an error", frame_text(frame)));
   for (int slot = 0; slot < 8; slot++)
     if (mask[slot] && slot_state[s][slot] != SLOT_DECODED)
@@ -133,7 +134,8 @@ function automatic void frame_progress(int frame);
   if (!f_split_done[frame] && f_broadcasts[frame] == LINKS * (1 + f_ref_total[frame])
       && f_slices_sent[frame] == command_slices(f_command[frame])) begin
     f_split_done[frame] = 1;
-    frames_splitting--;
+    if (!f_abandoned[frame])
+      frames_splitting--;
     trace($sformatf("split done: frame %0d, issued at %0d, loaded at %0d", frame, f_issue_cycle[frame], f_loaded_cycle[frame]));
   end
 endfunction
@@ -349,7 +351,7 @@ function automatic void session_enabled(int s, bit [15:0] pointer);
     if (f_issued[frame] && !f_split_done[frame] && f_broadcasts[frame] != LINKS * (1 + f_ref_total[frame]))
       fail($sformatf("session %0d enabled again while broadcast items of %s are still due", s, frame_text(frame)));
     if (!f_issued[frame] || !f_split_done[frame]) begin
-      if (f_issued[frame] && !f_split_done[frame])
+      if (f_issued[frame] && !f_split_done[frame] && !f_abandoned[frame])
         frames_splitting--;
       f_dead[frame] = 1;
     end
@@ -387,11 +389,30 @@ function automatic void session_stop_done(int s);
   session_clear(s);
   for (int position = s_issue[s]; position < s_frames[s].size(); position++)
     f_dead[s_frames[s][position]] = 1;
+  session_abandon(s);
   pending_slices[s] = in_cores[s];
 endfunction
 
-function automatic void session_error(int s);
+// Issued frames of a stopped session need not deliver the slice items that are still missing.
+function automatic void session_abandon(int s);
+  for (int position = s_epoch[s]; position < s_issue[s]; position++) begin
+    int frame;
+    frame = s_frames[s][position];
+    if (f_issued[frame] && !f_split_done[frame] && !f_abandoned[frame]) begin
+      f_abandoned[frame] = 1;
+      frames_splitting--;
+    end
+  end
+endfunction
+
+// A failing read stops its session once the failing beat is taken. A frame whose records were
+// still landing may have issued already, and its missing slices are not required.
+function automatic void session_read_failed(int s);
+  if (s_error[s])
+    return;
   s_error[s] = 1;
+  s_error_cycle[s] = cycle;
+  session_abandon(s);
 endfunction
 
 function automatic void model_core_reset();
@@ -411,6 +432,7 @@ function automatic void model_core_reset();
     s_enabled[s] = 0;
     s_stopping[s] = 0;
     s_error[s] = 0;
+    s_error_cycle[s] = 0;
     s_decode_error[s] = 0;
     in_cores[s] = 0;
     pending_slices[s] = 0;
@@ -455,7 +477,7 @@ function automatic void model_init();
 endfunction
 
 // FIGURES
-// A ready frame is taken as staged once its last record beat has been accepted; the refill run
+// A ready frame is taken as staged once its last record beat has been accepted. The refill run
 // also asks for frames whose command alone has arrived.
 function automatic bit ready_frame_waiting(bit fetched);
   for (int s = 0; s < SESSIONS; s++)

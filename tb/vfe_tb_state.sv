@@ -8,8 +8,9 @@ localparam int READ_LATENCY = 40;
 // a frame while that many of its slice items have not yet been taken.
 localparam int POINTER_SLACK = 32;
 
-// Frames of a disabled session may still appear this long after the disable is acknowledged.
-localparam int DISABLE_GRACE = 48;
+// Frames of a session may still appear this long after its disable is acknowledged, or after the
+// failing beat of its read is taken, since the design decided on them earlier.
+localparam int STOP_GRACE = 48;
 
 localparam bit [1:0] SLOT_EMPTY = 2'd0;
 localparam bit [1:0] SLOT_PENDING = 2'd1;
@@ -44,12 +45,14 @@ bit [39:0] burst_address [$];
 int burst_beats [$];
 longint burst_due [$];
 int burst_fault [$];
+int burst_fault_session [$];
 logic [255:0] beat_data [$];
 int beat_index = 0;
 bit [39:0] slow_low = 0;
 bit [39:0] slow_high = 0;
 int slow_cycles = 0;
 int read_fault_kind = 0;          // armed fault: 1 SLVERR, 2 DECERR on the last beat, 3 wrong ID
+int read_fault_session = 0;
 bit [39:0] read_fault_low = 0;
 bit [39:0] read_fault_high = 0;
 bit [39:0] watch_low = 0;
@@ -121,6 +124,7 @@ bit [15:0] f_pointer [MAX_FRAMES];
 bit f_malformed [MAX_FRAMES];
 bit f_issued [MAX_FRAMES];
 bit f_dead [MAX_FRAMES];
+bit f_abandoned [MAX_FRAMES];
 longint f_issue_cycle [MAX_FRAMES];
 bit [7:0] f_header_links [MAX_FRAMES];
 int f_broadcasts [MAX_FRAMES];
@@ -141,6 +145,7 @@ bit s_enabled [SESSIONS];
 bit s_stopping [SESSIONS];
 longint s_stop_cycle [SESSIONS];
 bit s_error [SESSIONS];
+longint s_error_cycle [SESSIONS];
 int s_decode_error [SESSIONS];    // 0 clear, 1 set, 2 unknown
 int s_frames [SESSIONS][$];
 int s_epoch [SESSIONS];           // index of the first frame of the current enable
@@ -196,6 +201,7 @@ int feeder_interval = 16;
 bit [4:0] g_slot_picture [SESSIONS][8];
 bit [7:0] g_slot_valid [SESSIONS];
 int g_next_picture [SESSIONS];
+int picture_pool = 32;
 bit [15:0] g_frame_number [SESSIONS];
 
 // REGISTER PORT

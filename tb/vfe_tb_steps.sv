@@ -81,7 +81,7 @@ static task automatic read_pointer(input int s, output bit [15:0] value);
   pointer_check(s, value, "READ_POINTER");
 endtask
 
-// STATUS: active, draining, error and error_code are compared where the mask asks; decode_error
+// Active, draining, error and error_code are compared where the mask asks, and decode_error
 // where the model knows it.
 static task automatic status_expect(input int s, input bit active, input bit draining, input bit error, input int code,
                              input bit [31:0] mask, input string what);

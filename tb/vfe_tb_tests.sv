@@ -241,6 +241,7 @@ endtask
 // BACK-PRESSURE
 static task automatic test_backpressure();
   set_axi_control(5, 40);
+  picture_pool = 12;
   completion_delay_min = 1;
   completion_delay_max = 300;
   back_pressure(2);
@@ -274,7 +275,6 @@ endtask
 // REGISTERS
 static task automatic check_register_map();
   bit [11:0] unmapped [6];
-  int s;
   register_expect(IDENTITY, 32'h5646_4531, 32'hFFFF_FFFF, "IDENTITY");
   register_expect(IDENTITY | 12'h003, 32'h5646_4531, 32'hFFFF_FFFF, "IDENTITY at byte address 3");
   register_expect(CONFIG, 32'd16, 32'h0000_001F, "CONFIG");
@@ -302,25 +302,32 @@ static task automatic check_register_map();
     register_expect(unmapped[n], 32'h0, 32'hFFFF_FFFF, "unmapped address");
   end
 
-  s = 14;
-  register_write(session_register(s, RING_BASE_LOW), 32'hFFFF_FFFF);
-  register_expect(session_register(s, RING_BASE_LOW), 32'hFFFF_FFC0, 32'hFFFF_FFFF, "RING_BASE_LOW");
-  register_write(session_register(s, RING_BASE_HIGH), 32'hFFFF_FFFF);
-  register_expect(session_register(s, RING_BASE_HIGH), 32'h0000_00FF, 32'h0000_00FF, "RING_BASE_HIGH");
-  register_write(session_register(s, RING_SIZE), 32'h0000_000B);
-  register_expect(session_register(s, RING_SIZE), 32'h0000_000B, 32'h0000_000F, "RING_SIZE");
-  register_write(session_register(s, WRITEBACK_LOW) | 12'h001, 32'hFFFF_FFFF);
-  register_expect(session_register(s, WRITEBACK_LOW), 32'hFFFF_FFFC, 32'hFFFF_FFFC, "WRITEBACK_LOW");
-  register_write(session_register(s, WRITEBACK_HIGH), 32'h0000_00A5);
-  register_expect(session_register(s, WRITEBACK_HIGH), 32'h0000_00A5, 32'h0000_00FF, "WRITEBACK_HIGH");
-  register_write(session_register(s, CONTROL), 32'h0000_0F00);
-  register_expect(session_register(s, CONTROL), 32'h0000_0F00, 32'h0000_0F01, "CONTROL");
-  register_write(session_register(s, WRITE_POINTER), 32'h0000_ABCD);
-  register_expect(session_register(s, WRITE_POINTER), 32'h0000_ABCD, 32'h0000_FFFF, "WRITE_POINTER");
-  register_write(session_register(s, WRITE_POINTER), 32'h0);
-  register_write(session_register(s, READ_POINTER), 32'h0000_1234);
-  register_expect(session_register(s, READ_POINTER), 32'h0, 32'hFFFF_FFFF, "READ_POINTER after a write");
-  register_expect(session_register(s, STATUS), 32'h0, 32'h0000_01F7, "STATUS of an idle session");
+  // every session's registers, all written before any is read back, so that no two alias
+  for (int s = 0; s < SESSIONS; s++) begin
+    register_write(session_register(s, RING_BASE_LOW), 32'h5A5A_5A7F ^ (32'(s) << 8));
+    register_write(session_register(s, RING_BASE_HIGH), 32'hFFFF_FF30 + 32'(s));
+    register_write(session_register(s, RING_SIZE), 32'(s));
+    register_write(session_register(s, WRITEBACK_LOW) | 12'h001, 32'h1234_5673 ^ (32'(s) << 4));
+    register_write(session_register(s, WRITEBACK_HIGH), 32'h0000_0090 + 32'(s));
+    register_write(session_register(s, CONTROL), 32'(s) << 8);
+    register_write(session_register(s, WRITE_POINTER), 32'h0000_1000 + 32'(s) * 32'h111);
+  end
+  for (int s = 0; s < SESSIONS; s++) begin
+    register_expect(session_register(s, RING_BASE_LOW), (32'h5A5A_5A7F ^ (32'(s) << 8)) & 32'hFFFF_FFC0,
+                    32'hFFFF_FFFF, "RING_BASE_LOW");
+    register_expect(session_register(s, RING_BASE_HIGH), 32'h30 + 32'(s), 32'h0000_00FF, "RING_BASE_HIGH");
+    register_expect(session_register(s, RING_SIZE), 32'(s), 32'h0000_000F, "RING_SIZE");
+    register_expect(session_register(s, WRITEBACK_LOW), 32'h1234_5673 ^ (32'(s) << 4), 32'hFFFF_FFFC,
+                    "WRITEBACK_LOW");
+    register_expect(session_register(s, WRITEBACK_HIGH), 32'h90 + 32'(s), 32'h0000_00FF, "WRITEBACK_HIGH");
+    register_expect(session_register(s, CONTROL), 32'(s) << 8, 32'h0000_0F01, "CONTROL");
+    register_expect(session_register(s, WRITE_POINTER), 32'h0000_1000 + 32'(s) * 32'h111, 32'h0000_FFFF,
+                    "WRITE_POINTER");
+    register_write(session_register(s, WRITE_POINTER), 32'h0);
+  end
+  register_write(session_register(14, READ_POINTER), 32'h0000_1234);
+  register_expect(session_register(14, READ_POINTER), 32'h0, 32'hFFFF_FFFF, "READ_POINTER after a write");
+  register_expect(session_register(14, STATUS), 32'h0, 32'h0000_01F7, "STATUS of an idle session");
 endtask
 
 // ERRORS
@@ -333,7 +340,7 @@ static task automatic test_errors();
   completion_delay_max = 40;
 
   session_start(0, 4, 2);
-  queue_stream(0, 40, 2, 10, 2, 20);
+  queue_stream(0, 600, 2, 10, 2, 20);
   feeder_on = 1;
   fork
     feeder();
@@ -387,10 +394,15 @@ static task automatic test_errors();
     read_fault_low = s == 7 ? h_ring_base[s] : low;
     read_fault_high = s == 7 ? h_ring_base[s] + 40'(64 * h_ring_entries[s]) : low + 40'(64 * 6);
     read_fault_kind = s - 5;
-    session_error(s);
+    read_fault_session = s;
     host_submit(s, frame);
     wait_axi_error({4'(s), 4'b0001}, "AXI read error");
     status_expect(s, 1, 0, 1, 2, 32'h0000_00F6, "AXI read error");
+    // writes to the other global registers leave AXI_ERROR alone
+    register_write(STRAY_COUNT, 32'h0);
+    stray_count = 0;
+    set_axi_control(0, 40);
+    register_expect(AXI_ERROR, {24'h0, 4'(s), 4'b0001}, 32'h0000_00F3, "AXI_ERROR after other global writes");
     register_write(AXI_ERROR, 32'h0);
     register_expect(AXI_ERROR, 32'h0, 32'h0000_00F3, "AXI_ERROR after a write");
   end
@@ -398,6 +410,25 @@ static task automatic test_errors();
     session_disable(s);
     wait_idle(s, "disable after an AXI error");
     status_expect(s, 0, 0, 0, 0, 32'h0000_0007, "disable after an AXI error");
+  end
+
+  // Record reads fail at random moments of session 0's traffic, which must go on in order.
+  for (int n = 0; n < 24; n++) begin
+    int s;
+    s = n % 2 == 0 ? 6 : 8;
+    session_program(s, 4, ring_base_of(s));
+    session_enable(s, 1);
+    core_cycles(random_range(0, 300));
+    frame = make_frame(s, 5'(n), 0, 1, random_range(2, 12), 16 * random_range(0, 3));
+    read_fault_low = command_records(f_command[frame]);
+    read_fault_high = read_fault_low + 40'(64 * command_slices(f_command[frame]));
+    read_fault_kind = 1 + n % 3;
+    read_fault_session = s;
+    host_submit(s, frame);
+    wait_axi_error({4'(s), 4'b0001}, "AXI read error in traffic");
+    register_write(AXI_ERROR, 32'h0);
+    session_disable(s);
+    wait_idle(s, "disable after an AXI error");
   end
   session_program(6, 4, ring_base_of(6));
   session_enable(6, 1);
@@ -431,7 +462,7 @@ static task automatic test_errors();
   read_fault_low = command_records(f_command[frame]);
   read_fault_high = read_fault_low + 40'(64 * 5);
   read_fault_kind = 1;
-  session_error(12);
+  read_fault_session = 12;
   host_submit(12, frame);
   wait_axi_error(8'hB3, "second AXI error");
   status_expect(12, 1, 0, 1, 2, 32'h0000_00F6, "second AXI error");
@@ -468,6 +499,7 @@ static task automatic test_errors();
     inject_stray(k, 0);
   wait_quiet(1000, "stray completions");
   core_cycles(20);
+  register_write(AXI_ERROR, 32'h0);
   register_expect(STRAY_COUNT, 32'd8, 32'h0000_FFFF, "STRAY_COUNT");
   register_write(STRAY_COUNT, 32'h0);
   stray_count = 0;
@@ -544,6 +576,8 @@ endtask
 static task automatic test_stream();
   int frame;
   int previous;
+  int earlier [SESSIONS];
+  int later [SESSIONS];
   int staged_early;
   bit [15:0] pointer;
   int big;
@@ -616,6 +650,28 @@ static task automatic test_stream();
   hold_sessions[4] = 1'b0;
   wait_quiet(5000, "picture reuse");
 
+  // the same in every session at once, each with its own slot
+  for (int s = 0; s < SESSIONS; s++)
+    if (!h_enabled[s])
+      session_start(s, 4, 1);
+  hold_sessions = 16'hFFFF;
+  for (int s = 0; s < SESSIONS; s++) begin
+    earlier[s] = make_frame(s, 29, 0, 8'(1 << (s % 8)), 3, 0);
+    later[s] = make_frame(s, 29, 0, 8'h00, 2, 16);
+    host_place(s, earlier[s]);
+    host_place(s, later[s]);
+    doorbell(s);
+  end
+  for (int s = 0; s < SESSIONS; s++)
+    while (!f_split_done[earlier[s]])
+      core_cycles(10);
+  core_cycles(400);
+  for (int s = 0; s < SESSIONS; s++)
+    if (f_issued[later[s]])
+      fail($sformatf("session %0d reused a picture while its earlier frame was in the cores", s));
+  hold_sessions = 16'h0000;
+  wait_quiet(10000, "picture reuse");
+
   // time slices of four frames, then of one frame (time_slice 0 acts as 1)
   time_slice_case(5, 6, 4, 8, 4);
   time_slice_case(8, 9, 0, 6, 24);
@@ -647,6 +703,8 @@ endtask
 static task automatic test_disable();
   int frame;
   int first;
+  int filled [SESSIONS];
+  int waiting [SESSIONS];
   completion_delay_min = 10;
   completion_delay_max = 30;
 
@@ -745,6 +803,38 @@ static task automatic test_disable();
   core_cycles(60);
   status_expect(6, 0, 0, 0, 0, 32'h0000_0007, "idle after the write response");
   b_hold_session = -1;
+
+  // every slot of every session: completions that arrive while draining reach no slot
+  for (int s = 0; s < SESSIONS; s++)
+    if (!h_enabled[s])
+      session_start(s, 4, 1);
+  hold_sessions = 16'hFFFF;
+  for (int s = 0; s < SESSIONS; s++) begin
+    filled[s] = make_frame(s, 30, 0, 8'hFF, 3, 16 * (s % 4));
+    host_submit(s, filled[s]);
+  end
+  for (int s = 0; s < SESSIONS; s++)
+    while (!f_split_done[filled[s]])
+      core_cycles(10);
+  for (int s = 0; s < SESSIONS; s++)
+    session_disable(s);
+  hold_sessions = 16'h0000;
+  for (int s = 0; s < SESSIONS; s++)
+    wait_idle(s, "disable of every session");
+  for (int s = 0; s < SESSIONS; s++) begin
+    session_program(s, 4, ring_base_of(s));
+    session_enable(s, 1);
+    waiting[s] = make_frame(s, 31, 8'hFF, 8'h00, 1, 0);
+    host_submit(s, waiting[s]);
+  end
+  core_cycles(1500);
+  for (int s = 0; s < SESSIONS; s++) begin
+    if (f_issued[waiting[s]])
+      fail($sformatf("session %0d issued a frame on slots that stale completions reached", s));
+    session_disable(s);
+  end
+  for (int s = 0; s < SESSIONS; s++)
+    wait_idle(s, "disable of every session");
 
   // ring registers are kept while the session is active
   session_start(8, 4, 1);
