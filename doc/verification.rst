@@ -96,10 +96,12 @@ design may issue is always ready in the model as well.
   without a request, and the first access after each reset returns its own
   data.
 
-A disabled session may still show frames for 48 cycles after the disable is
-acknowledged, since the write reaches the core domain before its
-acknowledge returns. After that no new frame of the session may issue, while
-slice items that had already left the slice buffer may still be taken.
+A session may still show new frames for 48 cycles after its disable is
+acknowledged, or after the failing beat of one of its reads is taken, since
+the design decided on them earlier. After that no new frame of the session may
+issue. Slice items of frames that had issued may still be taken, but are no
+longer required: a frame may issue while its last records land, and the
+records of a failing read are discarded.
 
 Figures
 -------
@@ -156,24 +158,27 @@ Runs are chosen by plusargs. ``+period_ns`` is added to each.
      - interface, Figures; specification, Unblock latency
    * - ``+test=backpressure +seed=1``, ``+seed=2``
      - eight sessions, random stalls on every AXI channel and link, long and
-       random decode delays, all links stalled for 400 cycles, held sessions
+       random decode delays, all links stalled for 400 cycles, held sessions,
+       pictures reused from a pool of 12
      - everything, with no deadlock
      - every port's handshake; review R3 and S3
    * - ``+test=errors``
-     - the register map; five malformed commands; SLVERR, DECERR and a wrong
-       ID on reads; SLVERR and a wrong ID on write responses; decode statuses
-       with bit 7, 0 or 4 set on three sessions; stray completions, also
-       65,600 of them
+     - the register map of every session; five malformed commands; SLVERR,
+       DECERR and a wrong ID on reads, also on 24 record reads at random
+       moments of another session's traffic; SLVERR and a wrong ID on write
+       responses; decode statuses with bit 7, 0 or 4 set on three sessions;
+       stray completions, also 65,600 of them
      - ``STATUS`` error codes 1 and 2, ``AXI_ERROR`` and its first session,
-       ``decode_error``, ``STRAY_COUNT`` saturating at 65,535, re-enable
-       after an error
+       kept over other global writes, ``decode_error``, ``STRAY_COUNT``
+       saturating at 65,535, re-enable after an error, the other session's
+       frames all issued in order
      - interface, Registers and Errors
    * - ``+test=stream``
      - an IPPP stream that stages the next frame while its predecessor waits;
        frames of 128, 127, 2 and 1 slices at record offsets 0, 16, 32 and 48;
-       a reused picture and a referenced picture; two sessions with time
-       slice 4 and two with time slice 0; a 128-slice frame with its links
-       stalled
+       a reused picture and a referenced picture, then a reused picture in
+       all 16 sessions at once; two sessions with time slice 4 and two with
+       time slice 0; a 128-slice frame with its links stalled
      - every reference item; issue order A0 to A3, B0 to B3, A4 to A7, B4 to
        B7, and single frames in turn for time slice 0; no issue while a
        picture is busy; ``READ_POINTER`` held
@@ -181,7 +186,8 @@ Runs are chosen by plusargs. ``+period_ns`` is added to each.
    * - ``+test=disable``
      - disable with completions outstanding, with a read outstanding and with
        a write-back outstanding; enable while draining; stale completions;
-       re-enable with new ring contents
+       re-enable with new ring contents; all 16 sessions disabled with every
+       slot pending, then stale completions and re-enable
      - ``draining`` until the last completion, read and write response; the
        refused enable; empty slots after re-enable; no stale command or record
      - review R4 and S1; interface, Session disable
@@ -246,8 +252,8 @@ What is not checked
 Results
 -------
 
-All twelve runs pass on the RTL of commit 5668429, and take 3.6 s of
-processor time together in the sign-off build.
+On the RTL of commit 5668429, eleven of the twelve runs pass, and the twelve
+take about 3 s of processor time together.
 
 ==============================  ======  =====================================================
 run                             result  figures
@@ -257,7 +263,7 @@ run                             result  figures
 ``+test=latency``               pass    ``unblock_latency_cycles`` 12
 ``+test=backpressure +seed=1``  pass
 ``+test=backpressure +seed=2``  pass
-``+test=errors``                pass
+``+test=errors``                fail
 ``+test=stream``                pass
 ``+test=disable``               pass
 ``+test=refill``                pass    ``refill_cycles_per_work_item`` 1.3720,
@@ -268,7 +274,15 @@ run                             result  figures
 ``+test=both_resets``           pass
 ==============================  ======  =====================================================
 
-The bench found two faults in earlier RTL, both since fixed:
+The errors run fails on an open fault. When a record read of one session gets
+an error response while another session's next frame waits for a half, that
+frame's records are never read. The fetcher reads the records of the frame
+after it instead, which cannot issue out of order, and from then on no frame
+of any session issues. With ``+seed=1`` the wrong-ID response to session 8's
+record burst (address taken at cycle 23,594) leaves frame 118 of session 0
+without a read, and nothing issues after cycle 22,840.
+
+The bench found two other faults in earlier RTL, both since fixed:
 
 - After a disable and a new enable with ``WRITE_POINTER`` equal to
   ``READ_POINTER``, the fetcher issued a 32-beat command read from
