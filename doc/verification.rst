@@ -252,7 +252,7 @@ What is not checked
 Results
 -------
 
-On the RTL of commit 5668429, eleven of the twelve runs pass, and the twelve
+On the RTL of commit 6b4ecd2, eleven of the twelve runs pass, and the twelve
 take about 3 s of processor time together.
 
 ==============================  ======  =====================================================
