@@ -33,9 +33,9 @@ cycles of their own domain:
   the rising edge), writes commands and records into memory, rings the
   doorbell after a random number of commands (so command bursts start
   anywhere in a ring) and refills each ring from the read pointer that the
-  block writes back. As soon as the write-back releases a command, the host overwrites its
-  ring entry with a command of opcode 0 and its records with garbage, so a
-  block that reads them again fails.
+  block writes back. As soon as the write-back releases a command, the host
+  overwrites its ring entry with a command of opcode 0 and its records with
+  garbage, so a block that reads them again fails.
 - Resets. The fabric and the cores are reset with ``core_rst_n``, and the
   host's request with ``reg_rst_n``.
 
