@@ -10,13 +10,16 @@ proc unit_of {pin} {
 
 # The figures also go to NAME.metrics, one "key value" a line, for the
 # run table.
-proc report_stage {name} {
+proc report_stage {name {parasitics placement}} {
   set reports $::env(RESULTS_DIR)/reports
   file mkdir $reports
   set block [ord::get_db_block]
 
   # TIMING
-  estimate_parasitics -placement
+  # A stage that has extracted its wires reports on them, the others estimate.
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
     -digits 1 > $reports/$name.setup.rpt
   report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/$name.hold.rpt
@@ -70,6 +73,41 @@ proc report_stage {name} {
       }
     }
   }
+  # HOLD BUFFERS
+  # Hold cells that lead to an SRAM input, possibly through other hold cells,
+  # are counted on a line of their own.
+  set hold_area 0.0
+  set sram_hold_area 0.0
+  set hold_cells 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_cells
+    set nets [list [[$inst findITerm Y] getNet]]
+    set to_sram 0
+    for {set depth 0} {$depth < 16 && [llength $nets] > 0 && !$to_sram} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if {[[$load getMaster] isBlock]} {
+            set to_sram 1
+          } elseif {[string match hold* [$load getName]] && [$iterm isInputSignal]} {
+            lappend next [[$load findITerm Y] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+    if {$to_sram} {
+      set sram_hold_area [expr {$sram_hold_area + $area}]
+    }
+  }
+
   set core [$block getCoreArea]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
@@ -93,7 +131,10 @@ proc report_stage {name} {
       cells $cells \
       cell_area_um2 [format %.1f $cell_area] \
       utilization_pct [format %.1f $utilization] \
-      slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]] {
+      slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]] \
+      hold_cells $hold_cells \
+      hold_area_pct [format %.2f [expr {100.0 * $hold_area / max($cell_area, 1.0)}]] \
+      sram_hold_area_pct [format %.2f [expr {100.0 * $sram_hold_area / max($cell_area, 1.0)}]]] {
     puts $metrics "$key $value"
     puts [format "%-20s %s" $key $value]
   }

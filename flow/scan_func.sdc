@@ -11,6 +11,10 @@ set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 0 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
+# The tail of the last chain is on reg_clk, and its output carries nothing in
+# this mode, as the functional constraints state for every scan output.
+set_false_path -to [get_ports scan_out*]
+
 # The lockup latch hands the last core_clk bit of a chain to its reg_clk tail.
 # Only shift mode times that path for real, with both clocks in phase, so here
 # it is bounded like the other crossings, to one reg_clk period.

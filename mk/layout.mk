@@ -1,8 +1,8 @@
 # LAYOUT
-# Floorplan, pins, power grid, scan swap and placement. Each stage is run
-# again when the content of one of its inputs changes, not its date: the
-# .sum file beside a stage's database holds the sums of its inputs and is
-# rewritten only when they differ.
+# Floorplan, pins, power grid, scan swap, placement, clock tree, timing repair,
+# routing and the final database. Each stage is run again when the content of
+# one of its inputs changes, not its date: the .sum file beside a stage's
+# database holds the sums of its inputs and is rewritten only when they differ.
 
 LAYOUT_DIR      ?= build/layout/vfe
 LAYOUT_THREADS  ?= 8
@@ -44,6 +44,34 @@ $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(LAYOUT_DIR)/pins.odb))
 $(eval $(call layout_stage,scan,flow/scan.tcl,$(LAYOUT_DIR)/pdn.odb))
 $(eval $(call layout_stage,place,flow/place.tcl flow/stitch.tcl flow/checks.tcl flow/report.tcl,$(LAYOUT_DIR)/scan.odb))
 $(eval $(call layout_stage,cts,flow/cts.tcl flow/checks.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/place.odb))
+$(eval $(call layout_stage,timing,flow/timing.tcl flow/checks.tcl flow/report.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/cts.odb))
+$(eval $(call layout_stage,route,flow/route.tcl flow/report.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/timing.odb))
+$(eval $(call layout_stage,final,flow/final.tcl flow/checks.tcl flow/report.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/route.odb))
+
+# GDS
+# The routed DEF is streamed with the platform's layer map, and the cells keep
+# their own layout as instances. The SRAM macros have no layout in the kit
+# and stay as their LEF views.
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py $(LAYOUT_DIR)/final.def $@.new --tech $(KLAYOUT_TECH) \
+	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--cells $(gds)) \
+	  --black-box fakeram_256x128 --black-box fakeram_256x64
+	@mv $@.new $@
+
+# PICTURE
+PICTURE_EXE ?= openroad
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb scripts/layout_image.tcl
+	IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=1200 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init scripts/layout_image.tcl > $(LAYOUT_DIR)/final.png.log 2>&1
+
+# The picture in the documents is taken from the last routed layout on request.
+layout-picture: $(LAYOUT_DIR)/final.png
+	cp $< doc/layout.png
+
+$(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
 
 # CHECKS AND PICTURE
 $(LAYOUT_DIR)/place.check: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.py scripts/layout_def.py
@@ -57,7 +85,7 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb scripts/layout_picture.py scrip
 
 # SCAN SHIFT
 # Every chain of the netlist is followed and shifted in the simulator.
-SCAN_NETLIST ?= $(LAYOUT_DIR)/place.v
+SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_MODELS   = $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/fakeram_256x64.v
 
 scan-check: $(SCAN_NETLIST)
@@ -71,7 +99,7 @@ $(LAYOUT_DIR)/place.v: $(LAYOUT_DIR)/place.odb
 # CLOCK REPORT
 # Insertion delay and skew at SS and FF, per SRAM shape at its capture point
 # and for the flops, and the spread of the port registers.
-CLOCK_STAGE ?= cts
+CLOCK_STAGE ?= final
 CLOCK_REPORT_ARGS = --latency fakeram_256x128=70 --latency fakeram_256x64=40 \
   --expect fakeram_256x128=4 --expect fakeram_256x64=10 --max-insertion 350 --max-skew 80 --port-spread 30
 
@@ -79,10 +107,12 @@ clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	$(PYTHON) scripts/clock_report.py $(LAYOUT_DIR)/reports/$(CLOCK_STAGE).clock.tsv \
 	  --out $(LAYOUT_DIR)/reports/$(CLOCK_STAGE).clock.rpt $(CLOCK_REPORT_ARGS)
 
-.PHONY: floorplan place cts clock-report scan-check layout-ci layout-test layout-clean layout-force
+.PHONY: floorplan place cts route gds layout-picture clock-report scan-check layout-ci layout-test layout-clean layout-force
 floorplan: $(LAYOUT_DIR)/scan.odb
 place: $(LAYOUT_DIR)/place.check $(LAYOUT_DIR)/place.png
 cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
+gds: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png
 
 layout-test:
 	$(PYTHON) -m pytest -q tests/floorplan tests/scan
