@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/vfe.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/layout/vfe/final.def"
+gds = "build/layout/vfe/final.gds"
 
 # MODES
 [[mode]]
