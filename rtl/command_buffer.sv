@@ -132,6 +132,7 @@ module command_buffer #(
     .request (need_summary),
     .last    (last_summary),
     .found   (summary_found),
+    .grant   (),
     .index   (summary_pick)
   );
 

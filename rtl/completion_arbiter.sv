@@ -101,10 +101,10 @@ module completion_arbiter #(
     .request (head_valid),
     .last    (last_pick),
     .found   (found),
+    .grant   (grant),
     .index   (pick)
   );
 
-  assign grant = found ? (8'd1 << pick) : 8'd0;
   assign chosen = head_entry[pick];
 
   always_ff @(posedge clock) begin

@@ -12,7 +12,7 @@ module dispatch_crossbar #(
   input  logic                item_broadcast,
   input  logic                item_release,
   input  logic [3:0]          item_session,
-  output logic [1:0]          item_space,
+  output logic [2:0]          item_space,
 
   // LINKS
   output logic [7:0]          work_valid,
@@ -26,25 +26,21 @@ module dispatch_crossbar #(
 );
 
   // ITEM QUEUE
-  logic [2:0]        queue_valid;
-  logic [2:0][127:0] queue_data;
-  logic [2:0]        queue_broadcast;
-  logic [2:0]        queue_release;
-  logic [2:0][3:0]   queue_session;
+  logic [3:0]        queue_valid;
+  logic [3:0][127:0] queue_data;
+  logic [3:0]        queue_broadcast;
+  logic [3:0]        queue_release;
+  logic [3:0][3:0]   queue_session;
   logic [1:0]        queue_head;
   logic [1:0]        queue_tail;
-  logic [1:0]        queue_count;
+  logic [2:0]        queue_count;
   logic              pop;
   logic [127:0]      head_data;
   logic              head_broadcast;
   logic              head_release;
   logic [3:0]        head_session;
 
-  function automatic logic [1:0] next_index(input logic [1:0] index);
-    return (index == 2'd2) ? 2'd0 : index + 2'd1;
-  endfunction
-
-  for (genvar i = 0; i < 3; i++) begin : g_queue
+  for (genvar i = 0; i < 4; i++) begin : g_queue
     logic         entry_clock;
     logic [127:0] data;
     logic         broadcast;
@@ -73,25 +69,21 @@ module dispatch_crossbar #(
 
   always_ff @(posedge clock) begin
     if (in_reset) begin
-      queue_valid <= 3'd0;
+      queue_valid <= 4'd0;
       queue_head <= 2'd0;
       queue_tail <= 2'd0;
-      queue_count <= 2'd0;
+      queue_count <= 3'd0;
     end else begin
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 4; i++) begin
         if (item_valid & (queue_tail == 2'(i))) begin
           queue_valid[i] <= 1'b1;
         end else if (pop & (queue_head == 2'(i))) begin
           queue_valid[i] <= 1'b0;
         end
       end
-      if (item_valid) begin
-        queue_tail <= next_index(queue_tail);
-      end
-      if (pop) begin
-        queue_head <= next_index(queue_head);
-      end
-      queue_count <= queue_count + 2'(item_valid) - 2'(pop);
+      queue_tail <= queue_tail + 2'(item_valid);
+      queue_head <= queue_head + 2'(pop);
+      queue_count <= queue_count + 3'(item_valid) - 3'(pop);
     end
   end
 
@@ -99,7 +91,8 @@ module dispatch_crossbar #(
   assign head_broadcast = queue_broadcast[queue_head];
   assign head_release = queue_release[queue_head];
   assign head_session = queue_session[queue_head];
-  assign item_space = 2'd3 - queue_count + 2'(pop);
+  // The room is judged from registers alone, so the dispatch choice stays out of the splitter.
+  assign item_space = 3'd4 - queue_count;
 
   // DISPATCH
   // Each link has three places past the queue: its band register and two output entries.
@@ -110,6 +103,7 @@ module dispatch_crossbar #(
   logic [7:0]      sent;
   logic            slice_found;
   logic [2:0]      slice_pick;
+  logic [7:0]      slice_grant;
   logic [2:0]      last_link;
 
   always_comb begin
@@ -122,6 +116,7 @@ module dispatch_crossbar #(
     .request (has_credit),
     .last    (last_link),
     .found   (slice_found),
+    .grant   (slice_grant),
     .index   (slice_pick)
   );
 
@@ -131,7 +126,7 @@ module dispatch_crossbar #(
     end else if (head_broadcast) begin
       sent = (&has_credit) ? 8'hFF : 8'd0;
     end else begin
-      sent = slice_found ? (8'd1 << slice_pick) : 8'd0;
+      sent = slice_grant;
     end
     pop = |sent;
     for (int k = 0; k < 8; k++) begin

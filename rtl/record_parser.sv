@@ -57,7 +57,7 @@ module record_parser #(
   input  logic [63:0]              descriptor_read_data,
 
   // WORK ITEMS
-  input  logic [1:0]               item_space,
+  input  logic [2:0]               item_space,
   output logic                     item_valid,
   output logic [127:0]             item_data,
   output logic                     item_broadcast,
@@ -239,8 +239,9 @@ module record_parser #(
   logic [6:0]  second_index;
   logic        second_last;
 
+  logic        abort_now;
   logic        aborted;
-  logic [1:0]  items_in_flight;
+  logic [2:0]  items_in_flight;
   logic        item_credit;
   logic        header_op;
   logic        ref_op;
@@ -252,8 +253,18 @@ module record_parser #(
   logic        op_valid;
   logic [1:0]  op_tag;
 
-  assign aborted = disable_pulse[seq_session] | (read_error & (read_error_session == seq_session));
-  assign items_in_flight = 2'(first_valid) + 2'(second_valid);
+  // A disable or read error stops the splitter a cycle later, to keep the pulses off the
+  // slice counts' adders; the one more item that may go out is counted as sent.
+  assign abort_now = disable_pulse[seq_session] | (read_error & (read_error_session == seq_session));
+  assign items_in_flight = 3'(first_valid) + 3'(second_valid);
+
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      aborted <= 1'b0;
+    end else begin
+      aborted <= abort_now & (phase != IDLE);
+    end
+  end
   assign item_credit = item_space > items_in_flight;
 
   always_comb begin

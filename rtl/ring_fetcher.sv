@@ -186,7 +186,12 @@ module ring_fetcher #(
   end
 
   // READ ADDRESS CHANNEL
+  // A burst is decided into a spare register, so that axi_arready reaches only the address register.
   logic        arvalid_q;
+  logic        spare_ar_valid;
+  logic [39:0] spare_araddr;
+  logic [7:0]  spare_arlen;
+  logic        ar_move;
   logic        ar_free;
   logic        load_record;
   logic        load_command;
@@ -198,25 +203,34 @@ module ring_fetcher #(
   logic [7:0]  command_arlen;
 
   assign axi_arvalid = arvalid_q & ~in_reset;
-  assign ar_free = ~arvalid_q | axi_arready;
+  assign ar_free = ~spare_ar_valid | ~arvalid_q;
+  assign ar_move = spare_ar_valid & (~arvalid_q | axi_arready);
   assign load_record = ar_free & record_go & (burst_count != 5'd16);
   assign load_command = ar_free & ~record_go & command_go & (burst_count != 5'd16);
 
   always_ff @(posedge clock) begin
     if (in_reset) begin
+      spare_ar_valid <= 1'b0;
       arvalid_q <= 1'b0;
-    end else if (ar_free) begin
-      arvalid_q <= load_record | load_command;
+    end else begin
+      spare_ar_valid <= load_record | load_command | (spare_ar_valid & ~ar_move);
+      if (~arvalid_q | axi_arready) begin
+        arvalid_q <= spare_ar_valid;
+      end
     end
   end
 
   always_ff @(posedge clock) begin
     if (load_record) begin
-      axi_araddr <= record_araddr;
-      axi_arlen <= record_arlen;
+      spare_araddr <= record_araddr;
+      spare_arlen <= record_arlen;
     end else if (load_command) begin
-      axi_araddr <= command_araddr;
-      axi_arlen <= command_arlen;
+      spare_araddr <= command_araddr;
+      spare_arlen <= command_arlen;
+    end
+    if (ar_move) begin
+      axi_araddr <= spare_araddr;
+      axi_arlen <= spare_arlen;
     end
   end
 
@@ -246,7 +260,7 @@ module ring_fetcher #(
   assign record_pick = (&record_candidate) ? older_half : record_candidate[1];
   assign records_requested = requested;
   assign record_start = ~record_active & (|record_candidate) & lead_reached[record_pick];
-  assign record_abort = drop_fetch[record_half] & (half_tag[record_half] == record_tag);
+  assign record_abort = record_active & drop_fetch[record_half] & (half_tag[record_half] == record_tag);
   assign record_go = record_active & ~record_abort;
 
   assign line_beats = 8'd128 - {1'b0, record_address[6:0]};
@@ -314,10 +328,12 @@ module ring_fetcher #(
   end
 
   // COMMAND FETCH
-  // Pick, size and issue take three cycles; a burst stops at 8 commands, the ring's end and a 4 KB line.
+  // Pick, select, size and issue take four cycles; a burst stops at 8 commands, the ring's end and
+  // a 4 KB line.
   localparam logic [1:0] COMMAND_IDLE = 2'd0;
-  localparam logic [1:0] COMMAND_SIZE = 2'd1;
-  localparam logic [1:0] COMMAND_ISSUE = 2'd2;
+  localparam logic [1:0] COMMAND_SELECT = 2'd1;
+  localparam logic [1:0] COMMAND_SIZE = 2'd2;
+  localparam logic [1:0] COMMAND_ISSUE = 2'd3;
 
   logic [SESSIONS-1:0][15:0] fetch_pointer;
   logic [SESSIONS-1:0]   eligible;
@@ -326,6 +342,12 @@ module ring_fetcher #(
   logic [1:0]            command_state;
   logic [3:0]            command_fetch_session;
   logic                  command_cancel;
+  logic [33:0]           select_base;
+  logic [15:0]           select_fetch;
+  logic [15:0]           select_write;
+  logic [3:0]            select_size;
+  logic [4:0]            select_free;
+  logic [3:0]            select_slot;
   logic [3:0]            size_log;
   logic [15:0]           entry_mask;
   logic [15:0]           entry_index;
@@ -355,24 +377,37 @@ module ring_fetcher #(
     .request (eligible),
     .last    (command_fetch_session),
     .found   (command_found),
+    .grant   (),
     .index   (command_pick)
   );
 
   assign command_cancel = disable_pulse[command_fetch_session] | session_error[command_fetch_session];
   assign command_go = (command_state == COMMAND_ISSUE) & ~command_cancel;
 
+  // SELECT
+  always_ff @(posedge clock) begin
+    if (command_state == COMMAND_SELECT) begin
+      select_base <= ring_base[command_fetch_session];
+      select_fetch <= fetch_pointer[command_fetch_session];
+      select_write <= write_pointer[command_fetch_session];
+      select_size <= ring_size[command_fetch_session];
+      select_free <= free_slots[command_fetch_session];
+      select_slot <= tail_slot[command_fetch_session];
+    end
+  end
+
   // SIZE
-  assign size_log = (ring_size[command_fetch_session] < 4'd4) ? 4'd4 : ring_size[command_fetch_session];
+  assign size_log = (select_size < 4'd4) ? 4'd4 : select_size;
   assign entry_mask = (16'd1 << size_log) - 16'd1;
-  assign entry_index = fetch_pointer[command_fetch_session] & entry_mask;
-  assign commands_waiting = write_pointer[command_fetch_session] - fetch_pointer[command_fetch_session];
+  assign entry_index = select_fetch & entry_mask;
+  assign commands_waiting = select_write - select_fetch;
   assign ring_left = (17'd1 << size_log) - {1'b0, entry_index};
-  assign entry_address = ring_base[command_fetch_session] + {18'd0, entry_index};
+  assign entry_address = select_base + {18'd0, entry_index};
   assign line_left = 7'd64 - {1'b0, entry_address[5:0]};
   assign limit_waiting = (commands_waiting > 16'd8) ? 4'd8 : commands_waiting[3:0];
   assign limit_ring = (ring_left > 17'd8) ? 4'd8 : ring_left[3:0];
   assign limit_line = (line_left > 7'd8) ? 4'd8 : line_left[3:0];
-  assign limit_free = (free_slots[command_fetch_session] > 5'd8) ? 4'd8 : free_slots[command_fetch_session][3:0];
+  assign limit_free = (select_free > 5'd8) ? 4'd8 : select_free[3:0];
 
   always_ff @(posedge clock) begin
     if (command_state == COMMAND_SIZE) begin
@@ -381,7 +416,7 @@ module ring_fetcher #(
       size_line <= limit_line;
       size_free <= limit_free;
       size_address <= entry_address;
-      size_slot <= tail_slot[command_fetch_session];
+      size_slot <= select_slot;
     end
   end
 
@@ -409,9 +444,12 @@ module ring_fetcher #(
       case (command_state)
         COMMAND_IDLE: begin
           if (command_found) begin
-            command_state <= COMMAND_SIZE;
+            command_state <= COMMAND_SELECT;
             command_fetch_session <= command_pick;
           end
+        end
+        COMMAND_SELECT: begin
+          command_state <= command_cancel ? COMMAND_IDLE : COMMAND_SIZE;
         end
         COMMAND_SIZE: begin
           command_state <= command_cancel ? COMMAND_IDLE : COMMAND_ISSUE;
@@ -594,6 +632,7 @@ module ring_fetcher #(
     .request (dirty),
     .last    (write_session),
     .found   (write_found),
+    .grant   (),
     .index   (write_pick)
   );
 

@@ -6,13 +6,12 @@ module round_robin_pick #(
   input  logic [WIDTH-1:0]      request,
   input  logic [INDEX_BITS-1:0] last,
   output logic                  found,
+  output logic [WIDTH-1:0]      grant,
   output logic [INDEX_BITS-1:0] index
 );
 
-  logic [WIDTH-1:0]      after_last;
-  logic [WIDTH-1:0]      above;
-  logic [INDEX_BITS-1:0] above_index;
-  logic [INDEX_BITS-1:0] any_index;
+  logic [WIDTH-1:0] after_last;
+  logic [WIDTH-1:0] above;
 
   always_comb begin
     for (int i = 0; i < WIDTH; i++) begin
@@ -24,24 +23,22 @@ module round_robin_pick #(
   assign found = |request;
 
   // Both lowest-set searches run side by side as prefix trees; the choice comes last.
-  assign above_index = lowest_set(above);
-  assign any_index = lowest_set(request);
-  assign index = (|above) ? above_index : any_index;
+  assign grant = (|above) ? lowest_set(above) : lowest_set(request);
 
-  function automatic logic [INDEX_BITS-1:0] lowest_set(input logic [WIDTH-1:0] bits);
-    logic [WIDTH-1:0]      seen;
-    logic [WIDTH-1:0]      first;
-    logic [INDEX_BITS-1:0] position;
+  always_comb begin
+    index = '0;
+    for (int i = 0; i < WIDTH; i++) begin
+      index = index | (grant[i] ? INDEX_BITS'(i) : '0);
+    end
+  end
+
+  function automatic logic [WIDTH-1:0] lowest_set(input logic [WIDTH-1:0] bits);
+    logic [WIDTH-1:0] seen;
     seen = bits;
     for (int step = 1; step < WIDTH; step = step * 2) begin
       seen = seen | (seen << step);
     end
-    first = bits & ~(seen << 1);
-    position = '0;
-    for (int i = 0; i < WIDTH; i++) begin
-      position = position | (first[i] ? INDEX_BITS'(i) : '0);
-    end
-    return position;
+    return bits & ~(seen << 1);
   endfunction
 
 endmodule

@@ -71,8 +71,14 @@ module session_scheduler #(
   logic                     keep_turn;
   logic                     ready_found;
   logic [3:0]               ready_pick;
+  logic [SESSIONS-1:0]      ready_grant;
   logic                     blocked_found;
   logic [3:0]               blocked_pick;
+  logic [SESSIONS-1:0]      blocked_grant;
+  logic [SESSIONS-1:0]      name_grant;
+  logic [7:0]               name_ref_mask;
+  logic [4:0]               name_picture;
+  logic [1:0][SESSIONS-1:0] half_member;     // session of each half, one-hot
   logic                     name_now;
   logic [3:0]               name_pick;
   logic                     evict_now;
@@ -85,7 +91,7 @@ module session_scheduler #(
   always_comb begin
     for (int s = 0; s < SESSIONS; s++) begin
       for (int h = 0; h < 2; h++) begin
-        in_half[s][h] = half_named[h] & (half_session[h] == 4'(s));
+        in_half[s][h] = half_named[h] & half_member[h][s];
       end
       staged[s] = |in_half[s];
     end
@@ -117,8 +123,8 @@ module session_scheduler #(
       head_ready[s] = stageable[s] & ~staged[s] & ready[s];
     end
     for (int h = 0; h < 2; h++) begin
-      half_ready[h] = half_first[h] & ready[half_session[h]];
-      half_stopped[h] = disable_pulse[half_session[h]] | (read_error & (read_error_session == half_session[h]));
+      half_ready[h] = half_first[h] & (|(ready & half_member[h]));
+      half_stopped[h] = (|(disable_pulse & half_member[h])) | (read_error & (read_error_session == half_session[h]));
       candidate[h] = half_named[h] & half_cmd_loaded[h] & (records_loaded[h] | (records_near[h] & records_requested[h])) & half_ready[h] & ~half_stopped[h];
     end
   end
@@ -127,6 +133,7 @@ module session_scheduler #(
     .request (head_ready),
     .last    (turn_session),
     .found   (ready_found),
+    .grant   (ready_grant),
     .index   (ready_pick)
   );
 
@@ -134,6 +141,7 @@ module session_scheduler #(
     .request (stageable),
     .last    (turn_session),
     .found   (blocked_found),
+    .grant   (blocked_grant),
     .index   (blocked_pick)
   );
 
@@ -146,13 +154,24 @@ module session_scheduler #(
   assign keep_turn = turn_valid & stageable[turn_session] & ready[turn_session] & (turn_count < turn_limit);
   assign name_now = can_name & (keep_turn | ready_found | blocked_found);
 
+  // The summary of the chosen queue head is gathered with the one-hot choice, to keep the
+  // encoded index off this path.
   always_comb begin
     if (keep_turn) begin
       name_pick = turn_session;
+      name_grant = SESSIONS'(1) << turn_session;
     end else if (ready_found) begin
       name_pick = ready_pick;
+      name_grant = ready_grant;
     end else begin
       name_pick = blocked_pick;
+      name_grant = blocked_grant;
+    end
+    name_ref_mask = 8'd0;
+    name_picture = 5'd0;
+    for (int s = 0; s < SESSIONS; s++) begin
+      name_ref_mask = name_ref_mask | (name_grant[s] ? head_ref_mask[s] : 8'd0);
+      name_picture = name_picture | (name_grant[s] ? head_picture[s] : 5'd0);
     end
   end
 
@@ -202,8 +221,9 @@ module session_scheduler #(
 
       if (name_now & (free_half == 1'(h))) begin
         half_session[h] <= name_pick;
-        half_ref_mask[h] <= head_ref_mask[name_pick];
-        half_picture[h] <= head_picture[name_pick];
+        half_member[h] <= name_grant;
+        half_ref_mask[h] <= name_ref_mask;
+        half_picture[h] <= name_picture;
       end
     end
   end

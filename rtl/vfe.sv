@@ -358,7 +358,7 @@ module vfe #(
   logic [4:0]          descriptor_picture;
   logic [63:0]         descriptor_write_data;
   logic [63:0]         descriptor_read_data;
-  logic [1:0]          item_space;
+  logic [2:0]          item_space;
   logic                item_valid;
   logic [127:0]        item_data;
   logic                item_broadcast;
