@@ -28,31 +28,31 @@ Units
      - 2,033
    * - ``ring_fetcher``
      - fetch pointers, 16-entry burst queue, record and command fetch, two-entry read data buffer, write-back
-     - 1,413
+     - 1,542
    * - ``command_buffer``
      - queue counters per session, head summaries, read pipeline
-     - 536
+     - 541
    * - ``record_parser``
      - two staged frames, aligner carry, splitter and its read pipeline
-     - 639
+     - 640
    * - ``reference_scoreboard``
      - 128 slots, slices in the cores, busy marks, ready
      - 2,696
    * - ``session_scheduler``
      - half state, turn
-     - 73
+     - 105
    * - ``completion_arbiter``
      - link registers, band queues, completion register
      - 397
    * - ``dispatch_crossbar``
      - item queue, credits, band and link registers, release tracking
-     - 3,610
+     - 3,746
    * - wrappers
-     - SRAM read data registers (1,152 for the macros that are read), synchronizers, reset synchronizers
-     - 1,164
+     - SRAM read data registers of the macros that are read, synchronizers, reset synchronizers
+     - 912
 
 The counts are of the elaborated RTL before synthesis removes constant and
-unread registers, 12,389 in all. They were taken from the elaborated design
+unread registers, 12,692 in all. They were taken from the elaborated design
 at 16 sessions.
 
 Memories
@@ -117,9 +117,9 @@ session sit behind one clock gate, opened by a write to that session's block.
 Ring fetcher
 ------------
 
-Command fetch takes three cycles: a round-robin pick among eligible sessions,
-a cycle that sizes the burst and a cycle that waits for the read address
-register. A burst carries at most 8 commands and stops at the ring's end, at a
+Command fetch takes four cycles: a round-robin pick among eligible sessions,
+a cycle that takes that session's registers, a cycle that sizes the burst and
+a cycle that waits for the read address. A burst carries at most 8 commands and stops at the ring's end, at a
 4 KB line and at the free places of the session's queue. A session is not
 eligible in the cycle its fetch pointer is loaded by an enable.
 
@@ -131,7 +131,9 @@ fetch gets a four-bit tag that its bursts carry; dropping a staged frame marks
 only the bursts with its tag, because the same half may still be loading the
 frame that the splitter holds.
 
-Every burst enters the burst queue when its address is loaded, with its kind,
+A burst is decided into a spare address register, from which the address
+register loads when it is free or taken, so ``axi_arready`` reaches only the
+address register. Every burst enters the burst queue when it is decided, with its kind,
 session, half, first slot or record flags and a discard bit. Data returns in
 the same order. A disable, a read error of the session or a dropped frame sets
 the discard bit of the bursts concerned, and their beats are accepted and
@@ -181,7 +183,9 @@ The splitter handles one frame at a time:
 Every operation enters a two-stage pipeline that matches the SRAM read, and
 its item is pushed into the crossbar's item queue two cycles later. An
 operation starts only if the queue will have room, counting the items still
-in the pipeline.
+in the pipeline. A disable or read error of the frame's session stops the
+splitter a cycle after its pulse; the one item that may still start is sent
+and counted.
 
 A frame may issue when its records are complete or at most two records short.
 Its slices then wait until the last record has been written, and beats for
@@ -265,7 +269,7 @@ The arbiter takes one queue head a cycle in round-robin order.
 Dispatch crossbar
 -----------------
 
-The item queue holds three items. A header or reference item leaves when
+The item queue holds four items and reports its room from its count alone. A header or reference item leaves when
 every link has a credit and goes to all eight band registers; a slice item
 goes to the next link in round-robin order that has a credit. Each link has
 three places: its band register, its output register and a second output
