@@ -252,37 +252,29 @@ What is not checked
 Results
 -------
 
-On the RTL of commit 6b4ecd2, eleven of the twelve runs pass, and the twelve
-take about 3 s of processor time together.
+On the RTL of commit bbe7372 all twelve runs pass, and they take about 3 s of
+processor time together. The errors run also passes with seeds 2 to 50.
 
 ==============================  ======  =====================================================
 run                             result  figures
 ==============================  ======  =====================================================
 ``+test=workload``              pass    ``cycles_per_read_beat`` 1.0000,
-                                        ``cycles_per_work_item`` 1.3247
+                                        ``cycles_per_work_item`` 1.3196
 ``+test=latency``               pass    ``unblock_latency_cycles`` 12
 ``+test=backpressure +seed=1``  pass
 ``+test=backpressure +seed=2``  pass
-``+test=errors``                fail
+``+test=errors``                pass
 ``+test=stream``                pass
 ``+test=disable``               pass
-``+test=refill``                pass    ``refill_cycles_per_work_item`` 1.3720,
-                                        ``refill_longest_wait_cycles`` 37
+``+test=refill``                pass    ``refill_cycles_per_work_item`` 1.3627,
+                                        ``refill_longest_wait_cycles`` 38
 ``+test=displace``              pass
 ``+test=core_reset``            pass
 ``+test=reg_reset``             pass
 ``+test=both_resets``           pass
 ==============================  ======  =====================================================
 
-The errors run fails on an open fault. When a record read of one session gets
-an error response while another session's next frame waits for a half, that
-frame's records are never read. The fetcher reads the records of the frame
-after it instead, which cannot issue out of order, and from then on no frame
-of any session issues. With ``+seed=1`` the wrong-ID response to session 8's
-record burst (address taken at cycle 23,594) leaves frame 118 of session 0
-without a read, and nothing issues after cycle 22,840.
-
-The bench found two other faults in earlier RTL, both since fixed:
+The bench found three faults in earlier RTL:
 
 - After a disable and a new enable with ``WRITE_POINTER`` equal to
   ``READ_POINTER``, the fetcher issued a 32-beat command read from
@@ -292,3 +284,12 @@ The bench found two other faults in earlier RTL, both since fixed:
   next frame's last records landed just in time, its header took 8 more
   cycles to reach the links. Fixed in 5668429, which splits a slice in one
   cycle and issues a frame while its last records land.
+- On 6b4ecd2, when a record read of one session got an error response while
+  another session's next frame waited for a half, that frame's records were
+  never read. The fetcher read the records of the frame after it, which
+  cannot issue out of order, and no frame of any session issued again. With
+  ``+seed=1`` the wrong-ID response to session 8's record burst (address
+  taken at cycle 23,594) left frame 118 of session 0 without a read, and
+  nothing issued after cycle 22,840. It is no longer seen on bbe7372, whose
+  change does not name it, so the errors run should be repeated with new
+  seeds after changes to the fetcher.
