@@ -59,7 +59,8 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=backpressure",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=errors",
       "+test=stream",
       "+test=disable",
