@@ -25,7 +25,7 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
      - The header is built at staging. Reference pictures and descriptors are
        read only after the predecessor's refresh and descriptor write have
        landed, and before the frame's own refresh.
-     - ``+test=ippp`` (every reference item checked) and ``model/scoreboard.m``
+     - ``+test=stream`` (every reference item checked) and ``model/scoreboard.m``
    * - R2
      - 128 records at a 16-byte offset span 257 beats against 256 words in a
        half. The macros have no write mask, so the tail is lost or overwrites
@@ -33,7 +33,7 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
      - high
      - Records are realigned on the write side with a 128-bit carry register,
        two words each.
-     - ``+test=slices`` (1 and 128 slices at offsets 0 and 16)
+     - ``+test=stream`` (1, 2, 127 and 128 slices at offsets 0, 16, 32 and 48)
    * - R3
      - A half freed only at the end of its split, and read only then, gives
        76 cycles a frame for 16 slices and 3 references at a fabric latency
@@ -64,7 +64,7 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
        the reg side clears its acknowledge synchronizer and holds ``reg_ack``
        low. A pending request is performed once afterwards. After its own
        reset the reg side waits for the acknowledge to be low.
-     - ``+test=reset_core`` and ``+test=reset_reg`` (each cycle of a
+     - ``+test=core_reset`` and ``+test=reg_reset`` (each cycle of a
        register transfer), and ``model/messages.m``
    * - R6
      - ASAP7's scan flops have no reset pin. With reset through D, a
@@ -74,7 +74,7 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
      - Scanned flops are reset synchronously, and the reset synchronizer's
        output gates every valid and ready after its register. Minimum reset
        lengths are given in cycles.
-     - ``+test=reset_core``, ``+test=reset_reg`` and ``+test=reset_both``
+     - ``+test=core_reset``, ``+test=reg_reset`` and ``+test=both_resets``
        (mid-transfer on every port), and the scan shift simulation
    * - R7
      - A trunk from the west edge with a buffer every 50 to 60 um reaches the
@@ -119,7 +119,7 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
        unstated.
      - low
      - The younger one, and its beats still due are accepted and discarded.
-     - ``+test=slices`` (displaced while its reads are in flight)
+     - ``+test=displace`` (displaced while its reads are in flight)
    * - L3
      - No bound was set on the clock arrival at registers on port paths.
      - low
@@ -144,7 +144,7 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
      - A picture is busy from the issue of a frame that writes or references
        it until the session's slices in the cores return to 0. A frame whose
        output picture is busy is not ready.
-     - ``+test=pictures``, ``model/messages.m`` and ``model/scoreboard.m``
+     - ``+test=stream`` (reused pictures), ``+test=latency``, ``model/messages.m`` and ``model/scoreboard.m``
    * - S3
      - ``READ_POINTER`` advanced when a command was fetched. The host reused
        the ring entry and rewrote the frame's records while the frame waited,
@@ -165,7 +165,7 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
        edges, and only the synchronized flag is used. Resets last at least
        32 ``core_clk`` and 8 ``reg_clk`` cycles so that the other domain sees
        them.
-     - ``+test=reset_core``, ``+test=reset_reg`` and ``+test=reset_both``
+     - ``+test=core_reset``, ``+test=reg_reset`` and ``+test=both_resets``
        (minimum length, random state), and ``model/messages.m``
    * - S5
      - The fallback for a short outline turned the 256x128 macros by 90
@@ -183,4 +183,4 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
      - While its slice lasts, the current session's next frame is staged
        ahead of other sessions' frames and judged once its predecessor has
        issued.
-     - ``+test=slices`` (order A0 to A3, then B0 to B3)
+     - ``+test=stream`` (order A0 to A3, then B0 to B3)
