@@ -13,6 +13,16 @@ source [file join [file dirname [info script]] stitch.tcl]
 foreach file $::env(EXTRA_SDC_FILES) {
   read_constraints $file
 }
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. Ports under case
+# analysis are left out by buffer_ports, so those of HELD_PORT_BUFFERS get
+# theirs by hand; scan_en has its tree.
+buffer_ports -inputs -outputs
+foreach port $::env(HELD_PORT_BUFFERS) {
+  insert_buffer -net [get_nets $port] -buffer_cell $::env(PORT_BUFFER_CELL) \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
 save_stage global
 
 check_constrained

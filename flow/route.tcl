@@ -3,7 +3,7 @@ set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
-load_design timing
+load_design shift
 set_propagated_clock [all_clocks]
 set reports $::env(RESULTS_DIR)/reports
 

@@ -70,6 +70,8 @@ setting SCAN_ENABLE_LEVELS {24 BUFx4_ASAP7_75t_R 12 BUFx8_ASAP7_75t_R 8 BUFx12f_
 
 # PLACE
 setting PLACE_DENSITY      0.62
+setting HELD_PORT_BUFFERS  {test_mode}
+setting PORT_BUFFER_CELL   BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
 setting CLOCK_PORT         core_clk
@@ -93,6 +95,12 @@ setting SRAM_CLOCK_TRIES   8
 setting SETUP_MARGIN       5
 setting HOLD_MARGIN        5
 setting HOLD_BUFFER_PERCENT 10
+
+# SHIFT MODE
+# Hold in shift mode, where both clocks run in phase from the tester, is
+# repaired after the functional repair, with margin for routing.
+setting SHIFT_SDC_FILE     constraints/vfe_shift.sdc
+setting SHIFT_HOLD_MARGIN  15
 
 # FINISH
 setting FILL_CELLS         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

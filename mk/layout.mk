@@ -8,12 +8,13 @@ LAYOUT_DIR      ?= build/layout/vfe
 LAYOUT_THREADS  ?= 8
 LAYOUT_NETLIST  ?= build/synth/vfe.v
 LAYOUT_SDC      ?= constraints/vfe_func.sdc
+SHIFT_SDC       ?= constraints/vfe_shift.sdc
 LAYOUT_VIEWS    ?= build/views
 OPENROAD_EXE    ?= openroad
 PYTHON          ?= python3
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 
-LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) MACRO_VIEWS_DIR=$(LAYOUT_VIEWS) \
+LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) MACRO_VIEWS_DIR=$(LAYOUT_VIEWS) \
   RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/scan_func.sdc
 # A setting given to make or in the environment counts as an input too.
@@ -45,7 +46,8 @@ $(eval $(call layout_stage,scan,flow/scan.tcl,$(LAYOUT_DIR)/pdn.odb))
 $(eval $(call layout_stage,place,flow/place.tcl flow/stitch.tcl flow/checks.tcl flow/report.tcl,$(LAYOUT_DIR)/scan.odb))
 $(eval $(call layout_stage,cts,flow/cts.tcl flow/checks.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/place.odb))
 $(eval $(call layout_stage,timing,flow/timing.tcl flow/checks.tcl flow/report.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/cts.odb))
-$(eval $(call layout_stage,route,flow/route.tcl flow/report.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/timing.odb))
+$(eval $(call layout_stage,shift,flow/shift.tcl flow/checks.tcl flow/report.tcl $(SHIFT_SDC),$(LAYOUT_DIR)/timing.odb))
+$(eval $(call layout_stage,route,flow/route.tcl flow/report.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/shift.odb))
 $(eval $(call layout_stage,final,flow/final.tcl flow/checks.tcl flow/report.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/route.odb))
 
 # GDS
