@@ -1,14 +1,15 @@
-Floorplan and placement
-=======================
+Floorplan, clock tree and routing
+=================================
 
 Libeccio-VFE is laid out as one flat strip, four times as wide as it is high,
 with the decode core row to the north and the memory fabric to the south. The
 14 SRAM macros stand in nine columns on the south edge, the link registers run
 along the north edge, and the logic fills the centre and the channels between
-the columns. This page derives the outline, the columns, the pins and the
-power grid as the layout scripts in ``flow/`` build them, with the figures of
-the latest synthesis of the RTL. The targets themselves are those of the
-specification (Floorplan, Power and Test).
+the columns. This page derives the outline, the columns, the pins, the power
+grid, the scan chains and the clock tree as the layout scripts in ``flow/``
+build them, with the figures of the latest synthesis of the RTL. The targets
+themselves are those of the specification (Floorplan, Clocks, Power and
+Test).
 
 .. figure:: floorplan.png
 
@@ -161,11 +162,41 @@ After the floorplan every flop with a scan twin is replaced by it:
 output. A flop with a true output (``DFFHQx4``) would get an inverter behind
 the twin's QN, so that no net changes polarity. The reset synchronizers' flops
 have an asynchronous reset and no twin, and the first stages of the crossing
-synchronizers are kept out by name (``*_sync.first_stage*``). Every scan
-enable goes to ``scan_en``, and until the 12 chains are stitched after the
-first global placement each flop shifts from its own output. ``scan_en`` gets
-its own buffer tree with the chains. On the current RTL
-11,892 flops are swapped and 4 kept out.
+synchronizers are kept out by name (``*_sync.first_stage*``), so no chain can
+end on one. Until the chains are stitched each flop shifts from its own
+output.
+
+The 12 chains are stitched right after the first global placement:
+
+- The ``core_clk`` scan flops are sorted along the strip and cut into twelve
+  slices, west to east. Each slice is walked in bands about 1.5 flop pitches
+  high, east and west in turn.
+- The 80 ``reg_clk`` flops of the register port end the westmost chain,
+  behind a ``DLLx1_ASAP7_75t_R`` lockup latch on ``core_clk``. The latch is
+  open while ``core_clk`` is low, so the two trees may differ by up to half a
+  shift period. That chain takes 80 fewer ``core_clk`` flops, and every
+  chain is within one flop of the others.
+- ``scan_in[k]`` drives the first flop of chain k, and the last flop drives
+  ``scan_out[k]`` through a ``BUFx2``. The tie cells that held the scan
+  outputs low are removed.
+- Every scan enable pin of a flop or clock gate leaves the buffers that
+  placement had put on ``scan_en`` and hangs on a tree of its own: groups of
+  at most 24 nearby pins under a ``BUFx4``, 12 of those under a ``BUFx8``,
+  and 8 of those under a ``BUFx12f`` on the port.
+
+The stitching writes its record of the chains, ``scan_chains.tsv``, beside
+the layout. ``make scan-check`` follows every chain through the netlist from
+``scan_in`` to ``scan_out`` and shifts a random pattern through all twelve at
+once in the simulator, with the kit's cell models, both clocks in phase,
+``scan_en`` and ``test_mode`` high. Each bit must come out after exactly the
+chain's length in flops, inverted once for every scan flop and inverter on
+the way, because the scan flop has only QN.
+
+Until the functional constraints name them, the layout reads
+``flow/scan_func.sdc`` once the latch exists. It gives the scan ports the
+core clock's budget at 0 ps, keeps the scan outputs a false path, and bounds
+the latch's path into ``reg_clk`` to one ``reg_clk`` period. Sign-off reads
+only the functional constraints, so they need the same lines.
 
 Placement
 ---------
@@ -192,3 +223,70 @@ floorplan, at most 62% after placement, which leaves about 2,500 um2 for the
 clock tree and the hold buffers), the macro groups, orientations, columns and
 halos, the north band, the pin edges and link order, the routing layers and
 the scan swap.
+
+Clock tree
+----------
+
+The tree builder builds both clock trees from their ports, with LVT
+buffers (``BUFx4`` to ``BUFx16f``) and a skew bound of 30 ps. Clock wires
+are estimated as M5, which they mostly take, rather than as the platform's
+blend, which is about three times as resistive. The hand-built trunk of the
+plan reached its taps at 278 ps at SS, so it was dropped (Layout runs, run
+6).
+
+The 14 SRAM clock pins come off the clock before the tree is built, so that
+the tree builder does not balance them with the flops. Afterwards each
+column gets one ``BUFx12f`` by its clock pins, which the two macros of a
+stacked column share. The pin must lead the mean flop arrival at SS by the
+column's lead, so that its capture point lies about as early at SS as it lies
+late at FF:
+
+===============  ==================  ==========  ===========================
+macro            capture after pin   lead        capture against the flops
+===============  ==================  ==========  ===========================
+fakeram_256x128  70 ps               90 ps       20 ps early at SS
+fakeram_256x64   40 ps               50 ps       10 ps early at SS
+===============  ==================  ==========  ===========================
+
+The buffer is joined to the tree buffer whose arrival promises the lead,
+through ``BUFx16f`` repeaters at most 80 um apart, and ``BUFx12f`` delay
+cells go in front of the pins while they are still early
+(``insert_buffer -load_pins``). Clock wire on this kit costs more than a
+buffer over 80 um, so long unbuffered joins slowed the whole tree (Layout
+runs, run 7).
+
+``make clock-report`` reads the arrivals that each stage from the tree on
+writes, at SS and FF, and holds them to the specification's limits:
+
+- insertion delay to the latest capture point at most 350 ps,
+- skew across the flops and the SRAM capture points at most 80 ps,
+- registers on port paths within 30 ps of their mean arrival.
+
+An arrival is the rising edge midway between its early and late arrival with
+the derates, and an SRAM's capture point lies its internal latency after its
+pin. A corner, clock or SRAM shape that the table lacks fails the report.
+
+Timing repair and routing
+-------------------------
+
+After the tree the functional constraints are read again with the tree
+built, so that the port budgets count from the mean arrival at the
+registers. Setup and hold are repaired at SS and FF at once, with 5 ps of
+margin each, and hold cells may take at most 10% of the cell area. A second
+pass with the shift-mode constraints repairs hold with 15 ps of margin, since
+``reg_clk`` reaches its registers about 130 ps before ``core_clk`` once both
+come from the tester's edge.
+
+Global routing keeps signals on M2 to M7 and clocks on M4 to M7, and stops on
+any overflow. Setup and hold are repaired again on the global routes before
+detailed routing. Filler cells of each threshold flavour fill every row after
+routing, and the taps stay. The database and the DEF are written before
+extraction. The GDS is streamed from the DEF with KLayout, the platform's
+layer map and the cells' own layout as instances. The SRAM macros have no
+layout in the kit and stay as their LEF views. ``make gds`` runs every stage
+to the GDS and the picture below, and ``make layout-picture`` copies the
+picture here.
+
+.. figure:: layout.png
+
+   The routed block without the M8 and M9 mesh and the M1 and M2 rails.

@@ -92,6 +92,10 @@ setting SRAM_CLOCK_REPEATER BUFx16f_ASAP7_75t_L
 setting SRAM_CLOCK_TRIES   8
 
 # TIMING REPAIR
+# Slew and load keep a share of their limits in hand (percent) for what
+# extraction adds to the estimates.
+setting SLEW_MARGIN        10
+setting CAP_MARGIN         10
 setting SETUP_MARGIN       5
 setting HOLD_MARGIN        5
 setting HOLD_BUFFER_PERCENT 10
