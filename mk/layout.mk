@@ -78,6 +78,7 @@ $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
 # CHECKS AND PICTURE
 $(LAYOUT_DIR)/place.check: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.py scripts/layout_def.py
 	$(LAYOUT_ENV) $(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/place.def --floorplan $(LAYOUT_DIR)/floorplan.def \
+	  --chains $(LAYOUT_DIR)/scan_chains.tsv \
 	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@

@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--floorplan", help="DEF of the floorplan, before scan and repairs")
     parser.add_argument("--settings", default=SETTINGS)
+    parser.add_argument("--chains", help="the stitching's record of the scan chains")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -229,6 +230,34 @@ def main():
                  f"{len(flops) - len(plain)} of {len(flops)} flops scanned, {len(plain)} kept out by SCAN_EXCLUDE"
                  if not unexplained else f"{len(unexplained)} flops neither scanned nor excluded, "
                                          f"such as {unexplained[0]}")
+
+    # CHAINS
+    # Every scan flop is on exactly one chain, and the chains are balanced
+    # within 10% of the shortest.
+    if args.chains:
+        lengths = {}
+        seen = {}
+        with open(args.chains) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            for line in handle:
+                row = dict(zip(header, line.rstrip("\n").split("\t")))
+                if row.get("kind") != "flop":
+                    continue
+                lengths[row["chain"]] = lengths.get(row["chain"], 0) + 1
+                name = row["instance"].replace("\\", "")
+                seen[name] = seen.get(name, 0) + 1
+        scanned = {c.name.replace("\\", "") for c in flops if c.master.startswith("SDF")}
+        wanted = int(settings["SCAN_CHAINS"])
+        shortest, longest = min(lengths.values(), default=0), max(lengths.values(), default=0)
+        result.check("scan chains", len(lengths) == wanted and longest <= 1.1 * shortest,
+                     f"{len(lengths)} chains of {shortest} to {longest} flops, {wanted} within 10% wanted")
+        twice = [name for name, count in seen.items() if count > 1]
+        missing = sorted(scanned - set(seen))
+        stray = sorted(set(seen) - scanned)
+        result.check("chain members", not (twice or missing or stray),
+                     f"each of the {len(scanned)} scan flops on one chain" if not (twice or missing or stray) else
+                     f"{len(missing)} scan flops on no chain, {len(twice)} on two, {len(stray)} chain members "
+                     f"that are no scan flop, such as {(missing + twice + stray)[0]}")
 
     print(f"{result.failures} checks failed" if result.failures else "floorplan checks passed")
     return 1 if result.failures else 0

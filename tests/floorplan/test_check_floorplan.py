@@ -177,3 +177,45 @@ def test_signal_layer_above_m7_fails(tmp_path):
     result = run_check(tmp_path, *layout(), environment={"MAX_ROUTING_LAYER": "M8"})
     assert result.returncode == 1
     assert "FAIL  routing layers" in result.stdout
+
+
+def chain_record(path, components, chains, drop=0):
+    flops = [component[0] for component in components if component[1].startswith("SDF")]
+    rows = ["chain\tposition\tinstance\tkind\tclock"]
+    for index, name in enumerate(flops[drop:]):
+        rows.append(f"{index % chains}\t{index // chains + 1}\t{name}\tflop\tcore_clk")
+    path.write_text("\n".join(rows) + "\n")
+    return len(flops)
+
+
+def run_chain_check(tmp_path, chains, drop=0, wanted="12"):
+    components, pins, rows = layout()
+    record = tmp_path / "scan_chains.tsv"
+    count = chain_record(record, components, chains, drop)
+    lef = tmp_path / "sizes.lef"
+    lef.write_text(LEF)
+    def_file = tmp_path / "place.def"
+    write_def(def_file, components, pins, rows)
+    env = dict(os.environ, SCAN_CHAINS=wanted)
+    result = subprocess.run([sys.executable, CHECK, str(def_file), "--lef", str(lef), "--chains", str(record)],
+                            capture_output=True, text=True, env=env)
+    return count, result
+
+
+def test_chains_pass(tmp_path):
+    count, result = run_chain_check(tmp_path, 1, wanted="1")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS  scan chains: 1 chains" in result.stdout
+    assert f"PASS  chain members: each of the {count} scan flops on one chain" in result.stdout
+
+
+def test_a_flop_left_off_the_chains_fails(tmp_path):
+    count, result = run_chain_check(tmp_path, 1, drop=1, wanted="1")
+    assert result.returncode == 1
+    assert "FAIL  chain members: 1 scan flops on no chain" in result.stdout
+
+
+def test_a_wrong_chain_count_fails(tmp_path):
+    count, result = run_chain_check(tmp_path, 1, wanted="12")
+    assert result.returncode == 1
+    assert "FAIL  scan chains" in result.stdout
