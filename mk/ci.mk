@@ -1,0 +1,27 @@
+# CONTINUOUS INTEGRATION
+# The checks of every landing: the function group of the sign-off, the flow
+# through placement with its floorplan check, equivalence of the placed
+# netlist, the early constraint check on the placed layout, and the project's
+# own tests.
+
+CI_THREADS ?= 8
+CI_OUT      = build/signoff
+
+.PHONY: ci ci-function ci-flow ci-equivalence ci-early ci-tests
+
+ci: ci-function ci-flow ci-equivalence ci-early ci-tests
+
+ci-function:
+	signoff run signoff/vfe.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/ci-function
+
+ci-flow: views synth
+	$(MAKE) layout-ci LAYOUT_THREADS=$(CI_THREADS)
+
+ci-equivalence: ci-flow
+	$(MAKE) eqcheck NETLIST=$(LAYOUT_DIR)/place.v
+
+ci-early: ci-flow
+	signoff run signoff/vfe.toml --early $(LAYOUT_DIR)/place.def -j $(CI_THREADS) --out $(CI_OUT)/ci-early
+
+ci-tests:
+	python3 -m pytest -q tests
