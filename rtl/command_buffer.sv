@@ -48,7 +48,11 @@ module command_buffer #(
   logic [SESSIONS-1:0][4:0] used;          // slots fetched or requested and not yet issued
   logic [SESSIONS-1:0][4:0] arrived;       // commands written and not yet issued
   logic [SESSIONS-1:0][1:0] staged_count;
+  logic [SESSIONS-1:0][4:0] arrived_next;
+  logic [SESSIONS-1:0][1:0] staged_next;
+  logic [SESSIONS-1:0]      waiting;       // an arrived command waits behind the staged frames
   logic [SESSIONS-1:0][3:0] issue_slot;
+  logic [SESSIONS-1:0][3:0] head_slot;     // slot after the staged frames
   logic [SESSIONS-1:0]      summary_valid;
   logic [SESSIONS-1:0]      summary_loading;
 
@@ -57,6 +61,7 @@ module command_buffer #(
   logic [3:0]               stage_session;
   logic [7:0]               stage_address;
   logic                     summary_request;
+  logic                     summary_stale;
   logic [3:0]               summary_session;
   logic [7:0]               summary_address;
 
@@ -76,6 +81,8 @@ module command_buffer #(
   logic [SESSIONS-1:0]      evicting;
   logic                     summary_found;
   logic [3:0]               summary_pick;
+  logic [SESSIONS-1:0]      summary_grant;
+  logic [3:0]               grant_slot;
   logic [3:0]               last_summary;
   logic                     read_port_free;
   logic                     stage_read;
@@ -104,6 +111,14 @@ module command_buffer #(
     end
   end
 
+  // Whether a command waits behind the staged frames is registered from the counters' next values.
+  always_comb begin
+    for (int s = 0; s < SESSIONS; s++) begin
+      arrived_next[s] = arrived[s] + 5'(arrival[s]) - 5'(issuing[s]);
+      staged_next[s] = staged_count[s] + 2'(naming[s]) - 2'(issuing[s]) - 2'(evicting[s]);
+    end
+  end
+
   always_ff @(posedge clock) begin
     for (int s = 0; s < SESSIONS; s++) begin
       if (in_reset | disable_pulse[s]) begin
@@ -111,11 +126,24 @@ module command_buffer #(
         arrived[s] <= 5'd0;
         staged_count[s] <= 2'd0;
         issue_slot[s] <= 4'd0;
+        waiting[s] <= 1'b0;
       end else begin
         used[s] <= used[s] + ((fetch_valid & (fetch_session == 4'(s))) ? 5'(fetch_count) : 5'd0) - 5'(issuing[s]);
-        arrived[s] <= arrived[s] + 5'(arrival[s]) - 5'(issuing[s]);
-        staged_count[s] <= staged_count[s] + 2'(naming[s]) - 2'(issuing[s]) - 2'(evicting[s]);
+        arrived[s] <= arrived_next[s];
+        staged_count[s] <= staged_next[s];
         issue_slot[s] <= issue_slot[s] + 4'(issuing[s]);
+        waiting[s] <= arrived_next[s] > 5'(staged_next[s]);
+      end
+    end
+  end
+
+  // The queue head's slot moves with a naming or a giving way; an issue leaves it.
+  always_ff @(posedge clock) begin
+    for (int s = 0; s < SESSIONS; s++) begin
+      if (in_reset | disable_pulse[s]) begin
+        head_slot[s] <= 4'd0;
+      end else begin
+        head_slot[s] <= head_slot[s] + 4'(naming[s]) - 4'(evicting[s]);
       end
     end
   end
@@ -124,7 +152,7 @@ module command_buffer #(
   // Command beats have the macros first; a read then waits at most one cycle.
   always_comb begin
     for (int s = 0; s < SESSIONS; s++) begin
-      need_summary[s] = ~summary_valid[s] & ~summary_loading[s] & (arrived[s] > 5'(staged_count[s])) & ~disable_pulse[s] & ~naming[s] & ~evicting[s];
+      need_summary[s] = ~summary_valid[s] & ~summary_loading[s] & waiting[s];
     end
   end
 
@@ -132,16 +160,25 @@ module command_buffer #(
     .request (need_summary),
     .last    (last_summary),
     .found   (summary_found),
-    .grant   (),
+    .grant   (summary_grant),
     .index   (summary_pick)
   );
 
   // The queue head's slot is looked up a cycle ahead, so the macro address comes from registers.
+  always_comb begin
+    grant_slot = 4'd0;
+    for (int s = 0; s < SESSIONS; s++) begin
+      grant_slot = grant_slot | (summary_grant[s] ? head_slot[s] : 4'd0);
+    end
+  end
+
   assign read_port_free = ~(write_valid & ~write_beat);
-  assign summary_kill = disable_pulse[summary_session] | evicting[summary_session];
+  // A request taken while its session gives way or is disabled names an old slot, so it is
+  // marked stale and dropped.
+  assign summary_kill = summary_stale | disable_pulse[summary_session] | evicting[summary_session];
   assign stage_read = read_port_free & stage_pending;
   assign summary_read = read_port_free & ~stage_pending & summary_request & ~summary_kill;
-  assign summary_take = summary_found & (~summary_request | summary_read | summary_kill);
+  assign summary_take = summary_found & ~summary_request;
   assign read_session = stage_pending ? stage_session : summary_session;
   assign read_address = stage_pending ? stage_address : summary_address;
 
@@ -159,7 +196,7 @@ module command_buffer #(
     if (name_valid) begin
       stage_half <= name_half;
       stage_session <= name_session;
-      stage_address <= {name_session, issue_slot[name_session] + 4'(staged_count[name_session])};
+      stage_address <= {name_session, head_slot[name_session]};
     end
   end
 
@@ -177,8 +214,9 @@ module command_buffer #(
 
   always_ff @(posedge clock) begin
     if (summary_take) begin
+      summary_stale <= |(summary_grant & (disable_pulse | evicting));
       summary_session <= summary_pick;
-      summary_address <= {summary_pick, issue_slot[summary_pick] + 4'(staged_count[summary_pick])};
+      summary_address <= {summary_pick, grant_slot};
     end
   end
 
@@ -226,7 +264,7 @@ module command_buffer #(
         summary_valid[s] <= 1'b1;
       end
 
-      if (in_reset | disable_pulse[s] | evicting[s]) begin
+      if (in_reset | disable_pulse[s] | evicting[s] | (summary_request & summary_kill & (summary_session == 4'(s)))) begin
         summary_loading[s] <= 1'b0;
       end else if (summary_take & (summary_pick == 4'(s))) begin
         summary_loading[s] <= 1'b1;
@@ -243,7 +281,7 @@ module command_buffer #(
 
   always_comb begin
     for (int s = 0; s < SESSIONS; s++) begin
-      head_valid[s] = summary_valid[s] & (arrived[s] > 5'(staged_count[s]));
+      head_valid[s] = summary_valid[s] & waiting[s];
     end
   end
 

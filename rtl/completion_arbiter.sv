@@ -4,6 +4,7 @@ module completion_arbiter #(
 ) (
   input  logic                     clock,
   input  logic                     in_reset,
+  input  logic                     port_in_reset,     // reset state for the ports alone
   input  logic                     scan_en,
 
   // LINKS
@@ -34,7 +35,7 @@ module completion_arbiter #(
   logic [7:0]       grant;
   logic [9:0]       chosen;
 
-  assign cpl_ready = ready_q & {8{~in_reset}};
+  assign cpl_ready = ready_q & {8{~port_in_reset}};
   assign accept = cpl_valid & cpl_ready;
 
   // LINK REGISTERS

@@ -4,6 +4,7 @@ module dispatch_crossbar #(
 ) (
   input  logic                clock,
   input  logic                in_reset,
+  input  logic                port_in_reset,      // reset state for the ports alone
   input  logic                scan_en,
 
   // ITEMS FROM THE SPLITTER
@@ -156,7 +157,7 @@ module dispatch_crossbar #(
   logic [7:0]        out_load;
   logic [7:0]        skid_load;
 
-  assign work_valid = out_valid & {8{~in_reset}};
+  assign work_valid = out_valid & {8{~port_in_reset}};
   assign taken = work_valid & work_ready;
 
   for (genvar k = 0; k < 8; k++) begin : g_link

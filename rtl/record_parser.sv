@@ -200,11 +200,24 @@ module record_parser #(
     end
   end
 
+  // The count of a staged frame's records runs a cycle behind its writes.
+  logic [1:0] staged_write;
+
+  always_ff @(posedge clock) begin
+    for (int h = 0; h < 2; h++) begin
+      if (in_reset) begin
+        staged_write[h] <= 1'b0;
+      end else begin
+        staged_write[h] <= record_write & (record_write_half == 1'(h)) & ~for_splitter[h];
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     for (int h = 0; h < 2; h++) begin
       if (name_valid & (name_half == 1'(h))) begin
         records_written[h] <= 8'd0;
-      end else if (record_write & (record_write_half == 1'(h)) & ~for_splitter[h]) begin
+      end else if (staged_write[h]) begin
         records_written[h] <= records_written[h] + 8'd1;
       end
     end

@@ -75,8 +75,22 @@ module register_file #(
   );
 
   // ACCESS
-  // The held address and data are taken once the synchronized request is seen.
-  assign access_start = request_seen & ~acknowledge & ~access_active & ~reg_peer_in_reset;
+  // The held address and data are taken once the synchronized request is seen; the address is
+  // decoded in the next cycle and the access is performed in the one after.
+  logic                 access_perform;
+  logic                 access_busy;
+  logic                 global_space;
+  logic                 session_space;
+  logic [3:0]           session_index;
+  logic [3:0]           session_offset;
+  logic [5:0]           global_offset;
+  logic                 global_write;
+  logic [SESSIONS-1:0]  session_write;
+  logic [SESSIONS-1:0]  idle;
+  logic [5:0]           session_number;
+
+  assign access_busy = access_active | access_perform;
+  assign access_start = request_seen & ~acknowledge & ~access_busy & ~reg_peer_in_reset;
 
   clock_gate u_access_gate (
     .clock       (clock),
@@ -94,10 +108,12 @@ module register_file #(
   always_ff @(posedge clock) begin
     if (in_reset) begin
       access_active <= 1'b0;
+      access_perform <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       access_active <= access_start;
-      if (access_active) begin
+      access_perform <= access_active;
+      if (access_perform) begin
         acknowledge <= 1'b1;
       end else if (~request_seen) begin
         acknowledge <= 1'b0;
@@ -106,25 +122,23 @@ module register_file #(
   end
 
   // DECODE
-  logic                 global_space;
-  logic [5:0]           block;
-  logic [5:0]           session_number;
-  logic                 session_space;
-  logic [3:0]           session_offset;
-  logic                 global_write;
-  logic [SESSIONS-1:0]  session_write;
-  logic [SESSIONS-1:0]  idle;
+  assign session_number = access_address[11:6] - 6'd4;
 
-  assign global_space = access_address[11:8] == 4'd0;
-  assign block = access_address[11:6];
-  assign session_number = block - 6'd4;
-  assign session_space = ~global_space & (session_number < 6'(SESSIONS));
-  assign session_offset = access_address[5:2];
-  assign global_write = access_active & access_write & global_space;
+  always_ff @(posedge clock) begin
+    if (access_active) begin
+      global_space <= access_address[11:8] == 4'd0;
+      session_space <= (access_address[11:8] != 4'd0) & (session_number < 6'(SESSIONS));
+      session_index <= session_number[3:0];
+      session_offset <= access_address[5:2];
+      global_offset <= access_address[7:2];
+    end
+  end
+
+  assign global_write = access_perform & access_write & global_space;
 
   always_comb begin
     for (int s = 0; s < SESSIONS; s++) begin
-      session_write[s] = access_active & access_write & session_space & (session_number == 6'(s));
+      session_write[s] = access_perform & access_write & session_space & (session_index == 4'(s));
       idle[s] = ~session_enable[s] & ~draining[s];
     end
   end
@@ -134,14 +148,14 @@ module register_file #(
     if (in_reset) begin
       axi_id <= 4'd0;
       read_lead <= 8'd40;
-    end else if (global_write & (access_address[7:2] == 6'h02)) begin
+    end else if (global_write & (global_offset == 6'h02)) begin
       axi_id <= access_data[3:0];
       read_lead <= access_data[15:8];
     end
   end
 
   always_ff @(posedge clock) begin
-    if (in_reset | (global_write & (access_address[7:2] == 6'h03))) begin
+    if (in_reset | (global_write & (global_offset == 6'h03))) begin
       stray_count <= 16'd0;
     end else if (stray & (stray_count != 16'hFFFF)) begin
       stray_count <= stray_count + 16'd1;
@@ -149,7 +163,7 @@ module register_file #(
   end
 
   always_ff @(posedge clock) begin
-    if (in_reset | (global_write & (access_address[7:2] == 6'h04))) begin
+    if (in_reset | (global_write & (global_offset == 6'h04))) begin
       axi_read_failed <= 1'b0;
       axi_write_failed <= 1'b0;
       axi_error_session <= 4'd0;
@@ -278,10 +292,10 @@ module register_file #(
   logic [31:0] session_data;
   logic [3:0]  read_session;
 
-  assign read_session = session_space ? session_number[3:0] : 4'd0;
+  assign read_session = session_space ? session_index : 4'd0;
 
   always_comb begin
-    case (access_address[7:2])
+    case (global_offset)
       6'h00: global_data = IDENTITY;
       6'h01: global_data = 32'(SESSIONS);
       6'h02: global_data = {16'd0, read_lead, 4'd0, axi_id};
@@ -307,7 +321,7 @@ module register_file #(
   end
 
   always_ff @(posedge clock) begin
-    if (access_active) begin
+    if (access_perform) begin
       if (access_write) begin
         acknowledge_data <= 32'd0;
       end else if (global_space) begin

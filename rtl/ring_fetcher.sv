@@ -4,6 +4,7 @@ module ring_fetcher #(
 ) (
   input  logic                      clock,
   input  logic                      in_reset,
+  input  logic                      port_in_reset,    // reset state for the ports alone
   input  logic                      scan_en,
 
   // REGISTERS
@@ -122,6 +123,7 @@ module ring_fetcher #(
   logic [1:0][3:0]  half_tag;
   logic [3:0]       record_tag;
   logic             record_offset;
+  logic             record_abort;
   logic [3:0]       next_tag;
 
   // A dropped frame's record bursts are found by the tag of its fetch, since the same half may
@@ -135,32 +137,85 @@ module ring_fetcher #(
               | (burst_record[i] & drop_fetch[0] & (burst_tag[i] == half_tag[0]))
               | (burst_record[i] & drop_fetch[1] & (burst_tag[i] == half_tag[1]));
     end
-    push_mark = disable_pulse[push_session] | (error_now & (push_session == error_session));
+    push_mark = disable_pulse[push_session] | (error_now & (push_session == error_session)) | (push_record & record_abort);
+  end
+
+  logic [15:0]      write_entry;
+  logic [15:0]      next_record;
+  logic [15:0][3:0] next_session;
+  logic [15:0]      next_half;
+  logic [15:0][3:0] next_slot;
+  logic [15:0]      next_first;
+  logic [15:0]      next_offset;
+  logic [15:0]      next_last;
+  logic [15:0][3:0] next_tag_of;
+  logic [15:0]      next_discard;
+  logic             current_record;
+  logic [3:0]       current_session;
+  logic             current_half;
+  logic [3:0]       current_slot;
+  logic             current_first;
+  logic             current_offset;
+  logic             current_last;
+  logic             current_discard;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      write_entry[i] = push & (burst_tail == 4'(i));
+      next_record[i] = write_entry[i] ? push_record : burst_record[i];
+      next_session[i] = write_entry[i] ? push_session : burst_session[i];
+      next_half[i] = write_entry[i] ? push_half : burst_half[i];
+      next_slot[i] = write_entry[i] ? push_slot : burst_slot[i];
+      next_first[i] = write_entry[i] ? push_first : burst_first[i];
+      next_offset[i] = write_entry[i] ? record_offset : burst_offset[i];
+      next_last[i] = write_entry[i] ? push_last : burst_last[i];
+      next_tag_of[i] = write_entry[i] ? record_tag : burst_tag[i];
+      next_discard[i] = write_entry[i] ? push_mark : (burst_discard[i] | mark[i]);
+    end
   end
 
   always_ff @(posedge clock) begin
     for (int i = 0; i < 16; i++) begin
       if (in_reset) begin
         burst_valid[i] <= 1'b0;
-      end else if (push & (burst_tail == 4'(i))) begin
+      end else if (write_entry[i]) begin
         burst_valid[i] <= 1'b1;
       end else if (pop & (burst_head == 4'(i))) begin
         burst_valid[i] <= 1'b0;
       end
+    end
+    burst_record <= next_record;
+    burst_session <= next_session;
+    burst_half <= next_half;
+    burst_slot <= next_slot;
+    burst_first <= next_first;
+    burst_offset <= next_offset;
+    burst_last <= next_last;
+    burst_tag <= next_tag_of;
+    burst_discard <= next_discard;
+  end
 
-      if (push & (burst_tail == 4'(i))) begin
-        burst_record[i] <= push_record;
-        burst_session[i] <= push_session;
-        burst_half[i] <= push_half;
-        burst_slot[i] <= push_slot;
-        burst_first[i] <= push_first;
-        burst_offset[i] <= record_offset;
-        burst_last[i] <= push_last;
-        burst_tag[i] <= record_tag;
-        burst_discard[i] <= push_mark;
-      end else if (mark[i]) begin
-        burst_discard[i] <= 1'b1;
-      end
+  // The head burst is kept in registers of its own, chosen between the two candidates for
+  // the next cycle, so that steering a beat starts from registers.
+  always_ff @(posedge clock) begin
+    if (pop) begin
+      current_record <= next_record[burst_head + 4'd1];
+      current_session <= next_session[burst_head + 4'd1];
+      current_half <= next_half[burst_head + 4'd1];
+      current_slot <= next_slot[burst_head + 4'd1];
+      current_first <= next_first[burst_head + 4'd1];
+      current_offset <= next_offset[burst_head + 4'd1];
+      current_last <= next_last[burst_head + 4'd1];
+      current_discard <= next_discard[burst_head + 4'd1];
+    end else begin
+      current_record <= next_record[burst_head];
+      current_session <= next_session[burst_head];
+      current_half <= next_half[burst_head];
+      current_slot <= next_slot[burst_head];
+      current_first <= next_first[burst_head];
+      current_offset <= next_offset[burst_head];
+      current_last <= next_last[burst_head];
+      current_discard <= next_discard[burst_head];
     end
   end
 
@@ -202,7 +257,7 @@ module ring_fetcher #(
   logic [39:0] command_araddr;
   logic [7:0]  command_arlen;
 
-  assign axi_arvalid = arvalid_q & ~in_reset;
+  assign axi_arvalid = arvalid_q & ~port_in_reset;
   assign ar_free = ~spare_ar_valid | ~arvalid_q;
   assign ar_move = spare_ar_valid & (~arvalid_q | axi_arready);
   assign load_record = ar_free & record_go & (burst_count != 5'd16);
@@ -248,7 +303,9 @@ module ring_fetcher #(
   logic        record_start;
   logic [7:0]  line_beats;
   logic [8:0]  record_length;
-  logic        record_abort;
+  logic [8:0]  length_now;
+  logic        record_final;
+  logic        record_sized;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -261,16 +318,32 @@ module ring_fetcher #(
   assign records_requested = requested;
   assign record_start = ~record_active & (|record_candidate) & lead_reached[record_pick];
   assign record_abort = record_active & drop_fetch[record_half] & (half_tag[record_half] == record_tag);
-  assign record_go = record_active & ~record_abort;
+  // A burst decided in the cycle its frame is dropped still goes out, marked for discard, so
+  // that the drop stays off the path into the burst queue.
+  // The next burst's length is registered, so a frame sends a burst at most every other cycle.
+  assign record_go = record_active & record_sized;
 
   assign line_beats = 8'd128 - {1'b0, record_address[6:0]};
   always_comb begin
-    record_length = record_beats_left;
-    if (record_length > 9'd16) begin
-      record_length = 9'd16;
+    length_now = record_beats_left;
+    if (length_now > 9'd16) begin
+      length_now = 9'd16;
     end
-    if (record_length > {1'b0, line_beats}) begin
-      record_length = {1'b0, line_beats};
+    if (length_now > {1'b0, line_beats}) begin
+      length_now = {1'b0, line_beats};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    record_length <= length_now;
+    record_final <= length_now == record_beats_left;
+  end
+
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      record_sized <= 1'b0;
+    end else begin
+      record_sized <= ~record_start & ~load_record;
     end
   end
 
@@ -292,7 +365,7 @@ module ring_fetcher #(
       record_active <= 1'b0;
     end else if (record_start) begin
       record_active <= 1'b1;
-    end else if (load_record & (record_length == record_beats_left)) begin
+    end else if (load_record & record_final) begin
       record_active <= 1'b0;
     end
   end
@@ -328,112 +401,136 @@ module ring_fetcher #(
   end
 
   // COMMAND FETCH
-  // Pick, select, size and issue take four cycles; a burst stops at 8 commands, the ring's end and
-  // a 4 KB line.
-  localparam logic [1:0] COMMAND_IDLE = 2'd0;
-  localparam logic [1:0] COMMAND_SELECT = 2'd1;
-  localparam logic [1:0] COMMAND_SIZE = 2'd2;
-  localparam logic [1:0] COMMAND_ISSUE = 2'd3;
+  // Pick, select, size, limit, advance and issue take six cycles. A burst stops at 8 commands,
+  // the ring's end, a 4 KB line and the free places of the session's queue.
+  localparam logic [2:0] COMMAND_IDLE = 3'd0;
+  localparam logic [2:0] COMMAND_SELECT = 3'd1;
+  localparam logic [2:0] COMMAND_SIZE = 3'd2;
+  localparam logic [2:0] COMMAND_LIMIT = 3'd3;
+  localparam logic [2:0] COMMAND_ADVANCE = 3'd4;
+  localparam logic [2:0] COMMAND_ISSUE = 3'd5;
 
   logic [SESSIONS-1:0][15:0] fetch_pointer;
   logic [SESSIONS-1:0]   eligible;
+  logic [SESSIONS-1:0]   eligible_q;
   logic                  command_found;
   logic [3:0]            command_pick;
-  logic [1:0]            command_state;
+  logic [2:0]            command_state;
   logic [3:0]            command_fetch_session;
   logic                  command_cancel;
   logic [33:0]           select_base;
   logic [15:0]           select_fetch;
+  logic [15:0]           select_index;
   logic [15:0]           select_write;
-  logic [3:0]            select_size;
+  logic [3:0]            select_log;
   logic [4:0]            select_free;
   logic [3:0]            select_slot;
-  logic [3:0]            size_log;
-  logic [15:0]           entry_mask;
-  logic [15:0]           entry_index;
+  logic [3:0]            session_log;
   logic [15:0]           commands_waiting;
-  logic [16:0]           ring_left;
-  logic [33:0]           entry_address;
+  logic [15:0]           ring_after;
+  logic [16:0]           entry_low;
+  logic                  size_carry;
+  logic [15:0]           size_low;
+  logic [33:0]           issue_address;
   logic [6:0]            line_left;
-  logic [3:0]            limit_waiting;
-  logic [3:0]            limit_ring;
-  logic [3:0]            limit_line;
-  logic [3:0]            limit_free;
   logic [3:0]            size_waiting;
   logic [3:0]            size_ring;
   logic [3:0]            size_line;
   logic [3:0]            size_free;
-  logic [33:0]           size_address;
   logic [3:0]            size_slot;
+  logic [3:0]            limit;
   logic [3:0]            burst_commands;
+  logic [15:0]           next_fetch;
 
+  // Eligibility is registered, so a pick may be a cycle old; the later stages cancel it.
   always_comb begin
     for (int s = 0; s < SESSIONS; s++) begin
       eligible[s] = session_enable[s] & ~session_error[s] & ~enable_pulse[s] & ~disable_pulse[s] & (write_pointer[s] != fetch_pointer[s]) & (free_slots[s] != 5'd0);
     end
   end
 
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      eligible_q <= '0;
+    end else begin
+      eligible_q <= eligible;
+    end
+  end
+
   round_robin_pick #(.WIDTH(SESSIONS), .INDEX_BITS(4)) u_command_pick (
-    .request (eligible),
+    .request (eligible_q),
     .last    (command_fetch_session),
     .found   (command_found),
     .grant   (),
     .index   (command_pick)
   );
 
-  assign command_cancel = disable_pulse[command_fetch_session] | session_error[command_fetch_session];
-  assign command_go = (command_state == COMMAND_ISSUE) & ~command_cancel;
+  assign command_cancel = disable_pulse[command_fetch_session] | ~session_enable[command_fetch_session] | session_error[command_fetch_session];
+  assign command_go = command_state == COMMAND_ISSUE;
 
   // SELECT
+  assign session_log = (ring_size[command_fetch_session] < 4'd4) ? 4'd4 : ring_size[command_fetch_session];
+
   always_ff @(posedge clock) begin
     if (command_state == COMMAND_SELECT) begin
       select_base <= ring_base[command_fetch_session];
       select_fetch <= fetch_pointer[command_fetch_session];
+      select_index <= fetch_pointer[command_fetch_session] & ((16'd1 << session_log) - 16'd1);
       select_write <= write_pointer[command_fetch_session];
-      select_size <= ring_size[command_fetch_session];
+      select_log <= session_log;
       select_free <= free_slots[command_fetch_session];
       select_slot <= tail_slot[command_fetch_session];
     end
   end
 
   // SIZE
-  assign size_log = (select_size < 4'd4) ? 4'd4 : select_size;
-  assign entry_mask = (16'd1 << size_log) - 16'd1;
-  assign entry_index = select_fetch & entry_mask;
   assign commands_waiting = select_write - select_fetch;
-  assign ring_left = (17'd1 << size_log) - {1'b0, entry_index};
-  assign entry_address = select_base + {18'd0, entry_index};
-  assign line_left = 7'd64 - {1'b0, entry_address[5:0]};
-  assign limit_waiting = (commands_waiting > 16'd8) ? 4'd8 : commands_waiting[3:0];
-  assign limit_ring = (ring_left > 17'd8) ? 4'd8 : ring_left[3:0];
-  assign limit_line = (line_left > 7'd8) ? 4'd8 : line_left[3:0];
-  assign limit_free = (select_free > 5'd8) ? 4'd8 : select_free[3:0];
+  // Entries after this one up to the ring's end, without an adder: the mask less the index.
+  assign ring_after = ((16'd1 << select_log) - 16'd1) & ~select_index;
+  // The entry's address is added in two parts, the upper one a stage later.
+  assign entry_low = {1'b0, select_base[15:0]} + {1'b0, select_index};
+  assign line_left = 7'd64 - {1'b0, entry_low[5:0]};
 
   always_ff @(posedge clock) begin
     if (command_state == COMMAND_SIZE) begin
-      size_waiting <= limit_waiting;
-      size_ring <= limit_ring;
-      size_line <= limit_line;
-      size_free <= limit_free;
-      size_address <= entry_address;
+      size_waiting <= (commands_waiting > 16'd8) ? 4'd8 : commands_waiting[3:0];
+      size_ring <= (|ring_after[15:3]) ? 4'd8 : {1'b0, ring_after[2:0]} + 4'd1;
+      size_line <= (line_left > 7'd8) ? 4'd8 : line_left[3:0];
+      size_free <= (select_free > 5'd8) ? 4'd8 : select_free[3:0];
+      size_low <= entry_low[15:0];
+      size_carry <= entry_low[16];
       size_slot <= select_slot;
     end
   end
 
+  // LIMIT
   always_comb begin
-    burst_commands = size_waiting;
-    if (size_ring < burst_commands) begin
-      burst_commands = size_ring;
+    limit = size_waiting;
+    if (size_ring < limit) begin
+      limit = size_ring;
     end
-    if (size_line < burst_commands) begin
-      burst_commands = size_line;
+    if (size_line < limit) begin
+      limit = size_line;
     end
-    if (size_free < burst_commands) begin
-      burst_commands = size_free;
+    if (size_free < limit) begin
+      limit = size_free;
     end
   end
 
-  assign command_araddr = {size_address, 6'd0};
+  always_ff @(posedge clock) begin
+    if (command_state == COMMAND_LIMIT) begin
+      burst_commands <= limit;
+      issue_address <= {select_base[33:16] + 18'(size_carry), size_low};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (command_state == COMMAND_ADVANCE) begin
+      next_fetch <= select_fetch + 16'(burst_commands);
+    end
+  end
+
+  assign command_araddr = {issue_address, 6'd0};
   assign command_arlen = {3'd0, burst_commands - 4'd1, 1'b1};
 
   always_ff @(posedge clock) begin
@@ -452,6 +549,12 @@ module ring_fetcher #(
           command_state <= command_cancel ? COMMAND_IDLE : COMMAND_SIZE;
         end
         COMMAND_SIZE: begin
+          command_state <= command_cancel ? COMMAND_IDLE : COMMAND_LIMIT;
+        end
+        COMMAND_LIMIT: begin
+          command_state <= (command_cancel | (limit == 4'd0)) ? COMMAND_IDLE : COMMAND_ADVANCE;
+        end
+        COMMAND_ADVANCE: begin
           command_state <= command_cancel ? COMMAND_IDLE : COMMAND_ISSUE;
         end
         default: begin
@@ -470,7 +573,7 @@ module ring_fetcher #(
       end else if (enable_pulse[s]) begin
         fetch_pointer[s] <= read_pointer[s];
       end else if (load_command & (command_fetch_session == 4'(s))) begin
-        fetch_pointer[s] <= fetch_pointer[s] + 16'(burst_commands);
+        fetch_pointer[s] <= next_fetch;
       end
     end
   end
@@ -486,7 +589,7 @@ module ring_fetcher #(
   assign push_half = record_half;
   assign push_slot = size_slot;
   assign push_first = record_first;
-  assign push_last = record_length == record_beats_left;
+  assign push_last = record_final;
 
   // READ DATA BUFFER
   // Two entries, so that rready can come from a register.
@@ -510,7 +613,7 @@ module ring_fetcher #(
   logic         spare_last;
   logic [1:0]   buffer_count;
 
-  assign axi_rready = rready_q & ~in_reset;
+  assign axi_rready = rready_q & ~port_in_reset;
   assign accept = axi_rvalid & axi_rready;
   assign head_from_spare = spare_valid;
   assign head_load = (~head_valid | consume) & (spare_valid | accept);
@@ -559,18 +662,10 @@ module ring_fetcher #(
 
   // STEERING
   // A beat for a half is held while the splitter still reads that half.
-  logic       current_record;
-  logic [3:0] current_session;
-  logic       current_half;
-  logic       current_discard;
   logic       beat_error;
   logic [3:0] beat_index;
   logic       keep_beat;
 
-  assign current_record = burst_record[burst_head];
-  assign current_session = burst_session[burst_head];
-  assign current_half = burst_half[burst_head];
-  assign current_discard = burst_discard[burst_head];
   assign beat_error = (head_resp != 2'b00) | (head_id != axi_id);
   assign consume = head_valid & (current_discard | beat_error | ~current_record | ~half_reading[current_half]);
   assign keep_beat = consume & ~current_discard & ~beat_error;
@@ -589,14 +684,14 @@ module ring_fetcher #(
   assign command_write = keep_beat & ~current_record;
   assign command_beat = beat_index[0];
   assign command_session = current_session;
-  assign command_slot = burst_slot[burst_head] + {1'b0, beat_index[3:1]};
+  assign command_slot = current_slot + {1'b0, beat_index[3:1]};
 
   assign beat_valid = keep_beat & current_record;
   assign beat_data = head_data;
   assign beat_half = current_half;
-  assign beat_first = burst_first[burst_head] & (beat_index == 4'd0);
-  assign beat_offset = burst_offset[burst_head];
-  assign beat_last = burst_last[burst_head] & head_last;
+  assign beat_first = current_first & (beat_index == 4'd0);
+  assign beat_offset = current_offset;
+  assign beat_last = current_last & head_last;
 
   always_ff @(posedge clock) begin
     if (in_reset) begin
@@ -613,7 +708,8 @@ module ring_fetcher #(
   end
 
   // READ POINTER WRITE-BACK
-  // One write at a time; advances made meanwhile are gathered into the next write.
+  // One write at a time; advances made meanwhile are gathered into the next write. The session
+  // is picked a cycle before its address and pointer are taken.
   logic [SESSIONS-1:0] dirty;
   logic                write_found;
   logic [3:0]          write_pick;
@@ -627,6 +723,7 @@ module ring_fetcher #(
   logic [1:0]          response_resp;
   logic [15:0]         write_word;
   logic                write_start;
+  logic                write_load;
 
   round_robin_pick #(.WIDTH(SESSIONS), .INDEX_BITS(4)) u_write_pick (
     .request (dirty),
@@ -644,19 +741,20 @@ module ring_fetcher #(
         dirty[s] <= 1'b0;
       end else if (release_valid & (release_session == 4'(s))) begin
         dirty[s] <= 1'b1;
-      end else if (write_start & (write_pick == 4'(s))) begin
+      end else if (write_load & (write_session == 4'(s))) begin
         dirty[s] <= 1'b0;
       end
     end
   end
 
-  assign axi_awvalid = awvalid_q & ~in_reset;
-  assign axi_wvalid = wvalid_q & ~in_reset;
-  assign axi_bready = bready_q & ~in_reset;
+  assign axi_awvalid = awvalid_q & ~port_in_reset;
+  assign axi_wvalid = wvalid_q & ~port_in_reset;
+  assign axi_bready = bready_q & ~port_in_reset;
 
   always_ff @(posedge clock) begin
     if (in_reset) begin
       write_active <= 1'b0;
+      write_load <= 1'b0;
       write_session <= 4'd0;
       awvalid_q <= 1'b0;
       wvalid_q <= 1'b0;
@@ -665,9 +763,14 @@ module ring_fetcher #(
     end else begin
       bready_q <= 1'b1;
       response_valid <= axi_bvalid & axi_bready;
+      write_load <= write_start;
       if (write_start) begin
         write_active <= 1'b1;
         write_session <= write_pick;
+      end else if (response_valid) begin
+        write_active <= 1'b0;
+      end
+      if (write_load) begin
         awvalid_q <= 1'b1;
         wvalid_q <= 1'b1;
       end else begin
@@ -676,9 +779,6 @@ module ring_fetcher #(
         end
         if (axi_wready) begin
           wvalid_q <= 1'b0;
-        end
-        if (response_valid) begin
-          write_active <= 1'b0;
         end
       end
     end
@@ -689,10 +789,10 @@ module ring_fetcher #(
       response_id <= axi_bid;
       response_resp <= axi_bresp;
     end
-    if (write_start) begin
-      axi_awaddr <= {writeback[write_pick][37:3], 5'd0};
-      axi_wstrb <= 32'hF << {writeback[write_pick][2:0], 2'b00};
-      write_word <= read_pointer[write_pick];
+    if (write_load) begin
+      axi_awaddr <= {writeback[write_session][37:3], 5'd0};
+      axi_wstrb <= 32'hF << {writeback[write_session][2:0], 2'b00};
+      write_word <= read_pointer[write_session];
     end
   end
 

@@ -55,11 +55,18 @@ module session_scheduler #(
   logic [3:0]               turn_session;
   logic                     turn_valid;
   logic [3:0]               turn_count;
-  logic                     issue_settle;
+  logic [SESSIONS-1:0]      turn_member;      // session in turn, one-hot
+  logic                     turn_left;
+  logic [1:0]               issue_settle;
+  logic                     name_settle;
+  logic                     evict_settle;
 
   logic [SESSIONS-1:0][1:0] in_half;
   logic [SESSIONS-1:0]      stageable;
   logic [SESSIONS-1:0]      head_ready;
+  logic [SESSIONS-1:0]      stageable_q;
+  logic [SESSIONS-1:0]      head_ready_q;
+  logic [SESSIONS-1:0]      keep_ready_q;
   logic [1:0]               half_first;
   logic [1:0]               half_ready;
   logic [1:0]               half_stopped;
@@ -100,27 +107,48 @@ module session_scheduler #(
   end
 
   // OLDEST UNISSUED FRAME OF EACH SESSION
-  always_comb begin
+  // Registered: an issue forces its session's ready to 0 for the cycle in which this is old.
+  always_ff @(posedge clock) begin
     for (int s = 0; s < SESSIONS; s++) begin
       if (in_half[s][0] & half_first[0]) begin
-        first_ref_mask[s] = half_ref_mask[0];
-        first_picture[s] = half_picture[0];
+        first_ref_mask[s] <= half_ref_mask[0];
+        first_picture[s] <= half_picture[0];
       end else if (in_half[s][1]) begin
-        first_ref_mask[s] = half_ref_mask[1];
-        first_picture[s] = half_picture[1];
+        first_ref_mask[s] <= half_ref_mask[1];
+        first_picture[s] <= half_picture[1];
       end else begin
-        first_ref_mask[s] = head_ref_mask[s];
-        first_picture[s] = head_picture[s];
+        first_ref_mask[s] <= head_ref_mask[s];
+        first_picture[s] <= head_picture[s];
       end
-      first_valid[s] = staged[s] | head_valid[s];
+      if (in_reset) begin
+        first_valid[s] <= 1'b0;
+      end else begin
+        first_valid[s] <= staged[s] | head_valid[s];
+      end
     end
   end
 
   // CANDIDATES
+  // The queue heads' state is registered; it is a cycle old only after a naming, a giving way
+  // or an issue, when no naming is taken, and a disable still acts at once.
+  always_ff @(posedge clock) begin
+    for (int s = 0; s < SESSIONS; s++) begin
+      if (in_reset) begin
+        stageable_q[s] <= 1'b0;
+        head_ready_q[s] <= 1'b0;
+        keep_ready_q[s] <= 1'b0;
+      end else begin
+        stageable_q[s] <= head_valid[s] & session_enable[s] & ~session_error[s];
+        head_ready_q[s] <= head_valid[s] & session_enable[s] & ~session_error[s] & ~staged[s] & ready[s];
+        keep_ready_q[s] <= head_valid[s] & session_enable[s] & ~session_error[s] & ready[s];
+      end
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < SESSIONS; s++) begin
-      stageable[s] = head_valid[s] & session_enable[s] & ~session_error[s] & ~disable_pulse[s];
-      head_ready[s] = stageable[s] & ~staged[s] & ready[s];
+      stageable[s] = stageable_q[s] & ~disable_pulse[s];
+      head_ready[s] = head_ready_q[s] & ~disable_pulse[s];
     end
     for (int h = 0; h < 2; h++) begin
       half_ready[h] = half_first[h] & (|(ready & half_member[h]));
@@ -146,12 +174,13 @@ module session_scheduler #(
   );
 
   // STAGING
-  // Readiness is one cycle behind an issue, so no staging decision is taken until it settles.
-  assign settle = issue_valid | issue_settle;
+  // The queue heads' registered state lags a naming or a giving way by two cycles and an issue
+  // by three, so no decision is taken until it settles.
+  assign settle = issue_valid | (|issue_settle) | name_valid | name_settle | evict_valid | evict_settle;
   assign free_half = ~(~half_named[0] & ~cmd_wait[0]);
-  assign can_name = ((~half_named[0] & ~cmd_wait[0]) | (~half_named[1] & ~cmd_wait[1])) & ~settle & ~name_valid & ~evict_valid;
+  assign can_name = ((~half_named[0] & ~cmd_wait[0]) | (~half_named[1] & ~cmd_wait[1])) & ~settle;
   assign turn_limit = (time_slice[turn_session] == 4'd0) ? 4'd1 : time_slice[turn_session];
-  assign keep_turn = turn_valid & stageable[turn_session] & ready[turn_session] & (turn_count < turn_limit);
+  assign keep_turn = turn_valid & turn_left & (|(keep_ready_q & ~disable_pulse & turn_member));
   assign name_now = can_name & (keep_turn | ready_found | blocked_found);
 
   // The summary of the chosen queue head is gathered with the one-hot choice, to keep the
@@ -159,7 +188,7 @@ module session_scheduler #(
   always_comb begin
     if (keep_turn) begin
       name_pick = turn_session;
-      name_grant = SESSIONS'(1) << turn_session;
+      name_grant = turn_member;
     end else if (ready_found) begin
       name_pick = ready_pick;
       name_grant = ready_grant;
@@ -177,7 +206,7 @@ module session_scheduler #(
 
   // GIVING WAY
   // Both halves blocked while another session has a ready frame: the younger frame leaves.
-  assign evict_now = (&half_named) & ~half_ready[0] & ~half_ready[1] & (|head_ready) & ~settle & ~name_valid & ~evict_valid;
+  assign evict_now = (&half_named) & ~half_ready[0] & ~half_ready[1] & (|head_ready) & ~settle;
   assign evict_half = ~older_half;
 
   // SPLITTING
@@ -219,7 +248,8 @@ module session_scheduler #(
         records_loaded[h] <= 1'b1;
       end
 
-      if (name_now & (free_half == 1'(h))) begin
+      // A free half follows the choice every cycle, so the naming decision stays off its enable.
+      if (~half_named[h] & ~cmd_wait[h]) begin
         half_session[h] <= name_pick;
         half_member[h] <= name_grant;
         half_ref_mask[h] <= name_ref_mask;
@@ -237,17 +267,25 @@ module session_scheduler #(
   end
 
   // TURN
+  // Whether the turn has frames left is registered; it is old only in the cycle after a
+  // naming, when no naming is allowed.
   always_ff @(posedge clock) begin
     if (in_reset) begin
       turn_valid <= 1'b0;
       turn_session <= 4'd0;
+      turn_member <= '0;
       turn_count <= 4'd0;
-    end else if (name_now) begin
-      turn_valid <= 1'b1;
-      turn_session <= name_pick;
-      turn_count <= keep_turn ? turn_count + 4'd1 : 4'd1;
-    end else if (evict_now | disable_pulse[turn_session]) begin
-      turn_valid <= 1'b0;
+      turn_left <= 1'b0;
+    end else begin
+      turn_left <= turn_count < turn_limit;
+      if (name_now) begin
+        turn_valid <= 1'b1;
+        turn_session <= name_pick;
+        turn_member <= name_grant;
+        turn_count <= keep_turn ? turn_count + 4'd1 : 4'd1;
+      end else if (evict_now | (|(disable_pulse & turn_member))) begin
+        turn_valid <= 1'b0;
+      end
     end
   end
 
@@ -257,13 +295,17 @@ module session_scheduler #(
       name_valid <= 1'b0;
       evict_valid <= 1'b0;
       issue_valid <= 1'b0;
-      issue_settle <= 1'b0;
+      issue_settle <= 2'b00;
+      name_settle <= 1'b0;
+      evict_settle <= 1'b0;
       half_drop <= 2'b00;
     end else begin
       name_valid <= name_now;
       evict_valid <= evict_now;
       issue_valid <= issue_now;
-      issue_settle <= issue_valid;
+      issue_settle <= {issue_settle[0], issue_valid};
+      name_settle <= name_valid;
+      evict_settle <= evict_valid;
       half_drop <= drop_now;
     end
   end

@@ -67,6 +67,7 @@ module vfe #(
 );
 
   logic core_in_reset;
+  logic core_port_in_reset;
   logic reg_in_reset;
 
   // RESETS
@@ -74,6 +75,14 @@ module vfe #(
     .clock    (core_clk),
     .reset_n  (core_rst_n),
     .in_reset (core_in_reset)
+  );
+
+  // A second synchronizer of the same reset gates the port handshakes, so that those paths do
+  // not wait on the reset tree of every core flop.
+  reset_sync u_core_port_reset (
+    .clock    (core_clk),
+    .reset_n  (core_rst_n),
+    .in_reset (core_port_in_reset)
   );
 
   reset_sync u_reg_reset (
@@ -207,6 +216,7 @@ module vfe #(
   ring_fetcher #(.SESSIONS(SESSIONS)) u_ring_fetcher (
     .clock               (core_clk),
     .in_reset            (core_in_reset),
+    .port_in_reset       (core_port_in_reset),
     .scan_en             (scan_en),
     .session_enable      (session_enable),
     .session_error       (session_error),
@@ -465,6 +475,7 @@ module vfe #(
   completion_arbiter #(.SESSIONS(SESSIONS)) u_completion_arbiter (
     .clock              (core_clk),
     .in_reset           (core_in_reset),
+    .port_in_reset      (core_port_in_reset),
     .scan_en            (scan_en),
     .cpl_valid          (cpl_valid),
     .cpl_ready          (cpl_ready),
@@ -555,6 +566,7 @@ module vfe #(
   dispatch_crossbar #(.SESSIONS(SESSIONS)) u_dispatch_crossbar (
     .clock           (core_clk),
     .in_reset        (core_in_reset),
+    .port_in_reset   (core_port_in_reset),
     .scan_en         (scan_en),
     .item_valid      (item_valid),
     .item_data       (item_data),
