@@ -25,22 +25,22 @@ Units
      - 80
    * - ``register_file``
      - session configuration, status, read pointers, global registers, access stage
-     - 2,033
+     - 2,050
    * - ``ring_fetcher``
      - fetch pointers, 16-entry burst queue, record and command fetch, two-entry read data buffer, write-back
-     - 1,542
+     - 1,638
    * - ``command_buffer``
      - queue counters per session, head summaries, read pipeline
-     - 541
+     - 622
    * - ``record_parser``
      - two staged frames, aligner carry, splitter and its read pipeline
-     - 640
+     - 642
    * - ``reference_scoreboard``
      - 128 slots, slices in the cores, busy marks, ready
      - 2,696
    * - ``session_scheduler``
-     - half state, turn
-     - 105
+     - half state, turn, registered queue-head state and oldest-frame summaries
+     - 397
    * - ``completion_arbiter``
      - link registers, band queues, completion register
      - 397
@@ -49,10 +49,10 @@ Units
      - 3,746
    * - wrappers
      - SRAM read data registers of the macros that are read, synchronizers, reset synchronizers
-     - 912
+     - 914
 
 The counts are of the elaborated RTL before synthesis removes constant and
-unread registers, 12,692 in all. They were taken from the elaborated design
+unread registers, 13,182 in all. They were taken from the elaborated design
 at 16 sessions.
 
 Memories
@@ -88,8 +88,8 @@ finish an older access. Address, direction and data follow the pins until the
 request is passed on, then hold.
 
 The core side synchronizes the request, takes the held fields into its access
-register (one cycle), performs the write or selects the read data (one cycle)
-and raises its acknowledge. The acknowledge falls once the request is seen
+register, decodes the address in the next cycle, performs the write or selects
+the read data in the one after, and raises its acknowledge. The acknowledge falls once the request is seen
 low. The read-data register has no reset, so an acknowledge that rises just
 before a core reset still carries the data of an access that was performed.
 
@@ -117,16 +117,20 @@ session sit behind one clock gate, opened by a write to that session's block.
 Ring fetcher
 ------------
 
-Command fetch takes four cycles: a round-robin pick among eligible sessions,
-a cycle that takes that session's registers, a cycle that sizes the burst and
-a cycle that waits for the read address. A burst carries at most 8 commands and stops at the ring's end, at a
+Command fetch takes six cycles: a round-robin pick among the sessions that
+were eligible in the previous cycle, a cycle that takes that session's
+registers, a cycle that sizes the burst, one that takes the smallest limit,
+one that computes the next fetch pointer, and the cycle that decides the
+burst. A pick that has become stale is cancelled in a later stage. A burst carries at most 8 commands and stops at the ring's end, at a
 4 KB line and at the free places of the session's queue. A session is not
 eligible in the cycle its fetch pointer is loaded by an enable.
 
 Record fetch serves one named half at a time, the older first. It starts
 once the half's command has landed and, if the splitter still holds a frame
 in that half, once that frame has all its records and at most ``read_lead``
-slices left. Bursts hold at most 16 beats and stop at 4 KB lines. Each record
+slices left. Bursts hold at most 16 beats and stop at 4 KB lines; the length
+of the next burst is registered, so one frame sends a burst at most every
+other cycle. Each record
 fetch gets a four-bit tag that its bursts carry; dropping a staged frame marks
 only the bursts with its tag, because the same half may still be loading the
 frame that the splitter holds.
@@ -139,6 +143,10 @@ the same order. A disable, a read error of the session or a dropped frame sets
 the discard bit of the bursts concerned, and their beats are accepted and
 dropped.
 
+The burst at the head of the queue is kept in registers of its own, loaded
+with the entry that will be the head in the next cycle, so steering a beat
+starts from registers.
+
 Read data goes through a two-entry buffer, so ``axi_rready`` comes from a
 register: it stays high while at most one entry would be full. The head beat
 is steered in the cycle after it is taken:
@@ -148,7 +156,8 @@ is steered in the cycle after it is taken:
 * a beat with an error response or the wrong ID stops its session.
 
 The write-back sends one single-beat write at a time, round robin over the
-sessions with an advance pending, and carries the newest ``READ_POINTER``.
+sessions with an advance pending, and carries the newest ``READ_POINTER``. The
+session is picked a cycle before its address and pointer are taken.
 
 Aligner and splitter
 --------------------
@@ -228,8 +237,12 @@ has landed, whether its records are complete, its session and the summary
 (reference mask and picture) copied from the queue head at naming. The older
 half is tracked with one bit.
 
-A free half is named when no naming, giving way or issue has happened in the
-last cycle, since the command buffer and ready then still show the old state.
+The queue heads' state (waiting, ready, first of the session) and each
+session's oldest-frame summary are registered. A free half is therefore named
+only when no naming or giving way has happened in the last two cycles and no
+issue in the last three, since the registered state then still shows the old
+queue. A disable acts on the choice at once. A free half takes the chosen
+session and summary every cycle, and keeps them once it is named.
 The choice is:
 
 #. the session in turn, if its oldest unissued frame is ready, it has a
@@ -337,8 +350,10 @@ Reset handshake
 Each reset synchronizer asserts its domain's ``in_reset`` at once and releases
 it on the clock. All other flops are reset synchronously from it; wide data
 registers whose use is qualified by a reset valid bit carry no reset. Every
-valid and ready output and ``reg_ack`` is ANDed with its domain's ``in_reset``
-after its register.
+valid and ready output and ``reg_ack`` is ANDed with its domain's reset state
+after its register. The core domain has a second synchronizer of the same
+reset whose output does only that gating, so that the output paths do not
+wait on the reset tree of every core flop.
 
 * Core reset: the reg side sees the core's reset through a two-flop
   synchronizer and keeps ``reg_ack`` low while it is set. The core side's
