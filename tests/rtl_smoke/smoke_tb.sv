@@ -248,10 +248,6 @@ module smoke_tb #(parameter int SESSIONS = 16);
     end
   end
 
-  `ifdef SMOKE_DEBUG
-  `include "debug.svh"
-  `endif
-
   // SCENARIO
   localparam longint RING = 40'h10000;
   localparam longint RECORDS = 40'h20000;
