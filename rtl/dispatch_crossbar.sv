@@ -102,7 +102,6 @@ module dispatch_crossbar #(
   logic [7:0]      has_credit;
   logic [7:0]      returned;
   logic [7:0]      sent;
-  logic            slice_found;
   logic [2:0]      slice_pick;
   logic [7:0]      slice_grant;
   logic [2:0]      last_link;
@@ -116,7 +115,7 @@ module dispatch_crossbar #(
   round_robin_pick #(.WIDTH(8), .INDEX_BITS(3)) u_link_pick (
     .request (has_credit),
     .last    (last_link),
-    .found   (slice_found),
+    .found   (),
     .grant   (slice_grant),
     .index   (slice_pick)
   );
