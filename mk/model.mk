@@ -16,7 +16,7 @@ RUMUR_FLAGS := --deadlock-detection off
 # Every other run must fail on the property named for it below.
 MODEL_PASS_RUNS := \
   messages.0.0 messages.1.0 messages.2.0 messages.3.0 messages.4.0 \
-  scoreboard.1.0 scoreboard.2.0 scoreboard.3.0 scoreboard.4.0
+  scoreboard.0.0 scoreboard.1.0 scoreboard.2.0 scoreboard.3.0 scoreboard.4.0
 
 MODEL_FAIL_RUNS := \
   messages.3.1 messages.3.2 messages.2.3 messages.1.4 messages.1.5 messages.2.6 \

@@ -10,6 +10,7 @@ const
 
 -- SCENARIOS
   SCENARIO : 1;
+  OPEN : 0;                      -- two one-slice commands of any legal fields, and one I frame
   IPPP : 1;                      -- next frame staged while its predecessor is blocked
   COLLIDE : 2;                   -- refresh and completion reach one slot in one cycle
   REUSE : 3;                     -- output picture written again while it is busy
@@ -113,6 +114,10 @@ var
   issued : array [session_t] of frames_t;
   cores : array [session_t] of array [frame_t] of count_t;
 
+  -- COMMANDS OF THE OPEN SCENARIO
+  written : array [session_t] of array [frame_t] of command_t;
+  filled : array [session_t] of mask_t;
+
   -- CHECKS
   expected : array [session_t] of array [slot_t] of picture_t;
   outstanding : array [session_t] of array [frame_t] of count_t;
@@ -130,6 +135,9 @@ end;
 
 function script_length(s : session_t) : frames_t;
 begin
+  if SCENARIO = OPEN then
+    return s = 0 ? 2 : 1;
+  end;
   if s = 0 then
     return SCENARIO = GIVE_WAY ? 2 : 3;
   end;
@@ -142,6 +150,9 @@ var
   c : command_t;
 begin
   undefine c;
+  if SCENARIO = OPEN & s = 0 then
+    return written[s][i];
+  end;
   if s = 1 then
     set_command(c, i, 0, 1, 1);
     return c;
@@ -286,6 +297,33 @@ begin
   next_valid := false;
   turn := 0;
   turn_frames := 0;
+  for s : session_t do
+    for f : frame_t do
+      undefine written[s][f];
+    end;
+    for k : slot_t do
+      filled[s][k] := false;
+    end;
+  end;
+end;
+
+-- OPEN COMMANDS
+-- A command of the open scenario may name only slots that its stream has
+-- already refreshed, so every stream is sound.
+ruleset s : session_t; p : picture_t; references : 0..3; refreshes : 0..3; n : slices_t do
+  rule "command arrives"
+    SCENARIO = OPEN & s = 0 & n = 1 & arrived[s] < script_length(s) & arrived[s] - issued[s] < QUEUE
+    & (references % 2 = 0 | filled[s][0]) & (references / 2 = 0 | filled[s][1])
+  ==>
+  begin
+    set_command(written[s][arrived[s]], p, references, refreshes, n);
+    for k : slot_t do
+      if written[s][arrived[s]].refreshes[k] then
+        filled[s][k] := true;
+      end;
+    end;
+    arrived[s] := arrived[s] + 1;
+  end;
 end;
 
 -- CORE_CLK EDGE
@@ -297,6 +335,7 @@ ruleset pick_session : session_t; pick_frame : frame_t; take : boolean;
   rule "core_clk edge"
     (!take | cores[pick_session][pick_frame] > 0)
     & (take | (pick_session = 0 & pick_frame = 0))
+    & (SCENARIO != OPEN | arrive % 2 = 0)
   ==>
   var
     next_slots : slot_table_t;
