@@ -371,7 +371,7 @@ begin
   end;
   cores_clear := block[s].owed = 0 | FAULT = FAULT_NO_DRAIN_CORES;
   reads_clear := !reads_of(s) | FAULT = FAULT_NO_DRAIN_READS;
-  writes_clear := !(write_busy & write_session = s);
+  writes_clear := !(write_busy & write_session = s) & !block[s].writeback_due;
   if block[s].mode = DRAINING & cores_clear & reads_clear & writes_clear then
     block[s].mode := IDLE;
     if FAULT = FAULT_NO_DRAIN_CORES then
