@@ -148,6 +148,9 @@ slice of one frame.
    * - scenario
      - session 0
      - session 1
+   * - 0 open
+     - two one-slice commands, any legal fields
+     - one I frame
    * - 1 IPPP
      - I, P, P on slot 0, three pictures (R1, predecessor wait, same-cycle
        bypass)
@@ -163,7 +166,9 @@ slice of one frame.
      - two I frames
 
 The same properties hold here, and liveness asks that every frame of a sound
-stream issues and completes.
+stream issues and completes. The open scenario alone finds faults 1, 5 and 6
+below. The predecessor wait, the same-cycle bypass and the refresh that beats
+a completion need a third frame, which only the seeds have.
 
 Running
 -------
@@ -178,7 +183,7 @@ must fail on its named property. The summary goes to
 
 Idle fields are undefined (slots that are empty, frames not in use, reads not
 outstanding, the host's held request). The whole target took about eight
-minutes on four threads, most of it compiling 26 verifiers with rumur
+minutes on four threads, most of it compiling 27 verifiers with rumur
 2025.02.02.
 
 .. list-table:: Fixed design
@@ -202,6 +207,9 @@ minutes on four threads, most of it compiling 26 verifiers with rumur
    * - messages, resets
      - 605,677
      - 30
+   * - scoreboard, open
+     - 297,114
+     - 65
    * - scoreboard, IPPP
      - 2,730
      - 2
@@ -368,7 +376,8 @@ What the models leave out
   testbench. Slices of one frame leave in order, and the read lead and
   ``axi_rready`` back-pressure of the halves are not modelled.
 - Malformed commands and decode errors are only in the Python model.
-- The scoreboard model has a fixed time slice of one frame and no disable. Its
+- The scoreboard model's open scenario has two one-slice commands in one
+  session. It has a fixed time slice of one frame and no disable. Its
   record loads and command arrivals are free inputs, not the fetcher.
 - No model has descriptors. The scoreboard and message models check the
   picture of each reference item, and the Python model its descriptor.
