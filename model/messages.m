@@ -173,7 +173,7 @@ var
   write_value : pointer_t;
   cores : array [session_t] of array [epoch_t] of array [pointer_t] of core_rec_t;
 
-  -- REGISTER crossing()
+  -- REGISTER CROSSING
   access : access_t;
   host_req : boolean;
   req_sampled : boolean;         -- reg_req has been seen by a reg_clk edge since it last changed
@@ -303,7 +303,7 @@ begin
   return false;
 end;
 
--- Frames are staged in command order: every frame ahead of n is staged.
+-- Frames are staged in command order, so every frame ahead of n is staged.
 function can_stage(s : session_t; n : pointer_t) : boolean;
 var
   m : pointer_t;
@@ -807,7 +807,7 @@ begin
   performed := 0;
 end;
 
--- REG_CLK SIDE OF THE crossing()
+-- REG_CLK SIDE OF THE CROSSING
 -- All flops of the domain load together from the values before the edge.
 rule "reg_clk edge"
   crossing() & !reg_in_reset
@@ -864,7 +864,7 @@ begin
   end;
 end;
 
--- CORE_CLK SIDE OF THE crossing()
+-- CORE_CLK SIDE OF THE CROSSING
 rule "core_clk edge"
   crossing() & !core_in_reset
 ==>
@@ -1234,7 +1234,7 @@ ruleset s : session_t; e : epoch_t; n : pointer_t do
 end;
 
 -- READ POINTER WRITE-BACK
--- One write at a time; a session's newest pointer is taken when its write goes out.
+-- One write at a time, carrying the newest pointer of its session when it goes out.
 ruleset s : session_t do
   rule "write-back goes out"
     datapath_runs() & !write_busy & block[s].writeback_due

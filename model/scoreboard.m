@@ -327,8 +327,8 @@ ruleset s : session_t; p : picture_t; references : 0..3; refreshes : 0..3; n : s
 end;
 
 -- CORE_CLK EDGE
--- The choices are the environment of one cycle: which slice (if any) the
--- arbiter takes from the cores, which staged halves finish loading their
+-- The rule parameters are the environment of one cycle, namely which slice the
+-- arbiter takes from the cores (if any), which staged halves finish loading their
 -- records, and which sessions get their next command into the queue.
 ruleset pick_session : session_t; pick_frame : frame_t; take : boolean;
         land : 0..3; arrive : 0..3 do
@@ -381,7 +381,7 @@ ruleset pick_session : session_t; pick_frame : frame_t; take : boolean;
       end;
     end;
 
-    -- refresh lands; it beats a completion on the same slot
+    -- refresh lands and beats a completion on the same slot
     if refresh.valid then
       s := refresh.session;
       for k : slot_t do
