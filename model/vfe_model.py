@@ -639,6 +639,11 @@ class Block:
 
     def session_registers(self, session):
         return {
+            "RING_BASE_LOW": session.ring_base & 0xFFFF_FFC0,
+            "RING_BASE_HIGH": session.ring_base >> 32 & 0xFF,
+            "RING_SIZE": session.ring_size,
+            "WRITEBACK_LOW": session.writeback & 0xFFFF_FFFC,
+            "WRITEBACK_HIGH": session.writeback >> 32 & 0xFF,
             "WRITE_POINTER": session.write_pointer,
             "READ_POINTER": session.read_pointer,
             "CONTROL": int(session.enable) | session.time_slice << 8,
