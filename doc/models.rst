@@ -481,7 +481,8 @@ of staging, give way, issue and completion, and the snapshots.
 The cases in ``tests/cases`` are R1 (IPPP staged while blocked), R2 (128
 slices and one slice at offsets 0 and 16), R4 (disable with completions
 outstanding), picture reuse, time slices of one and two frames, give way,
-errors and stray completions, and work-item bits worked out by hand. Every
+errors and stray completions, register writes while a session is busy and
+idle, and work-item bits worked out by hand. Every
 case is also checked for reference pictures and descriptors in command order,
 issue order and growing write-backs.
 
