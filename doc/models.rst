@@ -494,8 +494,8 @@ We broke the model on purpose in a scratch copy and ran the tests.
    * - model broken
      - tests that failed
    * - reference pictures taken when the frame is staged
-     - 4 of 42 (R1 and picture reuse expectations, references in command order)
+     - 4 of 46 (R1 and picture reuse expectations, references in command order)
    * - busy marks ignored
-     - 2 of 42 (picture reuse)
+     - 2 of 46 (picture reuse)
    * - enable accepted while the session drains
-     - 1 of 42 (R4 snapshots)
+     - 1 of 46 (R4 snapshots)
