@@ -56,7 +56,7 @@ setting M9_RESISTANCE      8.9e-3
 
 # SCAN
 setting SCAN_SWAP          {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3 DFFLQx4 SDFLx4}
-setting SCAN_EXCLUDE       {u_core_reset.* u_reg_reset.* *_sync.first_stage*}
+setting SCAN_EXCLUDE       {u_core_reset.* u_core_port_reset.* u_reg_reset.* *_sync.first_stage*}
 setting SCAN_ENABLE_PORT   scan_en
 setting SCAN_CHAINS        12
 setting SCAN_IN_PORT       scan_in
