@@ -1,13 +1,15 @@
 Layout runs
 ===========
 
-Every run below went through the layout flow at 4 threads. Setup is the worst
-slack at SS with 5% OCV and 35 ps of uncertainty, hold the worst slack with
-ideal clocks, both after detailed placement. Overflow is that of a global
-route of the placed cells, and the DRC count that of ``check_placement``,
-since nothing is routed yet. Area is the standard-cell area after placement,
-with scan flops and repair buffers, and the utilization counts the macros.
-Figures that rest on the typical-only SRAM views are estimates.
+Runs 1 to 4 went through the layout flow at 4 threads, the later ones at 8.
+Setup is the worst slack at SS with 5% OCV and 35 ps of uncertainty. For a
+placed run, hold is the worst slack with ideal clocks, the overflow that of a
+global route of the placed cells and the DRC count that of
+``check_placement``. For a routed run, setup and hold are taken on extracted
+wires at SS and FF with the tree built, the overflow is that of the global
+route and the DRC count the router's. Area is the standard-cell area, and the
+utilization counts the macros. Figures that rest on the typical-only SRAM
+views are estimates.
 
 ===  ===========================  ==================  ========  =======  =======  ========  ====  ===============
 run  netlist                      stage reached       WNS ps    TNS ps   hold ps  overflow  DRC   area um2 (util)
@@ -17,14 +19,26 @@ run  netlist                      stage reached       WNS ps    TNS ps   hold ps
 3a   RTL, macros kept, 28/64/8    detailed placement  +51.5     0        -6.5     0         0     7,900 (55.2%)
 3b   RTL, macros kept, 8/84/8     detailed placement  +63.0     0        -6.3     0         0     7,859 (55.1%)
 4    synthesis of the RTL         detailed placement  +63.0     0        -6.3     0         0     7,859 (55.1%)
+5    chains stitched              detailed placement  +60.8     0        -6.3     0         0     7,871 (55.1%)
+6    hand-built clock trunk       clock tree (failed) --        --       --       --        --    --
+7    tree builder, SRAM leads     clock tree          --        --       --       --        --    --
+8    synthesis of the day         GDS                 +89.9     0        +12.3    0         0     8,993 (57.4%)
 s1   synthesis, 16 sessions       synthesis           -138.3    -15314   --       --        --    6,723
 e1   s1, stitched scratch copy    detailed placement  -250.8    -250.8   -6.4     0         --    7,883 (55.1%)
 s2   synthesis, 5668429           synthesis           -149.4    -8435    --       --        --    6,782
 ===  ===========================  ==================  ========  =======  =======  ========  ====  ===============
 
+Runs 6 and 7 were judged by the clock tree alone, before timing repair: run 6
+reached 531 ps of insertion and 248 ps of spread at the flops, and run 7 met
+331 ps and 58 ps. Run 8's sign-off timing leaves one miss, the lockup latch's
+path in functional mode, which its constraints do not yet bound.
+
 The records of the runs are "Run 1: the flow on a scratch top", "Run 2:
 synthesis drops six macros", "Run 3: the band and the zone shares on the
-RTL" and "Run 4: the project's netlist through make".
+RTL", "Run 4: the project's netlist through make", "Run 5: twelve scan
+chains stitched after global placement", "Run 6: the hand-built clock trunk
+misses the insertion limit", "Run 7: SRAM clock pins ahead of the flops" and
+"Run 8: the first routed layout to GDS".
 
 Runs s1 and s2 are synthesis alone, of the RTL of commits 4ca8b37 and
 5668429 at 16 sessions. Their setup figures are those of synthesis's own
