@@ -158,22 +158,28 @@ Each ring entry is one 64-byte frame command, 64-byte aligned in memory.
    * - 39:32
      - ``slice_count``
      - number of slices, 1 to 128; 0 and values above 128 are malformed
-   * - 47:40
-     - ``flags``
-     - carried into the header item
-   * - 63:48
-     - ``frame_number``
-     - carried into the header item
-   * - 103:64
-     - ``record_address``
-     - byte address of the first slice record; bits 3:0 must be 0, otherwise the command is malformed
-   * - 127:104
+   * - 127:40
      -
      - reserved, ignored
    * - 191:128
      - ``descriptor``
      - the output picture's 64-bit descriptor
-   * - 511:192
+   * - 255:192
+     -
+     - reserved, ignored
+   * - 295:256
+     - ``record_address``
+     - byte address of the first slice record; bits 3:0 must be 0, otherwise the command is malformed
+   * - 383:296
+     -
+     - reserved, ignored
+   * - 391:384
+     - ``flags``
+     - carried into the header item
+   * - 407:392
+     - ``frame_number``
+     - carried into the header item
+   * - 511:408
      -
      - reserved, ignored
 
@@ -200,9 +206,11 @@ multiple of 16 bytes. A record can therefore span two or three 32-byte beats.
      - ``first_ctu`` (16 bits)
    * - 34
      - ``qp``
-   * - 35
+   * - 39:35
+     - reserved
+   * - 40
      - ``slice_type``
-   * - 63:36
+   * - 63:41
      - reserved
 
 Work items
@@ -352,8 +360,9 @@ fetch decision of the same session in the same cycle are ordered freely: a
 write that the fetch decision missed is seen in a later cycle.
 
 ``READ_POINTER`` advances past a command only when its frame has issued and
-every slice item of the frame has left the block. This releases the ring
-entry and the frame's slice records to the host. After each advance the block
+every slice record of the frame has been read from the slice buffer for
+splitting. This releases the ring entry and the frame's slice records to the
+host. A frame whose records are cut short by a read error is never passed. After each advance the block
 writes the new ``READ_POINTER`` value (zero-extended to 32 bits) to the
 write-back address. While that write is outstanding later advances are
 gathered, and the next write carries the newest value.
@@ -383,11 +392,16 @@ are empty after reset and after the session is disabled.
   above ``SESSIONS``, is stray: it is accepted, counted in ``STRAY_COUNT`` and
   otherwise ignored.
 - A picture is busy from the issue of a frame that writes or references it
-  until the session's count of slices in the cores returns to 0. A frame whose
+  until the session's count of slices in the cores is 0 and no frame of the
+  session is being split. A slice counts as in the cores from the cycle in
+  which its record is read for splitting. A frame whose
   output picture is busy waits. This keeps a late completion of an earlier
   frame from counting down a newer frame's slot when a picture is reused.
 - A completion with a non-zero decode status sets the session's
   ``decode_error`` bit, and counts down like any other completion.
+  ``decode_error`` is cleared when the session is enabled.
+- A reference item carries the descriptor last written for its picture,
+  which is the descriptor of the frame that last wrote that picture.
 
 Work-item links
 ~~~~~~~~~~~~~~~
@@ -426,12 +440,15 @@ Errors
 ~~~~~~
 
 A malformed command (bad ``opcode``, ``slice_count`` of 0 or above 128, or
-``record_address`` not a multiple of 16) stops the session before the frame is
-staged: ``error`` is set with ``error_code`` 1, and the session fetches and
-issues nothing more until it is disabled. An AXI read or write error
+``record_address`` not a multiple of 16) stops the session when it reaches the
+head of the session's queue: ``error`` is set with ``error_code`` 1, frames
+already staged ahead of it still issue, and the session fetches and stages
+nothing more until it is disabled. An AXI read or write error
 response, or a response with the wrong ID, sets ``AXI_ERROR``; for a read of a
 session it also stops that session with ``error_code`` 2. The data of an error
-response is discarded. Disabling the session clears ``error``.
+response is discarded, the session's staged frames are dropped and a frame
+that it cuts short sends no more slices. Disabling the session clears
+``error``.
 
 Register port
 -------------
@@ -440,8 +457,10 @@ The register port is a four-phase handshake on ``reg_clk``. The host raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them
 until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high (0
 after a write). The host then lowers ``reg_req``, and ``reg_ack`` falls after
-it. The host raises no new request before ``reg_ack`` is low. An access takes
-about 8 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+it. The host raises no new request before ``reg_ack`` is low. The host drives
+the port synchronously to ``reg_clk``, so that every level of ``reg_req``
+lasts at least one rising edge. An access takes about 8 ``reg_clk`` cycles
+from ``reg_req`` to ``reg_ack``.
 
 Resets
 ------
@@ -462,7 +481,10 @@ that was performed: the core side's read-data register has no reset.
   domain returns to its reset value. The memory fabric and the decode cores
   must be reset with it. A register request that is open while the core
   domain is in reset is held (``reg_ack`` stays low, and falls if it was
-  high) and is performed once after the reset ends.
+  high) and is performed once after the reset ends. A doorbell write that was
+  handed to the core domain just before the reset can take effect after it,
+  so the driver writes ``WRITE_POINTER`` again before it enables a session
+  after a core reset.
 - ``reg_rst_n`` alone: the register port takes no request and ``reg_ack`` is
   low. An access already handed to the core domain is completed there, and its
   acknowledge is dropped. The first request after the reset ends is taken once
