@@ -1,9 +1,3 @@
-# CONTINUOUS INTEGRATION
-# The checks of every landing: the function group of the sign-off, the flow
-# through placement with its floorplan check, equivalence of the placed
-# netlist, the early constraint check on the placed layout, and the project's
-# own tests.
-
 CI_THREADS ?= 8
 CI_OUT      = build/signoff
 
@@ -11,9 +5,11 @@ CI_OUT      = build/signoff
 
 ci: ci-function ci-flow ci-equivalence ci-early ci-tests
 
+# FUNCTION
 ci-function:
-	signoff run signoff/vfe.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/ci-function
+	signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/ci-function
 
+# FLOW THROUGH PLACEMENT
 ci-flow: views synth
 	$(MAKE) layout-ci LAYOUT_THREADS=$(CI_THREADS)
 
@@ -23,5 +19,6 @@ ci-equivalence: ci-flow
 ci-early: ci-flow
 	signoff run signoff/vfe.toml --early $(LAYOUT_DIR)/place.def -j $(CI_THREADS) --out $(CI_OUT)/ci-early
 
+# OWN TESTS
 ci-tests:
 	python3 -m pytest -q tests
