@@ -68,7 +68,7 @@ set flop_mean [expr {$total / max($count, 1)}]
 puts [format "Mean arrival at %d %s flops: %.1f ps" $count $::env(CLOCK_PORT) $flop_mean]
 
 # Buffers of the tree that no clock gate stands ahead of, each with the
-# arrival at its output.
+# arrival at its output, latest first.
 proc ungated {inst} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [[$inst findITerm A] getNet]
@@ -99,7 +99,6 @@ set tree_buffers [lsort -real -decreasing -index 1 $tree_buffers]
 # Macros whose clock pins lie within 2 um share a buffer.
 set groups {}
 foreach iterm $macro_pins {
-  lassign [centre [$iterm getInst]] x y
   set box [$iterm getBBox]
   set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -162,7 +161,7 @@ foreach group $groups {
   set target [expr {$flop_mean - [dict get $leads $master_name]}]
   set name sram_clock_[incr index]
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  # Just off the pin edge, on the channel side; legalization finds the site.
+  # It starts on the pins, and legalization moves it into the channel.
   $buffer setLocation [dbu $pin_x] [dbu $pin_y]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_clock]
@@ -175,8 +174,8 @@ foreach group $groups {
   # Clock wire is slow on this kit, so the buffer stands by the pins, and a
   # tree net further off than SRAM_CLOCK_STEP reaches it through repeaters at
   # most that far apart. The tree buffers are tried by the arrival that they
-  # promise, nearest the target first, and the one that comes nearest is
-  # kept; early is mended by delay buffers, late is not.
+  # promise, nearest the target first. The one that comes nearest is kept,
+  # because delay buffers can mend an early pin but not a late one.
   set tries {}
   foreach entry $tree_buffers {
     lassign $entry driver time x y

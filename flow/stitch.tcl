@@ -64,8 +64,8 @@ if {[lindex $lengths $tail_chain] <= [llength $tail]} {
 
 # ORDER BY PLACE
 # The main clock's flops are cut into slices along the strip, west to east,
-# one a chain; the tail chain takes the westmost slice, where the register
-# port lies. Each slice is walked in bands, east and west in turn.
+# one for each chain. The tail chain takes the westmost slice, where the
+# register port lies. Each slice is walked in bands, east and west in turn.
 proc serpentine {entries} {
   if {[llength $entries] == 0} {
     return {}
@@ -109,7 +109,7 @@ foreach chain $order {
 
 # STITCHING
 # Each flop shifts from the output of the one before it. ASAP7's scan flop
-# has QN alone, so the data inverts at every flop; the shift check allows
+# has QN alone, so the data inverts at every flop, and the shift check allows
 # for that.
 proc shift_from {inst net} {
   set input [$inst findITerm SI]
