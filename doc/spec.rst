@@ -26,20 +26,22 @@ A frame passes through the block in six steps.
    a burst into the command buffer.
 #. The session scheduler names a queued frame for a free half of the slice
    buffer. The fetcher reads the frame's slice records, and the record parser
-   realigns them into that half at two words a record. The frame's header item
+   realigns them into that half at one word a record. The frame's header item
    is built at this point, and the frame is then staged.
 #. The reference scoreboard marks a staged frame ready once every slot in its
    reference mask is decoded and its output picture is not busy.
 #. The splitter takes the oldest ready staged frame and issues it. The header
    item goes first, then one reference item for each named slot, read from the
-   slots as they stand at issue, then one slice item for each record. The
-   dispatch crossbar sends header and reference items to all eight links and
-   spreads slice items round robin over the links that can take them.
+   slots as they stand at issue, then one slice item a cycle, one for each
+   record. The dispatch crossbar sends header and reference items to all eight
+   links and spreads slice items round robin over the links that can take
+   them.
 #. The cores return a completion for each slice item. The completion arbiter
    passes one completion a cycle to the scoreboard, which counts down every
    pending slot that holds the completed picture.
-#. Once the last slice item of a frame has left the block, the session's
-   ``READ_POINTER`` moves past the command and is written back to the host.
+#. Once the last slice record of a frame has been read from the slice buffer,
+   the session's ``READ_POINTER`` moves past the command and is written back
+   to the host.
 
 Units
 -----
@@ -86,27 +88,45 @@ added or removed to reach the figure.
 Memories
 --------
 
-===================  ===============  =====  ============================  ==========================================
-group                macro            count  word                          organisation
-===================  ===============  =====  ============================  ==========================================
-command buffer       fakeram_256x128  4      512 bits, one command         address {session, slot[3:0]}
-slice buffer         fakeram_256x64   8      256 bits in each half         half h is macros 4h to 4h+3
-descriptor table     fakeram_256x64   2      64 bits, one descriptor       address {session, picture[4:1]},
-                                                                           picture[0] selects the macro
-===================  ===============  =====  ============================  ==========================================
+===================  ===============  =====  ==============================  ====================================
+group                macro            count  word                            organisation
+===================  ===============  =====  ==============================  ====================================
+command buffer       fakeram_256x128  4      512 bits, one command           address {session, slot[3:0]},
+                                                                             macro m holds bits 128m+127:128m
+slice buffer         fakeram_256x64   8      256 bits, one record            half h is macros 4h to 4h+3,
+                                                                             record r at word r
+descriptor table     fakeram_256x64   2      64 bits, one descriptor         address {session, picture[4:1]},
+                                                                             picture[0] selects the macro
+===================  ===============  =====  ==============================  ====================================
 
 The command buffer's 256 words hold 16 commands for each of 16 sessions. A
-command arrives as two 256-bit beats. The first beat is held in a register and
-the whole command is written with the second, so the buffer is written at most
-every other cycle and a read waits at most one cycle. With fewer sessions the
+command arrives as two 256-bit beats, beat 0 for macros 0 and 1 and beat 1
+for macros 2 and 3. The writes are paced so that the buffer is written at most
+every other cycle, and a read waits at most one cycle. With fewer sessions the
 upper words stay unused.
 
-A slice-buffer half is 256 words of 256 bits, 8 KB, which is 128 records of
-64 bytes at exactly two words each. The records start on a 16-byte boundary,
-so a record can span three beats and 128 records at an offset of 16 bytes span
-257 beats. The parser therefore realigns on the write side with a 128-bit
-carry register, and every record lands in two words whatever its offset. One
+A slice record is stored as one 256-bit word that holds its bytes 0 to 15
+and 32 to 47. These carry every field of a slice item, so the splitter reads
+one word a slice and can send a slice item every cycle. Record r of a frame is
+word r of its half, and a half uses 128 of its 256 words. The records start
+on a 16-byte boundary, so a record can span three beats. The parser therefore
+realigns on the write side. It holds the first useful 16 bytes of a record in
+a 128-bit carry register and writes the word with the second, whatever the
+offset. One
 half is written from AXI while the other is read by the splitter.
+
+We first stored a record as two words, bytes 0 to 31 and 32 to 63. The
+splitter then took two cycles a slice, and with the cycles of the header and
+reference items the workload ran above the limit of two cycles a work item
+(Libeccio-VFE design review, row A1).
+
+The fields of commands and records are placed so that every stored lane
+carries one. ``record_address``, ``flags`` and ``frame_number`` lie in
+command bytes 32 to 63, which macros 2 and 3 hold, and ``slice_type`` lies in
+record byte 40, in lane 3 of the stored word. No macro is then written without
+being read. A macro whose output nothing reads serves no function, and
+synthesis removes it with its wrapper (Layout runs, run 2). Synthesis is also
+told to keep the 14 macros whole.
 
 The descriptor table holds 32 pictures for each of 16 sessions. It is written
 at issue with the frame's output descriptor and read for each reference item.
