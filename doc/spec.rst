@@ -152,8 +152,11 @@ slices in the cores.
 
 The scoreboard keeps a ready bit for the head staged frame of each session.
 The frame is ready when every slot in its reference mask is decoded and its
-output picture is not busy. The ready stage takes the refresh of the same
-cycle into account, so a ready bit is never one cycle stale.
+output picture is not busy. Ready is registered from the slots and marks as
+the previous cycle left them. The issuing session's ready is held at 0 for the
+issue cycle, because its refresh and marks land at the end of it, so a ready
+bit is never stale. This costs one cycle when a session's next frame follows
+at once.
 
 Issue order within a session is kept by three rules:
 
@@ -166,12 +169,15 @@ Issue order within a session is kept by three rules:
   the refresh.
 
 Picture reuse is guarded by busy marks, 32 a session. At issue the frame's
-output picture and every picture that it references are marked. All marks of
-a session are cleared when its count of slices in the cores returns to 0. A
-frame whose output picture is marked is not ready. Without the marks, a late
-completion of an earlier frame with the same picture counts down the new
-frame's slot and marks it decoded too early. Note that an issue in the cycle in
-which the count returns to 0 keeps its own marks.
+output picture and every picture that it references are marked. A slice
+counts as in the cores from the cycle in which its record is read. All marks
+of a session are cleared once its count of slices in the cores is 0 and no
+frame of the session is being split. A frame whose output picture is marked
+is not ready. Without the marks, a late completion of an earlier frame with
+the same picture counts down the new frame's slot and marks it decoded too
+early. The frame being split is part of the rule because a frame that has
+issued but not yet read its records has no slice counted, and its own marks
+would otherwise clear when an older frame's last completion arrives.
 
 The cost of the marks is that a session reuses a picture only once its frames
 in the cores have drained. A stream that keeps the cores busy must therefore
@@ -194,7 +200,10 @@ the scheduler stages, in this order of preference:
 #. a blocked frame, only when no session has a ready frame.
 
 The splitter takes the oldest staged frame that is ready. A frame boundary
-costs no cycle when the next frame is already staged.
+costs no cycle when the next frame is already staged. A ready frame may issue
+before all its records have landed, once their fetch has started and at most
+two of them are missing. Its header and reference items go out, and its
+slices wait for the last record.
 
 A staged frame that is still blocked gives up its half at a frame boundary
 when both staged frames are blocked and another session has a ready frame.
@@ -205,6 +214,10 @@ The first preference keeps long time slices useful. A session's second queued
 frame cannot be judged while its predecessor is only staged. A rule that
 staged only ready frames would hand the free half to another session, and a
 time slice of more than two frames would never be used.
+
+With a time slice of one frame, two sessions with ready frames alternate from
+the third frame on. The first two frames can go either way, because the other
+session's commands may still be on their way from memory.
 
 Fetching and the read pointer
 -----------------------------
@@ -222,17 +235,21 @@ destination and beat count, and steers every beat by the head of that queue.
 Beats for a disabled session or a displaced frame are accepted and dropped.
 
 The fetcher requests a frame's records ahead of the release of the half that
-will hold them, by ``AXI_CONTROL.read_lead`` cycles, so the beats land as the
-half frees. The splitter's remaining time is known (two cycles a remaining
-slice). ``axi_rready`` is lowered only for beats whose half is still being
+will hold them, once the frame in the splitter has at most
+``AXI_CONTROL.read_lead`` slices left. At one slice a cycle the beats then
+land as the half frees. ``axi_rready`` is lowered only for beats whose half is still being
 split. At a fabric latency of L cycles, one beat a cycle needs L beats in
 flight. For the bench's 40 cycles that is three bursts of 16 beats, against
 the 16 allowed, so full bursts keep the rate up to a latency of 256 cycles.
 
 ``READ_POINTER`` moves past a command once its frame has issued and the
-frame's last slice item has left the block. Before that the records may still
-be read from memory, so the host must not have them back. Frames of a session
-issue in order, so the pointer advances one command at a time. Each advance
+frame's last slice record has been read from the slice buffer. Until then the
+host must not have the ring entry or the records back. At that point up to 32
+of the frame's slice items can still be on their way to the north ports (the
+slice-buffer read, a crossbar stage and two register stages on each of eight
+links), and the testbench allows for them. A frame whose split is cut by a
+disable or a read error is never passed. Frames of a session issue in order,
+so the pointer advances one command at a time. Each advance
 is written to the write-back address as a single-beat write. One write is
 outstanding at a time over all sessions. A session with an unsent advance
 keeps a pending flag, sessions with the flag are served in round-robin order,
@@ -259,15 +276,19 @@ land in the buffers of the re-enabled session.
 Errors
 ------
 
-- A malformed command is found by the parser as the command lands, before the
-  frame can be staged. The session stops with ``error_code`` 1.
+- A malformed command is found when it reaches the head of its session's
+  queue, from the summary that the command buffer reads there. The session
+  stops with ``error_code`` 1 and stages nothing more, while frames already
+  staged ahead of the command still issue.
 - An AXI read response that is not OKAY, or that carries another ID, sets
   ``AXI_ERROR``. The session at the head of the burst queue stops with
-  ``error_code`` 2, and the beats are dropped.
+  ``error_code`` 2, and the beats are dropped. The session's staged frames are
+  dropped as well, and a frame that is being split sends no more slices.
 - A write response that is not OKAY, or that carries another ID, sets
   ``AXI_ERROR`` only.
 - A completion with a non-zero decode status sets ``decode_error`` and counts
-  down like any other.
+  down like any other. ``decode_error`` is cleared when the session is
+  enabled.
 - A completion for a session with no slices in the cores, or for a session at
   or above ``SESSIONS``, is counted in ``STRAY_COUNT`` and otherwise ignored.
 
