@@ -112,30 +112,42 @@ data.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed database into
-``build/handoff/``:
+``make handoff`` brings the routed layout up to date through ``make gds`` and
+writes the views from its final database into ``build/handoff/``:
 
 =====================  ===========================  ==============================================
 view                   file                         note
 =====================  ===========================  ==============================================
-layout                 ``vfe.gds``                  macros merged in
-abstract               ``vfe.lef``                  pins, obstructions and the M9 supply pins
+layout                 ``vfe.gds``                  cells merged in, SRAM macros as their LEF views
+abstract               ``vfe.lef``                  2103 signal pins, the M9 supply pins, every
+                                                    layer in use closed over the die
 timing                 ``vfe_ss.lib``,              one corner each, written one corner at a time
                        ``vfe_tt.lib``,
                        ``vfe_ff.lib``
 netlist                ``vfe.v``                    final, with scan chains and clock tree
 parasitics             ``vfe.spef``                 the kit has one set of RC rules
-constraints            ``vfe_func.sdc``,            the block's own, by mode
-                       ``vfe_shift.sdc``
-north pin list         ``vfe_north_pins.csv``       pin, link, layer, x and y in um, west to east
+constraints            ``vfe_func.sdc``,            the block's own, by mode, the functional file
+                       ``vfe_shift.sdc``            with the scan ports and the lockup latch added
+north pin list         ``vfe_north_pins.csv``       pin, signal, link, layer, x and y in um,
+                                                    west to east
 clock report           ``vfe_clocks.rpt``           see below
 =====================  ===========================  ==============================================
 
+The logs and the constraints that the timing views are written from go to
+``build/handoff/work/``. The clock report is written again by ``make
+clock-report`` from the final database and then copied.
+
+The pin list is checked as it is written. Every link must have its 164 pins
+within its own eighth of the north edge, with link 0 at the west, or ``make
+handoff`` stops.
+
 The timing views are written from constraints without the input driving
-cell, so the chip's own drivers are counted once. The
-SRAM macros inside are timed through typical-only views, so figures of paths
-through them are estimates. The project's README says whether the database
-that the views come from has signed off.
+cell, so the chip's own drivers are counted once. Path exceptions that end at
+a port are left out of them, so the views keep arcs to ``scan_out`` that the
+functional constraints set false. The SRAM macros inside are timed through
+typical-only views, so figures of paths through them are estimates. The
+project's README says whether the database that the views come from has
+signed off.
 
 Clock report
 ------------
