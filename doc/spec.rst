@@ -292,15 +292,35 @@ Errors
 - A completion for a session with no slices in the cores, or for a session at
   or above ``SESSIONS``, is counted in ``STRAY_COUNT`` and otherwise ignored.
 
+Register crossing
+-----------------
+
+A register access crosses as a request level from the reg side and an
+acknowledge level from the core side, each through a two-flop synchronizer.
+The reg side lowers its request to the core side as soon as the synchronized
+acknowledge arrives, and passes on a new request only once the synchronized
+acknowledge is low again. A request that simply followed ``reg_req`` could
+perform one access twice. Held across a core reset it is performed again
+after the reset, and the host's next request then runs into the old level on
+the core side.
+
+The host drives the port synchronously to ``reg_clk``, so every level of
+``reg_req`` lasts at least one rising edge. A masked acknowledge can fall
+before the host lowers its request, and the port must still see the low phase
+between two requests.
+
 Resets
 ------
 
 Each of ``core_rst_n`` and ``reg_rst_n`` goes through a reset synchronizer in
 its own domain, whose output is asserted at once and released on two edges of
 the domain's clock. The output resets the domain's flops synchronously,
-because ASAP7's scan flops have no reset pin. It also gates every valid and
-ready output of the domain after its register, so no such port accepts a
-transfer from the moment the reset is asserted.
+because ASAP7's scan flops have no reset pin. In the reg domain it also gates
+every handshake output after its register. ``core_rst_n`` feeds a second
+synchronizer, whose output only gates the core domain's valid and ready
+outputs, so that those port paths do not wait on the reset tree of every core
+flop. No port therefore accepts a transfer from the moment its reset is
+asserted.
 
 Each domain's reset state crosses into the other domain through an ordinary
 two-flop synchronizer, on both edges. The receiving domain's logic uses only
@@ -313,6 +333,10 @@ running domain without reference to its clock.
   ``reg_ack`` low from the next edge, and keeps an open request, which is
   performed once after the core reset ends. The memory fabric and the decode
   cores must be reset together with the block.
+- A doorbell write handed to the core side just before a core reset can take
+  effect after it, and leaves an idle session with a stale ``WRITE_POINTER``.
+  The driver therefore writes ``WRITE_POINTER`` again before it enables a
+  session after a core reset (Libeccio-VFE integration notes, Resets).
 - An acknowledge already in the synchronizer when the core reset is asserted
   can still raise ``reg_ack`` before the flag arrives. It belongs to an access
   that was performed before the reset, so the core side's read-data register
@@ -322,8 +346,11 @@ running domain without reference to its clock.
   request low. After its reset the reg side takes no request until it sees
   that acknowledge low.
 
-The minimum lengths follow from what each reset must reach. A two-flop
-synchronizer can need three edges of its clock before its output changes.
+Each reset must last until the other domain has seen it. A register reset
+that ends before the core side has seen the request fall lets the next request
+run into the old level, and the access is performed twice. The minimum lengths
+follow from what each reset must reach. A two-flop synchronizer can need three
+edges of its clock before its output changes.
 
 ===============  ===================================================  ============================  ========================  ==================
 reset            must reach                                           needs                         minimum                   margin
