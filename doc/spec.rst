@@ -371,48 +371,50 @@ Bench figures
 
 The testbench prints three figures. Their measuring windows are defined in
 Libeccio-VFE interface, Figures measured by the testbench. Sign-off takes the
-workload's first two figures and the largest latency over all runs.
+workload's first two figures and the largest latency over all runs. The
+measured figures are those of the RTL of commit b266737.
 
-==========================  =========================  =====  ===================================================
-figure printed              run                        limit  what sets it
-==========================  =========================  =====  ===================================================
-``cycles_per_read_beat``    ``+test=workload``         1.0    one beat a cycle while reads are outstanding
-``cycles_per_work_item``    ``+test=workload``         2.0    a record is two words, read at one word a cycle
-``unblock_latency_cycles``  ``+test=latency``, worst   15     the 13-cycle path below
-==========================  =========================  =====  ===================================================
+==========================  =========================  =====  ========  ==========================================
+figure printed              run                        limit  measured  what sets it
+==========================  =========================  =====  ========  ==========================================
+``cycles_per_read_beat``    ``+test=workload``         1.0    1.00      one beat a cycle while a beat is due
+``cycles_per_work_item``    ``+test=workload``         2.0    1.33      one record word read a cycle
+``unblock_latency_cycles``  ``+test=latency``, worst   15     12        the path in Unblock latency
+==========================  =========================  =====  ========  ==========================================
 
 The work-item window counts only cycles in which a ready frame is staged and
 every core takes items, because otherwise the pace is set by the fabric or by
-the cores. The read window counts only cycles with a read outstanding, because
-the fetcher stops reading while both halves are full, and those cycles say
-nothing about the read path.
-
-Note that the read window also counts the fabric latency before the first beat
-of every read stream that starts from idle. The figure is then 1 + 40k/N for
-N beats and k such starts, and exceeds 1.0 in any run. Before this figure can
-pass, a cycle must count only once the oldest outstanding burst has a beat
-due, which at the bench's fabric is 40 cycles after its address was taken.
+the cores. The read window counts only cycles in which the oldest outstanding
+burst has a beat due. The fetcher stops reading while both halves are full,
+and the fabric latency before a read stream that starts from idle is not the
+block's, so neither says anything about the read path.
 
 Unblock latency
 ---------------
 
 From a completion at a north port to the first work item of the frame that it
 unblocks, without contention and with the frame's records on chip, the path
-takes 13 cycles, two within the limit of 15.
+takes 11 cycles.
 
 =====  ===================================================================
 cycle  step
 =====  ===================================================================
-0      completion at a north port, captured in its link register
-1      carried along the north band to the arbiter
-2      arbiter picks one completion
-3      match against all 128 slots and update
+0      completion taken into its link register
+1      carried along the north band into the band queue
+2      arbiter takes it
+3      match against the 128 slots and update
 4      per-session ready
 5      scheduler picks the staged frame
-6-9    the header item, built at staging, moves into the crossbar
-10-12  carried along the north band to the link, and registered
-13     ``work_valid`` at the north port
+6      issue, with the header operation, the refresh and the busy marks
+7-8    header through the splitter's pipeline into the item queue
+9      item queue to the band registers
+10     band register to the link register
+11     ``work_valid`` at the north port
 =====  ===================================================================
+
+When the frame waited for a busy picture rather than a reference, the busy
+marks clear a cycle after the last completion has counted down the session's
+slices, and the path takes 12 cycles.
 
 Clocks
 ------
