@@ -434,27 +434,30 @@ round period, which is never longer than the target. Setup uncertainty is
 The core_clk tree
 ~~~~~~~~~~~~~~~~~
 
-``core_clk`` enters at the middle of the west edge. It runs unbranched to the
-middle of the strip, and from there as a binary tree to eight taps, one at the
-centre of each eighth. On the 409 um die every tap is then 384 um of wire
-from the pin (205 um of trunk, then branches of 102, 51 and 26 um). The trunk
-and branches run on M6 and M7 at double width and spacing, driven by strong
-LVT clock buffers every 100 to 150 um. The leaf trees below each tap are
-built and balanced by the flow, gated and ungated sinks together.
+``core_clk`` enters at the middle of the west edge. The tree builder builds
+the whole tree from the pin, with LVT buffers and a skew bound of 30 ps. The
+14 SRAM clock pins are taken off the clock before it runs and hung back on
+afterwards, ahead of the flops (SRAM clock pins, below). The steps are given
+in Floorplan, clock tree and routing, Clock tree.
 
-We rejected a trunk along the strip from the west end with taps along it. At a
-buffer every 50 to 60 um it reaches the east end after eight stages of about
-36 ps at SS, about 290 ps before any leaf, and a gated register there lands
-near 400 ps with derate. Its unshared paths of about 300 ps also add about
-30 ps of derated skew.
+The plan was a hand-built trunk to the middle of the strip and a binary tree
+to eight taps, with the flow building the leaf trees. Its trial reached the
+taps at 278 ps at SS before any leaf, because a stage cost about 45 ps rather
+than 36 ps, while the tree builder alone clocked every flop between 283 and
+301 ps on the same placement, so the trunk was dropped (Layout runs, run 6).
 
-The binary tree reaches each tap in about five stages (two on the trunk, one
-at each branch point), about 180 ps at the same stage delay. That leaves about
-170 ps for a leaf tree and clock gate within the 350 ps limit (estimate, to be
-replaced by the trial tree). Two taps in different halves share only the
-trunk (about 70 ps), so about 280 ps of each path is unshared, and 5% OCV
-early and late costs about 28 ps of skew. The 80 ps skew limit is shared out
-as follows.
+On the first routed layout (Layout runs, run 8) the tree gives at SS:
+
+=======================================  ========  =======
+figure (estimate)                        measured  limit
+=======================================  ========  =======
+insertion delay to the latest capture    319 ps    350 ps
+skew over flops and capture points       54 ps     80 ps
+=======================================  ========  =======
+
+These are estimates because the capture points rest on the abstract SRAM
+models. The plan shared the skew limit out as follows. About 280 ps of each
+path is unshared, and 5% OCV early and late costs about 28 ps of it.
 
 ==============================================  =======
 share of the skew limit                         ps
@@ -493,13 +496,28 @@ address and control inputs. The flow and sign-off read the macros through
 timing views, derived at build time from the kit's, that carry the internal
 latency. They stay typical-only, so the 10% derate on them stays.
 
+As built, each column's clock pins hang on one buffer, joined to an early
+point of the tree through repeaters at most 80 um apart, with delay cells
+added while the pins are still early (Layout runs, run 7). The leads come out about 20 ps larger
+than planned, because the mean flop arrival moves later once the SRAM buffers
+are timed. On run 8 the capture points lie 24 and 14 ps ahead of the mean flop
+at SS and 19 and 12 ps behind it at FF (estimate).
+
 reg_clk and scan
 ~~~~~~~~~~~~~~~~
 
 ``reg_clk`` has its own small tree at the west end, for the register port's
-150 flops. Its crossings to ``core_clk`` are the request, acknowledge and
+80 flops. Its crossings to ``core_clk`` are the request, acknowledge and
 reset flags, each through a two-flop synchronizer. In shift mode both clocks
 run from the tester at 10 ns in phase.
+
+Every crossing carries a level that stays until the other side has seen it.
+The constraints therefore bound each crossing path to one period of the
+receiving clock, without clock latency, and give it no hold check. Each reset
+input enters its synchronizers asynchronously and is bounded in the same way
+to one period of its own domain. The held address, data and read data are
+bounded like the request and acknowledge that they travel with, since they
+are taken only after the synchronized level is seen.
 
 Floorplan
 ---------
