@@ -81,9 +81,10 @@ The largest flop groups follow from the state that they hold:
   more stage on each side of the centre, about 2,100 flops.
 
 The total is about 12,100 flops. At roughly three gates a flop this is near
-the estimate of 50,000 cells. Synthesis counts cells at 16 sessions first, and
-``SESSIONS`` is then set within 12 to 16 to come nearest 50,000. Nothing is
-added or removed to reach the figure.
+the estimate of 50,000 cells. Synthesis at 16 sessions gives about 47,500
+cells, and every session fewer takes about 1,900 away, so ``SESSIONS`` stays
+at 16 (Synthesis at 16 sessions, and the choice of SESSIONS). Nothing is added
+or removed to reach the figure.
 
 Memories
 --------
@@ -533,35 +534,22 @@ The macros take 12,640 um2:
 - four 256x128 of 16.72 by 84.0 um, 5,618 um2,
 - ten 256x64 of 16.72 by 42.0 um, 7,022 um2.
 
-With about 8,000 um2 of synthesized cells at 16 sessions (estimate), 52%
-utilization gives a core of 39,690 um2. The 4:1 ratio applies to the die,
-which is the core with a margin of 2.16 um (8 rows) on every side for the
-pins. The die is then 409.32 by 102.33 um, and the core 405.0 by 98.01 um,
-which is 363 rows of 0.27 um and 7,500 sites. The synthesis at the chosen
-``SESSIONS`` fixes the outline, and it is frozen at RTL freeze.
+With the synthesized cells at 16 sessions (about 7,000 um2), 52% utilization
+gives a core of about 37,700 um2. The 4:1 ratio applies to the die, which is
+the core with a margin of 2.16 um (8 rows) on every side for the pins. The die
+is then about 398.7 by 99.9 um. The synthesis at the chosen ``SESSIONS``
+fixes the outline, and it is frozen at RTL freeze.
 
-The core height must hold a macro column, its halo and the north band:
-
-==========================  =======  ======
-item                        rows     um
-==========================  =======  ======
-macro column (84.0 um)      312      84.24
-halo above the column       4        1.08
-north band                  47       12.69
-core height                 363      98.01
-==========================  =======  ======
-
-The band must be at least 12 um (45 rows), so the outline has only 2 rows
-(0.54 um) to spare. It still holds with a core of 361 rows (97.47 um), which
-is reached down to about 7,720 um2 of cells. The margin on the cell estimate
-is therefore about 280 um2 (3.5%), and the north band is the figure most
-likely to fail when synthesis comes in.
-
-Macros are never turned by 90 degrees, which the FinFET kit does not allow,
-so a short outline cannot be saved by laying the 256x128 macros down. Should
-the cells come out below 7,720 um2, 52% utilization and the 4:1 ratio cannot
-both be kept with a 12 um band, and the choice between them must be settled
-here before the outline is frozen.
+The core height must hold a macro column (84.24 um), its halo and the north
+band. The plan asked for a band of at least 12 um. The 52% outline leaves only
+about 9.5 to 10.4 um above the columns, depending on the synthesized cell
+area. Macros are never turned by 90 degrees, which the FinFET kit does not
+allow, so the columns cannot be laid down instead. We kept 52% and the 4:1
+ratio and narrowed the band above the columns. The band keeps its full height
+wherever there is no column, and the link registers that do not fit above the
+columns are placed in the channels. The derivation and the floorplan check's
+lower bound on the band are in Floorplan, clock tree and routing, Height and
+the north band.
 
 Macro columns and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,9 +563,9 @@ The macros stand in nine columns on the south edge, each 84 um high:
 
 The command buffer and descriptor table lie west of the centre and the slice
 buffer east of it. The central logic between them holds the AXI interface,
-the fetcher, the parser, the scoreboard and the scheduler. The register port,
-its crossing and the register file lie at the west end, next to the clock and
-reset pins.
+the fetcher, the parser, the scoreboard, the scheduler and the register file,
+which talks mostly to the central units. The register port and its crossing
+lie at the west end, next to the clock and reset pins.
 
 All macro pins sit on the west edge in R0, on M4, with the clock pin at the
 top. The columns are oriented so that their pins face the channel with their
@@ -601,19 +589,22 @@ read-data registers and its hold buffers:
 At half density that is 3.3 um of width over 84 um. We take a 6.48 um channel
 (120 sites) on the pin side, which leaves room for the wires that fan out of
 the pins, and a 1.08 um halo all round each column. A column with its channel
-is then 25.36 um wide, nine of them 228.2 um. That leaves 176.8 um of the core
-for the logic, which we share out as 28% at the west end, 64% in the centre
-and 8% at the east end.
+is then 25.36 um wide, nine of them 228.2 um. The rest of the core width is
+shared out as 8% at the west end, 84% in the centre and 8% at the east end.
+The plan gave 28% to the west end for the register file, but the placer drew
+the register file to the centre and left that zone almost empty (Layout runs,
+run 3).
 
 ::
 
-   north: link 0 ............................................... link 7
-   +------------------------------------------------------------------+
-   | north band: link registers, completion registers, clock trunk    |
-   | reg  |CB>|CB>|CB>|CB>|DT>|  fetcher, parser,  |<SB|<SB|<SB|<SB|  |
-   | port |   |   |   |   |DT>|  scoreboard,       |<SB|<SB|<SB|<SB|  |
-   | file |   |   |   |   |   |  scheduler, AXI    |   |   |   |   |  |
-   +------------------------------------------------------------------+
+   north: link 0 .............................................. link 7
+   +-----------------------------------------------------------------+
+   | north band: link registers and completion registers             |
+   |reg |CB>|CB>|CB>|CB>|DT>| fetcher, parser,     |<SB|<SB|<SB|<SB| |
+   |port|   |   |   |   |DT>| scoreboard,          |<SB|<SB|<SB|<SB| |
+   |    |   |   |   |   |   | scheduler, register  |   |   |   |   | |
+   |    |   |   |   |   |   | file, AXI            |   |   |   |   | |
+   +-----------------------------------------------------------------+
    west (clocks, resets,       south: AXI pins in the middle third
          register port, scan)
 
@@ -672,14 +663,17 @@ Test
 
 Every flop is on a scan chain except the reset synchronizers' flops and the
 first stage of each crossing synchronizer. There are 12 chains, balanced so
-that the longest is at most 10% longer than the shortest. About 12,100 flops
-make about 1,010 a chain, and one load takes about 10 us at the 100 MHz shift
-clock. Chains are stitched by placement after the first global placement.
+that the longest is at most 10% longer than the shortest. The first routed
+layout has chains of 1,064 to 1,066 flops, and one load takes about 10.7 us at
+the 100 MHz shift clock. Chains are stitched by placement after the first
+global placement.
 ASAP7's scan flop has only an inverted output, so the data inverts along a
 chain.
 
-The 150 ``reg_clk`` flops form the tail of one chain behind a lockup latch,
-which absorbs the difference between the two trees in shift mode. ``scan_en``
+The 80 ``reg_clk`` flops of the register port end the last chain behind a
+lockup latch, which absorbs the difference between the two trees in shift
+mode. That chain takes the westmost slice of the ``core_clk`` flops, next to
+the register port. ``scan_en``
 gets its own buffer tree.
 
 Registers that load on an enable are clock-gated. They are the link
@@ -696,24 +690,24 @@ Budgets
 =====================================  ===============================  ===============================================
 item                                   budget                           derivation and margin
 =====================================  ===============================  ===============================================
-cells, synthesized                     about 50,000                     12,100 flops at about three gates each
-cell area                              about 8,000 um2 (estimate)       at least 7,720 um2 for the outline to hold
-die, core                              409.32 by 102.33 um, 405.0 by     12,640 um2 of macros, 52%, 4:1 on the die
-                                       98.01 um
-north band                             12.69 um                         at least 12 um, 0.54 um to spare
-SLVT share                             at most 25% of cells             accelerator's leakage budget
+cells, synthesized                     about 50,000                     16 sessions come nearest (Units)
+die                                    4:1 at 52% utilization           macros and synthesized cells (Outline)
+north band above the columns           12 um planned                    narrowed to what the outline leaves (Outline)
+SLVT share                             at most 25% of cells             allowed only for inverters, buffers and basic
+                                                                        two-input gates, 1 to 2% as built
 hold buffers                           under 10% of cell area           SRAM inputs up to 380 um2 (estimate), 4.7%,
-                                                                        as a line of their own
-core_clk insertion                     at most 350 ps to capture        about 180 ps to the taps, 170 ps below them
-                                       points, at SS                    (estimate)
+                                                                        as a line of their own, 5.8% in all on the
+                                                                        first routed layout (estimate)
+core_clk insertion                     at most 350 ps to capture        met on the first routed layout (Clocks)
+                                       points, at SS
 core_clk skew                          at most 80 ps                    28 OCV, 19 SRAM capture, 33 leaf balance
 port registers                         within 30 ps of mean arrival
 placed setup slack before freeze       no worse than -59 ps             5% of 1.176 ns, with scan, clock gates, OCV
                                                                         and uncertainty
 reads in flight                        16 bursts                        3 needed at 40 cycles, enough for 256 cycles
-cycles per read beat                   at most 1.0                      open, the window counts the fabric latency
-cycles per work item                   at most 2.0                      no margin, a slice item takes two reads
-unblock latency                        at most 15 cycles                13 cycles, 2 to spare
+cycles per read beat                   at most 1.0                      one beat a cycle while a beat is due
+cycles per work item                   at most 2.0                      one record word read a cycle
+unblock latency                        at most 15 cycles                the path in Unblock latency
 static IR drop                         3% a rail, 21 mV                 81 mW (estimate), 116 mA a rail
 core_rst_n minimum                     32 ``core_clk`` cycles           17 needed
 reg_rst_n minimum                      8 ``reg_clk`` cycles             2 needed
