@@ -46,7 +46,9 @@ A frame passes through the block in six steps.
 Units
 -----
 
-Each unit is one module. Flop counts are for 16 sessions (estimate).
+Each unit is one module. Flop counts are the plan's for 16 sessions
+(estimate). The counts of the RTL are in Libeccio-VFE microarchitecture,
+Units.
 
 ========================  =========  ====================================================================  =======
 module                    clock      job                                                                   flops
