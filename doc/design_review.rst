@@ -5,7 +5,8 @@ The plan of Libeccio-VFE was reviewed against its requirements before design
 work began, and again once the first fixes were in. Each row below is a fault
 shown with a concrete case, the fix now in Libeccio-VFE specification or
 Libeccio-VFE interface, and what covers it. Rows R and L are from the first
-review and rows S from the second. Bench runs are runs of ``vfe_tb``.
+review and rows S from the second. Row A1 is a later change to the
+architecture, entered in the same form. Bench runs are runs of ``vfe_tb``.
 
 .. list-table::
    :header-rows: 1
@@ -32,18 +33,21 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
        record 0.
      - high
      - Records are realigned on the write side with a 128-bit carry register,
-       two words each.
+       into one word each (row A1). Record r is word r, so a half uses 128 of
+       its 256 words.
      - ``+test=stream`` (1, 2, 127 and 128 slices at offsets 0, 16, 32 and 48)
    * - R3
      - A half freed only at the end of its split, and read only then, gives
        76 cycles a frame for 16 slices and 3 references at a fabric latency
        of 40 cycles. That is 3.8 cycles an item and 0.42 beats a cycle.
      - high
-     - Records are requested ``read_lead`` cycles before the half frees, and
-       ``axi_rready`` is lowered only for a half still being split. The
-       bench's fabric latency and both measuring windows are stated.
-     - ``+test=workload`` figures and ``+test=backpressure``. The read
-       window is still open (Libeccio-VFE specification, Bench figures).
+     - Records are requested once the frame in the splitter has at most
+       ``read_lead`` slices left, and ``axi_rready`` is lowered only for a
+       half still being split. The bench's fabric latency and both measuring
+       windows are stated, and the read window counts only cycles in which a
+       beat is due.
+     - ``+test=workload`` figures (``cycles_per_read_beat`` 1.00) and
+       ``+test=backpressure``
    * - R4
      - Session 3 is disabled with 15 of 20 completions of picture 5
        outstanding, then re-enabled. A new 4-slice frame with picture 5
@@ -62,8 +66,9 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
      - high
      - A peer-in-reset flag in each direction. While the core is in reset
        the reg side clears its acknowledge synchronizer and holds ``reg_ack``
-       low. A pending request is performed once afterwards. After its own
-       reset the reg side waits for the acknowledge to be low.
+       low. A pending request is performed once afterwards. The request to
+       the core side falls when the synchronized acknowledge arrives, and
+       after its own reset the reg side waits for the acknowledge to be low.
      - ``+test=core_reset`` and ``+test=reg_reset`` (each cycle of a
        register transfer), and ``model/messages.m``
    * - R6
@@ -71,8 +76,9 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
        registered ``cpl_ready`` of 1 still completes a handshake after
        ``core_rst_n`` falls mid-cycle, and the completion is lost.
      - high
-     - Scanned flops are reset synchronously, and the reset synchronizer's
-       output gates every valid and ready after its register. Minimum reset
+     - Scanned flops are reset synchronously. A second synchronizer of
+       ``core_rst_n`` gates every core valid and ready after its register,
+       and the reg side's synchronizer gates ``reg_ack``. Minimum reset
        lengths are given in cycles.
      - ``+test=core_reset``, ``+test=reg_reset`` and ``+test=both_resets``
        (mid-transfer on every port), and the scan shift simulation
@@ -81,10 +87,11 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
        east end after eight stages, about 290 ps, and a gated register there
        near 400 ps. Its unshared paths add about 30 ps of derated skew.
      - medium
-     - Trunk to the middle, then a binary tree to eight taps on double-width
-       M6 and M7. The flow builds the leaf trees.
-     - trial clock tree before freeze, and the clock report at SS in every
-       full run
+     - The tree builder's tree from the pin. The planned trunk to the middle
+       and binary tree to eight taps reached its taps at 278 ps in its trial
+       and was dropped.
+     - clock report of every routed layout, 319 ps of insertion at SS on the
+       first (estimate)
    * - R8
      - The macros' internal latency does not scale, while the tree is about
        0.57 as fast at FF. Balanced at SS, a 256x128 captures 30 ps late at
@@ -98,9 +105,10 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
        and a 14 um band leave 1.4 um of halo, and at 7,300 um2 of cells the
        band no longer fits.
      - medium
-     - The height must hold the column, its halo and a band of at least
-       12 um. The cell area at which it still holds is derived.
-     - floorplan check (band, halos, orientation) and the first placed run
+     - The outline stays 4:1 at 52%. The band is narrowed above the columns
+       to what the outline leaves, and the link registers that do not fit go
+       into the channels.
+     - floorplan check (lower bound on the band, halos, orientation)
    * - R10
      - While a command burst lands, every cycle writes two of the four
        single-port macros. No command can be read and no frame staged for
@@ -112,7 +120,8 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
    * - L1
      - The ready bit was one cycle stale after a refresh.
      - low
-     - The ready stage takes the refresh of the same cycle into account.
+     - The issuing session's ready is held at 0 for the issue cycle, so a
+       ready bit never misses its session's refresh.
      - ``model/scoreboard.m``
    * - L2
      - Which staged frame gives way to another session's ready frame was
@@ -142,7 +151,8 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
        before C is decoded.
      - high
      - A picture is busy from the issue of a frame that writes or references
-       it until the session's slices in the cores return to 0. A frame whose
+       it until the session has no slice in the cores and no frame being
+       split. A slice counts from the read of its record. A frame whose
        output picture is busy is not ready.
      - ``+test=stream`` (reused pictures), ``+test=latency``, ``model/messages.m`` and ``model/scoreboard.m``
    * - S3
@@ -151,8 +161,8 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
        and the block split the new records under the old header.
      - high
      - A separate fetch pointer drives fetching. ``READ_POINTER`` advances
-       only after the frame has issued and its slice items have left, and
-       each advance is written back.
+       only after the frame has issued and its last record has been read
+       from the slice buffer, and each advance is written back.
      - ``+test=backpressure`` (pointer held while the cores stall) and
        ``model/messages.m``
    * - S4
@@ -172,9 +182,8 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
        degrees, which the FinFET kit does not allow.
      - medium
      - Macros are placed only in R0, R180, MX or MY, and the fallback is
-       withdrawn. The cell area below which the outline fails is checked at
-       synthesis.
-     - floorplan check (macro orientation and band height)
+       withdrawn. A short outline narrows the band instead (row R9).
+     - floorplan check (macro orientation)
    * - S6
      - Session A has time slice 4. A1 is staged behind A0, and A2 cannot be
        judged before A1 issues, so the free half goes to session B. A's
@@ -184,3 +193,12 @@ review and rows S from the second. Bench runs are runs of ``vfe_tb``.
        ahead of other sessions' frames and judged once its predecessor has
        issued.
      - ``+test=stream`` (order A0 to A3, then B0 to B3)
+   * - A1
+     - A slice record stored as two words needs two slice-buffer reads a
+       slice. The workload run measured 2.19 cycles a work item against the
+       limit of 2.0, because header and reference items also take cycles.
+     - high
+     - One word a record, holding bytes 0 to 15 and 32 to 47, which carry
+       every field of a slice item. The splitter sends a slice item every
+       cycle.
+     - ``+test=workload`` figure ``cycles_per_work_item``, now about 1.33
