@@ -59,7 +59,10 @@ The memory fabric and the decode cores must be reset with ``core_rst_n``. A
 read response or a completion that belongs to a transfer from before a core
 reset would otherwise arrive at a block that no longer expects it. Note that a
 core reset alone also clears every session register, since they live in the
-core domain, so the host must program its sessions again afterwards.
+core domain, so the host must program its sessions again afterwards. A
+doorbell write that reached the core side just before the reset can still
+land after it, so the driver writes ``WRITE_POINTER`` again before it enables
+each session.
 
 While a reset is asserted, no port of its domain takes a transfer. The
 neighbours need not drop their valid signals.
@@ -71,7 +74,10 @@ The register port is a four-phase handshake on ``reg_clk`` with 2.5 ns of
 each 5 ns cycle outside the block. The host raises ``reg_req`` with the
 address, write flag and data, holds them until ``reg_ack`` rises, then lowers
 ``reg_req`` and waits for ``reg_ack`` to fall. An access takes about 8
-``reg_clk`` cycles.
+``reg_clk`` cycles. The host must drive the port synchronously to
+``reg_clk``, so that every level of ``reg_req`` lasts at least one rising
+edge. A request lowered and raised again between two edges would be taken for
+the old one.
 
 Across resets the host must allow for two cases:
 
@@ -185,5 +191,5 @@ Test
 The block has 12 scan chains on ``scan_in`` and ``scan_out``, balanced
 within 10%. Shift runs with ``scan_en`` at 1, and ``test_mode`` at 1 keeps the
 SRAM macros disabled. In functional use both inputs must be tied to 0. The
-``reg_clk`` flops sit at the tail of one chain behind a lockup latch, so both
-clocks must pulse together during shift.
+``reg_clk`` flops sit at the tail of the last chain (``scan_out[11]``) behind
+a lockup latch, so both clocks must pulse together during shift.
