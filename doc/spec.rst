@@ -240,20 +240,20 @@ Beats for a disabled session or a displaced frame are accepted and dropped.
 The fetcher requests a frame's records ahead of the release of the half that
 will hold them, once the frame in the splitter has at most
 ``AXI_CONTROL.read_lead`` slices left. At one slice a cycle the beats then
-land as the half frees. ``axi_rready`` is lowered only for beats whose half is still being
-split. At a fabric latency of L cycles, one beat a cycle needs L beats in
+land as the half frees. ``axi_rready`` is lowered only for beats whose half
+is still being split. At a fabric latency of L cycles, one beat a cycle needs L beats in
 flight. For the bench's 40 cycles that is three bursts of 16 beats, against
 the 16 allowed, so full bursts keep the rate up to a latency of 256 cycles.
 
 ``READ_POINTER`` moves past a command once its frame has issued and the
 frame's last slice record has been read from the slice buffer. Until then the
 host must not have the ring entry or the records back. At that point up to 32
-of the frame's slice items can still be on their way to the north ports (the
-slice-buffer read, a crossbar stage and two register stages on each of eight
-links), and the testbench allows for them. A frame whose split is cut by a
-disable or a read error is never passed. Frames of a session issue in order,
-so the pointer advances one command at a time. Each advance
-is written to the write-back address as a single-beat write. One write is
+of the frame's slice items can still be on their way to the north ports, in
+the splitter's pipeline, the item queue and the link registers, and the
+testbench allows for them. A frame whose split is cut by a disable or a read
+error is never passed. Frames of a session issue in order, so the pointer
+advances one command at a time. Each advance is written to the write-back
+address as a single-beat write. One write is
 outstanding at a time over all sessions. A session with an unsent advance
 keeps a pending flag, sessions with the flag are served in round-robin order,
 and the write carries the newest value when its data beat is formed.
@@ -319,7 +319,7 @@ Each of ``core_rst_n`` and ``reg_rst_n`` goes through a reset synchronizer in
 its own domain, whose output is asserted at once and released on two edges of
 the domain's clock. The output resets the domain's flops synchronously,
 because ASAP7's scan flops have no reset pin. In the reg domain it also gates
-every handshake output after its register. ``core_rst_n`` feeds a second
+``reg_ack`` after its register. ``core_rst_n`` feeds a second
 synchronizer, whose output only gates the core domain's valid and ready
 outputs, so that those port paths do not wait on the reset tree of every core
 flop. No port therefore accepts a transfer from the moment its reset is
