@@ -35,7 +35,7 @@ module command_buffer #(
 
   output logic                     stage_data_valid,
   output logic                     stage_data_half,
-  output logic [191:0]             stage_data,
+  output logic [255:0]             stage_data,            // beat 0 bits 191:0, then the fields of beat 1
 
   // QUEUE HEADS
   output logic [SESSIONS-1:0]      head_valid,
@@ -44,6 +44,11 @@ module command_buffer #(
   output logic                     malformed,
   output logic [3:0]               malformed_session
 );
+
+  logic                     late_valid;    // beat 1 held for its write
+  logic [7:0]               late_address;
+  logic [39:0]              late_record_address;
+  logic [23:0]              late_flags_frame;
 
   logic [SESSIONS-1:0][4:0] used;          // slots fetched or requested and not yet issued
   logic [SESSIONS-1:0][4:0] arrived;       // commands written and not yet issued
@@ -96,12 +101,13 @@ module command_buffer #(
   logic                     summary_land;
   logic                     data_malformed;
 
+  logic [3:0][127:0]        macro_write_data;
   logic [3:0][127:0]        macro_read_data;
 
   // QUEUE ACCOUNTING
   always_comb begin
     for (int s = 0; s < SESSIONS; s++) begin
-      arrival[s] = write_valid & write_beat & (write_session == 4'(s));
+      arrival[s] = late_valid & (late_address[7:4] == 4'(s));
       issuing[s] = issue_valid & (issue_session == 4'(s));
       naming[s] = name_valid & (name_session == 4'(s));
       evicting[s] = evict_valid & (evict_session == 4'(s));
@@ -148,8 +154,28 @@ module command_buffer #(
     end
   end
 
+  // LATE BEAT 1
+  // Beat 1 is written a cycle after it arrives, in the cycle of the next command's beat 0, so
+  // all four macros are written in the same cycles and a read still waits at most one cycle.
+  // Only its fields are held, and its reserved bytes are stored as zeros.
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      late_valid <= 1'b0;
+    end else begin
+      late_valid <= write_valid & write_beat & ~disable_pulse[write_session];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_valid & write_beat) begin
+      late_address <= {write_session, write_slot};
+      late_record_address <= write_data[39:0];
+      late_flags_frame <= write_data[151:128];
+    end
+  end
+
   // READ PORT
-  // Command beats have the macros first; a read then waits at most one cycle.
+  // Command writes have the macros first; a read then waits at most one cycle.
   always_comb begin
     for (int s = 0; s < SESSIONS; s++) begin
       need_summary[s] = ~summary_valid[s] & ~summary_loading[s] & waiting[s];
@@ -172,7 +198,7 @@ module command_buffer #(
     end
   end
 
-  assign read_port_free = ~(write_valid & ~write_beat);
+  assign read_port_free = ~(write_valid & ~write_beat) & ~late_valid;
   // A request taken while its session gives way or is disabled names an old slot, so it is
   // marked stale and dropped.
   assign summary_kill = summary_stale | disable_pulse[summary_session] | evicting[summary_session];
@@ -244,14 +270,14 @@ module command_buffer #(
     read_second_session <= read_first_session;
   end
 
-  assign stage_data = {macro_read_data[1][63:0], macro_read_data[0]};
+  assign stage_data = {macro_read_data[3][23:0], macro_read_data[2][39:0], macro_read_data[1][63:0], macro_read_data[0]};
   assign stage_data_valid = read_second_valid & read_second_stage;
   assign stage_data_half = read_second_half;
   assign summary_land = read_second_valid & ~read_second_stage & ~kill_second;
 
   // MALFORMED COMMANDS
   // The session stops on the pulse, which keeps the malformed head from being staged.
-  assign data_malformed = (stage_data[7:0] != 8'h01) | (stage_data[39:32] == 8'd0) | (stage_data[39:32] > 8'd128) | (stage_data[67:64] != 4'd0);
+  assign data_malformed = (stage_data[7:0] != 8'h01) | (stage_data[39:32] == 8'd0) | (stage_data[39:32] > 8'd128) | (stage_data[195:192] != 4'd0);
   assign malformed = summary_land & data_malformed;
   assign malformed_session = read_second_session;
 
@@ -287,12 +313,19 @@ module command_buffer #(
 
   // MACROS
   // Beat 0 of a command fills macros 0 and 1, beat 1 fills macros 2 and 3.
-  for (genvar m = 0; m < 4; m++) begin : g_macro
-    logic macro_write;
-    logic macro_access;
+  assign macro_write_data[0] = write_data[127:0];
+  assign macro_write_data[1] = write_data[255:128];
+  assign macro_write_data[2] = {88'd0, late_record_address};
+  assign macro_write_data[3] = {104'd0, late_flags_frame};
 
-    assign macro_write = write_valid & (write_beat == 1'(m / 2));
-    assign macro_access = macro_write | ((m < 2) & (stage_read | summary_read));
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    logic       macro_write;
+    logic       macro_access;
+    logic [7:0] write_address;
+
+    assign macro_write = (m < 2) ? (write_valid & ~write_beat) : late_valid;
+    assign write_address = (m < 2) ? {write_session, write_slot} : late_address;
+    assign macro_access = macro_write | stage_read | summary_read;
 
     sram_256x128 u_sram (
       .clock      (clock),
@@ -300,8 +333,8 @@ module command_buffer #(
       .test_mode  (test_mode),
       .access     (macro_access),
       .write      (macro_write),
-      .address    (macro_write ? {write_session, write_slot} : read_address),
-      .write_data (write_data[128*(m%2) +: 128]),
+      .address    (macro_write ? write_address : read_address),
+      .write_data (macro_write_data[m]),
       .read_data  (macro_read_data[m])
     );
   end

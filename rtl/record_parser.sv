@@ -13,7 +13,7 @@ module record_parser #(
   // STAGED FRAMES
   input  logic                     stage_data_valid,
   input  logic                     stage_data_half,
-  input  logic [191:0]             stage_data,
+  input  logic [255:0]             stage_data,
   output logic [1:0][35:0]         half_record_address,   // bits 39:4
   output logic [1:0][7:0]          half_slice_count,
 
@@ -114,9 +114,9 @@ module record_parser #(
       ref_mask <= stage_data[23:16];
       refresh_mask <= stage_data[31:24];
       slice_count <= stage_data[39:32];
-      flags <= stage_data[47:40];
-      frame_number <= stage_data[63:48];
-      record_address <= stage_data[103:68];
+      record_address <= stage_data[231:196];
+      flags <= stage_data[239:232];
+      frame_number <= stage_data[255:240];
       descriptor <= stage_data[191:128];
     end
 
@@ -418,7 +418,7 @@ module record_parser #(
     case (second_tag)
       TAG_HEADER: item_data = {seq_descriptor, 8'd0, seq_flags, seq_frame_number, seq_ref_mask, 3'd0, seq_picture, seq_slice_count, second_session, 4'd1};
       TAG_REF: item_data = {descriptor_read_data, 43'd0, second_picture, 5'd0, second_slot, second_session, 4'd2};
-      default: item_data = {record_read_data[159:152], record_read_data[151:144], record_read_data[143:128], record_read_data[95:64], record_read_data[39:0], 3'd0, second_picture, second_last, second_index, second_session, 4'd3};
+      default: item_data = {record_read_data[199:192], record_read_data[151:144], record_read_data[143:128], record_read_data[95:64], record_read_data[39:0], 3'd0, second_picture, second_last, second_index, second_session, 4'd3};
     endcase
   end
 

@@ -306,7 +306,7 @@ module vfe #(
   logic [3:0]               issue_session;
   logic                     stage_data_valid;
   logic                     stage_data_half;
-  logic [191:0]             stage_data;
+  logic [255:0]             stage_data;
   logic [SESSIONS-1:0]      head_valid;
   logic [SESSIONS-1:0][7:0] head_ref_mask;
   logic [SESSIONS-1:0][4:0] head_picture;
