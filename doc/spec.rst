@@ -452,7 +452,7 @@ than 36 ps, while the tree builder alone clocked every flop between 283 and
 On the first routed layout (Layout runs, run 8) the tree gives at SS:
 
 =======================================  ========  =======
-figure (estimate)                        measured  limit
+figure                                   measured  limit
 =======================================  ========  =======
 insertion delay to the latest capture    319 ps    350 ps
 skew over flops and capture points       54 ps     80 ps
@@ -501,9 +501,9 @@ latency. They stay typical-only, so the 10% derate on them stays.
 
 As built, each column's clock pins hang on one buffer, joined to an early
 point of the tree through repeaters at most 80 um apart, with delay cells
-added while the pins are still early (Layout runs, run 7). The leads come out about 20 ps larger
-than planned, because the mean flop arrival moves later once the SRAM buffers
-are timed. On run 8 the capture points lie 24 and 14 ps ahead of the mean flop
+added while the pins are still early (Layout runs, run 7). The leads come out
+about 20 ps larger than planned, because the mean flop arrival moves later
+once the SRAM buffers are timed. On run 8 the capture points lie 24 and 14 ps ahead of the mean flop
 at SS and 19 and 12 ps behind it at FF (estimate).
 
 reg_clk and scan
