@@ -1,7 +1,5 @@
 // Work-item queue, spreading of items over the eight links and the link output registers.
-module dispatch_crossbar #(
-  parameter int SESSIONS = 16
-) (
+module dispatch_crossbar (
   input  logic                clock,
   input  logic                in_reset,
   input  logic                port_in_reset,      // reset state for the ports alone
@@ -11,42 +9,29 @@ module dispatch_crossbar #(
   input  logic                item_valid,
   input  logic [127:0]        item_data,
   input  logic                item_broadcast,
-  input  logic                item_release,
-  input  logic [3:0]          item_session,
   output logic [2:0]          item_space,
 
   // LINKS
   output logic [7:0]          work_valid,
   input  logic [7:0]          work_ready,
-  output logic [1023:0]       work_data,
-
-  // FRAMES WHOSE SLICE ITEMS HAVE ALL LEFT
-  output logic                release_valid,
-  output logic [3:0]          release_session,
-  output logic [SESSIONS-1:0] release_pending
+  output logic [1023:0]       work_data
 );
 
   // ITEM QUEUE
   logic [3:0]        queue_valid;
   logic [3:0][127:0] queue_data;
   logic [3:0]        queue_broadcast;
-  logic [3:0]        queue_release;
-  logic [3:0][3:0]   queue_session;
   logic [1:0]        queue_head;
   logic [1:0]        queue_tail;
   logic [2:0]        queue_count;
   logic              pop;
   logic [127:0]      head_data;
   logic              head_broadcast;
-  logic              head_release;
-  logic [3:0]        head_session;
 
   for (genvar i = 0; i < 4; i++) begin : g_queue
     logic         entry_clock;
     logic [127:0] data;
     logic         broadcast;
-    logic         release_mark;
-    logic [3:0]   session;
 
     clock_gate u_gate (
       .clock       (clock),
@@ -58,14 +43,10 @@ module dispatch_crossbar #(
     always_ff @(posedge entry_clock) begin
       data <= item_data;
       broadcast <= item_broadcast;
-      release_mark <= item_release;
-      session <= item_session;
     end
 
     assign queue_data[i] = data;
     assign queue_broadcast[i] = broadcast;
-    assign queue_release[i] = release_mark;
-    assign queue_session[i] = session;
   end
 
   always_ff @(posedge clock) begin
@@ -90,8 +71,6 @@ module dispatch_crossbar #(
 
   assign head_data = queue_data[queue_head];
   assign head_broadcast = queue_broadcast[queue_head];
-  assign head_release = queue_release[queue_head];
-  assign head_session = queue_session[queue_head];
   // The room is judged from registers alone, so the dispatch choice stays out of the splitter.
   assign item_space = 3'd4 - queue_count;
 
@@ -222,106 +201,6 @@ module dispatch_crossbar #(
     end
 
     assign work_data[128*k +: 128] = out_data[k];
-  end
-
-  // RELEASE
-  // A frame is released once every link has passed the items it held when the last slice went out.
-  logic [7:0]            frame_on_link;
-  logic [2:0]            pending_valid;
-  logic [2:0][3:0]       pending_session;
-  logic [2:0][7:0][1:0]  pending_count;
-  logic [2:0][7:0][1:0]  count_after;
-  logic [2:0]            next_valid;
-  logic [2:0][3:0]       next_session;
-  logic [2:0][7:0][1:0]  next_count;
-  logic [7:0][1:0]       new_count;
-  logic                  head_done;
-  logic                  create;
-  logic                  placed;
-
-  always_ff @(posedge clock) begin
-    if (in_reset) begin
-      frame_on_link <= 8'd0;
-    end else if (pop & head_broadcast) begin
-      frame_on_link <= 8'd0;
-    end else begin
-      frame_on_link <= frame_on_link | sent;
-    end
-  end
-
-  assign create = pop & head_release;
-  assign head_done = pending_valid[0] & (pending_count[0] == 16'd0);
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      new_count[k] = (frame_on_link[k] | sent[k]) ? 2'd3 - credit_next[k] : 2'd0;
-    end
-    for (int e = 0; e < 3; e++) begin
-      for (int k = 0; k < 8; k++) begin
-        count_after[e][k] = pending_count[e][k] - 2'(returned[k] & (pending_count[e][k] != 2'd0));
-      end
-    end
-
-    // shift out the released head
-    for (int e = 0; e < 3; e++) begin
-      if (head_done) begin
-        next_valid[e] = (e < 2) ? pending_valid[(e + 1) % 3] : 1'b0;
-        next_session[e] = pending_session[(e + 1) % 3];
-        next_count[e] = count_after[(e + 1) % 3];
-      end else begin
-        next_valid[e] = pending_valid[e];
-        next_session[e] = pending_session[e];
-        next_count[e] = count_after[e];
-      end
-    end
-
-    // append the new frame
-    placed = 1'b0;
-    for (int e = 0; e < 3; e++) begin
-      if (create & ~placed & ~next_valid[e]) begin
-        next_valid[e] = 1'b1;
-        next_session[e] = head_session;
-        next_count[e] = new_count;
-        placed = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (in_reset) begin
-      pending_valid <= 3'd0;
-    end else begin
-      pending_valid <= next_valid;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    pending_session <= next_session;
-    pending_count <= next_count;
-  end
-
-  always_ff @(posedge clock) begin
-    if (in_reset) begin
-      release_valid <= 1'b0;
-    end else begin
-      release_valid <= head_done;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (head_done) begin
-      release_session <= pending_session[0];
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < SESSIONS; s++) begin
-      release_pending[s] = 1'b0;
-      for (int e = 0; e < 3; e++) begin
-        release_pending[s] = release_pending[s] | (pending_valid[e] & (pending_session[e] == 4'(s)));
-      end
-      release_pending[s] = release_pending[s] | (release_valid & (release_session == 4'(s)));
-    end
   end
 
 endmodule

@@ -61,8 +61,11 @@ module record_parser #(
   output logic                     item_valid,
   output logic [127:0]             item_data,
   output logic                     item_broadcast,
-  output logic                     item_release,
-  output logic [3:0]               item_session,
+
+  // FRAMES WHOSE RECORDS HAVE ALL BEEN READ
+  output logic                     release_valid,
+  output logic [3:0]               release_session,
+  output logic [SESSIONS-1:0]      release_pending,
 
   // SPLITTER STATE
   output logic                     sequencer_free,
@@ -424,8 +427,28 @@ module record_parser #(
 
   assign item_valid = second_valid;
   assign item_broadcast = second_tag != TAG_SLICE;
-  assign item_release = (second_tag == TAG_SLICE) & second_last;
-  assign item_session = second_session;
+
+  // RELEASE
+  // A last record read in the cycle of a disable still releases its frame, as its item is sent.
+  always_ff @(posedge clock) begin
+    if (in_reset) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= slice_op & last_slice;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (slice_op & last_slice) begin
+      release_session <= seq_session;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SESSIONS; s++) begin
+      release_pending[s] = release_valid & (release_session == 4'(s));
+    end
+  end
 
   // SPLITTER STATE
   assign sequencer_free = ((phase == IDLE) & ~issue_valid) | ((phase != IDLE) & aborted) | (slice_op & last_slice);

@@ -372,8 +372,7 @@ module vfe #(
   logic                item_valid;
   logic [127:0]        item_data;
   logic                item_broadcast;
-  logic                item_release;
-  logic [3:0]          item_session;
+  logic [SESSIONS-1:0] release_pending;
   logic                sequencer_free;
   logic [SESSIONS-1:0] splitting;
   logic                slice_sent;
@@ -428,8 +427,9 @@ module vfe #(
     .item_valid            (item_valid),
     .item_data             (item_data),
     .item_broadcast        (item_broadcast),
-    .item_release          (item_release),
-    .item_session          (item_session),
+    .release_valid         (release_valid),
+    .release_session       (release_session),
+    .release_pending       (release_pending),
     .sequencer_free        (sequencer_free),
     .splitting             (splitting),
     .half_holding          (half_holding),
@@ -561,9 +561,7 @@ module vfe #(
   );
 
   // DISPATCH
-  logic [SESSIONS-1:0] release_pending;
-
-  dispatch_crossbar #(.SESSIONS(SESSIONS)) u_dispatch_crossbar (
+  dispatch_crossbar u_dispatch_crossbar (
     .clock           (core_clk),
     .in_reset        (core_in_reset),
     .port_in_reset   (core_port_in_reset),
@@ -571,15 +569,10 @@ module vfe #(
     .item_valid      (item_valid),
     .item_data       (item_data),
     .item_broadcast  (item_broadcast),
-    .item_release    (item_release),
-    .item_session    (item_session),
     .item_space      (item_space),
     .work_valid      (work_valid),
     .work_ready      (work_ready),
-    .work_data       (work_data),
-    .release_valid   (release_valid),
-    .release_session (release_session),
-    .release_pending (release_pending)
+    .work_data       (work_data)
   );
 
   // SESSION ACTIVITY
