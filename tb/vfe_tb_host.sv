@@ -40,8 +40,8 @@ function automatic int make_frame(int s, bit [4:0] picture, bit [7:0] ref_mask, 
   command[23:16] = ref_mask;
   command[31:24] = refresh_mask;
   command[39:32] = 8'(slices);
-  command[63:48] = g_frame_number[s];
-  command[103:64] = records;
+  command[295:256] = records;
+  command[407:392] = g_frame_number[s];
   g_frame_number[s]++;
   span = 64 * ((slices > 0 && slices <= 128) ? slices : 1);
   h_record_next[s] = ((records + 40'(span) + 40'd63) & ~40'd63) + 40'd64;

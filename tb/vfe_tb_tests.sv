@@ -581,6 +581,7 @@ static task automatic test_stream();
   int staged_early;
   bit [15:0] pointer;
   int big;
+  int short_frame;
 
   // IPPP with the next frame staged while its predecessor waits for decode
   completion_delay_min = 150;
@@ -676,7 +677,7 @@ static task automatic test_stream();
   time_slice_case(5, 6, 4, 8, 4);
   time_slice_case(8, 9, 0, 6, 24);
 
-  // READ_POINTER stays while slice items of the frame are still inside
+  // READ_POINTER stays until every record of the frame has been read for splitting
   session_start(7, 4, 1);
   big = make_frame(7, 1, 0, 8'h01, 128, 16);
   host_submit(7, big);
@@ -694,6 +695,18 @@ static task automatic test_stream();
   read_pointer(7, pointer);
   if (pointer != s_start[7])
     fail("READ_POINTER passed a frame with 68 slices still to send");
+  link_stall = 8'h00;
+  wait_quiet(5000, "read pointer");
+
+  // and passes a frame whose records have all been read while its items wait at the links
+  short_frame = make_frame(7, 2, 0, 8'h02, 4, 16);
+  link_stall = 8'hFF;
+  host_submit(7, short_frame);
+  wait_frame_issued(short_frame, 3000, "read pointer");
+  core_cycles(200);
+  read_pointer(7, pointer);
+  if (pointer != s_start[7] + 16'd2)
+    fail("READ_POINTER stayed on a frame whose records had all been read");
   link_stall = 8'h00;
   wait_quiet(5000, "read pointer");
   check_all_done("review cases");

@@ -77,7 +77,7 @@ function automatic int command_slices(bit [511:0] command);
 endfunction
 
 function automatic bit [39:0] command_records(bit [511:0] command);
-  return command[103:64];
+  return command[295:256];
 endfunction
 
 function automatic bit [63:0] command_descriptor(bit [511:0] command);
@@ -97,8 +97,8 @@ function automatic bit [127:0] header_item(int session, bit [511:0] command);
   item[15:8] = command[39:32];
   item[20:16] = command[12:8];
   item[31:24] = command[23:16];
-  item[47:32] = command[63:48];
-  item[55:48] = command[47:40];
+  item[47:32] = command[407:392];
+  item[55:48] = command[391:384];
   item[127:64] = command[191:128];
   return item;
 endfunction
@@ -136,7 +136,7 @@ function automatic bit [127:0] slice_item(int session, bit [511:0] command, int 
   item[95:64] = record[95:64];
   item[111:96] = record[271:256];
   item[119:112] = record[279:272];
-  item[127:120] = record[287:280];
+  item[127:120] = record[327:320];
   return item;
 endfunction
 
