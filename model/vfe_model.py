@@ -30,10 +30,10 @@ def encode_command(fields):
     value |= fields.get("ref_mask", 0) << 16
     value |= fields.get("refresh_mask", 0) << 24
     value |= fields["slice_count"] << 32
-    value |= fields.get("flags", 0) << 40
-    value |= fields.get("frame_number", 0) << 48
-    value |= fields["record_address"] << 64
     value |= fields.get("descriptor", 0) << 128
+    value |= fields["record_address"] << 256
+    value |= fields.get("flags", 0) << 384
+    value |= fields.get("frame_number", 0) << 392
     return value.to_bytes(64, "little")
 
 
@@ -45,10 +45,10 @@ def decode_command(data):
         "ref_mask": bits(value, 16, 8),
         "refresh_mask": bits(value, 24, 8),
         "slice_count": bits(value, 32, 8),
-        "flags": bits(value, 40, 8),
-        "frame_number": bits(value, 48, 16),
-        "record_address": bits(value, 64, 40),
         "descriptor": bits(value, 128, 64),
+        "record_address": bits(value, 256, 40),
+        "flags": bits(value, 384, 8),
+        "frame_number": bits(value, 392, 16),
     }
 
 
@@ -64,7 +64,7 @@ def encode_record(fields):
     data[8:12] = fields["bitstream_length"].to_bytes(4, "little")
     data[32:34] = fields["first_ctu"].to_bytes(2, "little")
     data[34] = fields["qp"]
-    data[35] = fields["slice_type"]
+    data[40] = fields["slice_type"]
     return bytes(data)
 
 
@@ -74,7 +74,7 @@ def decode_record(data):
         "bitstream_length": int.from_bytes(data[8:12], "little"),
         "first_ctu": int.from_bytes(data[32:34], "little"),
         "qp": data[34],
-        "slice_type": data[35],
+        "slice_type": data[40],
     }
 
 
@@ -282,6 +282,7 @@ class Block:
                 return
             session.enable = True
             session.active = True
+            session.decode_error = False
             session.fetch_pointer = session.read_pointer
         elif not enable and session.enable:
             self.disable(s)
@@ -343,8 +344,8 @@ class Block:
         self.drop_staged(s)
         self.settle(s)
 
-    # A malformed command stops its session before it is staged, so frames
-    # already staged still issue. A read error drops them.
+    # A malformed command stops its session once it is the queue head, so
+    # frames already staged still issue. A read error drops them.
     def stop(self, s, code):
         session = self.sessions[s]
         session.error = True
@@ -521,7 +522,7 @@ class Block:
         self.issue_order.append([s, command["frame_number"]])
         self.trace.append(["issue", s, command["frame_number"]])
 
-        # the last slice item has left, so the ring entry goes back to the host
+        # every record has been read for splitting, so the ring entry goes back to the host
         session.read_pointer = (session.read_pointer + 1) & 0xFFFF
         session.writeback_pending = True
         if self.eager:

@@ -127,6 +127,35 @@ def test_frames_of_a_session_issue_in_command_order(path):
         assert frames == sorted(frames)
 
 
+# FIELD POSITIONS
+
+def test_command_fields_in_both_beats():
+    data = vfe_model.encode_command({"picture": 5, "ref_mask": 0x81, "refresh_mask": 0x02, "slice_count": 3,
+                                     "flags": 0xA5, "frame_number": 0x1234, "record_address": 0x12_3456_7890,
+                                     "descriptor": 0x0102_0304_0506_0708})
+    assert data[0:5] == bytes([0x01, 0x05, 0x81, 0x02, 0x03])
+    assert data[16:24] == bytes([0x08, 0x07, 0x06, 0x05, 0x04, 0x03, 0x02, 0x01])
+    assert data[32:37] == bytes([0x90, 0x78, 0x56, 0x34, 0x12])
+    assert data[48:51] == bytes([0xA5, 0x34, 0x12])
+    assert not any(data[5:16]) and not any(data[24:32]) and not any(data[37:48]) and not any(data[51:64])
+    assert vfe_model.decode_command(data)["record_address"] == 0x12_3456_7890
+
+
+def test_slice_type_in_byte_40():
+    record = {"bitstream_address": 0x12_3456_789A, "bitstream_length": 0xCAFE, "first_ctu": 0x0102, "qp": 30,
+              "slice_type": 2}
+    data = vfe_model.encode_record(record)
+    assert data[40] == 2 and data[35] == 0
+    assert vfe_model.decode_record(data) == record
+
+
+def test_enable_clears_decode_error():
+    scenario = load("errors")
+    scenario["events"] += [{"action": "disable", "session": 2}, {"action": "enable", "session": 2}]
+    status = vfe_model.run_scenario(scenario)["sessions"][2]["registers"]["STATUS"]
+    assert status["active"] == 1 and status["decode_error"] == 0
+
+
 # REVIEW CASES
 
 def test_r1_next_frame_staged_while_predecessor_blocked():
