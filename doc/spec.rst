@@ -630,8 +630,8 @@ west        ``scan_*``, ``test_mode``            26     M4     west edge
 ==========  ===================================  =====  =====  ============================
 
 A link's 164 pins at a pitch of six M5 tracks (0.288 um) would take 47.2 um
-of its 51.2 um eighth. The 682 AXI pins at four tracks (0.192 um) would take
-131 um of the 136 um middle third. The pin placer sets the order within each
+of its 49.8 um eighth. The 682 AXI pins at four tracks (0.192 um) would take
+131 um of the 133 um middle third. The pin placer sets the order within each
 range, and the result is handed to the chip as a pin list (Libeccio-VFE
 integration notes).
 
@@ -656,7 +656,7 @@ cells                               40       estimate
 total                               81       estimate
 ==================================  =======  ==========
 
-At 0.7 V the total draws about 116 mA on each rail, and over the 0.0397 mm2
+At 0.7 V the total draws about 116 mA on each rail, and over the 0.0377 mm2
 core it is about 2 W/mm2. The macros draw half of it in 14 small areas, so
 the M5 straps must take vias onto every M4 supply bar that they cross.
 
