@@ -375,7 +375,7 @@ Bench figures
 The testbench prints three figures. Their measuring windows are defined in
 Libeccio-VFE interface, Figures measured by the testbench. Sign-off takes the
 workload's first two figures and the largest latency over all runs. The
-measured figures are those of the RTL of commit b266737.
+measured figures are those of the RTL of commit 3b44082.
 
 ==========================  =========================  =====  ========  ==========================================
 figure printed              run                        limit  measured  what sets it
