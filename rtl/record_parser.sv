@@ -429,18 +429,19 @@ module record_parser #(
   assign item_broadcast = second_tag != TAG_SLICE;
 
   // RELEASE
-  // A last record read in the cycle of a disable still releases its frame, as its item is sent.
+  // Taken from the read pipeline, to keep seq_session's load off the slice counts' adders. A last
+  // record read in the cycle of a disable still releases its frame, as its item is sent.
   always_ff @(posedge clock) begin
     if (in_reset) begin
       release_valid <= 1'b0;
     end else begin
-      release_valid <= slice_op & last_slice;
+      release_valid <= first_valid & (first_tag == TAG_SLICE) & first_last;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (slice_op & last_slice) begin
-      release_session <= seq_session;
+    if (first_valid & (first_tag == TAG_SLICE) & first_last) begin
+      release_session <= first_session;
     end
   end
 
