@@ -30,11 +30,11 @@ Units
      - fetch pointers, 16-entry burst queue, record and command fetch, two-entry read data buffer, write-back
      - 1,638
    * - ``command_buffer``
-     - queue counters per session, head summaries, read pipeline
-     - 622
+     - queue counters per session, head summaries, read pipeline, held beat 1
+     - 695
    * - ``record_parser``
-     - two staged frames, aligner carry, splitter and its read pipeline
-     - 642
+     - two staged frames, aligner carry, splitter and its read pipeline, release pulse
+     - 647
    * - ``reference_scoreboard``
      - 128 slots, slices in the cores, busy marks, ready
      - 2,696
@@ -45,14 +45,14 @@ Units
      - link registers, band queues, completion register
      - 397
    * - ``dispatch_crossbar``
-     - item queue, credits, band and link registers, release tracking
-     - 3,746
+     - item queue, credits, band and link registers
+     - 3,650
    * - wrappers
-     - SRAM read data registers of the macros that are read, synchronizers, reset synchronizers
-     - 914
+     - SRAM read data registers, synchronizers, reset synchronizers
+     - 1,170
 
 The counts are of the elaborated RTL before synthesis removes constant and
-unread registers, 13,182 in all. They were taken from the elaborated design
+unread registers, 13,420 in all. They were taken from the elaborated design
 at 16 sessions.
 
 Memories
@@ -60,12 +60,15 @@ Memories
 
 * The command buffer is four 256x128 SRAMs at address
   ``{session, slot}``. Beat 0 of a command goes into macros 0 and 1 and beat 1
-  into macros 2 and 3. Every field of a command lies in beat 0, so only macros
-  0 and 1 are read, and they are written at most every other cycle.
+  into macros 2 and 3. Macro 2 holds ``record_address`` and macro 3 holds
+  ``flags`` and ``frame_number``, so a read takes all four. Beat 1 is written
+  a cycle late, together with the next command's beat 0, so the macros are
+  written at most every other cycle.
 * The slice buffer is two halves of four 256x64 SRAMs. A record is stored as
   one 256-bit word that holds its bytes 0 to 15 and 32 to 47, which contain
-  every field of a slice item. Record ``r`` of a frame is word ``r`` of its
-  half, so a half holds 128 records at any record offset.
+  every field of a slice item. Lane 3 carries ``slice_type`` (record byte 40).
+  Record ``r`` of a frame is word ``r`` of its half, so a half holds 128
+  records at any record offset.
 * The descriptor table is two 256x64 SRAMs at ``{session, picture[4:1]}``,
   with ``picture[0]`` selecting the macro. We read or write one descriptor a
   cycle.
@@ -73,10 +76,6 @@ Memories
 Each wrapper registers the macro output every cycle, so data is valid two
 cycles after the access. The wrapper holds ``ce_in`` low while ``scan_en`` or
 ``test_mode`` is high.
-
-Note that macros 2 and 3 of the command buffer and lane 3 of each slice half
-carry only reserved bytes. Their outputs are unread, and a synthesis that
-removes macros with unread outputs drops them unless they are kept.
 
 Register port and register file
 -------------------------------
@@ -266,10 +265,15 @@ commands arrived, frames staged, and the slot of its oldest unissued frame.
 The queue head is the slot after the staged frames. Its summary is read from
 the SRAM when it is missing and the head has arrived, one read at a time in
 round-robin order; a naming reads the whole command for its half. Command
-writes win the macros, and a read waits at most one cycle. A summary read is
-dropped when its session is disabled or gives way while the read is in flight.
+writes win the macros, and a read waits at most one cycle. That holds because
+beat 1 is kept in a register (its address and its 64 field bits) and written
+in the cycle after it arrives, which is the cycle of the next beat 0. Its
+reserved bytes are stored as zeros, and the command counts as arrived once
+beat 1 is written. A summary read is dropped when its session is disabled or
+gives way while the read is in flight.
 The malformed check is made on the summary, so a malformed command stops its
-session before it is staged, while earlier staged frames still issue.
+session when it becomes the queue head, before it is staged, while earlier
+staged frames still issue. It reads ``record_address`` bits 3:0 from macro 2.
 
 Completion arbiter
 ------------------
@@ -290,12 +294,6 @@ entry. The band register moves on only while the output entries are not both
 full, judged from registers, and ``work_ready`` from the pin decides only
 whether the output register loads. A credit returns one cycle after the item
 leaves at the port.
-
-A frame's release is decided when its last slice item leaves the queue: for
-every link that holds a slice of the frame we note how many items the link
-holds, and count them down as the link hands items over. When all reach zero
-the read pointer of the session advances. At most three frames wait at once,
-because every frame's header goes to every link.
 
 Latency
 -------
@@ -340,9 +338,13 @@ Staging and the read pointer
 * Records of the next frame in a half are requested once the frame in the
   splitter that uses the half has at most ``read_lead`` slices left, so beats
   arrive as the half frees and ``axi_rready`` stays high.
-* ``READ_POINTER`` advances when every slice item of the frame has left at a
-  north port, counted as above, and never for a frame whose split was cut by
-  a disable.
+* ``READ_POINTER`` advances two cycles after the splitter reads the frame's
+  last record, whether or not its items have left, and never for a frame
+  whose split was cut by a disable or a read error. The release is taken from
+  the splitter's read pipeline rather than from its session register, which
+  also drives the adders of the slice counts. Until the write-back takes the
+  release, the frame's last slice still counts in the cores, so a draining
+  session stays busy.
 
 Reset handshake
 ---------------

@@ -73,9 +73,10 @@ design may issue is always ready in the model as well.
   frames that are stuck with their slots and load state.
 - Read pointer. Every ``READ_POINTER`` read and every write-back value may
   count a command only if its frame has issued and at most 32 of its slice
-  items are still to be taken. Those 32 are the items that can stand between
-  the slice buffer and the north ports (a crossbar stage, two register stages
-  on each of eight links, and the slice buffer read). Write-back values must
+  items are still to be taken, because the block releases a frame once its
+  last record has been read for splitting. Those 32 are the items that can
+  stand between the slice buffer and the north ports (a crossbar stage, two
+  register stages on each of eight links, and the slice buffer read). Write-back values must
   grow, be zero-extended, and end at the number of finished commands, and
   ``READ_POINTER`` must read the same.
 - AXI. Reads of 1 to 16 beats of 32 bytes, aligned, INCR, within a 4 KB line,
@@ -178,10 +179,12 @@ Runs are chosen by plusargs. ``+period_ns`` is added to each.
        frames of 128, 127, 2 and 1 slices at record offsets 0, 16, 32 and 48;
        a reused picture and a referenced picture, then a reused picture in
        all 16 sessions at once; two sessions with time slice 4 and two with
-       time slice 0; a 128-slice frame with its links stalled
+       time slice 0; a 128-slice frame with its links stalled, then a
+       4-slice frame with its links stalled
      - every reference item; issue order A0 to A3, B0 to B3, A4 to A7, B4 to
        B7, and single frames in turn for time slice 0; no issue while a
-       picture is busy; ``READ_POINTER`` held
+       picture is busy; ``READ_POINTER`` held while records are unread, and
+       advanced once all four are read
      - review R1, R2, S2, S3 and S6
    * - ``+test=disable``
      - disable with completions outstanding, with a read outstanding and with
