@@ -261,10 +261,9 @@ module smoke_tb #(parameter int SESSIONS = 16);
     bytes[2] = 8'(ref_mask);
     bytes[3] = 8'(refresh_mask);
     bytes[4] = 8'(slices);
-    bytes[5] = 8'h5A;
-    bytes[6] = 8'(index);
-    bytes[7] = 8'h00;
-    for (int b = 0; b < 5; b++) bytes[8 + b] = records[8*b +: 8];
+    bytes[48] = 8'h5A;
+    bytes[49] = 8'(index);
+    for (int b = 0; b < 5; b++) bytes[32 + b] = records[8*b +: 8];
     for (int b = 0; b < 8; b++) bytes[16 + b] = descriptor[8*b +: 8];
     mem_write_bytes(RING + session * 40'h1000 + 64 * index, bytes);
     for (int r = 0; r < slices; r++) begin
