@@ -241,7 +241,7 @@ Each fix was removed in turn (constant ``FAULT``) and the model then fails.
      - busy marks
      - late completion counts down a newer frame's slot
    * - messages 4
-     - ``READ_POINTER`` waits for the last slice item
+     - ``READ_POINTER`` waits for the frame's last record read
      - ring entry or records read after release
    * - messages 5, scoreboard 1
      - reference pictures read at issue (R1)
@@ -356,7 +356,9 @@ These were needed to write the models and are not all stated elsewhere.
 - A time slice counts the frames named for the session during its turn.
 - A malformed command stops its session when it reaches the queue head, and
   frames already staged still issue. A read error drops them.
-- ``decode_error`` stays set until the session is disabled, like ``error``.
+- ``decode_error`` stays set until the session is enabled again. The
+  specification settled on this after the models were written, and the models
+  do not hold the bit.
 - A write-back error sets ``AXI_ERROR`` only, and the host then learns the
   read pointer from ``READ_POINTER``.
 
@@ -407,8 +409,8 @@ terms. Completions are held back by the bench's cores where a case needs it.
    until the read data has returned, and the data must be dropped.
 #. **Release before the records are read.** One frame whose records arrive
    late (delay the memory model's answer to the record read). ``READ_POINTER``
-   and the write-back must not advance until the frame's last slice item has
-   been taken.
+   and the write-back must not advance until the frame's last record has been
+   read for splitting.
 #. **Next frame staged while its predecessor is blocked (R1).** I, P, P on
    slot 0 with distinct pictures, completions held until the third frame is
    staged. Each reference item carries the picture of the frame before.
