@@ -29,8 +29,7 @@ check_constrained
 check_macros
 
 # REPAIR AND LEGALIZATION
-estimate_parasitics -placement
-repair_design
+repair_design_rules placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose

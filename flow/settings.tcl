@@ -92,6 +92,8 @@ setting SRAM_CLOCK_REPEATER BUFx16f_ASAP7_75t_L
 setting SRAM_CLOCK_TRIES   8
 
 # TIMING REPAIR
+# Ports that the constraints hold by case analysis in one mode or another.
+setting CASE_PORTS         {scan_en test_mode}
 # Slew and load keep a share of their limits in hand (percent) for what
 # extraction adds to the estimates.
 setting SLEW_MARGIN        10
@@ -102,9 +104,10 @@ setting HOLD_BUFFER_PERCENT 10
 
 # SHIFT MODE
 # Hold in shift mode, where both clocks run in phase from the tester, is
-# repaired after the functional repair, with margin for routing.
+# repaired after the functional repair on global routes, with margin for
+# detailed routing and extraction.
 setting SHIFT_SDC_FILE     constraints/vfe_shift.sdc
-setting SHIFT_HOLD_MARGIN  15
+setting SHIFT_HOLD_MARGIN  20
 
 # FINISH
 setting FILL_CELLS         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

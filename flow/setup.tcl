@@ -133,6 +133,26 @@ proc read_constraints {file} {
   }
 }
 
+# Repairs slew, load and fanout. Case analysis leaves the nets that it holds
+# constant without wires or edges, so the repair would pass them by, yet
+# sign-off judges their slew. The held ports are freed for the repair and the
+# constraints are read again after it.
+proc repair_design_rules {parasitics} {
+  unset_case_analysis [get_ports $::env(CASE_PORTS)]
+  estimate_parasitics -$parasitics
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  read_constraints $::env(SDC_FILE)
+  if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+    foreach file $::env(EXTRA_SDC_FILES) {
+      read_constraints $file
+    }
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  estimate_parasitics -$parasitics
+}
+
 # Writes the database for the next stage and a DEF for other tools.
 proc save_stage {name} {
   write_db $::env(RESULTS_DIR)/$name.odb

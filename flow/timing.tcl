@@ -11,8 +11,7 @@ set reports $::env(RESULTS_DIR)/reports
 
 # REPAIR
 # Both corners are timed at once: setup binds at SS and hold at FF.
-estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design_rules placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
