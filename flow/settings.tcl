@@ -77,7 +77,7 @@ setting PORT_BUFFER_CELL   BUFx4_ASAP7_75t_R
 setting CLOCK_PORT         core_clk
 setting REG_CLOCK_PORT     reg_clk
 setting CLOCK_WIRE_LAYER   M5
-setting CLOCK_LEAF_CELLS   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+setting CLOCK_LEAF_CELLS   {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 setting CLOCK_MAX_SKEW     30
 # Each SRAM clock pin leads the mean flop arrival by this much (ps), so that
 # its capture point lies as early at SS as it lies late at FF.
@@ -108,6 +108,8 @@ setting HOLD_BUFFER_PERCENT 10
 # detailed routing and extraction.
 setting SHIFT_SDC_FILE     constraints/vfe_shift.sdc
 setting SHIFT_HOLD_MARGIN  20
+setting SCAN_IN_HOLD_MARGIN 45
+setting SCAN_IN_DELAY_CELL BUFx2_ASAP7_75t_R
 
 # FINISH
 setting FILL_CELLS         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -17,6 +17,43 @@ set_propagated_clock [all_clocks]
 # this stage, so the functional repair cannot undo it.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# SCAN INPUTS
+# The wire from a scan input's port buffer to the head of its chain is far
+# longer in the estimate than once routed, while the port's budget counts
+# from the mean clock arrival. Each head gets delay buffers until it keeps
+# SCAN_IN_HOLD_MARGIN at both corners.
+proc scan_in_hold_slack {port} {
+  set worst 1e9
+  foreach corner $::corners {
+    with_output_to_variable text {report_checks -path_delay min -from [get_ports $port] -scene $corner -format end}
+    foreach line [split $text \n] {
+      if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+foreach port [get_ports $::env(SCAN_IN_PORT)*] {
+  set name [get_full_name $port]
+  set head [lindex [split [lindex [split [string map {\\ {}} $name] \[] 1] \]] 0]
+  set padded 0
+  while {[scan_in_hold_slack $name] < $::env(SCAN_IN_HOLD_MARGIN) && $padded < 4} {
+    set net [get_nets -of_objects $port]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set buffer [lindex [get_cells -of_objects $loads] 0]
+    set next [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    set heads [get_pins -of_objects $next -filter "direction == input"]
+    insert_buffer -buffer_cell $::env(SCAN_IN_DELAY_CELL) -load_pins $heads \
+      -buffer_name scan_in_delay_${head}_$padded -net_name scan_in_delay_${head}_$padded
+    estimate_parasitics -placement
+    incr padded
+  }
+  puts [format "  %-12s hold slack %.1f ps after %d delay buffers" $name [scan_in_hold_slack $name] $padded]
+}
+
 detailed_placement
 check_placement -verbose
 

@@ -249,6 +249,7 @@ module vfe_tb;
   function automatic void register_edge();
     reg_edges++;
     core_reset_reg_edges = core_rst_n ? 0 : core_reset_reg_edges + 1;
+    core_running_reg_edges = core_rst_n ? core_running_reg_edges + 1 : 0;
     if (reg_ack != reg_ack_before)
       trace($sformatf("reg_ack %0d, reg_req %0d, core_rst_n %0d", reg_ack, reg_req, core_rst_n));
     if (reg_edges > 3) begin
@@ -258,6 +259,9 @@ module vfe_tb;
         fail("reg_ack high while the core domain is in reset");
       if (reg_rst_n && reg_ack && !reg_ack_before && !reg_req)
         fail("reg_ack rose with no request");
+      // four-phase: the acknowledge falls only after the request, outside a core reset
+      if (reg_rst_n && core_running_reg_edges > 8 && reg_req && reg_ack_before && !reg_ack)
+        fail("reg_ack fell while reg_req was still high");
     end
     reg_ack_before = reg_ack;
   endfunction

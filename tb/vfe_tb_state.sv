@@ -215,5 +215,7 @@ int core_reset_epoch = 0;
 realtime last_ack_time = 0;
 bit reg_ack_before = 0;
 int core_reset_reg_edges = 0;
+int core_running_reg_edges = 0;
+int register_hold = 0;
 int reg_edges = 0;
 longint core_release_cycle = 0;

@@ -2,6 +2,7 @@
 // One four-phase transfer. The request is driven on the falling edge of reg_clk and reg_ack is
 // sampled on the rising edge. A reset of the register domain drops the request, and the transfer
 // then returns without an acknowledge.
+// With register_hold set, the request stays up that many reg_clk cycles past the acknowledge.
 static task automatic register_access(input bit write, input bit [11:0] address, input bit [31:0] data,
                                output bit [31:0] read_data, output bit acknowledged);
   int epoch;
@@ -36,6 +37,11 @@ static task automatic register_access(input bit write, input bit [11:0] address,
       last_ack_time = $realtime;
       if (write && reg_rdata != 0)
         fail($sformatf("reg_rdata is %08h with the acknowledge of a write to %03h", reg_rdata, address));
+      repeat (register_hold) begin
+        @(posedge reg_clk);
+        if (epoch != reg_reset_epoch)
+          break;
+      end
       break;
     end
     waited++;

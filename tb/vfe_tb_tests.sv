@@ -275,6 +275,9 @@ endtask
 // REGISTERS
 static task automatic check_register_map();
   bit [11:0] unmapped [6];
+
+  // global registers with the request held long after the acknowledge
+  register_hold = 12;
   register_expect(IDENTITY, 32'h5646_4531, 32'hFFFF_FFFF, "IDENTITY");
   register_expect(IDENTITY | 12'h003, 32'h5646_4531, 32'hFFFF_FFFF, "IDENTITY at byte address 3");
   register_expect(CONFIG, 32'd16, 32'h0000_001F, "CONFIG");
@@ -290,6 +293,7 @@ static task automatic check_register_map();
   register_write(AXI_CONTROL | 12'h002, 32'h0000_2806);
   register_expect(AXI_CONTROL, 32'h0000_2806, 32'h0000_FF0F, "AXI_CONTROL written at byte address 2");
   set_axi_control(0, 40);
+  register_hold = 0;
 
   unmapped[0] = 12'h014;
   unmapped[1] = 12'h0FC;
