@@ -228,7 +228,8 @@ Clock tree
 ----------
 
 The tree builder builds both clock trees from their ports, with LVT
-buffers (``BUFx4`` to ``BUFx16f``) and a skew bound of 30 ps. Clock wires
+buffers (``BUFx8`` to ``BUFx24``) and a skew bound of 30 ps. Leaving out
+``BUFx4`` and adding ``BUFx24`` took about 28 ps off the mean arrival. Clock wires
 are estimated as M5, which they mostly take, rather than as the platform's
 blend, which is about three times as resistive. The hand-built trunk of the
 plan reached its taps at 278 ps at SS, so it was dropped (Layout runs, run
@@ -272,14 +273,29 @@ Timing repair and routing
 After the tree the functional constraints are read again with the tree
 built, so that the port budgets count from the mean arrival at the
 registers. Setup and hold are repaired at SS and FF at once, with 5 ps of
-margin each, and hold cells may take at most 10% of the cell area. A second
-pass with the shift-mode constraints repairs hold with 15 ps of margin, since
-``reg_clk`` reaches its registers about 130 ps before ``core_clk`` once both
-come from the tester's edge.
+margin each, and hold cells may take at most 10% of the cell area. The
+design rules are repaired with 10% of the slew and load limits in hand, and
+with ``scan_en`` and ``test_mode`` freed from case analysis for that step
+alone. Case analysis leaves the nets that it holds constant without wires,
+so the SRAM wrappers' shared test gate once kept a 200 um net with 370 ps of
+slew, which sign-off judges.
+
+The stages after the tree are:
+
+- ``timing``: repair on estimated wires,
+- ``groute``: global routing, and repair again on the global routes,
+- ``shift``: hold repair with the shift-mode constraints and 20 ps of margin,
+  because ``reg_clk`` reaches its registers about 140 ps before ``core_clk``
+  once both come from the tester's edge. Sign-off times the scan inputs in
+  this mode alone, and the estimate overrates the wire from each scan input's
+  port buffer to its chain, so each of those paths is padded with ``BUFx2``
+  cells to 45 ps,
+- ``route``: global and detailed routing without further repair, so that no
+  setup repair can undo the shift-mode hold cells,
+- ``final``: fill, the database and DEF, the netlist and extraction.
 
 Global routing keeps signals on M2 to M7 and clocks on M4 to M7, and stops on
-any overflow. Setup and hold are repaired again on the global routes before
-detailed routing. Filler cells of each threshold flavour fill every row after
+any overflow. Filler cells of each threshold flavour fill every row after
 routing, and the taps stay. The database and the DEF are written before
 extraction. The GDS is streamed from the DEF with KLayout, the platform's
 layer map and the cells' own layout as instances. The SRAM macros have no
