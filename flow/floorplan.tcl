@@ -65,6 +65,13 @@ set c [expr {4.0 * $margin * $margin - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set rows [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
 set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+
+# The outline was frozen with the RTL. The derivation above stays as a report
+# of what the current netlist would ask for.
+puts [format "Outline from the netlist: %d sites by %d rows" $sites $rows]
+if {$::env(FROZEN_CORE) ne ""} {
+  lassign $::env(FROZEN_CORE) sites rows
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 initialize_floorplan -site asap7sc7p5t \

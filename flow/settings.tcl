@@ -25,6 +25,7 @@ setting MIN_CLK_ROUTING_LAYER M4
 setting CORE_UTILIZATION   52
 setting CORE_ASPECT_RATIO  0.25
 setting CORE_MARGIN        2.16
+setting FROZEN_CORE        {7317 353}
 setting MACRO_HALO         {1.08 1.08}
 setting COLUMN_HEIGHT      84.24
 # The 52% outline leaves 35 rows (9.45 um) above the macro columns, short
