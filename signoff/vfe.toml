@@ -8,9 +8,11 @@ def = "build/layout/vfe/final.def"
 gds = "build/layout/vfe/final.gds"
 
 # MODES
+# The stitched chains bring the scan ports' budgets and the lockup latch's
+# bound, which the layout reads after the functional constraints.
 [[mode]]
 name = "func"
-sdc = ["constraints/vfe_func.sdc"]
+sdc = ["constraints/vfe_func.sdc", "flow/scan_func.sdc"]
 
 [[mode]]
 name = "shift"
