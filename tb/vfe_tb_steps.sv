@@ -152,6 +152,19 @@ static task automatic session_disable(int s);
   h_pending[s].delete();
 endtask
 
+// Enable again on the same ring, dropping the commands that did not issue.
+static task automatic session_restart(int s, int time_slice);
+  bit [15:0] pointer;
+  host_collect(s);
+  h_in_ring[s].delete();
+  read_pointer(s, pointer);
+  h_write_pointer[s] = pointer;
+  h_seen_pointer[s] = pointer;
+  memory_set_word(h_writeback[s], {16'h0, pointer});
+  register_write(session_register(s, WRITE_POINTER), {16'h0, pointer});
+  session_enable(s, time_slice);
+endtask
+
 static task automatic session_start(int s, int ring_field, int time_slice);
   session_program(s, ring_field, ring_base_of(s));
   session_enable(s, time_slice);

@@ -687,6 +687,18 @@ static task automatic test_stream();
   host_submit(7, big);
   wait_frame_issued(big, 3000, "read pointer");
   link_stall = 8'hFF;
+
+  // quiet sessions go idle at once while another session's split is held at the links
+  for (int s = 0; s < SESSIONS; s++)
+    if (s != 7)
+      session_disable(s);
+  core_cycles(100);
+  for (int s = 0; s < SESSIONS; s++)
+    if (s != 7) begin
+      status_expect(s, 0, 0, 0, 0, 32'h0000_0007, "disabled while another session splits");
+      session_restart(s, 1);
+      register_expect(session_register(s, CONTROL), 32'h1, 32'h0000_0001, "enabled while another session splits");
+    end
   core_cycles(1000);
   read_pointer(7, pointer);
   if (pointer != s_start[7])
@@ -821,37 +833,42 @@ static task automatic test_disable();
   status_expect(6, 0, 0, 0, 0, 32'h0000_0007, "idle after the write response");
   b_hold_session = -1;
 
-  // every slot of every session: completions that arrive while draining reach no slot
+  // every slot of every session: completions that arrive while draining reach no slot. A frame
+  // that references one emptied slot must then wait, and each round probes another slot.
   for (int s = 0; s < SESSIONS; s++)
     if (!h_enabled[s])
       session_start(s, 4, 1);
-  hold_sessions = 16'hFFFF;
-  for (int s = 0; s < SESSIONS; s++) begin
-    filled[s] = make_frame(s, 30, 0, 8'hFF, 3, 16 * (s % 4));
-    host_submit(s, filled[s]);
+  for (int round = 0; round < 8; round++) begin
+    hold_sessions = 16'hFFFF;
+    for (int s = 0; s < SESSIONS; s++) begin
+      filled[s] = make_frame(s, 30, 0, 8'hFF, 3, 16 * ((s + round) % 4));
+      host_submit(s, filled[s]);
+    end
+    for (int s = 0; s < SESSIONS; s++)
+      while (!f_split_done[filled[s]])
+        core_cycles(10);
+    for (int s = 0; s < SESSIONS; s++)
+      session_disable(s);
+    hold_sessions = 16'h0000;
+    for (int s = 0; s < SESSIONS; s++)
+      wait_idle(s, "disable of every session");
+    for (int s = 0; s < SESSIONS; s++) begin
+      session_restart(s, 1);
+      waiting[s] = make_frame(s, 31, 8'(1 << ((s + round) % 8)), 8'h00, 1, 0);
+      host_submit(s, waiting[s]);
+    end
+    core_cycles(600);
+    for (int s = 0; s < SESSIONS; s++) begin
+      if (f_issued[waiting[s]])
+        fail($sformatf("session %0d issued a frame on slot %0d, which stale completions reached", s, (s + round) % 8));
+      session_disable(s);
+    end
+    for (int s = 0; s < SESSIONS; s++)
+      wait_idle(s, "disable of every session");
+    if (round < 7)
+      for (int s = 0; s < SESSIONS; s++)
+        session_restart(s, 1);
   end
-  for (int s = 0; s < SESSIONS; s++)
-    while (!f_split_done[filled[s]])
-      core_cycles(10);
-  for (int s = 0; s < SESSIONS; s++)
-    session_disable(s);
-  hold_sessions = 16'h0000;
-  for (int s = 0; s < SESSIONS; s++)
-    wait_idle(s, "disable of every session");
-  for (int s = 0; s < SESSIONS; s++) begin
-    session_program(s, 4, ring_base_of(s));
-    session_enable(s, 1);
-    waiting[s] = make_frame(s, 31, 8'hFF, 8'h00, 1, 0);
-    host_submit(s, waiting[s]);
-  end
-  core_cycles(1500);
-  for (int s = 0; s < SESSIONS; s++) begin
-    if (f_issued[waiting[s]])
-      fail($sformatf("session %0d issued a frame on slots that stale completions reached", s));
-    session_disable(s);
-  end
-  for (int s = 0; s < SESSIONS; s++)
-    wait_idle(s, "disable of every session");
 
   // ring registers are kept while the session is active
   session_start(8, 4, 1);
