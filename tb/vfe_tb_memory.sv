@@ -189,7 +189,7 @@ function automatic void write_channel_edge();
       write_fault_kind = 0;
     end
     b_due.push_back(cycle + 2 + (b_delay_max > 0 ? random_range(0, b_delay_max) : 0)
-                    + ((b_hold_session >= 0 && session == b_hold_session) ? 600 : 0));
+                    + ((b_hold_session >= 0 && session == b_hold_session) ? b_hold_cycles : 0));
     b_id.push_back(id);
     b_resp.push_back(response);
   end
@@ -237,6 +237,7 @@ function automatic int writeback_taken(bit [39:0] line_address, bit [31:0] strob
   value = data[8*address[4:0] +: 32];
   trace($sformatf("write-back of session %0d: %0d", session, value));
   memory_set_word(address, value);
+  writeback_log.push_back(session);
   writeback_check(session, value);
   return session;
 endfunction

@@ -136,6 +136,8 @@ function automatic void frame_progress(int frame);
     f_split_done[frame] = 1;
     if (!f_abandoned[frame])
       frames_splitting--;
+    if (!f_abandoned[frame] && !f_dead[frame])
+      writeback_due(f_session[frame], f_pointer[frame] + 16'd1);
     trace($sformatf("split done: frame %0d, issued at %0d, loaded at %0d", frame, f_issue_cycle[frame], f_loaded_cycle[frame]));
   end
 endfunction
@@ -330,8 +332,53 @@ function automatic void writeback_check(int s, bit [31:0] value);
   if (s_writeback_seen[s] && (16'(value[15:0] - s_last_writeback[s]) == 0 || 16'(value[15:0] - s_last_writeback[s]) >= 16'h8000))
     fail($sformatf("write-back of session %0d repeats or goes back: %0d after %0d", s, value[15:0], s_last_writeback[s]));
   pointer_check(s, value[15:0], "write-back");
+  writeback_order(s, value[15:0]);
   s_writeback_seen[s] = 1;
   s_last_writeback[s] = value[15:0];
+endfunction
+
+// WRITE-BACK ORDER
+// Sessions with an advance to write are served in round-robin order, so no other session may be
+// written twice while one waits. The wait is counted from a few cycles after the frame's last
+// slice item was taken, by when its last record has surely been read. The write-back itself can
+// come before that item, since the pointer moves once the record is read.
+function automatic void writeback_due(int s, bit [15:0] target);
+  if (!writeback_order_on)
+    return;
+  if (s_writeback_seen[s] && 16'(s_last_writeback[s] - target) < 16'h8000)
+    return;
+  if (!writeback_waiting[s]) begin
+    writeback_waiting[s] = 1;
+    writeback_since[s] = cycle + 8;
+    for (int other = 0; other < SESSIONS; other++)
+      writeback_passed[s][other] = 0;
+  end
+  writeback_target[s] = target;
+endfunction
+
+function automatic void writeback_order(int written, bit [15:0] value);
+  if (!writeback_order_on)
+    return;
+  for (int s = 0; s < SESSIONS; s++) begin
+    if (!writeback_waiting[s])
+      continue;
+    if (s == written) begin
+      // a value formed before the last release leaves the session waiting for another turn
+      if (16'(value - writeback_target[s]) < 16'h8000)
+        writeback_waiting[s] = 0;
+      else if (cycle >= writeback_since[s]) begin
+        writeback_since[s] = cycle;
+        for (int other = 0; other < SESSIONS; other++)
+          writeback_passed[s][other] = 0;
+      end
+    end
+    else if (cycle >= writeback_since[s]) begin
+      writeback_passed[s][written]++;
+      if (writeback_passed[s][written] == 2)
+        fail($sformatf("session %0d was written back twice while session %0d waited since cycle %0d for %0d",
+                       written, s, writeback_since[s], writeback_target[s]));
+    end
+  end
 endfunction
 
 // SESSION EVENTS
@@ -376,6 +423,7 @@ endfunction
 
 function automatic void session_disabled(int s);
   s_enabled[s] = 0;
+  writeback_waiting[s] = 0;
   s_stopping[s] = 1;
   s_stop_cycle[s] = cycle;
   if (s_decode_error[s] == 1)
@@ -439,6 +487,7 @@ function automatic void model_core_reset();
     s_start[s] = 0;
     s_last_pointer[s] = 0;
     s_writeback_seen[s] = 0;
+    writeback_waiting[s] = 0;
     h_programmed[s] = 0;
     h_enabled[s] = 0;
     h_pending[s].delete();

@@ -75,6 +75,8 @@ bit [1:0] b_resp [$];
 int write_fault_kind = 0;         // armed fault: 1 SLVERR, 2 wrong ID
 int write_fault_session = -1;
 int b_hold_session = -1;          // write responses of this session are held back
+int b_hold_cycles = 600;
+int writeback_log [$];            // session of every write-back, in order
 
 // PORT REGISTERS OF THE BENCH
 logic arready_q = 0;
@@ -164,6 +166,11 @@ int pending_slices [SESSIONS];
 bit [15:0] s_start [SESSIONS];
 bit s_writeback_seen [SESSIONS];
 bit [15:0] s_last_writeback [SESSIONS];
+bit writeback_order_on = 0;
+bit writeback_waiting [SESSIONS];             // a release not yet written back
+bit [15:0] writeback_target [SESSIONS];
+longint writeback_since [SESSIONS];
+int writeback_passed [SESSIONS][SESSIONS];    // writes of each other session since then
 bit [15:0] s_last_pointer [SESSIONS];
 int stray_count = 0;
 int issue_log [$];

@@ -111,6 +111,7 @@ static task automatic test_workload();
   bit started;
   bit supplied;
   longint first;
+  writeback_order_on = 1;
   set_axi_control(9, 40);
   completion_delay_min = 16;
   completion_delay_max = 48;
@@ -240,6 +241,7 @@ endtask
 
 // BACK-PRESSURE
 static task automatic test_backpressure();
+  writeback_order_on = 1;
   set_axi_control(5, 40);
   picture_pool = 12;
   completion_delay_min = 1;
@@ -924,6 +926,39 @@ static task automatic test_refill();
   if (longest_stall > 120)
     fail($sformatf("a fetched ready frame waited %0d cycles with no work item sent while the command buffers refilled",
                    longest_stall));
+
+  // advances gathered behind a held write response are written back in round-robin order
+  begin
+    int first;
+    int frames [SESSIONS];
+    int written;
+    b_hold_session = 3;
+    b_hold_cycles = 3000;
+    frames[3] = make_frame(3, 20, 0, 8'h01, 1, 0);
+    host_submit(3, frames[3]);
+    while (!(f_split_done[frames[3]] && writes_open > 0))
+      core_cycles(1);
+    written = writeback_log.size();
+    for (int s = 0; s < SESSIONS; s++)
+      if (s != 3) begin
+        frames[s] = make_frame(s, 20, 0, 8'h01, 1, 16);
+        host_submit(s, frames[s]);
+      end
+    for (int s = 0; s < SESSIONS; s++)
+      while (!f_split_done[frames[s]])
+        core_cycles(10);
+    core_cycles(20);
+    if (writes_open == 0 || writeback_log.size() != written)
+      fail("the held write-back of session 3 was answered before every session had advanced");
+    b_hold_session = -1;
+    b_hold_cycles = 600;
+    while (writeback_log.size() < written + SESSIONS - 1)
+      core_cycles(10);
+    for (int n = 0; n < SESSIONS - 1; n++)
+      if (writeback_log[written + n] != (4 + n) % SESSIONS)
+        fail($sformatf("write-back %0d after session 3 went to session %0d, expected session %0d", n + 1,
+                       writeback_log[written + n], (4 + n) % SESSIONS));
+  end
   check_all_done("refill");
 endtask
 
