@@ -168,8 +168,9 @@ Runs are chosen by plusargs. ``+period_ns`` is added to each.
        DECERR and a wrong ID on reads, also on 24 record reads at random
        moments of another session's traffic; SLVERR and a wrong ID on write
        responses; decode statuses with bit 7, 0 or 4 set on three sessions;
-       stray completions, also 65,600 of them
-     - ``STATUS`` error codes 1 and 2, ``AXI_ERROR`` and its first session,
+       stray completions, also 65,600 of them; global registers read and
+       written with ``reg_req`` held 12 ``reg_clk`` cycles past ``reg_ack``
+     - ``reg_ack`` high until ``reg_req`` falls; ``STATUS`` error codes 1 and 2, ``AXI_ERROR`` and its first session,
        kept over other global writes, ``decode_error``, ``STRAY_COUNT``
        saturating at 65,535, re-enable after an error, the other session's
        frames all issued in order
@@ -180,8 +181,10 @@ Runs are chosen by plusargs. ``+period_ns`` is added to each.
        a reused picture and a referenced picture, then a reused picture in
        all 16 sessions at once; two sessions with time slice 4 and two with
        time slice 0; a 128-slice frame with its links stalled, then a
-       4-slice frame with its links stalled
-     - every reference item; issue order A0 to A3, B0 to B3, A4 to A7, B4 to
+       4-slice frame with its links stalled; every other session disabled
+       and enabled again while the 128-slice split is held
+     - every reference item; sessions idle and enabled again while another
+       splits; issue order A0 to A3, B0 to B3, A4 to A7, B4 to
        B7, and single frames in turn for time slice 0; no issue while a
        picture is busy; ``READ_POINTER`` held while records are unread, and
        advanced once all four are read
@@ -190,14 +193,17 @@ Runs are chosen by plusargs. ``+period_ns`` is added to each.
      - disable with completions outstanding, with a read outstanding and with
        a write-back outstanding; enable while draining; stale completions;
        re-enable with new ring contents; all 16 sessions disabled with every
-       slot pending, then stale completions and re-enable
+       slot pending, then stale completions and re-enable, in eight rounds
+       that each probe one slot per session
      - ``draining`` until the last completion, read and write response; the
        refused enable; empty slots after re-enable; no stale command or record
      - review R4 and S1; interface, Session disable
    * - ``+test=refill``
      - 16 sessions with two frames each, then 14 more written into every
-       ring while the first ones split
-     - work-item rate and the longest wait while the command buffers fill
+       ring while the first ones split; then every session advances behind
+       a write response of session 3 held for 3,000 cycles
+     - work-item rate and the longest wait while the command buffers fill;
+       the 15 write-backs that follow in round-robin order from session 4
      - review R10
    * - ``+test=displace``
      - two blocked frames staged, their records in flight, then a frame of
@@ -247,10 +253,28 @@ What is not checked
   runs show only that the stalls neither lose nor reorder data.
 - That a write-back carries the newest value gathered while the previous
   write was outstanding. Only growth and the final value are checked.
+- The order of write-backs is not given by Libeccio-VFE interface. We take
+  round robin from Libeccio-VFE specification, Fetching and the read pointer. The
+  refill run checks the exact order, and the workload and back-pressure
+  runs check that no session is written back twice while another waits.
 - Pointer wrap at 2^16 commands, which would take 65,536 frames.
 - Scan. ``scan_en`` and ``test_mode`` are held at 0.
 - The random start state is given by the build (``--x-initial unique``), not
   by the bench. The bench judges no output in the first three cycles.
+
+Mutants
+-------
+
+The sign-off mutant check left four survivors, and each now fails a run:
+
+- A register request that drops on its own once the acknowledge is seen
+  fails ``errors`` and ``workload`` (``reg_ack`` falls while ``reg_req`` is high).
+- A write-back pick that skips session 14 after sessions 6 to 13 fails
+  ``refill`` (session 15 is written before session 14).
+- A completion that counts down an emptied slot of session 2 fails
+  ``disable`` (a frame issues on that slot after re-enable).
+- Session 12 counted as splitting during another session's split fails
+  ``stream`` (session 12 stays draining and its enable is refused).
 
 Results
 -------
