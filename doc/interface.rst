@@ -365,7 +365,8 @@ splitting. This releases the ring entry and the frame's slice records to the
 host. A frame whose records are cut short by a read error is never passed. After each advance the block
 writes the new ``READ_POINTER`` value (zero-extended to 32 bits) to the
 write-back address. While that write is outstanding later advances are
-gathered, and the next write carries the newest value.
+gathered, and the next write carries the newest value. Sessions with a write-back
+due are served in round-robin order.
 
 Frames and references
 ~~~~~~~~~~~~~~~~~~~~~
