@@ -279,22 +279,23 @@ The sign-off mutant check left four survivors, and each now fails a run:
 Results
 -------
 
-On the RTL of commit bbe7372 all twelve runs pass, and they take about 3 s of
-processor time together. The errors run also passes with seeds 2 to 50.
+In the sign-off run recorded in runs/signoff.csv (commit cf32b2e) all twelve
+runs pass, and they take a few seconds of processor time together. On commit
+bbe7372 the errors run also passed with seeds 2 to 50.
 
 ==============================  ======  =====================================================
 run                             result  figures
 ==============================  ======  =====================================================
 ``+test=workload``              pass    ``cycles_per_read_beat`` 1.0000,
-                                        ``cycles_per_work_item`` 1.3196
+                                        ``cycles_per_work_item`` 1.3349
 ``+test=latency``               pass    ``unblock_latency_cycles`` 12
 ``+test=backpressure +seed=1``  pass
 ``+test=backpressure +seed=2``  pass
 ``+test=errors``                pass
 ``+test=stream``                pass
 ``+test=disable``               pass
-``+test=refill``                pass    ``refill_cycles_per_work_item`` 1.3627,
-                                        ``refill_longest_wait_cycles`` 38
+``+test=refill``                pass    ``refill_cycles_per_work_item`` 1.3925,
+                                        ``refill_longest_wait_cycles`` 66
 ``+test=displace``              pass
 ``+test=core_reset``            pass
 ``+test=reg_reset``             pass
