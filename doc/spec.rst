@@ -542,6 +542,11 @@ the core with a margin of 2.16 um (8 rows) on every side for the pins. The die
 is then about 398.7 by 99.9 um. The synthesis at the chosen ``SESSIONS``
 fixes the outline, and it is frozen at RTL freeze.
 
+The RTL was frozen with the RTL of commit 75e04fa. The outline that 52%
+starting utilization gave then is kept: a core of 395.12 by 95.31 um (7,317
+sites by 353 rows) and a die of 399.44 by 99.63 um. Later RTL changes need a
+reason from a report, a review or a failing test.
+
 The core height must hold a macro column (84.24 um), its halo and the north
 band. The plan asked for a band of at least 12 um. The 52% outline leaves only
 about 9.5 to 10.4 um above the columns, depending on the synthesized cell
