@@ -24,6 +24,7 @@ run  netlist                      stage reached       WNS ps    TNS ps   hold ps
 7    tree builder, SRAM leads     clock tree          --        --       --       --        --    --
 8    synthesis of the day         GDS                 +89.9     0        +12.3    0         0     8,993 (57.4%)
 9    synthesis of the day         GDS, sign-off       +166.3    0        +9.6     0         0     9,081 (57.7%)
+10   cf32b2e, frozen outline      GDS, sign-off pass  +196.4    0        +7.5     0         0     9,091 (58.3%)
 s1   synthesis, 16 sessions       synthesis           -138.3    -15314   --       --        --    6,723
 e1   s1, stitched scratch copy    detailed placement  -250.8    -250.8   -6.4     0         --    7,883 (55.1%)
 s2   synthesis, 5668429           synthesis           -149.4    -8435    --       --        --    6,782
@@ -31,9 +32,9 @@ s2   synthesis, 5668429           synthesis           -149.4    -8435    --     
 
 Runs 6 and 7 were judged by the clock tree alone, before timing repair: run 6
 reached 531 ps of insertion and 248 ps of spread at the flops, and run 7 met
-331 ps and 58 ps. The whole sign-off of run 9 leaves one timing miss, the
-lockup latch's path in functional mode, which its constraints do not yet
-bound.
+331 ps and 58 ps. The whole sign-off of run 9 left one timing miss, the
+lockup latch's path in functional mode, which its constraints did not yet
+bound. Run 10 gives setup and hold as the sign-off measured them.
 
 The records of the runs are "Run 1: the flow on a scratch top", "Run 2:
 synthesis drops six macros", "Run 3: the band and the zone shares on the
@@ -41,7 +42,7 @@ RTL", "Run 4: the project's netlist through make", "Run 5: twelve scan
 chains stitched after global placement", "Run 6: the hand-built clock trunk
 misses the insertion limit", "Run 7: SRAM clock pins ahead of the flops",
 "Run 8: the first routed layout to GDS" and "Run 9: the whole sign-off on the
-routed block".
+routed block" and "Run 10: the whole sign-off on the frozen outline".
 
 Runs s1 and s2 are synthesis alone, of the RTL of commits 4ca8b37 and
 5668429 at 16 sessions. Their setup figures are those of synthesis's own
