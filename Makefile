@@ -54,7 +54,7 @@ build/synth/vfe.v: rtl/files.f $(RTL) constraints/vfe_func.sdc $(SRAM_VIEWS) $(S
 	$(SYNTHESIZE) build/synth $(SESSIONS)
 
 # EQUIVALENCE
-.PHONY: eqcheck
+.PHONY: equivalence
 NETLIST ?= build/synth/vfe.v
-eqcheck: $(NETLIST) $(SRAM_VIEWS)
-	$(EQUIVALENCE) $(NETLIST) build/eqcheck/$(basename $(notdir $(NETLIST)))
+equivalence: $(NETLIST) $(SRAM_VIEWS)
+	$(EQUIVALENCE) $(NETLIST) build/equivalence/$(basename $(notdir $(NETLIST)))

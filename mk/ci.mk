@@ -14,7 +14,7 @@ ci-flow: views synth
 	$(MAKE) layout-ci LAYOUT_THREADS=$(CI_THREADS)
 
 ci-equivalence: ci-flow
-	$(MAKE) eqcheck NETLIST=$(LAYOUT_DIR)/place.v
+	$(MAKE) equivalence NETLIST=$(LAYOUT_DIR)/place.v
 
 ci-early: ci-flow
 	signoff run signoff/vfe.toml --early $(LAYOUT_DIR)/place.def -j $(CI_THREADS) --out $(CI_OUT)/ci-early

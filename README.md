@@ -97,7 +97,7 @@ tests (`pytest tests`).
 | `make handoff` | the views for chip integration in `build/handoff/` |
 | `make signoff` | rebuilds everything from a clean checkout, runs the whole sign-off and the project's own checks |
 | `make model` | the protocol models (not in CI) |
-| `make eqcheck NETLIST=...` | equivalence of a netlist against the RTL |
+| `make equivalence NETLIST=...` | equivalence of a netlist against the RTL |
 
 `build/` is made by the first command and is never committed.
 
