@@ -77,3 +77,10 @@ max = 2.0
 [[goal]]
 figure = "bench_max_unblock_latency_cycles"
 max = 15
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 52% starting utilization at 4:1 gave a die of 399.44 x 99.63 um.
+[[goal]]
+figure = "die_area_um2"
+min = 39790
+max = 39800
