@@ -226,20 +226,25 @@ def check_clocks(args):
 
     # Only insertion and skew are judged here, against the limits above. Port
     # registers are held to their mean arrival by sign-off.
+    # The insertion delay is held at the midway and at the late arrival.
     insertion = {}
+    late = {}
     skew = {}
+    tables = {"insertion delay": insertion, "late insertion delay": late, "skew": skew}
     for line in lines:
-        found = re.match(rf"^(PASS|FAIL)  {re.escape(args.clock)} (\S+): (insertion delay|skew) (-?[\d.]+) ps", line)
+        found = re.match(rf"^(PASS|FAIL)  {re.escape(args.clock)} (\S+): (late insertion delay|insertion delay|skew) "
+                         r"(-?[\d.]+) ps", line)
         if found:
-            table = insertion if found.group(3) == "insertion delay" else skew
-            table[found.group(2)] = float(found.group(4))
+            tables[found.group(3)][found.group(2)] = float(found.group(4))
         elif line.startswith("FAIL  ") and " port registers " not in line:
             raise CannotRun(f"{path}: {line[6:]}")
-    if not insertion or set(insertion) != set(skew):
-        raise CannotRun(f"{path}: no insertion and skew of {args.clock} at the same corners")
+    if not insertion or set(insertion) != set(skew) or set(insertion) != set(late):
+        raise CannotRun(f"{path}: no insertion, late insertion and skew of {args.clock} at the same corners")
     passed = (all(value <= INSERTION_MAX_PS for value in insertion.values())
+              and all(value <= INSERTION_MAX_PS for value in late.values())
               and all(value <= SKEW_MAX_PS for value in skew.values()))
-    figures = ", ".join(f"{insertion[corner]:.1f} and {skew[corner]:.1f} ps at {corner}" for corner in sorted(insertion))
+    figures = ", ".join(f"{insertion[corner]:.1f} ({late[corner]:.1f} late) and {skew[corner]:.1f} ps at {corner}"
+                        for corner in sorted(insertion))
     return passed, (f"{args.clock} insertion and skew {figures} (at most {INSERTION_MAX_PS:.0f} and "
                     f"{SKEW_MAX_PS:.0f}), {os.path.relpath(path)}"), []
 

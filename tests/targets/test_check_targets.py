@@ -174,7 +174,7 @@ def test_a_report_that_did_not_run_the_bench_fails(tmp_path):
 def test_clocks_pass(tmp_path):
     code, output = run_check(tmp_path, "clocks", "--clock-report", case_copy(tmp_path, "clock_report.txt"))
     assert code == 0, output
-    assert "166.3 and 28.1 ps at fast, 260.9 and 22.4 ps at slow" in output
+    assert "166.3 (178.0 late) and 28.1 ps at fast, 260.9 (281.7 late) and 22.4 ps at slow" in output
 
 
 def test_a_late_capture_point_fails(tmp_path):
@@ -182,14 +182,22 @@ def test_a_late_capture_point_fails(tmp_path):
                      "FAIL  core_clk slow: insertion delay 361.0 ps")
     code, output = run_check(tmp_path, "clocks", "--clock-report", path)
     assert code == 1
-    assert "361.0 and 22.4 ps at slow" in output
+    assert "361.0 (281.7 late) and 22.4 ps at slow" in output
+
+
+def test_a_late_arrival_over_the_limit_fails(tmp_path):
+    path = case_copy(tmp_path, "clock_report.txt", "PASS  core_clk slow: late insertion delay 281.7 ps",
+                     "FAIL  core_clk slow: late insertion delay 355.2 ps")
+    code, output = run_check(tmp_path, "clocks", "--clock-report", path)
+    assert code == 1
+    assert "260.9 (355.2 late) and 22.4 ps at slow" in output
 
 
 def test_a_wide_skew_fails(tmp_path):
     path = case_copy(tmp_path, "clock_report.txt", "PASS  core_clk fast: skew 28.1 ps", "FAIL  core_clk fast: skew 94.6 ps")
     code, output = run_check(tmp_path, "clocks", "--clock-report", path)
     assert code == 1
-    assert "166.3 and 94.6 ps at fast" in output
+    assert "166.3 (178.0 late) and 94.6 ps at fast" in output
 
 
 def test_a_limit_passed_by_the_report_is_still_held(tmp_path):
@@ -218,7 +226,7 @@ def test_a_report_without_skew_fails(tmp_path):
     path.write_text("\n".join(line for line in text.splitlines() if "skew" not in line) + "\n")
     code, output = run_check(tmp_path, "clocks", "--clock-report", str(path))
     assert code == 1
-    assert "no insertion and skew of core_clk" in output
+    assert "no insertion, late insertion and skew of core_clk" in output
 
 
 def test_clocks_without_arrivals_fail(tmp_path):
