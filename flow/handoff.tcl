@@ -19,7 +19,7 @@ if {$view eq "abstract"} {
 # LIBRARIES
 # A session reads one corner only. With several corners loaded, every model
 # gets the slow corner's clock-to-output.
-set corner [string toupper $view]
+set corner [string toupper $::env(HANDOFF_CORNER)]
 foreach flavor $::env(VT_FLAVORS) {
   foreach group {AO_ OA_ SIMPLE_ INVBUF_ SEQ_} {
     foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}${flavor}VT_SS_nldm_*.lib*] {
@@ -45,5 +45,27 @@ foreach file $::env(HANDOFF_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# PORT TIMING
+if {$view eq "ports"} {
+  source [file join [file dirname [info script]] port_timing.tcl]
+  exit
+}
+
 # TIMING MODEL
-write_timing_model -library_name $::env(DESIGN_NAME)_$view -cell_name $::env(DESIGN_NAME) $output
+set library $::env(DESIGN_NAME)_[string tolower $corner]
+write_timing_model -library_name $library -cell_name $::env(DESIGN_NAME) $output
+
+# The writer leaves the library's comment empty. The note goes in there so
+# that it stays with the model wherever the model is copied.
+set note "$::env(DESIGN_NAME) at $corner, extracted from the routed block with its parasitics\
+  and the functional constraints. The SRAM macros inside are timed with typical-only\
+  views at every corner, so arcs through them are estimates."
+set handle [open $output]
+set text [read $handle]
+close $handle
+if {![regsub {comment : "[^"]*";} $text "comment : \"$note\";" text]} {
+  error "$output: no library comment to fill in"
+}
+set handle [open $output w]
+puts -nonewline $handle $text
+close $handle

@@ -13,13 +13,22 @@ SHIFT_SDC    ?= constraints/vfe_shift.sdc
 LAYOUT_VIEWS ?= build/views
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,vfe.gds vfe.lef $(foreach corner,$(HANDOFF_CORNERS),vfe_$(corner).lib) \
-  vfe.v vfe.spef vfe_func.sdc vfe_shift.sdc vfe_north_pins.csv vfe_clocks.rpt)
+  vfe.v vfe.spef vfe_func.sdc vfe_shift.sdc vfe_north_pins.csv vfe_clocks.rpt README.txt)
+
+# The models are read back against flat timing at these ports, at SS.
+HANDOFF_TIMED_PORTS = work_* cpl_* axi_*
+HANDOFF_PORT_TIMING = $(HANDOFF_WORK)/vfe_ports_ss.tsv
 
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_VIEWS_DIR=$(LAYOUT_VIEWS) THREADS=$(HANDOFF_THREADS) \
   HANDOFF_DB=$(LAYOUT_DIR)/final.odb HANDOFF_SPEF=$(LAYOUT_DIR)/final.spef
 
 .PHONY: handoff
-handoff: gds $(HANDOFF_VIEWS)
+handoff: gds $(HANDOFF_VIEWS) $(HANDOFF_PORT_TIMING)
+	@$(PYTHON) scripts/check_handoff.py --lef $(HANDOFF_DIR)/vfe.lef --def $(LAYOUT_DIR)/final.def \
+	  --netlist $(HANDOFF_DIR)/vfe.v $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF_DIR)/vfe_$(corner).lib) \
+	  --port-timing $(HANDOFF_PORT_TIMING) --timing-corner ss --constraints $(HANDOFF_DIR)/vfe_func.sdc \
+	  --pins $(HANDOFF_DIR)/vfe_north_pins.csv $(foreach view,$(HANDOFF_VIEWS),--view $(view)) \
+	  > $(HANDOFF_WORK)/check.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check.log; exit $$status
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.odb
 
@@ -65,7 +74,7 @@ $(HANDOFF_DIR)/vfe.lef: $(LAYOUT_DIR)/final.odb flow/handoff.tcl flow/settings.t
 # One session a corner.
 $(HANDOFF_DIR)/vfe_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(HANDOFF_WORK)/vfe_func_model.sdc \
     $(HANDOFF_SCAN_SDC) $(SRAM_VIEWS) flow/handoff.tcl flow/settings.tcl
-	$(HANDOFF_ENV) HANDOFF_VIEW=$* HANDOFF_FILE=$@ \
+	$(HANDOFF_ENV) HANDOFF_VIEW=model HANDOFF_CORNER=$* HANDOFF_FILE=$@ \
 	  HANDOFF_SDC="$(HANDOFF_WORK)/vfe_func_model.sdc $(HANDOFF_SCAN_SDC)" \
 	  $(OPENROAD_EXE) -exit -no_init flow/handoff.tcl > $(HANDOFF_WORK)/vfe_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/vfe_$*.log; exit 1; }
@@ -79,3 +88,46 @@ $(HANDOFF_DIR)/vfe_north_pins.csv: $(LAYOUT_DIR)/final.def scripts/north_pins.py
 $(HANDOFF_DIR)/vfe_clocks.rpt: clock-report
 	@mkdir -p $(@D)
 	cp $(LAYOUT_DIR)/reports/$(CLOCK_STAGE).clock.rpt $@
+
+# PORT TIMING
+# Flat timing of the routed block at the ports, with the functional
+# constraints as handed off, the input driving cell included.
+$(HANDOFF_PORT_TIMING): $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/vfe_func.sdc \
+    $(SRAM_VIEWS) flow/handoff.tcl flow/port_timing.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	$(HANDOFF_ENV) HANDOFF_VIEW=ports HANDOFF_CORNER=ss HANDOFF_FILE=$@ HANDOFF_SDC=$(HANDOFF_DIR)/vfe_func.sdc \
+	  HANDOFF_PORTS="$(HANDOFF_TIMED_PORTS)" \
+	  $(OPENROAD_EXE) -exit -no_init flow/handoff.tcl > $(HANDOFF_WORK)/vfe_ports_ss.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/vfe_ports_ss.log; exit 1; }
+
+# NOTES
+define HANDOFF_README
+Hand-off views of vfe
+
+These views are written from the final database of the routed block by
+make handoff, which then reads them back against the layout. The result of
+that check is in work/check.log.
+
+The SRAM macros (four fakeram_256x128 and ten fakeram_256x64) are abstract.
+The kit gives them no layout, so in vfe.gds their instances refer to empty
+cells of the same names. The layout of the block is complete outside them.
+
+The timing models vfe_ss.lib, vfe_tt.lib and vfe_ff.lib were written one
+corner at a time from the functional constraints, less the input driving
+cell. The SRAM macros inside are timed with typical-only views at every
+corner, so the figures of paths through them are estimates, as the comment
+of each library says.
+
+The clock-to-output arcs carry no on-chip variation derate, because the
+chip's own cell delay derates apply to them as to any cell. The setup and
+hold figures at the inputs already include the block's derates. The model's
+clock starts at its pin, so it cannot take back the pessimism of the clock
+paths that a port path and its budget share inside the block. At the
+outputs it therefore reads worse than flat timing of the block by that
+credit, which the check gives.
+endef
+export HANDOFF_README
+
+$(HANDOFF_DIR)/README.txt: mk/handoff.mk
+	@mkdir -p $(@D)
+	echo "$$HANDOFF_README" > $@
