@@ -8,6 +8,8 @@ EQUIVALENCE  = tools/eqcheck.sh
 # LAYOUT
 # The layout scripts in flow/ keep to OpenROAD's commands; the router runs them.
 OPENROAD_EXE = laypnr
+# Options of the router's own for the ECO's repair.
+ECO_REPAIR_HOOK = tools/eco_repair.tcl
 
 # SIMULATION
 # A netlist with the kit's cell models, for the scan shift check.
