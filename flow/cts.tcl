@@ -30,6 +30,11 @@ clock_tree_synthesis -buf_list $::env(CLOCK_LEAF_CELLS) -max_skew $::env(CLOCK_M
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The chains are stitched again, leaf by leaf, now that the leaves stand.
+source [file join [file dirname [info script]] restitch.tcl]
+restitch_chains
+estimate_parasitics -placement
+
 # SRAM CLOCKS BACK ON THE TREE
 # The rising edge at a pin at the slow corner, midway between early and late.
 proc arrival {pin} {
@@ -51,21 +56,28 @@ proc centre {inst} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-set total 0.0
-set count 0
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL" || [$inst findITerm QN] eq "NULL"} {
-    continue
+proc flop_mean {wanted} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$inst findITerm QN] eq "NULL"} {
+      continue
+    }
+    lassign [arrival [timer_pin $iterm]] clock time
+    if {$clock eq $wanted} {
+      set total [expr {$total + $time}]
+      incr count
+    }
   }
-  lassign [arrival [timer_pin $iterm]] clock time
-  if {$clock eq $::env(CLOCK_PORT)} {
-    set total [expr {$total + $time}]
-    incr count
+  if {$count == 0} {
+    error "no flops on $wanted"
   }
+  set mean [expr {$total / $count}]
+  puts [format "Mean arrival at %d %s flops: %.1f ps" $count $wanted $mean]
+  return $mean
 }
-set flop_mean [expr {$total / max($count, 1)}]
-puts [format "Mean arrival at %d %s flops: %.1f ps" $count $::env(CLOCK_PORT) $flop_mean]
+set flop_mean [flop_mean $::env(CLOCK_PORT)]
 
 # Buffers of the tree that no clock gate stands ahead of, each with the
 # arrival at its output, latest first.
@@ -214,6 +226,29 @@ foreach group $groups {
     $name [llength $members] $master_name [$chosen getName] $pads $reached $target]
 }
 
+# REGISTER PORT CLOCK
+# reg_clk's own tree is far shorter than core_clk's. In shift mode the tester
+# drives both in phase, so the register port's crossings and the lockup path
+# would need hold cells for the difference. Delay buffers at the root bring
+# its mean arrival to core_clk's, which costs nothing at 5 ns in functional
+# mode.
+set reg_mean [flop_mean $::env(REG_CLOCK_PORT)]
+set reg_pads 0
+while {$reg_mean < $flop_mean - $::env(REG_CLOCK_TOLERANCE) && $reg_pads < $::env(REG_CLOCK_MAX_BUFFERS)} {
+  set root [get_nets -of_objects [get_ports $::env(REG_CLOCK_PORT)]]
+  set loads [get_pins -of_objects $root -filter "direction == input"]
+  insert_buffer -buffer_cell $::env(REG_CLOCK_DELAY_CELL) -load_pins $loads \
+    -buffer_name reg_clock_delay_$reg_pads -net_name reg_clock_delay_$reg_pads
+  estimate_parasitics -placement
+  set reg_mean [flop_mean $::env(REG_CLOCK_PORT)]
+  incr reg_pads
+}
+puts [format "%s: %d delay buffers at the root, mean arrival %.1f ps for %.1f" \
+  $::env(REG_CLOCK_PORT) $reg_pads $reg_mean $flop_mean]
+if {$reg_mean < $flop_mean - $::env(REG_CLOCK_TOLERANCE)} {
+  error "$::env(REG_CLOCK_PORT) stays [format %.1f [expr {$flop_mean - $reg_mean}]] ps ahead of $::env(CLOCK_PORT)"
+}
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -221,11 +256,7 @@ estimate_parasitics -placement
 # Port budgets follow the tree, so the constraints are read again once it
 # stands.
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-foreach file $::env(EXTRA_SDC_FILES) {
-  read_constraints $file
-}
-set_propagated_clock [all_clocks]
+read_mode_constraints
 estimate_parasitics -placement
 
 save_stage cts

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
-load_design route
+load_design eco_shift
 set_propagated_clock [all_clocks]
 set reports $::env(RESULTS_DIR)/reports
 
@@ -30,5 +30,6 @@ write_spef $::env(RESULTS_DIR)/final.spef
 foreach corner $corners {
   read_spef -corner $corner $::env(RESULTS_DIR)/final.spef
 }
+read_mode_constraints
 report_stage final extracted
 write_clock_arrivals $reports/final.clock.tsv

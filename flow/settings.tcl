@@ -12,6 +12,8 @@ setting PLATFORM_DIR       {${FLOW_HOME}/platforms/asap7}
 setting NETLIST            build/synth/vfe.v
 setting SDC_FILE           constraints/vfe_func.sdc
 setting EXTRA_SDC_FILES    flow/scan_func.sdc
+# Margins that the layout keeps beyond the constraints, in both modes.
+setting MARGIN_SDC_FILES   flow/sram_hold.sdc
 setting RESULTS_DIR        build/layout
 setting VT_FLAVORS         {R L SL}
 setting MACRO_MASTERS      {fakeram_256x128 fakeram_256x64}
@@ -91,6 +93,11 @@ setting SRAM_CLOCK_COST    40
 setting SRAM_CLOCK_STEP    80
 setting SRAM_CLOCK_REPEATER BUFx16f_ASAP7_75t_L
 setting SRAM_CLOCK_TRIES   8
+# reg_clk's mean flop arrival is brought to within this much (ps) of
+# core_clk's.
+setting REG_CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L
+setting REG_CLOCK_TOLERANCE 10
+setting REG_CLOCK_MAX_BUFFERS 16
 
 # TIMING REPAIR
 # Ports that the constraints hold by case analysis in one mode or another.
@@ -105,12 +112,18 @@ setting HOLD_BUFFER_PERCENT 10
 
 # SHIFT MODE
 # Hold in shift mode, where both clocks run in phase from the tester, is
-# repaired after the functional repair on global routes, with margin for
-# detailed routing and extraction.
+# repaired after the functional repair on global routes, with the functional
+# margin. What extraction then shows is left to the ECO stage.
 setting SHIFT_SDC_FILE     constraints/vfe_shift.sdc
-setting SHIFT_HOLD_MARGIN  20
+setting SHIFT_HOLD_MARGIN  5
 setting SCAN_IN_HOLD_MARGIN 45
 setting SCAN_IN_DELAY_CELL BUFx2_ASAP7_75t_R
+
+# ECO
+# What still misses on the extracted routes is repaired in one pass a mode.
+# The margins cover the gap between this extraction and sign-off's.
+setting ECO_SETUP_MARGIN   0
+setting ECO_HOLD_MARGIN    2
 
 # FINISH
 setting FILL_CELLS         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -54,14 +54,7 @@ proc load_design {source} {
   } else {
     read_db $::env(RESULTS_DIR)/$source.odb
   }
-  read_constraints $::env(SDC_FILE)
-  # The extra constraints name what the chain stitching adds, so they come
-  # in once it has run.
-  if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
-    foreach file $::env(EXTRA_SDC_FILES) {
-      read_constraints $file
-    }
-  }
+  read_mode_constraints
 
   source $platform/setRC.tcl
   set_layer_rc -layer M8 -resistance $::env(M8_RESISTANCE) -capacitance 1e-10
@@ -72,6 +65,24 @@ proc load_design {source} {
   set_layers
 
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# The extra constraints name what the chain stitching adds, so they come in
+# once it has run. Port budgets follow the built tree, so a stage reads the
+# constraints again once its wires are extracted.
+proc read_mode_constraints {} {
+  read_constraints $::env(SDC_FILE)
+  if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+    foreach file $::env(EXTRA_SDC_FILES) {
+      read_constraints $file
+    }
+  }
+  foreach file $::env(MARGIN_SDC_FILES) {
+    read_constraints $file
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Routing layers need the tracks, which the floorplan makes.
@@ -141,15 +152,7 @@ proc repair_design_rules {parasitics} {
   unset_case_analysis [get_ports $::env(CASE_PORTS)]
   estimate_parasitics -$parasitics
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  read_constraints $::env(SDC_FILE)
-  if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
-    foreach file $::env(EXTRA_SDC_FILES) {
-      read_constraints $file
-    }
-  }
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-  }
+  read_mode_constraints
   estimate_parasitics -$parasitics
 }
 

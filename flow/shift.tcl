@@ -16,7 +16,23 @@ set_propagated_clock [all_clocks]
 # The scan inputs are checked in this mode alone. Nothing is repaired after
 # this stage, so the functional repair cannot undo it.
 estimate_parasitics -placement
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# The hold cells of this mode are listed, so that the report on hold cells
+# can tell them from the functional ones.
+file mkdir $::env(RESULTS_DIR)/reports
+set list [open $::env(RESULTS_DIR)/reports/shift.hold_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    puts $list [$inst getName]
+  }
+}
+close $list
 
 # SCAN INPUTS
 # The wire from a scan input's port buffer to the head of its chain is far

@@ -138,7 +138,7 @@ proc port_net {block name} {
   return $net
 }
 
-set record [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+set record [open $::env(RESULTS_DIR)/scan_chains.place.tsv w]
 puts $record "chain\tposition\tinstance\tkind\tclock"
 set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]

@@ -15,8 +15,8 @@ PYTHON          ?= python3
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) MACRO_VIEWS_DIR=$(LAYOUT_VIEWS) \
-  RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
-LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/scan_func.sdc
+  RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK)
+LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/scan_func.sdc flow/sram_hold.sdc
 # A setting given to make or in the environment counts as an input too.
 LAYOUT_SETTINGS = $(shell sed -n 's/^setting \([A-Z0-9_]*\) .*/\1/p' flow/settings.tcl)
 LAYOUT_OVERRIDES = $(foreach name,$(LAYOUT_SETTINGS),$(if $(filter environment command%,$(origin $(name))),$(name)=$($(name))))
@@ -25,7 +25,7 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 # STAGES
-# layout_stage NAME, script inputs, data inputs
+# layout_stage NAME, script inputs, data inputs, environment, script if not NAME
 define layout_stage
 $(LAYOUT_DIR)/$(1).sum: $(LAYOUT_COMMON) $(2) $(3) layout-force
 	@mkdir -p $$(@D)
@@ -34,7 +34,7 @@ $(LAYOUT_DIR)/$(1).sum: $(LAYOUT_COMMON) $(2) $(3) layout-force
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
 	@echo "layout: $(1)"
-	@$$(LAYOUT_ENV) $$(OPENROAD_EXE) -exit -no_init flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+	@$$(LAYOUT_ENV) $(4) $$(OPENROAD_EXE) -exit -no_init flow/$(or $(5),$(1)).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
 	  || { tail -40 $(LAYOUT_DIR)/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/$(1).log"; exit 1; }
 endef
 
@@ -44,12 +44,15 @@ $(eval $(call layout_stage,pins,flow/pins.tcl,$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(LAYOUT_DIR)/pins.odb))
 $(eval $(call layout_stage,scan,flow/scan.tcl,$(LAYOUT_DIR)/pdn.odb))
 $(eval $(call layout_stage,place,flow/place.tcl flow/stitch.tcl flow/checks.tcl flow/report.tcl,$(LAYOUT_DIR)/scan.odb))
-$(eval $(call layout_stage,cts,flow/cts.tcl flow/checks.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/place.odb))
+$(eval $(call layout_stage,cts,flow/cts.tcl flow/restitch.tcl flow/checks.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/place.odb))
 $(eval $(call layout_stage,timing,flow/timing.tcl flow/checks.tcl flow/report.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/cts.odb))
 $(eval $(call layout_stage,groute,flow/groute.tcl flow/report.tcl,$(LAYOUT_DIR)/timing.odb))
 $(eval $(call layout_stage,shift,flow/shift.tcl flow/checks.tcl flow/report.tcl $(SHIFT_SDC),$(LAYOUT_DIR)/groute.odb))
 $(eval $(call layout_stage,route,flow/route.tcl flow/report.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/shift.odb))
-$(eval $(call layout_stage,final,flow/final.tcl flow/checks.tcl flow/report.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/route.odb))
+# The ECO repairs what still misses on the extracted routes, a mode a pass.
+$(eval $(call layout_stage,eco_func,flow/eco.tcl flow/checks.tcl flow/report.tcl $(ECO_REPAIR_HOOK),$(LAYOUT_DIR)/route.odb,ECO_MODE=func,eco))
+$(eval $(call layout_stage,eco_shift,flow/eco.tcl flow/checks.tcl flow/report.tcl $(ECO_REPAIR_HOOK) $(SHIFT_SDC),$(LAYOUT_DIR)/eco_func.odb,ECO_MODE=shift,eco))
+$(eval $(call layout_stage,final,flow/final.tcl flow/checks.tcl flow/report.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/eco_shift.odb))
 
 # GDS
 # The routed DEF is streamed with the platform's layer map, and the cells keep
@@ -79,7 +82,7 @@ $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
 # CHECKS AND PICTURE
 $(LAYOUT_DIR)/place.check: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.py scripts/layout_def.py
 	$(LAYOUT_ENV) $(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/place.def --floorplan $(LAYOUT_DIR)/floorplan.def \
-	  --chains $(LAYOUT_DIR)/scan_chains.tsv \
+	  --chains $(LAYOUT_DIR)/scan_chains.place.tsv \
 	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
@@ -111,11 +114,12 @@ clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	$(PYTHON) scripts/clock_report.py $(LAYOUT_DIR)/reports/$(CLOCK_STAGE).clock.tsv \
 	  --out $(LAYOUT_DIR)/reports/$(CLOCK_STAGE).clock.rpt $(CLOCK_REPORT_ARGS)
 
-.PHONY: floorplan place cts route gds layout-picture clock-report scan-check layout-ci layout-test layout-clean layout-force
+.PHONY: floorplan place cts route eco gds layout-picture clock-report scan-check layout-ci layout-test layout-clean layout-force
 floorplan: $(LAYOUT_DIR)/scan.odb
 place: $(LAYOUT_DIR)/place.check $(LAYOUT_DIR)/place.png
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco_shift.odb
 gds: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png
 
 layout-test:
