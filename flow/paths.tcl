@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] report.tcl]
 set mode $::env(MODE)
 if {$mode eq "func"} {
   set sdc_files [list $::env(SDC_FILE) {*}$::env(EXTRA_SDC_FILES)]
+  # The layout's own margins (MARGIN_SDC_FILES) stay out, as at sign-off.
 } elseif {$mode eq "shift"} {
   set sdc_files [list $::env(SHIFT_SDC_FILE)]
 } else {
@@ -158,6 +159,39 @@ foreach {check delay corner library} {setup max slow SS hold min fast FF} {
   }
   puts $report ""
 }
+
+# PORT PATHS
+# The worst path from each edge's inputs and to its outputs, for the record
+# of the pin order.
+puts $report "WORST PORT PATHS ($mode mode): setup at the slow corner, hold at the fast corner"
+puts $report [format "%-22s %10s %10s  %s" "ports" "setup ps" "hold ps" "worst setup path"]
+foreach {title direction patterns} {
+  "north inputs" from {work_ready* cpl_valid* cpl_data*}
+  "north outputs" to {work_valid* work_data* cpl_ready*}
+  "AXI inputs" from {axi_arready axi_r* axi_awready axi_wready axi_b*}
+  "AXI outputs" to {axi_ar* axi_rready axi_aw* axi_w* axi_bready}
+} {
+  set ports [get_ports -filter "direction == [expr {$direction eq {from} ? {input} : {output}}]" $patterns]
+  if {[llength $ports] == 0} {
+    error "no $title"
+  }
+  set figures {}
+  set described ""
+  foreach {delay corner} {max slow min fast} {
+    set ends [find_timing_paths -$direction $ports -path_delay $delay -corner $corner -group_path_count 1 \
+      -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      error "no $delay path $direction the $title"
+    }
+    set path_end [lindex $ends 0]
+    lappend figures [format %.1f [expr {[$path_end slack] * 1e12}]]
+    if {$delay eq "max"} {
+      set described "[get_full_name [$path_end startpoint]] -> [get_full_name [$path_end pin]]"
+    }
+  }
+  puts $report [format "%-22s %10s %10s  %s" $title {*}$figures $described]
+}
+puts $report ""
 
 foreach {check delay corner} {setup max slow hold min fast} {
   puts $report "WORST [string toupper $check] PATH ($corner corner)"
