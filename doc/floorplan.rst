@@ -109,20 +109,65 @@ slack after placement from +51.5 to +63.0 ps (Layout runs, run 3).
 Pins
 ----
 
-==========  ==================================  =====  =====  =============================
-edge        ports                               count  layer  place
-==========  ==================================  =====  =====  =============================
-north       ``work_*``, ``cpl_*`` of link k     1,312  M5     eighth k of the edge, link 0 west
-south       ``axi_*``                           682    M5     middle third
-west        ``core_clk``                        1      M4     middle of the edge, within 1 um
-west        ``reg_*``, other clock and resets   82     M4     anywhere on the edge
-west        ``scan_*``, ``test_mode``           26     M4     anywhere on the edge
-==========  ==================================  =====  =====  =============================
+Every signal pin is placed by name at a position that follows from a fixed
+order, so that a new run never moves one. The pins stand on the tracks of
+their layer (0.048 um on M4 and M5), every pitch is a whole number of tracks,
+and each pin has the least size that its layer allows, 0.024 um wide and
+0.084 um deep. Each list of signals in the settings gives the order along
+its edge, and every bus runs from bit 0 up. A signal that matches no port,
+or a port that no list names, stops the run.
 
-Each group is found by name, and a name that matches no port stops the run,
-as does a port that belongs to no group. Within its range the pin placer sets
-the order. An eighth of the north edge keeps 1 um free at each end, so that
-the links do not meet, and the corners keep 2 um free.
+==========  ==========================================  =====  =====  ========  ======  ==================
+edge        order                                       count  layer  pitch um  tracks  place (um)
+==========  ==========================================  =====  =====  ========  ======  ==================
+north       per link: ``work_*``, then ``cpl_*``        1,312  M5     0.288     6       link k in eighth k
+south       channels AR, R, AW, W, B, from the west     682    M5     0.192     4       134.364 to 265.116
+west        register port, clocks, resets and test,     109    M4     0.288     6       27.084 to 58.188
+            from the south
+==========  ==========================================  =====  =====  ========  ======  ==================
+
+The eight decode cores above the block are identical, so every link has the
+same pattern of 164 pins, west to east:
+
+==================================  ====  =================
+group of link k                     pins  offset in eighth
+==================================  ====  =================
+``work_valid[k]``                   1     1.500 um
+``work_ready[k]``                   1     1.788 um
+``work_data[128k]`` to ``+127``     128   2.076 to 38.652 um
+``cpl_valid[k]``                    1     38.940 um
+``cpl_ready[k]``                    1     39.228 um
+``cpl_data[32k]`` to ``+31``        32    39.516 to 48.444 um
+==================================  ====  =================
+
+The pattern spans 46.944 um and is centred in the 49.930 um eighth (W/8 of
+the 399.438 um die). Link k is link 0 shifted by the whole number of M5
+tracks nearest k W/8, because W/8 is neither a whole number of tracks nor of
+database units. The shift therefore differs from k W/8 by at most half a
+track (0.024 um), and by 0.020 um at most on the current die. Neighbouring
+links stand about 3 um apart.
+
+Each AXI channel starts with its valid and ready, followed by its fields in
+the order of the port list (for AR: ``axi_arid``, ``axi_araddr``,
+``axi_arlen``, ``axi_arsize``, ``axi_arburst``). The row is centred on the
+middle of the south edge, in front of the fetcher and parser, and fits the
+middle third. Its westmost eight pins lie below the descriptor column and
+its halo, and their wires leave on M5, which the macros leave free.
+
+On the west edge the register port comes first from the south (``reg_req``,
+``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``), then
+``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``scan_en``,
+``test_mode``, ``scan_in`` and ``scan_out``. ``core_clk`` takes the M4 track
+nearest the middle of the edge (49.836 um), where the clock tree starts, and
+the other pins are counted out from it.
+
+The M5 straps of the power grid end at the core boundary, about 2 um inside
+the die edge, so the pins need no gaps for them. The floorplan check holds
+the placed pins to these rules: the order, layer and width of every link
+against link 0, with each pin's offset from k W/8 within half a track of
+link 0's, the order of the AXI channels and of the west edge, and
+``core_clk`` within half a track of the middle. The hand-off lists every
+north pin and states the pattern with the shift of each link.
 
 Power grid
 ----------
@@ -221,7 +266,7 @@ The placement stops, and CI with it, on:
 The floorplan check then holds the placed DEF to the outline (4:1, 52% at the
 floorplan, at most 62% after placement, which leaves about 2,500 um2 for the
 clock tree and the hold buffers), the macro groups, orientations, columns and
-halos, the north band, the pin edges and link order, the routing layers and
+halos, the north band, the pin edges and orders, the routing layers and
 the scan swap.
 
 Clock tree

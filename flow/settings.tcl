@@ -43,11 +43,33 @@ setting SLICE_MACROS       {u_slice_buffer.*}
 setting TAP_DISTANCE       25
 
 # PINS
-setting IO_PLACER_H        M4
-setting IO_PLACER_V        M5
+# Each list runs along its edge, north and south from the west, west from the
+# south, and each bus from bit 0 up. Pitches and first pins are in um and lie
+# on the layer's tracks. The north offset is link 0's first pin from the west
+# end of its eighth, which centres the pattern in the eighth.
 setting NORTH_PINS         {work_valid work_ready work_data cpl_valid cpl_ready cpl_data}
-setting SOUTH_PINS         {axi_*}
-setting WEST_PINS          {reg_* core_clk reg_clk core_rst_n reg_rst_n scan_* test_mode}
+setting NORTH_PIN_LAYER    M5
+setting NORTH_PIN_PITCH    0.288
+setting NORTH_PIN_OFFSET   1.500
+setting SOUTH_PINS         {
+  axi_arvalid axi_arready axi_arid axi_araddr axi_arlen axi_arsize axi_arburst
+  axi_rvalid axi_rready axi_rid axi_rdata axi_rresp axi_rlast
+  axi_awvalid axi_awready axi_awid axi_awaddr axi_awlen axi_awsize axi_awburst
+  axi_wvalid axi_wready axi_wdata axi_wstrb axi_wlast
+  axi_bvalid axi_bready axi_bid axi_bresp
+}
+setting SOUTH_PIN_LAYER    M5
+setting SOUTH_PIN_PITCH    0.192
+setting SOUTH_PIN_OFFSET   134.364
+setting WEST_PINS          {
+  reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata
+  core_clk reg_clk core_rst_n reg_rst_n
+  scan_en test_mode scan_in scan_out
+}
+setting WEST_PIN_LAYER     M4
+setting WEST_PIN_PITCH     0.288
+# Width along the edge and depth into the die, the least that M4 and M5 allow.
+setting PIN_SIZE           {0.024 0.084}
 
 # POWER GRID
 setting PDN_STRAP_PITCH    5.4

@@ -7,6 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_def import UPRIGHT, footprint, read_def, read_lef_sizes  # noqa: E402
+from north_pins import PIN_NAME, north_links, read_pins  # noqa: E402
 
 # Signal routing stays on M1 to M7, which is the specification's target.
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -15,16 +16,21 @@ SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"
 
 def read_settings(path):
     """The flow settings as the flow sees them: the file, then the environment."""
-    values = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^setting\s+(\w+)\s+(.*?)\s*$", line)
-            if not match:
-                continue
-            name, value = match.groups()
-            if value.startswith("{") and value.endswith("}"):
-                value = value[1:-1]
-            values[name] = re.sub(r"\$\{(\w+)\}", lambda found: os.environ.get(found.group(1), ""), value)
+        text = handle.read()
+    values = {}
+    for match in re.finditer(r"^setting\s+(\w+)[ \t]+", text, re.M):
+        name, start = match.group(1), match.end()
+        if text[start] == "{":
+            depth = 0
+            for end in range(start, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            value = " ".join(text[start + 1:end].split())
+        else:
+            value = text[start:text.index("\n", start)].strip()
+        values[name] = re.sub(r"\$\{(\w+)\}", lambda found: os.environ.get(found.group(1), ""), value)
     for name in values:
         if name in os.environ:
             values[name] = os.environ[name]
@@ -48,6 +54,93 @@ class Checker:
 
 def overlap(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def in_order(names, signals):
+    """The names of the signals' ports in list order, each bus from bit 0 up, and the signals with none."""
+    ordered = []
+    missing = []
+    for signal in signals:
+        bits = sorted((int(match.group(2) or -1), name) for name, match in
+                      ((name, PIN_NAME.match(name)) for name in names) if match and match.group(1) == signal)
+        if not bits:
+            missing.append(signal)
+        ordered += [name for _, name in bits]
+    return ordered, missing
+
+
+def first_difference(found, wanted, direction):
+    for position, (name, expected) in enumerate(zip(found, wanted)):
+        if name != expected:
+            return f"pin {position} from the {direction} is {name}, the order has {expected} there"
+    return f"{len(found)} pins where the order has {len(wanted)}"
+
+
+def check_pins(result, settings, def_file):
+    units, die, tracks, pins = read_pins(def_file)
+    west, south, east, north = die
+    by_name = {pin["pin"]: pin for pin in pins}
+    edges = {
+        "north": settings["NORTH_PINS"].split(),
+        "south": settings["SOUTH_PINS"].split(),
+        "west": settings["WEST_PINS"].split(),
+    }
+
+    # EDGES
+    wrong = []
+    for pin in pins:
+        match = PIN_NAME.match(pin["pin"])
+        edge = next((edge for edge, signals in edges.items() if match and match.group(1) in signals), None)
+        touches = {"north": pin["y"][1] == north, "south": pin["y"][0] == south, "west": pin["x"][0] == west}
+        if edge is None:
+            wrong.append(f"{pin['pin']} belongs to no edge")
+        elif not touches[edge]:
+            wrong.append(f"{pin['pin']} is not on the {edge} edge")
+    result.check("pin sides", not wrong, "work_ and cpl_ on the north edge, axi_ on the south, the rest on the west"
+                 if not wrong else f"{len(wrong)} pins, such as {wrong[0]}")
+
+    # NORTH
+    # Every link holds link 0's order, layers and widths, at link 0's offsets
+    # from k W/8 to within half a track.
+    _, links, problems = north_links(pins, die, units, tracks, edges["north"])
+    step = tracks.get(("X", settings["NORTH_PIN_LAYER"]))
+    if step is None:
+        problems.append(f"the DEF has no vertical tracks on {settings['NORTH_PIN_LAYER']}")
+    off_layer = [pin["pin"] for link in links for pin in link if pin["layer"] != settings["NORTH_PIN_LAYER"]]
+    if off_layer:
+        problems.append(f"{len(off_layer)} north pins, such as {off_layer[0]}, are not on "
+                        f"{settings['NORTH_PIN_LAYER']}")
+    result.check("north link pattern", not problems,
+                 f"8 links of {len(links[0])} pins on {settings['NORTH_PIN_LAYER']} repeat link 0's order and widths, "
+                 f"offsets within half a track ({step / 2 / units:.3f} um) of link 0's" if not problems else
+                 f"{len(problems)} fault{'s' if len(problems) > 1 else ''}: " + "; ".join(problems[:3]))
+
+    # SOUTH AND WEST
+    for title, edge, axis, direction in (("south channel order", "south", "x", "west"),
+                                         ("west order", "west", "y", "south")):
+        layer = settings[f"{edge.upper()}_PIN_LAYER"]
+        wanted, missing = in_order(by_name, edges[edge])
+        found = sorted((name for name in wanted if name in by_name),
+                       key=lambda name: sum(by_name[name][axis]))
+        faults = [f"no port of {signal}" for signal in missing]
+        if found != wanted:
+            faults.append(first_difference(found, wanted, direction))
+        faults += [f"{name} is on {by_name[name]['layer']}, not {layer}" for name in found
+                   if by_name[name]["layer"] != layer][:1]
+        detail = f"{len(wanted)} pins on {layer} in the order of {edge.upper()}_PINS, from the {direction}"
+        if edge == "west":
+            # The clock tree starts at the clock pin, in the middle of the edge.
+            clock = by_name.get(settings["CLOCK_PORT"])
+            pitch = tracks.get(("Y", layer))
+            if clock is None or pitch is None:
+                faults.append(f"no {settings['CLOCK_PORT']} pin or no {layer} tracks")
+            else:
+                apart = sum(clock["y"]) / 2 - (south + north) / 2
+                detail += f", {settings['CLOCK_PORT']} {apart / units:+.3f} um from the middle"
+                if abs(apart) > pitch / 2:
+                    faults.append(f"{settings['CLOCK_PORT']} lies {apart / units:+.3f} um from the middle of the "
+                                  f"edge, more than half a track")
+        result.check(title, not faults, detail if not faults else "; ".join(faults))
 
 
 def main():
@@ -183,36 +276,11 @@ def main():
     unplaced = [pin.name for pin in signal_pins if pin.layer == ""]
     result.check("pins placed", not unplaced, f"{len(unplaced)} of {len(signal_pins)} ports without a place")
 
-    def side(pin):
-        distances = {"west": pin.x - die_x0, "east": die_x1 - pin.x, "south": pin.y - die_y0,
-                     "north": die_y1 - pin.y}
-        return min(distances, key=distances.get)
-
-    north_buses = settings["NORTH_PINS"].split()
-    misplaced = []
-    for pin in signal_pins:
-        if pin.layer == "":
-            continue
-        bus, _, bit = pin.name.partition("[")
-        where = side(pin)
-        if bus in north_buses:
-            bit = int(bit.rstrip("]"))
-            link = bit // 128 if bus == "work_data" else bit // 32 if bus == "cpl_data" else bit
-            eighth = (die_x1 - die_x0) / 8.0
-            if where != "north" or not (link * eighth <= pin.x - die_x0 <= (link + 1) * eighth):
-                misplaced.append(f"{pin.name} ({where}, x {pin.x:.1f}) outside link {link}'s eighth")
-        elif matches(pin.name, settings["SOUTH_PINS"].split()):
-            third = (die_x1 - die_x0) / 3.0
-            if where != "south" or not (third <= pin.x - die_x0 <= 2 * third):
-                misplaced.append(f"{pin.name} ({where}, x {pin.x:.1f}) outside the middle third of the south edge")
-        elif matches(bus, settings["WEST_PINS"].split()):
-            if where != "west":
-                misplaced.append(f"{pin.name} on the {where} edge")
-        else:
-            misplaced.append(f"{pin.name} belongs to no edge")
-    result.check("pin sides and link order", not misplaced,
-                 "north links in order, AXI in the middle third, the rest on the west" if not misplaced else
-                 f"{len(misplaced)} pins, such as {misplaced[0]}")
+    if unplaced:
+        for title in ("pin sides", "north link pattern", "south channel order", "west order"):
+            result.check(title, False, "not checked, some ports have no place")
+    else:
+        check_pins(result, settings, args.def_file)
 
     # ROUTING LAYERS
     layers = [settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"], settings["MIN_CLK_ROUTING_LAYER"]]
