@@ -13,7 +13,7 @@ SHIFT_SDC    ?= constraints/vfe_shift.sdc
 LAYOUT_VIEWS ?= build/views
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,vfe.gds vfe.lef $(foreach corner,$(HANDOFF_CORNERS),vfe_$(corner).lib) \
-  vfe.v vfe.spef vfe_func.sdc vfe_shift.sdc vfe_north_pins.csv vfe_clocks.rpt README.txt)
+  vfe.v vfe.spef vfe_func.sdc vfe_shift.sdc vfe_north_pins.csv vfe_north_pattern.rpt vfe_clocks.rpt README.txt)
 
 # The models are read back against flat timing at these ports, at SS.
 HANDOFF_TIMED_PORTS = work_* cpl_* axi_*
@@ -80,9 +80,12 @@ $(HANDOFF_DIR)/vfe_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(HAN
 	  || { tail -20 $(HANDOFF_WORK)/vfe_$*.log; exit 1; }
 
 # NORTH PIN LIST
+# The full list and one link's pattern, which every link repeats.
 $(HANDOFF_DIR)/vfe_north_pins.csv: $(LAYOUT_DIR)/final.def scripts/north_pins.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/north_pins.py $< --out $@
+	$(PYTHON) scripts/north_pins.py $< --out $@ --pattern $(HANDOFF_DIR)/vfe_north_pattern.rpt
+
+$(HANDOFF_DIR)/vfe_north_pattern.rpt: $(HANDOFF_DIR)/vfe_north_pins.csv
 
 # CLOCK REPORT
 $(HANDOFF_DIR)/vfe_clocks.rpt: clock-report
