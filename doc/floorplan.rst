@@ -229,8 +229,15 @@ The 12 chains are stitched right after the first global placement:
   at most 24 nearby pins under a ``BUFx4``, 12 of those under a ``BUFx8``,
   and 8 of those under a ``BUFx12f`` on the port.
 
-The stitching writes its record of the chains, ``scan_chains.tsv``, beside
-the layout. ``make scan-check`` follows every chain through the netlist from
+Once the clock tree stands, each chain is stitched again within its runs on
+one clock. Its flops are taken leaf by leaf, leaves in the order in which the
+chain first reached them and each leaf's flops in their old order, so that a
+chain leaves each leaf of the tree about once. A hop between two leaves sees
+their skew in its hold check, and on the first stitching nearly half of the
+hops crossed leaves. The chains keep their members, heads and tails.
+
+The placement writes its record of the chains, ``scan_chains.place.tsv``, and
+the clock tree stage the final one, ``scan_chains.tsv``, beside the layout. ``make scan-check`` follows every chain through the netlist from
 ``scan_in`` to ``scan_out`` and shifts a random pattern through all twelve at
 once in the simulator, with the kit's cell models, both clocks in phase,
 ``scan_en`` and ``test_mode`` high. Each bit must come out after exactly the
@@ -310,7 +317,19 @@ writes, at SS and FF, and holds them to the specification's limits:
 
 An arrival is the rising edge midway between its early and late arrival with
 the derates, and an SRAM's capture point lies its internal latency after its
-pin. A corner, clock or SRAM shape that the table lacks fails the report.
+pin. The report also gives each group's latest late arrival, with the
+constraints' 5% OCV and the SRAM latency derated by 10% like the macros'
+typical-only views, and holds it to 350 ps too, since the limit reads to
+every flop and every capture point. A corner, clock or SRAM shape that the
+table lacks fails the report.
+
+``reg_clk`` reaches its 84 registers through a short tree at the west end,
+about 140 ps before ``core_clk`` reaches its flops. In shift mode the tester
+drives both clocks from one edge, so that difference would need hold cells
+on the register port's crossings and the lockup path. Delay buffers
+(``BUFx4`` LVT) therefore go in at the root of ``reg_clk`` until its mean
+flop arrival lies within 10 ps of ``core_clk``'s at SS. At 5 ns in
+functional mode the added latency costs the register port nothing.
 
 Timing repair and routing
 -------------------------
@@ -329,15 +348,30 @@ The stages after the tree are:
 
 - ``timing``: repair on estimated wires,
 - ``groute``: global routing, and repair again on the global routes,
-- ``shift``: hold repair with the shift-mode constraints and 20 ps of margin,
-  because ``reg_clk`` reaches its registers about 140 ps before ``core_clk``
-  once both come from the tester's edge. Sign-off times the scan inputs in
-  this mode alone, and the estimate overrates the wire from each scan input's
-  port buffer to its chain, so each of those paths is padded with ``BUFx2``
-  cells to 45 ps,
+- ``shift``: hold repair with the shift-mode constraints and the functional
+  margin of 5 ps. Its cells are listed in ``reports/shift.hold_cells.txt``.
+  Sign-off times the scan inputs in this mode alone, and the estimate
+  overrates the wire from each scan input's port buffer to its chain, so each
+  of those paths is padded with ``BUFx2`` cells to 45 ps,
 - ``route``: global and detailed routing without further repair, so that no
   setup repair can undo the shift-mode hold cells,
+- ``eco_func`` and ``eco_shift``: the ECO on the routed database, one pass a
+  mode. Each pass extracts the routes, reads the mode's constraints again on
+  the extracted clock arrivals, and counts the ends that miss setup at SS or
+  hold at FF (a setup margin of 0 and a hold margin of 2 ps, for the gap
+  between this extraction and sign-off's) and the slew, load and fanout
+  violations. Only what misses is repaired. Routed cells that stay are locked
+  while the new ones are legalized, the wires of every net whose pins or
+  cells changed are taken off, and the router lays them again incrementally.
+  The pass extracts again and writes ``reports/eco_MODE.rpt`` with the counts
+  before and after and every cell it added or changed. With nothing to
+  repair it says so and writes the database unchanged,
 - ``final``: fill, the database and DEF, the netlist and extraction.
+
+The layout also keeps 12 ps of hold slack at every SRAM input beyond the
+constraints, a tenth of the typical-only views' 120 ps hold time, through
+``flow/sram_hold.sdc``, which sets a 20 ps hold uncertainty at the macros'
+clock pins. Sign-off reads the constraints without it.
 
 Global routing keeps signals on M2 to M7 and clocks on M4 to M7, and stops on
 any overflow. Filler cells of each threshold flavour fill every row after

@@ -39,22 +39,29 @@ proc extract {name} {
 # VIOLATIONS
 # An end misses when its slack is under the stage's margin, which covers the
 # gap between this extraction and sign-off's.
-# The constraints give times in ps.
+# The ends under the margin, each with its worst slack in ps and corner. The
+# constraints give times in ps.
 proc missing_ends {delay margin} {
   set ends [dict create]
   foreach corner $::corners {
     foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -scene $corner \
         -group_path_count 100000 -endpoint_path_count 1] {
-      dict set ends [get_full_name [$path_end pin]] 1
+      set name [get_full_name [$path_end pin]]
+      set slack [expr {[$path_end slack] * 1e12}]
+      if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 0]} {
+        dict set ends $name [list $slack $corner]
+      }
     }
   }
-  return [dict size $ends]
+  return $ends
 }
 
 proc violations {} {
+  set ::missing_setup [missing_ends max $::env(ECO_SETUP_MARGIN)]
+  set ::missing_hold [missing_ends min $::env(ECO_HOLD_MARGIN)]
   return [dict create \
-    setup [missing_ends max $::env(ECO_SETUP_MARGIN)] \
-    hold [missing_ends min $::env(ECO_HOLD_MARGIN)] \
+    setup [dict size $::missing_setup] \
+    hold [dict size $::missing_hold] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count] \
@@ -96,6 +103,11 @@ puts $report ""
 puts $report [format "%-14s %10s" "before" ""]
 dict for {key value} $before {
   puts $report [format "  %-14s %10s" $key $value]
+}
+foreach {check ends} [list setup $missing_setup hold $missing_hold] {
+  foreach {name figures} [lrange [lsort -stride 2 -real -index {1 0} $ends] 0 79] {
+    puts $report [format "  %-5s %8.1f ps  %-5s  %s" $check {*}$figures $name]
+  }
 }
 
 if {[misses $before] == 0} {
@@ -163,7 +175,6 @@ set touched_cells [dict create]
 foreach entry [concat $added $changed] {
   dict set touched_cells [lindex $entry 0] 1
 }
-set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
   set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
@@ -177,6 +188,14 @@ foreach net [$block getNets] {
   }
   if {$touched && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# The repair itself may have taken wires off the nets that it changed.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr rerouted
   }
 }
@@ -193,7 +212,7 @@ dict for {key value} $after {
   puts $report [format "  %-14s %10s" $key $value]
 }
 puts $report ""
-puts $report "[llength $added] cells added, [llength $changed] resized or moved, $removed removed, $rerouted nets routed again"
+puts $report "[llength $added] cells added, [llength $changed] resized or moved, $removed removed, $rerouted nets routed again incrementally"
 foreach entry [lrange [lsort $added] 0 49] {
   puts $report "  added    $entry"
 }
