@@ -23,17 +23,6 @@ foreach inst [$block getInsts] {
 }
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
-# The hold cells of this mode are listed, so that the report on hold cells
-# can tell them from the functional ones.
-file mkdir $::env(RESULTS_DIR)/reports
-set list [open $::env(RESULTS_DIR)/reports/shift.hold_cells.txt w]
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    puts $list [$inst getName]
-  }
-}
-close $list
-
 # SCAN INPUTS
 # The wire from a scan input's port buffer to the head of its chain is far
 # longer in the estimate than once routed, while the port's budget counts
@@ -72,6 +61,17 @@ foreach port [get_ports $::env(SCAN_IN_PORT)*] {
 
 detailed_placement
 check_placement -verbose
+
+# The cells of this mode's repair and the scan input delays are listed, so
+# that the report on hold cells can tell them from the functional ones.
+file mkdir $::env(RESULTS_DIR)/reports
+set list [open $::env(RESULTS_DIR)/reports/shift.hold_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    puts $list [$inst getName]
+  }
+}
+close $list
 
 save_stage shift
 report_stage shift
