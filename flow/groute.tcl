@@ -10,7 +10,7 @@ set reports $::env(RESULTS_DIR)/reports
 # Signals stay on M2 to M7 and clocks on M4 to M7 (set with the layers), so
 # M8 and M9 carry power alone. An overflow stops the run.
 file delete -force $reports/groute.congestion.rpt
-global_route -congestion_report_file $reports/groute.congestion.rpt
+global_route -congestion_report_file $reports/groute.congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
