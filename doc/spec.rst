@@ -449,14 +449,20 @@ taps at 278 ps at SS before any leaf, because a stage cost about 45 ps rather
 than 36 ps, while the tree builder alone clocked every flop between 283 and
 301 ps on the same placement, so the trunk was dropped (Layout runs, run 6).
 
-On the first routed layout (Layout runs, run 8) the tree gives at SS:
+On the layout of run 12 (Layout runs) the tree gives at SS:
 
-=======================================  ========  =======
-figure                                   measured  limit
-=======================================  ========  =======
-insertion delay to the latest capture    319 ps    350 ps
-skew over flops and capture points       54 ps     80 ps
-=======================================  ========  =======
+===============================================  ========  =======
+figure                                           measured  limit
+===============================================  ========  =======
+insertion delay to the latest capture point      305 ps    350 ps
+the same, late arrival with 5% OCV               329 ps    350 ps
+skew over flops and capture points               58 ps     80 ps
+===============================================  ========  =======
+
+An arrival here is the rising edge midway between its early and late
+arrival, and an SRAM's capture point lies its internal latency after its
+pin. The limit reads to every flop and every capture point, so the late
+arrival is held to it as well.
 
 These are estimates because the capture points rest on the abstract SRAM
 models. The plan shared the skew limit out as follows. About 280 ps of each
@@ -510,7 +516,11 @@ reg_clk and scan
 ~~~~~~~~~~~~~~~~
 
 ``reg_clk`` has its own small tree at the west end, for the register port's
-80 flops. Its crossings to ``core_clk`` are the request, acknowledge and
+84 flops. Delay buffers at its root bring its mean arrival to within 10 ps of
+``core_clk``'s (4 buffers, 285 ps against 287 ps at SS on run 12), so that
+the two trees agree in shift mode, when the tester drives both from one edge.
+At 5 ns in functional mode the added latency costs the register port
+nothing. Its crossings to ``core_clk`` are the request, acknowledge and
 reset flags, each through a two-flop synchronizer. In shift mode both clocks
 run from the tester at 10 ns in phase.
 
@@ -670,10 +680,11 @@ Test
 
 Every flop is on a scan chain except the reset synchronizers' flops and the
 first stage of each crossing synchronizer. There are 12 chains, balanced so
-that the longest is at most 10% longer than the shortest. The first routed
-layout has chains of 1,064 to 1,066 flops, and one load takes about 10.7 us at
+that the longest is at most 10% longer than the shortest. The layout of
+run 12 has chains of 1,062 to 1,063 flops, and one load takes about 10.7 us at
 the 100 MHz shift clock. Chains are stitched by placement after the first
-global placement.
+global placement, and again leaf by leaf once the clock tree stands, so that
+few hops see the skew between two leaves.
 ASAP7's scan flop has only an inverted output, so the data inverts along a
 chain.
 
@@ -703,8 +714,8 @@ north band above the columns           12 um planned                    narrowed
 SLVT share                             at most 25% of cells             allowed only for inverters, buffers and basic
                                                                         two-input gates, 1 to 2% as built
 hold buffers                           under 10% of cell area           SRAM inputs up to 380 um2 (estimate), 4.7%,
-                                                                        as a line of their own, 5.8% in all on the
-                                                                        first routed layout (estimate)
+                                                                        as a line of their own, 3.3% in all on
+                                                                        run 12 (estimate)
 core_clk insertion                     at most 350 ps to capture        met on the first routed layout (Clocks)
                                        points, at SS
 core_clk skew                          at most 80 ps                    28 OCV, 19 SRAM capture, 33 leaf balance
