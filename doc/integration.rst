@@ -2,194 +2,260 @@ Libeccio-VFE integration notes
 ==============================
 
 Libeccio-VFE is the decode command front end of one media engine, and the
-accelerator holds four of them. Each is a hard block in the shape of a 4:1
-strip, placed between the row of eight decode cores to its north and the
-memory fabric to its south. Its outline, grid and clock tree are derived in
-Libeccio-VFE specification, and its ports, registers and behaviour are given
-in Libeccio-VFE interface. These notes cover what the chip needs from it and
-gives to it.
+accelerator holds four of them. Each is a hard block, a strip four times as
+wide as it is high, between the row of eight decode cores to its north and the
+memory fabric to its south. Its ports and registers are given in Libeccio-VFE
+interface and its design in Libeccio-VFE specification. Each figure below
+names the layout run that gave it (Layout runs), and figures that rest on the
+abstract, typical-only SRAM models are estimates.
 
-North edge
-----------
+Placement
+---------
 
-Link k, which serves decode core k, has all its pins within the k-th eighth
-of the north edge, counted from the west. Eighth k runs from k W/8 to
-(k+1) W/8, with W the die width and x measured from the west die edge. A
-link has 164 pins on M5:
+The die is 399.438 by 99.63 um and the core 395.118 by 95.31 um, 2.16 um
+inside the die on every side. The block is placed as drawn (R0), with the
+north edge toward the decode core row and link 0 at the west, the south edge
+toward the memory fabric, and the register port, clocks and resets on the
+west edge. Link k must face core k, so the block is never mirrored.
 
-- ``work_valid[k]`` and ``work_ready[k]``,
-- ``work_data[128k+127]`` down to ``work_data[128k]``,
-- ``cpl_valid[k]`` and ``cpl_ready[k]``,
-- ``cpl_data[32k+31]`` down to ``cpl_data[32k]``.
+Signals inside are routed on M2 to M7, and M8 and M9 carry the supply. The
+abstract (``vfe.lef``) obstructs M1 to M9 and the threshold implant layers
+over the whole die, so the chip routes nothing over the block and reaches it
+only at its pins.
 
-The pin placer sets their order within the eighth to shorten the wires to the
-link registers. The order and the exact position of every pin are in the pin
-list written with the other views (below), one line a pin with its link, its
-layer and its centre, sorted from west to east. The core row's owner should
-take the order from that list and from the block's LEF, which agree.
+Pins
+----
 
-Every north pin is registered inside the block. Of each 1.176 ns cycle the
-core row and the wires to it get 470 ps, in both directions. The budgets
-count from the mean clock arrival at the block's registers, and the block
-assumes no minimum delay outside, so hold across the boundary must be checked
-at the chip with the block's timing views.
+Every signal pin is placed by name in a fixed order, so a new layout run
+moves none. The orders are derived in Floorplan, clock tree and routing, Pins.
+
+=====  ======================================  =====  =====  ========  =====================
+edge   pins                                    count  layer  pitch um  span (um)
+=====  ======================================  =====  =====  ========  =====================
+north  per link ``work_*``, then ``cpl_*``     1,312  M5     0.288     link k in eighth k
+south  AXI channels AR, R, AW, W, B            682    M5     0.192     x 134.364 to 265.116
+west   register port, clocks, resets, test     109    M4     0.288     y 27.084 to 58.188
+=====  ======================================  =====  =====  ========  =====================
+
+The eight cores are identical, so every link has the same pattern of 164
+pins. Link 0's pattern starts 1.500 um into the first eighth of the edge, and
+link k is link 0 moved east by k W/8 rounded to the nearest M5 track
+(0.048 um). W/8 is 49.92975 um, so a link lies at most half a track
+(0.024 um) from an exact k W/8. Bit b of a signal in link k is port bit
+w k + b, with w the signal's width in a link.
+
+==================================  ====  =======================
+group of link k, west to east       pins  offset in the eighth
+==================================  ====  =======================
+``work_valid[k]``                   1     1.500 um
+``work_ready[k]``                   1     1.788 um
+``work_data[128k]`` to ``+127``     128   2.076 to 38.652 um
+``cpl_valid[k]``                    1     38.940 um
+``cpl_ready[k]``                    1     39.228 um
+``cpl_data[32k]`` to ``+31``        32    39.516 to 48.444 um
+==================================  ====  =======================
+
+The hand-off states the pattern and the shift of each link in
+``vfe_north_pattern.rpt`` and lists every north pin with its link, layer and
+centre in ``vfe_north_pins.csv``. ``make handoff`` stops if a link departs
+from the pattern. The pins of the cores should be placed from these files.
+
+The AXI channels stand side by side in the middle of the south edge, from the
+west AR (59 pins from x 134.364 um), R (265 from 145.692 um), AW (59 from
+196.572 um), W (291 from 207.900 um) and B (8 from 263.772 um). Each channel
+has its valid and ready first, then its fields in the order of the port list.
+On the west edge, from the south, come ``reg_req``, ``reg_write``,
+``reg_addr``, ``reg_wdata``, ``reg_ack`` and ``reg_rdata``, then
+``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``scan_en``,
+``test_mode``, ``scan_in`` and ``scan_out``. ``core_clk`` takes the M4 track
+nearest the middle of the edge (y 49.836 um), where the tree starts.
+
+Port timing
+~~~~~~~~~~~
+
+Every north, AXI and register port is registered inside the block. Each
+budget below is the time left outside the block, counted from the mean clock
+arrival at the block's registers. The block assumes a minimum delay of 0
+outside, so hold across the boundary must be checked at the chip with the
+timing models. In shift mode every port has 4 ns of the 10 ns period outside.
+
+===============  ========================  ========  =======  ========
+interface        ports                     clock     outside  period
+===============  ========================  ========  =======  ========
+north links      ``work_*``, ``cpl_*``     core_clk  470 ps   1.176 ns
+AXI manager      ``axi_*``                 core_clk  530 ps   1.176 ns
+register port    ``reg_*``                 reg_clk   2.5 ns   5 ns
+===============  ========================  ========  =======  ========
+
+Supply
+------
+
+The block's grid ends in an M8 and M9 mesh of 1.6 um straps at a 21.6 um
+pitch, M8 running east to west and M9 north to south, joined at every
+crossing. The M9 straps are the supply pins of the LEF, 18 for ``VDD`` and 19
+for ``VSS``. The abstract closes M9 everywhere else over the die, so the
+chip grid meets the block only on these straps. It must connect to every one
+of them, because the IR drop of the block was computed with all of them fed.
+
+===============================  ==============  ==========================
+figure                           value           from
+===============================  ==============  ==========================
+power at the bench's workload    88.5 mW         run 10 (estimate)
+current on each rail             126 mA          that power at TT, 0.7 V
+static IR drop, worst rail       1.33%           run 10 (estimate)
+limit, block and chip together   3%, 21 mV       the specification
+left to the chip grid            1.67%, 11.7 mV  the limit less the block
+===============================  ==============  ==========================
+
+The drops of the two levels add, so the block takes its measured 1.33% of
+the 3% and the chip grid, from the bumps to the M9 pins of the block, may
+take the rest. Power and drop rest on the macros' stated powers.
 
 Clocks
 ------
 
 ``core_clk`` must come from the same spine as the decode cores' clock. The
-block's insertion delay from its clock pin to its flops and SRAM capture
-points is held to the cores' limit (Libeccio-VFE specification, Budgets), so
-a spine that arrives at the block's pin and at the cores' pins together keeps
-the links' registers aligned. The clock report (below) gives the figures
-measured on the routed block.
+spine must match the block's insertion delay against the cores', so that the
+link registers on both sides of the north edge take the same edge. The figure
+to match is the mean arrival at the block's flops, from which the port
+budgets count. An arrival is the rising edge midway between the early and the
+late arrival, and the late arrival with 5% OCV is given as well.
 
-``reg_clk`` runs at 200 MHz from the host side and is asynchronous to
-``core_clk``. In scan shift the tester drives both clocks at 100 MHz, in
-phase.
+=========================================  ========  ========  =====
+``core_clk``, run 12                       SS        FF        limit
+=========================================  ========  ========  =====
+mean arrival at the flops                  284.2 ps  173.9 ps
+latest flop or SRAM capture point          304.7 ps  192.7 ps  350 ps
+latest late arrival with 5% OCV            329.1 ps  208.3 ps  350 ps
+skew over flops and SRAM capture points    58.3 ps   31.0 ps   80 ps
+port registers, farthest from their mean   22.2 ps   8.4 ps    30 ps
+=========================================  ========  ========  =====
+
+The hand-off's ``vfe_clocks.rpt`` gives, for each clock and corner, the
+earliest, mean, latest and late arrival and the spread of the flops, of the
+capture points of each SRAM shape, of all of these together and of the port
+registers. A capture point is the macro's clock pin plus an assumed internal
+latency, 70 ps for the 256x128 and 40 ps for the 256x64 (estimate).
+
+``reg_clk`` runs at 200 MHz, asynchronous to ``core_clk``, and has a small
+tree of its own at the west end. Delay buffers at its root bring its mean
+arrival to within 10 ps of that of ``core_clk`` when the tree is built. On
+the routed layout of run 12 the mean arrival at its flops is 269.9 ps at SS
+and 163.2 ps at FF, 14 and 11 ps ahead of the ``core_clk`` flops. In shift
+mode the tester drives both clocks at 100 MHz in phase, so the paths between
+the two trees need no hold cells for a difference between them.
 
 Resets
 ------
 
 ``core_rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
-synchronized inside. Each may be asserted alone. Their minimum lengths are in
-Libeccio-VFE interface, Resets.
+synchronized inside, and each may be asserted alone. ``core_rst_n`` must be
+held for at least 32 ``core_clk`` cycles and ``reg_rst_n`` for at least 8
+``reg_clk`` cycles (Libeccio-VFE specification, Resets). While a reset is
+asserted no port of its domain takes a transfer, and the neighbours need not
+drop their valid signals.
 
-The memory fabric and the decode cores must be reset with ``core_rst_n``. A
-read response or a completion that belongs to a transfer from before a core
-reset would otherwise arrive at a block that no longer expects it. Note that a
-core reset alone also clears every session register, since they live in the
-core domain, so the host must program its sessions again afterwards. A
-doorbell write that reached the core side just before the reset can still
-land after it, so the driver writes ``WRITE_POINTER`` again before it enables
-each session.
+The memory fabric and the decode cores must be reset with ``core_rst_n``,
+because a read response or a completion from before a core reset would reach
+a block that no longer expects it. A core reset clears every session
+register, so the host programs its sessions again and writes
+``WRITE_POINTER`` again before it enables each session.
 
-While a reset is asserted, no port of its domain takes a transfer. The
-neighbours need not drop their valid signals.
+Register port and AXI manager
+-----------------------------
 
-Register port
--------------
+The host drives the register port synchronously to ``reg_clk``, so that
+every level of ``reg_req`` lasts at least one rising edge. A request made
+while the core domain is in reset is held and completes after the reset, so
+a host timeout must be longer than the longest core reset plus one access
+(about 8 ``reg_clk`` cycles).
 
-The register port is a four-phase handshake on ``reg_clk`` with 2.5 ns of
-each 5 ns cycle outside the block. The host raises ``reg_req`` with the
-address, write flag and data, holds them until ``reg_ack`` rises, then lowers
-``reg_req`` and waits for ``reg_ack`` to fall. An access takes about 8
-``reg_clk`` cycles. The host must drive the port synchronously to
-``reg_clk``, so that every level of ``reg_req`` lasts at least one rising
-edge. A request lowered and raised again between two edges would be taken for
-the old one.
-
-Across resets the host must allow for two cases:
-
-- A request made while the core domain is in reset is held, and completes
-  after the reset ends. A host timeout on the register port must therefore be
-  longer than the longest core reset that the chip applies, plus one access.
-- After ``reg_rst_n`` the first request is taken once the core side's
-  acknowledge of an earlier access has fallen, a few ``reg_clk`` cycles.
-
-AXI manager
------------
-
-The south edge is an AXI4 manager on ``core_clk`` with 530 ps of each cycle
-outside the block. Its signals are listed in Libeccio-VFE interface, AXI4
-manager. The properties that the fabric must match are these:
-
-=============================  ================================================
-property                       value
-=============================  ================================================
-ID                             one for every read and write, ``AXI_CONTROL.id``
-read order                     data must return in request order, not
-                               interleaved, as AXI requires for one ID
-reads                          INCR, 1 to 16 beats of 32 bytes, never across
-                               4 KB, up to 16 outstanding
-writes                         single beat, four strobes, one outstanding
-``axi_bready``                 always 1 outside reset
-``axi_rready``                 lowered only while a read's destination is busy
-responses                      a non-OKAY response or another ID is an error
-signals not present            lock, cache, protection, QoS, region and user
-                               signals, which the chip ties to its defaults
-=============================  ================================================
-
-``AXI_CONTROL.read_lead`` should be set to the fabric's read latency in
-``core_clk`` cycles, from the address to the first beat. The fetcher requests
-records that much ahead of need, so a wrong value costs throughput, never
-data.
-
-Hand-off views
---------------
-
-``make handoff`` brings the routed layout up to date through ``make gds`` and
-writes the views from its final database into ``build/handoff/``:
-
-=====================  ===========================  ==============================================
-view                   file                         note
-=====================  ===========================  ==============================================
-layout                 ``vfe.gds``                  cells merged in, SRAM macros as their LEF views
-abstract               ``vfe.lef``                  2103 signal pins, the M9 supply pins, every
-                                                    layer in use closed over the die
-timing                 ``vfe_ss.lib``,              one corner each, written one corner at a time
-                       ``vfe_tt.lib``,
-                       ``vfe_ff.lib``
-netlist                ``vfe.v``                    final, with scan chains and clock tree
-parasitics             ``vfe.spef``                 the kit has one set of RC rules
-constraints            ``vfe_func.sdc``,            the block's own, by mode, the functional file
-                       ``vfe_shift.sdc``            with the scan ports and the lockup latch added
-north pin list         ``vfe_north_pins.csv``       pin, signal, link, layer, x and y in um,
-                                                    west to east
-clock report           ``vfe_clocks.rpt``           see below
-=====================  ===========================  ==============================================
-
-The logs and the constraints that the timing views are written from go to
-``build/handoff/work/``. The clock report is written again by ``make
-clock-report`` from the final database and then copied.
-
-The pin list is checked as it is written. Every link must have its 164 pins
-within its own eighth of the north edge, with link 0 at the west, or ``make
-handoff`` stops.
-
-The timing views are written from constraints without the input driving
-cell, so the chip's own drivers are counted once. Path exceptions that end at
-a port are left out of them, so the views keep arcs to ``scan_out`` that the
-functional constraints set false. The SRAM macros inside are timed through
-typical-only views, so figures of paths through them are estimates. The
-project's README says whether the database that the views come from has
-signed off.
-
-Clock report
-------------
-
-The clock report gives, for ``core_clk`` at SS and at FF and for ``reg_clk``
-at SS, the insertion delay (least, mean and most) and the skew of each sink
-group:
-
-=====================================  ==================================================
-sink group                             what is reported
-=====================================  ==================================================
-flops, ungated                         insertion and skew
-flops behind clock gates               insertion and skew
-256x128 clock pins                     insertion, and the lead on the flops' mean
-256x128 capture points                 pin arrival plus internal latency (estimate), skew
-256x64 clock pins                      insertion, and the lead on the flops' mean
-256x64 capture points                  pin arrival plus internal latency (estimate), skew
-registers on port paths                largest distance from the mean arrival
-all flops and capture points           insertion and skew, against their limits
-=====================================  ==================================================
-
-IR drop
--------
-
-The block holds its static drop to 3% of the supply on each rail, measured
-with the supply applied at its own M9 pins. The chip grid's drop from the
-bumps to those pins adds to it, so the chip's share for that path is its own
-total budget less the block's 3%. The block's supply current is estimated in
-Libeccio-VFE specification, Power. The chip grid should reach every M9 supply
-strap of the block, because the block's figure assumes all of them are fed.
+Every AXI read and write carries the one ID in ``AXI_CONTROL.id``, so the
+fabric must return read data in request order, never interleaved. Reads are
+INCR bursts of up to 16 beats, never across 4 KB, with up to 16 outstanding,
+and writes are single beats, one at a time (Libeccio-VFE interface, AXI4
+manager). The block has no lock, cache, protection, QoS, region or user
+signals, and the chip ties them to their defaults. ``AXI_CONTROL.read_lead``
+should be set to the fabric's read latency in ``core_clk`` cycles. A wrong
+value costs throughput, never data.
 
 Test
 ----
 
-The block has 12 scan chains on ``scan_in`` and ``scan_out``, balanced
-within 10%. Shift runs with ``scan_en`` at 1, and ``test_mode`` at 1 keeps the
-SRAM macros disabled. In functional use both inputs must be tied to 0. The
-``reg_clk`` flops sit at the tail of the last chain (``scan_out[11]``) behind
-a lockup latch, so both clocks must pulse together during shift.
+The block has twelve scan chains from ``scan_in[k]`` to ``scan_out[k]``.
+Shift runs at 100 MHz with both clocks in phase, ``scan_en`` at 1 and
+``test_mode`` at 1, which keeps the SRAM macros idle. In functional use both
+must be held at 0. The chains of run 12 are:
+
+=====  ==========  ===============================================
+chain  flops       clocks, from ``scan_in``
+=====  ==========  ===============================================
+0      1,062       ``core_clk``
+1-10   1,063 each  ``core_clk``
+11     1,063       983 ``core_clk``, the lockup latch, 80 ``reg_clk``
+=====  ==========  ===============================================
+
+The 80 ``reg_clk`` flops of the register port end the last chain, behind a
+lockup latch on ``core_clk`` that is open while ``core_clk`` is low.
+``scan_out[11]`` is therefore driven from ``reg_clk``, and both clocks must
+pulse together during shift.
+
+Hand-off views
+--------------
+
+``make handoff`` brings the routed layout up to date and writes the views
+from its final database into ``build/handoff/``:
+
+=======================================  ===============================================
+file                                     contents
+=======================================  ===============================================
+``vfe.gds``                              layout, SRAM macros as empty cells (the kit
+                                         has no layout of them)
+``vfe.lef``                              abstract, as under Placement and Supply
+``vfe_ss.lib``, ``vfe_tt.lib``,          timing models, one corner each
+``vfe_ff.lib``
+``vfe.v``                                final netlist with scan chains and clock tree
+``vfe.spef``                             parasitics (the kit has one set of RC rules)
+``vfe_func.sdc``, ``vfe_shift.sdc``      constraints by mode, the functional file with
+                                         the scan ports and the lockup latch
+``vfe_north_pins.csv``                   every north pin, west to east
+``vfe_north_pattern.rpt``                one link's pattern and each link's shift
+``vfe_clocks.rpt``                       the clock report
+``README.txt``                           what the views are and what they leave out
+=======================================  ===============================================
+
+It then reads the views back and fails on any difference. The size, pins,
+layers and rectangles of the LEF are compared with the final DEF and its pins
+with the ports of the netlist. Each model must hold every port with the arcs
+of its interface. The slack of the SS model at every north and AXI port must
+agree with flat timing of the routed block within 10 ps, and the north pin
+list must agree with the LEF.
+
+The models have these limits:
+
+- The SRAM macros inside are timed with typical-only views at every corner,
+  so arcs through them are estimates.
+- The clock-to-output arcs carry no OCV derate, and the chip applies its own
+  cell derates to them. The setup and hold checks at the inputs already hold
+  the block's derates.
+- The model's clock starts at its pin, so it cannot take the reconvergence
+  credit of the clock path that a port path and its budget share inside the
+  block. At the outputs it reads worse than flat timing by that credit, up
+  to about 44 ps (44.2 ps in the read-back of the views before run 12).
+- They are written without the input driving cell, so the drivers of the
+  chip are counted once.
+
+Not checked
+-----------
+
+- Timing of the chip with the block flat in it. Only the SS model is compared
+  with flat timing, and only at the north and AXI ports.
+- Antenna rules. ASAP7 has none, so neither the block nor the wires of the
+  chip to its pins were checked for them.
+- The SRAM internals. Their layout, timing and power are abstract, their
+  internal clock latency is assumed, and DRC and LVS treat them as black
+  boxes.
+- Power and IR drop at any workload other than the bench's, dynamic IR drop
+  and current density.
+- Crosstalk. No signal-integrity analysis was run, inside the block or across
+  its boundary.
