@@ -23,6 +23,24 @@ foreach port $::env(HELD_PORT_BUFFERS) {
   insert_buffer -net [get_nets $port] -buffer_cell $::env(PORT_BUFFER_CELL) \
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+
+# Setup repair may take a port's buffer out for a faster path, and the port
+# then meets logic directly, which sign-off fails (cpl_valid[0] once). The
+# buffers on the ports' nets are kept. The clocks and scan_en have trees.
+set port_buffers {}
+foreach port [get_ports *] {
+  if {[get_full_name $port] in [list $::env(CLOCK_PORT) $::env(REG_CLOCK_PORT) $::env(SCAN_ENABLE_PORT)]} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_buffer]} {
+      lappend port_buffers $cell
+    }
+  }
+}
+set_dont_touch $port_buffers
+puts "Port buffers kept: [llength $port_buffers]"
 save_stage global
 
 check_constrained
