@@ -378,7 +378,7 @@ any overflow. Filler cells of each threshold flavour fill every row after
 routing, and the taps stay. The database and the DEF are written before
 extraction. The GDS is streamed from the DEF with KLayout, the platform's
 layer map and the cells' own layout as instances. The SRAM macros have no
-layout in the kit and stay as their LEF views. ``make gds`` runs every stage
+layout in the kit, so their cells in the GDS are empty. ``make gds`` runs every stage
 to the GDS and the picture below, and ``make layout-picture`` copies the
 picture here.
 

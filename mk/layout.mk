@@ -56,8 +56,8 @@ $(eval $(call layout_stage,final,flow/final.tcl flow/checks.tcl flow/report.tcl 
 
 # GDS
 # The routed DEF is streamed with the platform's layer map, and the cells keep
-# their own layout as instances. The SRAM macros have no layout in the kit
-# and stay as their LEF views.
+# their own layout as instances. The SRAM macros have no layout in the kit,
+# so their cells stay empty.
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS     = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
