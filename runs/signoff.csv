@@ -4,16 +4,16 @@ vfe,bench_cycles_per_work_item,1.3349
 vfe,bench_refill_cycles_per_work_item,1.3925
 vfe,bench_refill_longest_wait_cycles,66
 vfe,bench_unblock_latency_cycles,12
-vfe,cell_area_um2,9090.97
+vfe,cell_area_um2,8773.28
 vfe,core_area_um2,37658.7
 vfe,die_area_um2,39796
 vfe,excepted_endpoints,244
 vfe,exceptions,31
-vfe,hold_slack_ns,0.007539
+vfe,hold_slack_ns,0.011389
 vfe,max_delays_ns,16.176
 vfe,period_ns,1.176
-vfe,power_mw,88.4796
-vfe,setup_slack_ns,0.196356
+vfe,power_mw,88.3697
+vfe,setup_slack_ns,0.131548
 vfe,synth_cells,47401
 vfe,timed_endpoints,55984
-vfe,wire_length_um,516756
+vfe,wire_length_um,552556
