@@ -100,14 +100,14 @@ of them, because the IR drop of the block was computed with all of them fed.
 ===============================  ==============  ==========================
 figure                           value           from
 ===============================  ==============  ==========================
-power at the bench's workload    88.5 mW         run 10 (estimate)
+power at the bench's workload    88.4 mW         run 14 (estimate)
 current on each rail             126 mA          that power at TT, 0.7 V
-static IR drop, worst rail       1.33%           run 10 (estimate)
+static IR drop, worst rail       1.32%, 9.3 mV   run 14, VDD (estimate)
 limit, block and chip together   3%, 21 mV       the specification
-left to the chip grid            1.67%, 11.7 mV  the limit less the block
+left to the chip grid            1.68%, 11.7 mV  the limit less the block
 ===============================  ==============  ==========================
 
-The drops of the two levels add, so the block takes its measured 1.33% of
+The drops of the two levels add, so the block takes its measured 1.32% of
 the 3% and the chip grid, from the bumps to the M9 pins of the block, may
 take the rest. Power and drop rest on the macros' stated powers.
 
@@ -122,13 +122,13 @@ budgets count. An arrival is the rising edge midway between the early and the
 late arrival, and the late arrival with 5% OCV is given as well.
 
 =========================================  ========  ========  =====
-``core_clk``, run 12                       SS        FF        limit
+``core_clk``, run 14                       SS        FF        limit
 =========================================  ========  ========  =====
-mean arrival at the flops                  284.2 ps  173.9 ps
-latest flop or SRAM capture point          304.7 ps  192.7 ps  350 ps
-latest late arrival with 5% OCV            329.1 ps  208.3 ps  350 ps
-skew over flops and SRAM capture points    58.3 ps   31.0 ps   80 ps
-port registers, farthest from their mean   22.2 ps   8.4 ps    30 ps
+mean arrival at the flops                  298.2 ps  179.8 ps
+latest flop or SRAM capture point          317.5 ps  195.9 ps  350 ps
+latest late arrival with 5% OCV            343.4 ps  211.5 ps  350 ps
+skew over flops and SRAM capture points    58.4 ps   28.8 ps   80 ps
+port registers, farthest from their mean   19.0 ps   12.1 ps   30 ps
 =========================================  ========  ========  =====
 
 The hand-off's ``vfe_clocks.rpt`` gives, for each clock and corner, the
@@ -140,10 +140,12 @@ latency, 70 ps for the 256x128 and 40 ps for the 256x64 (estimate).
 ``reg_clk`` runs at 200 MHz, asynchronous to ``core_clk``, and has a small
 tree of its own at the west end. Delay buffers at its root bring its mean
 arrival to within 10 ps of that of ``core_clk`` when the tree is built. On
-the routed layout of run 12 the mean arrival at its flops is 269.9 ps at SS
-and 163.2 ps at FF, 14 and 11 ps ahead of the ``core_clk`` flops. In shift
-mode the tester drives both clocks at 100 MHz in phase, so the paths between
-the two trees need no hold cells for a difference between them.
+the routed layout of run 14 the mean arrival at its flops is 270.4 ps at SS
+and 164.2 ps at FF, 28 and 16 ps ahead of the ``core_clk`` flops, because
+repair and routing moved the ``core_clk`` flops later. In shift mode the
+tester drives both clocks at 100 MHz in phase. The paths between the two
+trees then need hold cells only for that difference and their local skew
+(86 cells on run 14, against 336 on run 10 before the balance).
 
 Resets
 ------
@@ -185,7 +187,7 @@ Test
 The block has twelve scan chains from ``scan_in[k]`` to ``scan_out[k]``.
 Shift runs at 100 MHz with both clocks in phase, ``scan_en`` at 1 and
 ``test_mode`` at 1, which keeps the SRAM macros idle. In functional use both
-must be held at 0. The chains of run 12 are:
+must be held at 0. The chains of run 14 are:
 
 =====  ==========  ===============================================
 chain  flops       clocks, from ``scan_in``
@@ -241,7 +243,10 @@ The models have these limits:
 - The model's clock starts at its pin, so it cannot take the reconvergence
   credit of the clock path that a port path and its budget share inside the
   block. At the outputs it reads worse than flat timing by that credit, up
-  to about 44 ps (44.2 ps in the read-back of the views before run 12).
+  to 30.4 ps on run 14.
+- At SS the model agreed with flat timing within 9.8 ps at its worst port
+  (``cpl_ready[4]``, hold) on run 14, close to the read-back check's
+  tolerance of 10 ps.
 - They are written without the input driving cell, so the drivers of the
   chip are counted once.
 

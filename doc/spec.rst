@@ -449,13 +449,13 @@ taps at 278 ps at SS before any leaf, because a stage cost about 45 ps rather
 than 36 ps, while the tree builder alone clocked every flop between 283 and
 301 ps on the same placement, so the trunk was dropped (Layout runs, run 6).
 
-On the layout of run 12 (Layout runs) the tree gives at SS:
+On the layout of run 14 (Layout runs) the tree gives at SS:
 
 ===============================================  ========  =======
 figure                                           measured  limit
 ===============================================  ========  =======
-insertion delay to the latest capture point      305 ps    350 ps
-the same, late arrival with 5% OCV               329 ps    350 ps
+insertion delay to the latest capture point      318 ps    350 ps
+the same, late arrival with 5% OCV               343 ps    350 ps
 skew over flops and capture points               58 ps     80 ps
 ===============================================  ========  =======
 
@@ -517,10 +517,12 @@ reg_clk and scan
 
 ``reg_clk`` has its own small tree at the west end, for the register port's
 84 flops. Delay buffers at its root bring its mean arrival to within 10 ps of
-``core_clk``'s (4 buffers, 285 ps against 287 ps at SS on run 12), so that
-the two trees agree in shift mode, when the tester drives both from one edge.
-At 5 ns in functional mode the added latency costs the register port
-nothing. Its crossings to ``core_clk`` are the request, acknowledge and
+``core_clk``'s when the tree is built (4 buffers, 286 ps against 294 ps at SS
+on run 14), so that the two trees agree in shift mode, when the tester drives
+both from one edge. Repair and routing then move ``core_clk``'s flops later,
+and on the routed layout ``reg_clk`` arrives 28 ps before them at SS and
+16 ps at FF. At 5 ns in functional mode the added latency costs the register
+port nothing. Its crossings to ``core_clk`` are the request, acknowledge and
 reset flags, each through a two-flop synchronizer. In shift mode both clocks
 run from the tester at 10 ns in phase.
 
@@ -681,7 +683,7 @@ Test
 Every flop is on a scan chain except the reset synchronizers' flops and the
 first stage of each crossing synchronizer. There are 12 chains, balanced so
 that the longest is at most 10% longer than the shortest. The layout of
-run 12 has chains of 1,062 to 1,063 flops, and one load takes about 10.7 us at
+run 14 has chains of 1,062 to 1,063 flops, and one load takes about 10.7 us at
 the 100 MHz shift clock. Chains are stitched by placement after the first
 global placement, and again leaf by leaf once the clock tree stands, so that
 few hops see the skew between two leaves.
@@ -714,8 +716,8 @@ north band above the columns           12 um planned                    narrowed
 SLVT share                             at most 25% of cells             allowed only for inverters, buffers and basic
                                                                         two-input gates, 1 to 2% as built
 hold buffers                           under 10% of cell area           SRAM inputs up to 380 um2 (estimate), 4.7%,
-                                                                        as a line of their own, 3.3% in all on
-                                                                        run 12 (estimate)
+                                                                        as a line of their own, 2.6% in all on
+                                                                        run 14 (estimate)
 core_clk insertion                     at most 350 ps to capture        met on the first routed layout (Clocks)
                                        points, at SS
 core_clk skew                          at most 80 ps                    28 OCV, 19 SRAM capture, 33 leaf balance

@@ -6,43 +6,42 @@ transcode accelerator. It fetches frame commands and slice parameter records
 for up to 16 video sessions from host command rings over AXI, holds each frame
 until every reference picture that it names has been decoded, and feeds its
 slices as 128-bit work items to eight decode cores, whose completions it takes
-back. It is one flat ASAP7 block of about 47,500 cells and 14 SRAM macros,
+back. It is one flat ASAP7 block of about 47,000 cells and 14 SRAM macros,
 laid out as a 4:1 strip between the decode core row (north) and the memory
 fabric (south), with `core_clk` at 850 MHz (1.176 ns).
 
 ![Routed layout](doc/layout.png)
 
-**Status: signed off.** The whole sign-off run of commit `0db370d`, built from
-an empty checkout, ended in `SIGNOFF PASS`, and the project's own checks
-(`make targets`, the scan shift check and the four-state simulation) passed
-on the same layout. `signoff/pending` is empty. That run lay outside the
-project's folder, so its lock check had nothing to compare; the lock check
-passes in CI.
+**Status: signed off.** The layout with the designed pin order, the balanced
+`reg_clk` tree and the ECO stage passed the whole sign-off with every check
+in force, and release 1.0 is cut from it (Release 1.0, below).
+`signoff/pending` is empty.
 
 Targets and results
 -------------------
 
-The figures come from the layout of commit `cf32b2e` (the last commit that
-changed the RTL, constraints or flow), judged at commit `0db370d` by the whole
-sign-off run recorded in `runs/signoff.csv` and described in
-`runs/10-final-signoff.rst`, and by `make targets` on the same layout. SRAM timing rests on typical-only views
-that carry an assumed internal clock latency, so figures that involve the
-macros are estimates.
+The figures come from run 14, the layout of commit `5a573a0` built from empty
+with `make views synth gds` and judged by the whole sign-off run that wrote
+`runs/signoff.csv` (`runs/14-closure-signoff.rst`), and by `make targets`,
+the scan shift check and the four-state simulation on the same layout.
+Later commits change no input of the layout. SRAM timing, power and IR drop
+rest on typical-only views with an assumed internal clock latency, so
+figures that involve the macros are estimates.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
-| setup, `func` and `shift`, SS, TT and FF, 5% OCV, 35 ps uncertainty | 0 or more | +196 ps (func, SS) | sign-off slack | met |
-| hold, both modes, every corner | 0 or more | +7.5 ps (FF) | sign-off slack | met |
-| `core_clk` insertion to flops and SRAM capture points, SS | 350 ps | 304 ps (FF 196 ps) | `make targets` (clock report) | met |
-| skew over that set, SS | 80 ps | 43 ps (FF 28 ps) | `make targets` (clock report) | met |
-| port registers about the mean arrival | 30 ps | 14 ps | sign-off clocks | met |
+| setup, `func` and `shift`, SS, TT and FF, 5% OCV, 35 ps uncertainty | 0 or more | +131.5 ps (func, SS) | sign-off slack | met |
+| hold, both modes, every corner | 0 or more | +11.4 ps (FF) | sign-off slack | met |
+| `core_clk` insertion to flops and SRAM capture points, SS | 350 ps | 317.5 ps midway, 343.4 ps late with OCV (FF 195.9 and 211.5 ps) | `make targets` (clock report) | met |
+| skew over that set, SS | 80 ps | 58.4 ps (FF 28.8 ps) | `make targets` (clock report) | met |
+| port registers about the mean arrival | 30 ps | 17.3 ps | sign-off clocks | met |
 | setup slack at placement, before freeze | -59 ps or better | +61 ps (run 5) | `runs/table.rst` | met |
 | starting utilization | 52% | 52.0% | `make targets` | met |
-| outline | 4:1 | 399.44 x 99.63 um die, 4.009:1 | `make targets` | met, frozen |
+| outline | 4:1, frozen at RTL freeze | 399.44 x 99.63 um die, 4.009:1, 39,796 um2 | `make targets`, sign-off goals | met |
 | signal layers | M1 to M7 | M2 to M7 | sign-off routing | met |
-| SLVT share of cells | 25% | 1.0% | `make targets` | met |
-| hold buffers, share of standard-cell area | under 10% | 6.4% (0.44% on SRAM inputs) | `make targets` | met |
-| static IR drop, each rail | 3% | 1.33% | sign-off ir | met |
+| SLVT share of cells | 25% | 4.2% | `make targets` | met |
+| hold buffers, share of standard-cell area | under 10% | 2.60% (0.41% on SRAM inputs) | `make targets` | met |
+| static IR drop, each rail | 3% | 1.32% (VDD), 1.05% (VSS) | sign-off ir | met |
 | read beats | 1.0 cycle a beat | 1.00 | bench, workload run | met |
 | work items | 2.0 cycles an item | 1.33 | bench, workload run | met |
 | completion to unblocked work item | 15 cycles | 12 | bench, latency run | met |
@@ -52,6 +51,21 @@ macros are estimates.
 | mutants, all and control | 85%, 70% | 100%, 100% | sign-off mutants | met |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks | whole sign-off | met |
 
+The design has 47,092 logic cells and 12,765 registers at `SESSIONS` = 16,
+the top of the accepted range of 12 to 16 and the nearest to the estimate of
+about 50,000 cells (47,401 with buffers and ties, sign-off size check). The
+locked limits bound the size at 100,000 planned cells, a ceiling of twice the
+estimate rather than a target.
+
+Release 1.0
+-----------
+
+Release 1.0 is judged from a clean checkout in the project's folder: `make
+signoff`, without `--record`, so that the lock, goal and record checks are in
+force, then `signoff run signoff/vfe.toml --release` on the same build, and
+`make handoff` with its read-back check. The tag `v1.0`, the record of those
+runs (`runs/15-release.rst`) and their verdicts here come with the commit
+that follows the judged one.
 
 Open points and deviations
 --------------------------
@@ -68,8 +82,14 @@ Open points and deviations
   (`doc/design_review.rst`, A1).
 - SRAM timing, power and IR drop rest on abstract, typical-only models and are
   estimates.
-- The locked limits give a planned size of 100,000 cells, twice the
-  specification's estimate of about 50,000; it only loosens the size bar.
+- The late arrival of `core_clk` with OCV, 343.4 ps at SS, leaves 6.6 ps of
+  the 350 ps limit.
+- `reg_clk` is balanced to `core_clk` when the tree is built, but repair and
+  routing then move the `core_clk` flops later, and on the routed layout
+  `reg_clk` arrives 28 ps before them at SS. Shift mode pays for that with 86
+  hold cells on the crossings (run 14).
+- The SS timing model agrees with flat timing within 9.8 ps at its worst port
+  (`cpl_ready[4]`, hold), against the read-back check's tolerance of 10 ps.
 
 RTL freeze
 ----------
@@ -93,8 +113,9 @@ tests (`pytest tests`).
 |---|---|
 | `make synth` | synthesis at the slow corner into `build/synth/vfe.v` |
 | `make place` | floorplan, pins, power grid, scan, placement and the floorplan check |
-| `make gds` | clock tree, repair, routing, fill, extraction, the final DEF, GDS and picture |
-| `make handoff` | the views for chip integration in `build/handoff/` |
+| `make gds` | clock tree, repair, routing, the ECO on the extracted routes, fill, extraction, the final DEF, GDS and picture |
+| `make paths` | the worst paths by class in both modes and the hold cells by class, on the final layout |
+| `make handoff` | the views for chip integration in `build/handoff/`, read back against the layout |
 | `make signoff` | rebuilds everything from a clean checkout, runs the whole sign-off and the project's own checks |
 | `make model` | the protocol models (not in CI) |
 | `make equivalence NETLIST=...` | equivalence of a netlist against the RTL |
