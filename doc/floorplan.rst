@@ -329,7 +329,9 @@ drives both clocks from one edge, so that difference would need hold cells
 on the register port's crossings and the lockup path. Delay buffers
 (``BUFx4`` LVT) therefore go in at the root of ``reg_clk`` until its mean
 flop arrival lies within 10 ps of ``core_clk``'s at SS. At 5 ns in
-functional mode the added latency costs the register port nothing.
+functional mode the added latency costs the register port nothing. Run 14
+took four buffers. Repair and routing then move ``core_clk``'s flops later,
+so on the routed layout ``reg_clk`` arrives 28 ps early at SS.
 
 Timing repair and routing
 -------------------------

@@ -646,11 +646,12 @@ west        clocks and resets                    4      M4     ``core_clk`` at t
 west        ``scan_*``, ``test_mode``            26     M4     west edge
 ==========  ===================================  =====  =====  ============================
 
-A link's 164 pins at a pitch of six M5 tracks (0.288 um) would take 47.2 um
-of its 49.8 um eighth. The 682 AXI pins at four tracks (0.192 um) would take
-131 um of the 133 um middle third. The pin placer sets the order within each
-range, and the result is handed to the chip as a pin list (Libeccio-VFE
-integration notes).
+A link's 164 pins at a pitch of six M5 tracks (0.288 um) take 46.9 um of its
+49.9 um eighth. The 682 AXI pins at four tracks (0.192 um) take 131 um of the
+133 um middle third. Every pin is placed by name in a fixed order, one
+pattern for a link that each link repeats at k W/8 (Floorplan, clock tree and
+routing, Pins), and the order is handed to the chip with the views
+(Libeccio-VFE integration notes).
 
 Power
 -----
