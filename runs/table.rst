@@ -28,6 +28,7 @@ run  netlist                      stage reached       WNS ps    TNS ps   hold ps
 11   fea7b7b, chains by leaf      GDS                 +156.5    0        +9.2     0         0     8,885 (57.2%)
 12   82b929e, pin order           GDS, ECO            +154.7    0        +10.6    0         0     8,789 (56.9%)
 14   5a573a0, port buffers kept   GDS, sign-off pass  +131.5    0        +11.4    0         0     8,773 (57.5%)
+15   0809afa, release 1.0         GDS, release pass   +131.5    0        +11.4    0         0     8,773 (57.5%)
 s1   synthesis, 16 sessions       synthesis           -138.3    -15314   --       --        --    6,723
 e1   s1, stitched scratch copy    detailed placement  -250.8    -250.8   -6.4     0         --    7,883 (55.1%)
 s2   synthesis, 5668429           synthesis           -149.4    -8435    --       --        --    6,782
@@ -48,7 +49,8 @@ misses the insertion limit", "Run 7: SRAM clock pins ahead of the flops",
 routed block", "Run 10: the whole sign-off on the frozen outline", "Run 11:
 hold cells by class, chains by clock leaf and a balanced reg_clk", "Run 12:
 the designed pin order", "Run 13: the ECO stage" and "Run 14: the whole
-sign-off with the designed pins and the ECO stage".
+sign-off with the designed pins and the ECO stage" and "Run 15: release
+1.0".
 
 Runs 11 and 12 give setup and hold as the flow measured them on its own
 extraction after the ECO stage, functional mode. Run 13 is the ECO's own

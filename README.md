@@ -12,10 +12,10 @@ fabric (south), with `core_clk` at 850 MHz (1.176 ns).
 
 ![Routed layout](doc/layout.png)
 
-**Status: signed off.** The layout with the designed pin order, the balanced
-`reg_clk` tree and the ECO stage passed the whole sign-off with every check
-in force, and release 1.0 is cut from it (Release 1.0, below).
-`signoff/pending` is empty.
+**Status: signed off, release 1.0.** The layout with the designed pin order,
+the balanced `reg_clk` tree and the ECO stage passed the whole sign-off from
+a clean checkout with every check in force, and the release run
+(Release 1.0, below). `signoff/pending` is empty.
 
 Targets and results
 -------------------
@@ -24,7 +24,8 @@ The figures come from run 14, the layout of commit `5a573a0` built from empty
 with `make views synth gds` and judged by the whole sign-off run that wrote
 `runs/signoff.csv` (`runs/14-closure-signoff.rst`), and by `make targets`,
 the scan shift check and the four-state simulation on the same layout.
-Later commits change no input of the layout. SRAM timing, power and IR drop
+Later commits change no input of the layout, and run 15, the release,
+rebuilt it exactly and measured the same figures. SRAM timing, power and IR drop
 rest on typical-only views with an assumed internal clock latency, so
 figures that involve the macros are estimates.
 
@@ -60,12 +61,22 @@ estimate rather than a target.
 Release 1.0
 -----------
 
-Release 1.0 is judged from a clean checkout in the project's folder: `make
-signoff`, without `--record`, so that the lock, goal and record checks are in
-force, then `signoff run signoff/vfe.toml --release` on the same build, and
-`make handoff` with its read-back check. The tag `v1.0`, the record of those
-runs (`runs/15-release.rst`) and their verdicts here come with the commit
-that follows the judged one.
+Release 1.0 is the commit tagged `v1.0`. It was judged as commit `0809afa`,
+cloned beside the project's own folder and built from empty (run 15,
+`runs/15-release.rst`):
+
+- `make signoff`, without `--record`: `SIGNOFF PASS`, 29 checks passed with
+  lock, goals and record among them, and the scan shift check, the
+  four-state simulation and `make targets` passed.
+- `signoff run signoff/vfe.toml --release` on the same build:
+  `SIGNOFF PASS`, 29 checks passed.
+- `make handoff`: the views were built and their read-back check passed.
+
+That build reproduced run 14 exactly (the same netlist and final DEF). The
+tagged commit adds to `0809afa` only documents and this record, and no
+input of the layout. The SRAM timing, power and IR drop rest on abstract,
+typical-only models and are estimates. Nothing stands in `signoff/pending`;
+the points below stay open.
 
 Open points and deviations
 --------------------------
