@@ -1,6 +1,6 @@
 # SYNTHESIS
 SYNTH_SCRIPT = tools/synth.tcl
-SYNTHESIZE   = gatesyn $(SYNTH_SCRIPT)
+SYNTHESIZE   = gatesyn $(abspath $(SYNTH_SCRIPT))
 
 # EQUIVALENCE
 EQUIVALENCE  = tools/eqcheck.sh
