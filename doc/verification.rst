@@ -318,6 +318,8 @@ The bench found three faults in earlier RTL:
   cannot issue out of order, and no frame of any session issued again. With
   ``+seed=1`` the wrong-ID response to session 8's record burst (address
   taken at cycle 23,594) left frame 118 of session 0 without a read, and
-  nothing issued after cycle 22,840. It is no longer seen on bbe7372, whose
-  change does not name it, so the errors run should be repeated with new
-  seeds after changes to the fetcher.
+  nothing issued after cycle 22,840. The last item of bbe7372's message
+  fixes it: a record fetch that starts in the cycle another frame's fetch is
+  dropped is no longer cancelled with it, since ``record_abort`` needs
+  ``record_active`` from then on. The errors run should still be repeated
+  with new seeds after changes to the fetcher.
