@@ -6,7 +6,10 @@ SIGNOFF_CONFIG  = signoff/vfe.toml
 SIGNOFF_OUT     = build/signoff/vfe
 SIGNOFF_THREADS ?= 4
 TARGETS_DIR     = build/targets
-SIGNOFF_STEPS   = signoff-build signoff-run signoff-scan four-state targets
+DESIGN_FILE     = design.json
+# The release's layout and then the ECO's, each with its own sign-off.
+SIGNOFF_STEPS   = signoff-build signoff-run signoff-scan four-state targets \
+                  eco-build eco-signoff-run eco-scan eco-four-state eco-targets
 
 # Minimum length of each reset, in cycles of its own clock.
 RESET_LENGTHS = core_rst_n=core_clk:32 reg_rst_n=reg_clk:8
@@ -44,12 +47,18 @@ signoff-scan:
 
 # FOUR-STATE SIMULATION
 four-state:
-	$(PYTHON) scripts/four_state_check.py --design design.json \
+	$(PYTHON) scripts/four_state_check.py --design $(DESIGN_FILE) \
 	  $(foreach model,$(wildcard tb/models/*.v),--model $(model)) \
 	  $(foreach reset,$(RESET_LENGTHS),--reset $(reset)) \
 	  --simulator $(SIMULATE_FOUR_STATE) --work $(TARGETS_DIR)/four_state
 
 # TARGETS
+# An ECO's layout keeps the released outline, and its latency comes from its
+# own sign-off run.
+TARGETS_REPORTS   =
+TARGETS_FLOORPLAN =
+
 targets:
 	$(PYTHON) scripts/check_targets.py --layout-dir $(LAYOUT_DIR) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
-	  --signoff-config $(SIGNOFF_CONFIG) --scan-log $(TARGETS_DIR)/scan_shift.log
+	  --signoff-config $(SIGNOFF_CONFIG) --scan-log $(TARGETS_DIR)/scan_shift.log --work $(TARGETS_DIR) \
+	  $(if $(TARGETS_REPORTS),--signoff-reports $(TARGETS_REPORTS)) $(if $(TARGETS_FLOORPLAN),--floorplan-def $(TARGETS_FLOORPLAN))
