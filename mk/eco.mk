@@ -51,10 +51,13 @@ $(ECO_LAYOUT)/$(1).odb: $(ECO_LAYOUT)/$(1).sum
 	  || { tail -40 $(ECO_LAYOUT)/$(1).log; echo "eco layout: $(1) failed, see $(ECO_LAYOUT)/$(1).log"; exit 1; }
 endef
 
+# A second make for the ECO's layout folder takes the layout's own rules.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 $(eval $(call eco_stage,route,eco/$(ECO)/layout.tcl flow/checks.tcl flow/report.tcl $(ECO_START),ECO_START=$(ECO_START),eco/$(ECO)/layout.tcl))
 $(eval $(call eco_stage,eco_func,flow/eco.tcl flow/checks.tcl flow/report.tcl $(ECO_REPAIR_HOOK) $(ECO_LAYOUT)/route.odb,ECO_MODE=func,flow/eco.tcl))
 $(eval $(call eco_stage,eco_shift,flow/eco.tcl flow/checks.tcl flow/report.tcl $(ECO_REPAIR_HOOK) $(SHIFT_SDC) $(ECO_LAYOUT)/eco_func.odb,ECO_MODE=shift,flow/eco.tcl))
 $(eval $(call eco_stage,final,flow/final.tcl flow/checks.tcl flow/report.tcl flow/clock_report.tcl $(ECO_LAYOUT)/eco_shift.odb,,flow/final.tcl))
+endif
 
 # The chains are those of the release, as the change adds no register.
 $(ECO_LAYOUT)/scan_chains.tsv: build/layout/vfe/scan_chains.tsv

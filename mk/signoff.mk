@@ -47,7 +47,7 @@ signoff-scan:
 
 # FOUR-STATE SIMULATION
 four-state:
-	$(PYTHON) scripts/four_state_check.py --design $(DESIGN_FILE) \
+	$(PYTHON) scripts/four_state_check.py --design $(DESIGN_FILE) --root . \
 	  $(foreach model,$(wildcard tb/models/*.v),--model $(model)) \
 	  $(foreach reset,$(RESET_LENGTHS),--reset $(reset)) \
 	  --simulator $(SIMULATE_FOUR_STATE) --work $(TARGETS_DIR)/four_state

@@ -142,6 +142,7 @@ def main():
     parser = argparse.ArgumentParser(description="Simulates the RTL in four states from X through its resets and "
                                                  "finds control outputs that are still unknown.")
     parser.add_argument("--design", required=True, help="the design's JSON: top, files, clocks and resets")
+    parser.add_argument("--root", help="folder that the design's paths start from; default: the JSON's folder")
     parser.add_argument("--model", action="append", default=[], help="simulation model of a macro or cell")
     parser.add_argument("--reset", action="append", default=[], metavar="PORT=CLOCK:CYCLES",
                         help="minimum length of a reset in cycles of its clock")
@@ -162,7 +163,7 @@ def main():
     try:
         with open(args.design) as handle:
             design = json.load(handle)
-        root = os.path.dirname(os.path.abspath(args.design))
+        root = os.path.abspath(args.root) if args.root else os.path.dirname(os.path.abspath(args.design))
         files = [os.path.join(root, path) for path in design["files"]]
         top = design["top"]
         clocks = {clock["port"]: float(clock["period_ns"]) for clock in design["clocks"]}
