@@ -31,11 +31,11 @@ never starts and ends in one cycle.
 Files
 -----
 
-============== ==========================================================
+=============== ======================================================================
 ``rtl.patch``   the change to ``rtl/ring_fetcher.sv``
-``bench.patch`` the directed cases, the bench fixes and the new runs
+``bench.patch`` the directed cases in the disable and errors runs, and the bench fixes
 ``layout.tcl``  the same change as gates on the released routed database
-============== ==========================================================
+=============== ======================================================================
 
 ``make eco-build`` copies the released sources to ``build/eco/fetch_stop``,
 applies the patches, synthesizes the copy, runs ``layout.tcl`` on the
