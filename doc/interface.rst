@@ -359,14 +359,17 @@ commands, stops at the ring's end and at 4 KB lines. A doorbell write and a
 fetch decision of the same session in the same cycle are ordered freely: a
 write that the fetch decision missed is seen in a later cycle.
 
-``READ_POINTER`` advances past a command only when its frame has issued and
-every slice record of the frame has been read from the slice buffer for
-splitting. This releases the ring entry and the frame's slice records to the
-host. A frame whose records are cut short by a read error is never passed. After each advance the block
-writes the new ``READ_POINTER`` value (zero-extended to 32 bits) to the
-write-back address. While that write is outstanding later advances are
-gathered, and the next write carries the newest value. Sessions with a write-back
-due are served in round-robin order.
+``READ_POINTER`` advances past a command once every slice record of its
+frame has been read for splitting. This releases the ring entry and the
+frame's slice records to the host, as the block does not read them again. The
+frame's work items may still be on their way to the north ports at that time,
+so the pointer can run a few frames ahead of the work-item links (Libeccio-VFE
+specification, Fetching and the read pointer, gives the bound). A frame whose
+split is cut short by a read error or a disable is never passed. After
+each advance the block writes the new ``READ_POINTER`` value (zero-extended to
+32 bits) to the write-back address. While that write is outstanding later
+advances are gathered, and the next write carries the newest value. Sessions
+with a write-back due are served in round-robin order.
 
 Frames and references
 ~~~~~~~~~~~~~~~~~~~~~

@@ -245,18 +245,40 @@ is still being split. At a fabric latency of L cycles, one beat a cycle needs L 
 flight. For the bench's 40 cycles that is three bursts of 16 beats, against
 the 16 allowed, so full bursts keep the rate up to a latency of 256 cycles.
 
-``READ_POINTER`` moves past a command once its frame has issued and the
-frame's last slice record has been read from the slice buffer. Until then the
-host must not have the ring entry or the records back. At that point up to 32
-of the frame's slice items can still be on their way to the north ports, in
-the splitter's pipeline, the item queue and the link registers, and the
-testbench allows for them. A frame whose split is cut by a disable or a read
-error is never passed. Frames of a session issue in order, so the pointer
-advances one command at a time. Each advance is written to the write-back
-address as a single-beat write. One write is
-outstanding at a time over all sessions. A session with an unsent advance
-keeps a pending flag, sessions with the flag are served in round-robin order,
-and the write carries the newest value when its data beat is formed.
+``READ_POINTER`` moves past a command once the frame's last slice record has
+been read from the slice buffer for splitting. The block never reads the ring
+entry or the records again after that, so the host may have them back. A
+frame whose split is cut by a disable or a read error is never passed. Frames
+of a session issue in order, so the pointer advances one command at a time.
+
+The frame's work items need not have left the block when the pointer passes
+it. We bound what can still be inside as follows:
+
+- The splitter starts an item only while the four-entry item queue has room
+  for it and for the items in its two-stage read pipeline, so the pipeline and
+  the queue hold at most four items together. Each link holds three more, in
+  its band register and its two output entries.
+- At most 28 items (4 + 3 x 8) of the frames that the pointer has passed are
+  therefore inside the block, where a header or reference item counts once on
+  each link that holds it.
+- A header leaves the queue only when all eight links have room. It can then
+  wait behind earlier items on every link without showing at any north port.
+  Only one header can wait in the links in this way, because the frame's first
+  slice item fills the last place of the link that takes it, and the next
+  header needs room on all eight.
+- Every frame has a header and at least one slice, so at most two more passed
+  frames fit in the pipeline and the queue.
+
+The pointer can therefore pass up to three frames whose header has not yet
+reached a north port, and up to 28 items of the frames that it has passed can
+still be inside. Both bounds are reached with every link stalled: one-slice
+frames leave the pointer three frames ahead of the last header shown, and a
+long frame is passed with its last 28 slice items inside.
+
+Each advance is written to the write-back address as a single-beat write. One
+write is outstanding at a time over all sessions. A session with an unsent
+advance keeps a pending flag, sessions with the flag are served in round-robin
+order, and the write carries the newest value when its data beat is formed.
 
 Session disable
 ---------------
