@@ -1,13 +1,21 @@
 CI_THREADS ?= 8
 CI_OUT      = build/signoff
 
-.PHONY: ci ci-function ci-flow ci-equivalence ci-early ci-tests
+.PHONY: ci ci-function ci-eco ci-flow ci-equivalence ci-early ci-tests
 
-ci: ci-function ci-flow ci-equivalence ci-early ci-tests
+ci: ci-function ci-eco ci-flow ci-equivalence ci-early ci-tests
 
 # FUNCTION
 ci-function:
 	signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/ci-function
+
+# ECO
+# The patched sources of the ECO get the same function checks, and a short
+# sweep of seeds over the runs that the change touches.
+ci-eco:
+	$(MAKE) eco-source
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/ci-eco-function
+	$(MAKE) eco-sweep ECO_SWEEP_JOBS=$(CI_THREADS)
 
 # FLOW THROUGH PLACEMENT
 ci-flow: views synth
