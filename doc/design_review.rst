@@ -6,7 +6,9 @@ work began, and again once the first fixes were in. Each row below is a fault
 shown with a concrete case, the fix now in Libeccio-VFE specification or
 Libeccio-VFE interface, and what covers it. Rows R and L are from the first
 review and rows S from the second. Row A1 is a later change to the
-architecture, entered in the same form. Bench runs are runs of ``vfe_tb``.
+architecture, entered in the same form. Rows E are faults found after release
+1.0, by reading the released RTL and by bench runs with new seeds, and are
+fixed in release 1.1. Bench runs are runs of ``vfe_tb``.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +204,50 @@ architecture, entered in the same form. Bench runs are runs of ``vfe_tb``.
        every field of a slice item. The splitter sends a slice item every
        cycle.
      - ``+test=workload`` figure ``cycles_per_work_item``, now about 1.33
+   * - E1
+     - Half 0 is named for a two-slice frame of session 4. Its record fetch
+       starts while two command bursts of session 6 fill the read address
+       path, so no burst is decided, and the frame issues. Session 4 is then
+       disabled. No drop reaches the fetch, its burst goes out unmarked, and
+       the beats land in half 0 once it is named for session 6's next frame,
+       which sends session 4's records. A read error of session 4 has the
+       same gap, and a stale last beat can let a longer frame issue early.
+     - high
+     - A record fetch ends in the cycle after a disable pulse or read error
+       of its own session (``record_stop``). A burst decided in that cycle is
+       marked for discarding by the existing path. Fixed by ECO in release
+       1.1 (``eco/fetch_stop``).
+     - directed windows in ``+test=disable`` and ``+test=errors`` (fail on
+       release 1.0 for every seed), the RTL assertion, seeds 2 to 300 of five
+       runs, and the ECO's sign-off
+   * - E2
+     - The read-pointer rule was stated in the interface and in the
+       specification, and read two ways. The block releases a frame when its
+       last record has been read for splitting, while the bench counted a
+       frame only once its header showed on a link, and a header waits until
+       all eight links have room. ``+test=backpressure`` failed on 36 of 398
+       new seeds, with no item lost.
+     - medium
+     - The specification states the rule once, with the bound of three
+       frames and 28 items that can still be inside, and the interface says
+       what the host sees. The bench of release 1.1 checks that bound.
+     - ``+test=stream`` (both bounds reached) and the seed sweeps of
+       ``+test=backpressure``
+   * - E3
+     - The bench sampled ``reg_ack`` before each ``reg_clk`` edge while the
+       host acted after it, so it paired an acknowledge change with the
+       next request. ``+test=errors`` stopped with "reg_ack fell while
+       reg_req was still high" on 157 of 350 new seeds, with the handshake
+       correct.
+     - medium
+     - Each acknowledge change is judged against the request of the edge
+       where it changed. A register-port fault that drops the request early
+       still fails ``+test=errors``.
+     - seed sweeps of ``+test=errors`` and ``+test=stream``
+   * - E4
+     - The verification notes said that the change which ended the
+       read-error stall of an earlier commit did not name it. Its message
+       does, in its last item.
+     - low
+     - Corrected in Libeccio-VFE verification.
+     - none needed

@@ -71,13 +71,12 @@ design may issue is always ready in the model as well.
 - Progress. Every frame that can issue does issue. A run waits at most a
   stated number of cycles for its traffic to finish, and then lists the
   frames that are stuck with their slots and load state.
-- Read pointer. Every ``READ_POINTER`` read and every write-back value may
-  count a command only if its frame has issued and at most 32 of its slice
-  items are still to be taken, because the block releases a frame once its
-  last record has been read for splitting. Those 32 are the items that can
-  stand between the slice buffer and the north ports (a crossbar stage, two
-  register stages on each of eight links, and the slice buffer read). Write-back values must
-  grow, be zero-extended, and end at the number of finished commands, and
+- Read pointer. In the bench of release 1.0, every ``READ_POINTER`` read and
+  every write-back value may count a command only if its frame has issued
+  (its header has shown on a link) and at most 32 of its slice items are
+  still to be taken. That reads the rule more narrowly than the block
+  releases frames (Release 1.1 bench, below). Write-back values must grow, be
+  zero-extended, and end at the number of finished commands, and
   ``READ_POINTER`` must read the same.
 - AXI. Reads of 1 to 16 beats of 32 bytes, aligned, INCR, within a 4 KB line,
   with ``AXI_CONTROL.id``, at most 16 outstanding, and only from a ring or a
@@ -236,6 +235,78 @@ Runs are chosen by plusargs. ``+period_ns`` is added to each.
 Every run lasts well under a second of processor time, so the twelve runs
 together stay far below the 40 seconds that sign-off allows.
 
+Release 1.1 bench
+-----------------
+
+Release 1.1 keeps ``tb/`` as released and changes the bench by the patch
+``eco/fetch_stop/bench.patch``, which make applies to a copy of the sources
+together with the RTL change (``make eco-source``). The twelve runs stay the
+same, and three things change.
+
+- Stopped record fetch. The ``disable`` and ``errors`` runs end with two
+  directed windows each. A frame of two slices issues while its record fetch
+  waits behind two command bursts of another session on a held ``arready``,
+  and its session is then disabled or its next command read gets SLVERR.
+  Record reads are delayed so that any stale beats land in the half that the
+  other session's next frame takes: after that frame has issued (a two-slice
+  frame), or as the last beats that let it issue (a six-slice frame). The
+  normal checks of every slice item then catch stale records.
+- Read pointer. A passed frame must have had all its record beats taken.
+  The pointer may lead the headers shown on the links by at most three
+  frames, and at most 28 slice items of the frames that it has passed may
+  still be untaken (Libeccio-VFE specification, Fetching and the read
+  pointer). Two phases of ``stream`` stall every link and reach both bounds.
+- Register handshake. The check samples ``reg_ack`` before each rising edge
+  of ``reg_clk``, while the host acts after it, so a change of ``reg_ack``
+  is now judged against the request that stood at the edge where it
+  changed. The released bench compared it with the request of the edge
+  after, and stopped with "reg_ack fell while reg_req was still high" on
+  some seeds although the handshake was correct.
+
+On the released RTL with this bench, ``disable`` and ``errors`` fail at
+their first window for every seed. With ``+seed=1`` the first errors are:
+
+- ``disable``: ``slice item on link 3 is 39d3a4c5493adb3458ddb68ebc030063,
+  expected ca5f0e0d67e78129c211421ba8030063 for frame 273 (session 6,
+  command 9, picture 3, refs 00, refresh 01, 2 slices)`` at cycle 102,604.
+- ``errors``: ``slice item on link 1 is d781d47e6ead43fbeb80c334800300f3,
+  expected 01c6d2dc20eda212f12589ae400300f3 for frame 668 (session 15,
+  command 0, picture 3, refs 00, refresh 01, 2 slices)`` at cycle 125,759.
+
+The second windows fail alike when the run goes on past the first error
+(``+errors=200``): frame 276 of session 9 and frame 672 of session 14, both
+of six slices, whose records were completed by a stale last beat.
+
+``scripts/bench_sweep.sh`` runs chosen runs over a range of seeds on any copy
+of the sources, and ``make eco-sweep`` does so on the patched copy. The
+results of the sweeps on the patched sources:
+
+============================================================================  ==========  ===================
+runs                                                                          seeds       result
+============================================================================  ==========  ===================
+``disable``, ``displace``, ``stream``, ``errors``, ``backpressure``           2 to 300    1,495 of 1,495 pass
+``backpressure``, ``errors``, ``stream``                                      301 to 400  300 of 300 pass
+the other six runs                                                            2 to 100    594 of 594 pass
+============================================================================  ==========  ===================
+
+The same first sweep on the released RTL fails 598 runs, every ``disable``
+and ``errors`` seed, each at its first window. The seeds on which the
+released bench had failed (``backpressure`` 15, 20, 23, 25, 35, 39, 46, 64
+and 65, ``errors`` 54, ``stream`` 129, 171, 188 and 260) pass. CI runs seeds
+2 to 11 of the first row.
+
+The RTL change carries an assertion that a record fetch never starts and
+ends in one cycle. It never fired in these runs, and a copy in which the
+assertion was made false stopped the first run with ``Assertion failed``.
+What stays weak:
+
+- The bench sees record beats arrive, not the splitter's read of them, so a
+  displaced frame's first, discarded delivery counts as arrived for the
+  pointer check.
+- The phase that reaches 28 items depends on the bench taking exactly one
+  more item after it stalls the links; that held on all 299 seeds.
+- The windows use fabric delays of up to 490 cycles on single reads.
+
 Running the bench
 -----------------
 
@@ -268,7 +339,8 @@ Mutants
 The sign-off mutant check left four survivors, and each now fails a run:
 
 - A register request that drops on its own once the acknowledge is seen
-  fails ``errors`` and ``workload`` (``reg_ack`` falls while ``reg_req`` is high).
+  fails ``errors`` (``reg_ack`` falls while ``reg_req`` is high), in the
+  bench of either release. ``workload`` passes with it.
 - A write-back pick that skips session 14 after sessions 6 to 13 fails
   ``refill`` (session 15 is written before session 14).
 - A completion that counts down an emptied slot of session 2 fails
