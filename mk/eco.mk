@@ -16,7 +16,7 @@ ECO_TARGETS    = $(ECO_DIR)/targets
 ECO_START      = build/layout/vfe/final.odb
 RELEASED_FILES = design.json rtl/files.f $(RTL) $(wildcard tb/*.sv tb/*.sh tb/models/*.v constraints/*.sdc)
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-build eco-handoff eco-paths eco-clock-report \
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-build handoff handoff-1.0 eco-paths eco-clock-report \
   eco-signoff eco-signoff-run eco-scan eco-four-state eco-targets eco-sweep
 
 # SOURCES
@@ -81,8 +81,13 @@ eco-gds: eco-layout
 
 eco-build: eco-source eco-synth eco-gds
 
-eco-handoff: eco-gds
-	$(ECO_MAKE) handoff HANDOFF_DIR=$(ECO_DIR)/handoff
+# Release 1.1 is the ECO's layout, so the hand-off views are made from it.
+# Those of release 1.0 go to a folder of their own.
+handoff: eco-gds
+	$(ECO_MAKE) handoff-views HANDOFF_DIR=build/handoff
+
+handoff-1.0: gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=build/handoff-1.0
 
 eco-paths: eco-layout
 	$(ECO_MAKE) paths

@@ -22,8 +22,10 @@ HANDOFF_PORT_TIMING = $(HANDOFF_WORK)/vfe_ports_ss.tsv
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_VIEWS_DIR=$(LAYOUT_VIEWS) THREADS=$(HANDOFF_THREADS) \
   HANDOFF_DB=$(LAYOUT_DIR)/final.odb HANDOFF_SPEF=$(LAYOUT_DIR)/final.spef
 
-.PHONY: handoff
-handoff: gds $(HANDOFF_VIEWS) $(HANDOFF_PORT_TIMING)
+# The views of the layout in LAYOUT_DIR. make handoff gives those of the
+# current release (mk/eco.mk).
+.PHONY: handoff-views
+handoff-views: gds $(HANDOFF_VIEWS) $(HANDOFF_PORT_TIMING)
 	@$(PYTHON) scripts/check_handoff.py --lef $(HANDOFF_DIR)/vfe.lef --def $(LAYOUT_DIR)/final.def \
 	  --netlist $(HANDOFF_DIR)/vfe.v $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF_DIR)/vfe_$(corner).lib) \
 	  --port-timing $(HANDOFF_PORT_TIMING) --timing-corner ss --constraints $(HANDOFF_DIR)/vfe_func.sdc \
