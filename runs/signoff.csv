@@ -17,3 +17,21 @@ vfe,setup_slack_ns,0.131548
 vfe,synth_cells,47401
 vfe,timed_endpoints,55984
 vfe,wire_length_um,552556
+vfe_fetch_stop,bench_cycles_per_read_beat,1
+vfe_fetch_stop,bench_cycles_per_work_item,1.3349
+vfe_fetch_stop,bench_refill_cycles_per_work_item,1.3925
+vfe_fetch_stop,bench_refill_longest_wait_cycles,66
+vfe_fetch_stop,bench_unblock_latency_cycles,12
+vfe_fetch_stop,cell_area_um2,8777.68
+vfe_fetch_stop,core_area_um2,37658.7
+vfe_fetch_stop,die_area_um2,39796
+vfe_fetch_stop,excepted_endpoints,244
+vfe_fetch_stop,exceptions,31
+vfe_fetch_stop,hold_slack_ns,0.011389
+vfe_fetch_stop,max_delays_ns,16.176
+vfe_fetch_stop,period_ns,1.176
+vfe_fetch_stop,power_mw,88.3704
+vfe_fetch_stop,setup_slack_ns,0.131543
+vfe_fetch_stop,synth_cells,47355
+vfe_fetch_stop,timed_endpoints,55984
+vfe_fetch_stop,wire_length_um,553137
