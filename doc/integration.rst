@@ -9,6 +9,29 @@ interface and its design in Libeccio-VFE specification. Each figure below
 names the layout run that gave it (Layout runs), and figures that rest on the
 abstract, typical-only SRAM models are estimates.
 
+Releases and errata
+-------------------
+
+Release 1.1 is the current one, and its views replace those of release 1.0.
+It differs from 1.0 by one functional ECO (run 16): 39 gates added on the
+routed layout of 1.0, with no register, port, pin, clock cell or placed cell
+changed. The abstract, the pin order, the supply and the clock figures below
+hold for both, and the timing models and netlist must be taken again.
+
+Release 1.0 has one erratum. When a session is disabled, or one of its reads
+gets an error response, while a record fetch of its frame is still running
+and that frame has already issued, the fetch goes on and its beats are not
+discarded. They land in the slice-buffer half of the next frame. That frame,
+of any session, and frames after it in the same half then send the earlier
+frame's slice records in their slice items, so the decode cores get wrong
+slice parameters. The window is open while a frame has issued and its record
+fetch still has bursts to send, which is most likely for frames of one or
+two slices and while the read address path is full. No status shows it.
+From its cause, a session disabled only once its ring is empty and its
+frames have completed cannot meet it, but that was not tested, and work
+items sent after an AXI read error may be wrong. Release 1.1 fixes it
+(Libeccio-VFE design review, row E1).
+
 Placement
 ---------
 
@@ -205,8 +228,10 @@ pulse together during shift.
 Hand-off views
 --------------
 
-``make handoff`` brings the routed layout up to date and writes the views
-from its final database into ``build/handoff/``:
+``make handoff`` brings the routed layout of release 1.1 up to date and
+writes the views from its final database into ``build/handoff/``
+(``make handoff-1.0`` writes those of release 1.0 into
+``build/handoff-1.0/``):
 
 =======================================  ===============================================
 file                                     contents
