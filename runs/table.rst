@@ -11,29 +11,29 @@ route and the DRC count the router's. Area is the standard-cell area, and the
 utilization counts the macros. Figures that rest on the typical-only SRAM
 views are estimates.
 
-===  ===========================  ==================  ========  =======  =======  ========  ====  ===============
-run  netlist                      stage reached       WNS ps    TNS ps   hold ps  overflow  DRC   area um2 (util)
-===  ===========================  ==================  ========  =======  =======  ========  ====  ===============
-1    scratch top, 14 macros       detailed placement  -8.4      -20.4    +11.7    0         0     9,064 (55.4%)
-2    synthesis of the RTL         floorplan (failed)  --        --       --       --        --    --
-3a   RTL, macros kept, 28/64/8    detailed placement  +51.5     0        -6.5     0         0     7,900 (55.2%)
-3b   RTL, macros kept, 8/84/8     detailed placement  +63.0     0        -6.3     0         0     7,859 (55.1%)
-4    synthesis of the RTL         detailed placement  +63.0     0        -6.3     0         0     7,859 (55.1%)
-5    chains stitched              detailed placement  +60.8     0        -6.3     0         0     7,871 (55.1%)
-6    hand-built clock trunk       clock tree (failed) --        --       --       --        --    --
-7    tree builder, SRAM leads     clock tree          --        --       --       --        --    --
-8    synthesis of the day         GDS                 +89.9     0        +12.3    0         0     8,993 (57.4%)
-9    synthesis of the day         GDS, sign-off       +166.3    0        +9.6     0         0     9,081 (57.7%)
-10   cf32b2e, frozen outline      GDS, sign-off pass  +196.4    0        +7.5     0         0     9,091 (58.3%)
-11   fea7b7b, chains by leaf      GDS                 +156.5    0        +9.2     0         0     8,885 (57.2%)
-12   82b929e, pin order           GDS, ECO            +154.7    0        +10.6    0         0     8,789 (56.9%)
-14   5a573a0, port buffers kept   GDS, sign-off pass  +131.5    0        +11.4    0         0     8,773 (57.5%)
-15   0809afa, release 1.0         GDS, release pass   +131.5    0        +11.4    0         0     8,773 (57.5%)
-16   ECO of 15, fetch stop        GDS, sign-off pass  +131.5    0        +11.4    0         0     8,778 (57.5%)
-s1   synthesis, 16 sessions       synthesis           -138.3    -15314   --       --        --    6,723
-e1   s1, stitched scratch copy    detailed placement  -250.8    -250.8   -6.4     0         --    7,883 (55.1%)
-s2   synthesis, 5668429           synthesis           -149.4    -8435    --       --        --    6,782
-===  ===========================  ==================  ========  =======  =======  ========  ====  ===============
+===  ===========================  ===================  ========  =======  =======  ========  ====  ===============
+run  netlist                      stage reached        WNS ps    TNS ps   hold ps  overflow  DRC   area um2 (util)
+===  ===========================  ===================  ========  =======  =======  ========  ====  ===============
+1    scratch top, 14 macros       detailed placement   -8.4      -20.4    +11.7    0         0     9,064 (55.4%)
+2    synthesis of the RTL         floorplan (failed)   --        --       --       --        --    --
+3a   RTL, macros kept, 28/64/8    detailed placement   +51.5     0        -6.5     0         0     7,900 (55.2%)
+3b   RTL, macros kept, 8/84/8     detailed placement   +63.0     0        -6.3     0         0     7,859 (55.1%)
+4    synthesis of the RTL         detailed placement   +63.0     0        -6.3     0         0     7,859 (55.1%)
+5    chains stitched              detailed placement   +60.8     0        -6.3     0         0     7,871 (55.1%)
+6    hand-built clock trunk       clock tree (failed)  --        --       --       --        --    --
+7    tree builder, SRAM leads     clock tree           --        --       --       --        --    --
+8    synthesis of the day         GDS                  +89.9     0        +12.3    0         0     8,993 (57.4%)
+9    synthesis of the day         GDS, sign-off        +166.3    0        +9.6     0         0     9,081 (57.7%)
+10   cf32b2e, frozen outline      GDS, sign-off pass   +196.4    0        +7.5     0         0     9,091 (58.3%)
+11   fea7b7b, chains by leaf      GDS                  +156.5    0        +9.2     0         0     8,885 (57.2%)
+12   82b929e, pin order           GDS, ECO             +154.7    0        +10.6    0         0     8,789 (56.9%)
+14   5a573a0, port buffers kept   GDS, sign-off pass   +131.5    0        +11.4    0         0     8,773 (57.5%)
+15   0809afa, release 1.0         GDS, release pass    +131.5    0        +11.4    0         0     8,773 (57.5%)
+16   ECO of 15, fetch stop        GDS, sign-off pass   +131.5    0        +11.4    0         0     8,778 (57.5%)
+s1   synthesis, 16 sessions       synthesis            -138.3    -15314   --       --        --    6,723
+e1   s1, stitched scratch copy    detailed placement   -250.8    -250.8   -6.4     0         --    7,883 (55.1%)
+s2   synthesis, 5668429           synthesis            -149.4    -8435    --       --        --    6,782
+===  ===========================  ===================  ========  =======  =======  ========  ====  ===============
 
 Runs 6 and 7 were judged by the clock tree alone, before timing repair: run 6
 reached 531 ps of insertion and 248 ps of spread at the flops, and run 7 met
