@@ -268,10 +268,11 @@ The models have these limits:
 - The model's clock starts at its pin, so it cannot take the reconvergence
   credit of the clock path that a port path and its budget share inside the
   block. At the outputs it reads worse than flat timing by that credit, up
-  to 30.4 ps on run 14.
+  to 30.4 ps on run 14 and 39.4 ps on run 16.
 - At SS the model agreed with flat timing within 9.8 ps at its worst port
   (``cpl_ready[4]``, hold) on run 14, close to the read-back check's
-  tolerance of 10 ps.
+  tolerance of 10 ps, and within 7.2 ps (``axi_rready``, setup) on run 16,
+  the layout of release 1.1.
 - They are written without the input driving cell, so the drivers of the
   chip are counted once.
 
