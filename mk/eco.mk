@@ -51,7 +51,7 @@ $(ECO_LAYOUT)/$(1).odb: $(ECO_LAYOUT)/$(1).sum
 	  || { tail -40 $(ECO_LAYOUT)/$(1).log; echo "eco layout: $(1) failed, see $(ECO_LAYOUT)/$(1).log"; exit 1; }
 endef
 
-# A second make for the ECO's layout folder takes the layout's own rules.
+# A second make for the ECO's layout folder has none of the stages.
 ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 $(eval $(call eco_stage,route,eco/$(ECO)/layout.tcl flow/checks.tcl flow/report.tcl $(ECO_START),ECO_START=$(ECO_START),eco/$(ECO)/layout.tcl))
 $(eval $(call eco_stage,eco_func,flow/eco.tcl flow/checks.tcl flow/report.tcl $(ECO_REPAIR_HOOK) $(ECO_LAYOUT)/route.odb,ECO_MODE=func,flow/eco.tcl))
@@ -65,8 +65,9 @@ $(ECO_LAYOUT)/scan_chains.tsv: build/layout/vfe/scan_chains.tsv
 	cp $< $@
 
 # The GDS, picture, netlist and views are made by the layout's own rules in a
-# second make, which is told that the ECO's final database is made.
-ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb
+# second make, which takes the ECO's final database as made. A variable given
+# on the command line reaches the makes below it too.
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) LAYOUT_STAGES=no
 
 # Every cell, net and filler that differs from the released layout.
 $(ECO_LAYOUT)/reports/eco_changes.rpt: $(ECO_LAYOUT)/final.odb build/layout/vfe/final.odb scripts/eco_changes.py

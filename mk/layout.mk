@@ -38,6 +38,9 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
 	  || { tail -40 $(LAYOUT_DIR)/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/$(1).log"; exit 1; }
 endef
 
+# A make for an ECO's layout folder gives LAYOUT_STAGES = no, so that its
+# final database is taken as it is and never made by these stages.
+ifneq ($(LAYOUT_STAGES),no)
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(LAYOUT_NETLIST) $(LAYOUT_SDC) \
   $(LAYOUT_VIEWS)/fakeram_256x128.lib $(LAYOUT_VIEWS)/fakeram_256x64.lib))
 $(eval $(call layout_stage,pins,flow/pins.tcl,$(LAYOUT_DIR)/floorplan.odb))
@@ -53,6 +56,7 @@ $(eval $(call layout_stage,route,flow/route.tcl flow/report.tcl flow/clock_repor
 $(eval $(call layout_stage,eco_func,flow/eco.tcl flow/checks.tcl flow/report.tcl $(ECO_REPAIR_HOOK),$(LAYOUT_DIR)/route.odb,ECO_MODE=func,eco))
 $(eval $(call layout_stage,eco_shift,flow/eco.tcl flow/checks.tcl flow/report.tcl $(ECO_REPAIR_HOOK) $(SHIFT_SDC),$(LAYOUT_DIR)/eco_func.odb,ECO_MODE=shift,eco))
 $(eval $(call layout_stage,final,flow/final.tcl flow/checks.tcl flow/report.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/eco_shift.odb))
+endif
 
 # GDS
 # The routed DEF is streamed with the platform's layer map, and the cells keep
