@@ -30,6 +30,7 @@ run  netlist                      stage reached        WNS ps    TNS ps   hold p
 14   5a573a0, port buffers kept   GDS, sign-off pass   +131.5    0        +11.4    0         0     8,773 (57.5%)
 15   0809afa, release 1.0         GDS, release pass    +131.5    0        +11.4    0         0     8,773 (57.5%)
 16   ECO of 15, fetch stop        GDS, sign-off pass   +131.5    0        +11.4    0         0     8,778 (57.5%)
+17   49969a6, release 1.1         GDS, release pass    +131.5    0        +11.4    0         0     8,778 (57.5%)
 s1   synthesis, 16 sessions       synthesis            -138.3    -15314   --       --        --    6,723
 e1   s1, stitched scratch copy    detailed placement   -250.8    -250.8   -6.4     0         --    7,883 (55.1%)
 s2   synthesis, 5668429           synthesis            -149.4    -8435    --       --        --    6,782
@@ -51,14 +52,15 @@ routed block", "Run 10: the whole sign-off on the frozen outline", "Run 11:
 hold cells by class, chains by clock leaf and a balanced reg_clk", "Run 12:
 the designed pin order", "Run 13: the ECO stage" and "Run 14: the whole
 sign-off with the designed pins and the ECO stage", "Run 15: release
-1.0" and "Run 16: the fetch-stop ECO".
+1.0", "Run 16: the fetch-stop ECO" and "Run 17: release 1.1".
 
 Runs 11 and 12 give setup and hold as the flow measured them on its own
 extraction after the ECO stage, functional mode. Run 13 is the ECO's own
 record, on those layouts and on a forced trial. Run 14 gives setup and hold
 as the sign-off measured them, and its utilization as the sign-off's
 placement check counts it. Run 16 is the functional ECO of release 1.1 on the
-final database of run 15, with the figures of its own sign-off run.
+final database of run 15, with the figures of its own sign-off run. Run 17
+gives the ECO's layout, rebuilt from empty with release 1.0 beneath it.
 
 Runs s1 and s2 are synthesis alone, of the RTL of commits 4ca8b37 and
 5668429 at 16 sessions. Their setup figures are those of synthesis's own

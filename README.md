@@ -10,9 +10,9 @@ back. It is one flat ASAP7 block of about 47,000 cells and 14 SRAM macros,
 laid out as a 4:1 strip between the decode core row (north) and the memory
 fabric (south), with `core_clk` at 850 MHz (1.176 ns).
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 1.1 (run 17)](doc/layout.png)
 
-**Status: signed off, release 1.1.** Release 1.1 is release 1.0 with one
+**Status: signed off, release 1.1 (commit `49969a6`).** Release 1.1 is release 1.0 with one
 functional ECO, the fetch stop (run 16), made on the routed database of 1.0.
 Its layout passed its own sign-off with the frozen database in force, and
 the 1.0 layout still rebuilds exactly and passes (Release 1.1, below).
@@ -53,7 +53,7 @@ involve the macros are estimates.
 | DRC and LVS | clean | 0 violations, LVS clean | the same | sign-off drc, lvs | met |
 | coverage, lines and branches | 90% | 99.6%, 98.9% | 99.6%, 98.7% | sign-off coverage | met |
 | mutants, all and control | 85%, 70% | 100%, 100% | 100%, 100% | sign-off mutants | met |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | whole sign-off | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks (29 in run 16, before its record existed) | SIGNOFF PASS, 29 checks | whole sign-off | met |
 
 The ECO's own bounds, on the frozen figures against the final DEF of
 release 1.0 (sign-off frozen and goals, run 16):
@@ -90,8 +90,21 @@ flow's ECO passes and final stage. Its sign-off configuration,
 patched sources and their synthesis, and holds the final DEF of 1.0 as its
 frozen start.
 
-The release run of 1.1 is described in "Run 17: release 1.1"
-(`runs/17-release.rst`), once it has been made.
+Release 1.1 was judged as commit `49969a6`, cloned beside the project's own
+folder and built from empty (run 17, `runs/17-release.rst`); the commit that
+records it adds only this record and documents:
+
+- `make signoff`, without `--record`: the release 1.0 layout rebuilt exactly
+  (the same synthesis netlist and final DEF as runs 14 and 15) and its
+  sign-off gave `SIGNOFF PASS`, 29 checks; the ECO's layout (the same final
+  DEF as run 16) gave `SIGNOFF PASS`, 30 checks, with lock, frozen, goals and
+  record in force. The scan shift check, the four-state simulation and
+  `make targets` passed on each layout.
+- `signoff run signoff/vfe.toml --release` and `signoff run
+  signoff/vfe_fetch_stop.toml --release` on the same build: `SIGNOFF PASS`,
+  29 and 30 checks.
+- `make handoff`: the views of release 1.1 were built and their read-back
+  check passed.
 
 Erratum of release 1.0
 ----------------------
