@@ -34,7 +34,10 @@ set_reset_inputs {core_rst_n reg_rst_n}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/vfe_func.sdc
+# A speed grade names its own functional constraints.
+set constraints constraints/vfe_func.sdc
+if {[info exists env(SYNTH_SDC)]} { set constraints $env(SYNTH_SDC) }
+read_sdc -read_dir /opt/signoff $constraints
 
 # The wrappers' clock gates stay, also those that no enable ever closes, and so do the
 # SRAM macros, also one whose read data nothing uses yet.
