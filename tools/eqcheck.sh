@@ -41,7 +41,10 @@ parameters=()
 if [ -n "${SESSIONS:-}" ]; then
     parameters=(-G "SESSIONS=$SESSIONS")
 fi
-sources=$(grep -v '^\s*\(#\|//\|$\)' rtl/files.f)
+# A copy of the sources (a grade's, say) is named by EQUIVALENCE_SOURCE, and the
+# hints come from the synthesis of the netlist's own sources.
+source_dir=${EQUIVALENCE_SOURCE:-.}
+sources=$(grep -v '^\s*\(#\|//\|$\)' "$source_dir/rtl/files.f" | sed "s|^|$source_dir/|")
 gatesyn ref --top vfe --all-boxes "${library_flags[@]}" "${removed[@]}" "${parameters[@]}" \
     --threads "$THREADS" --findings "$work/in/ref.found" -o "$work/in/ref.v" $sources
 
@@ -52,8 +55,9 @@ if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found"; the
 fi
 
 hints=""
-if [ -d "$root/build/synth/stages" ]; then
-    cp -r "$root/build/synth/stages" "$work/in/stages"
+stages=${EQUIVALENCE_STAGES:-$root/build/synth/stages}
+if [ -d "$stages" ]; then
+    cp -r "$stages" "$work/in/stages"
     hints="'in/stages'"
 fi
 
