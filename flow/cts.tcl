@@ -30,6 +30,21 @@ clock_tree_synthesis -buf_list $::env(CLOCK_LEAF_CELLS) -max_skew $::env(CLOCK_M
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ROOT BUFFER
+# The chip's spine is matched to the block's mean arrival. Where a tree comes
+# out shorter than the arrival that the spine was matched to, a weaker root
+# buffer delays every sink alike, before the SRAM pins take their lead.
+if {$::env(CLOCK_ROOT_CELL) ne ""} {
+  set root_net [get_nets -of_objects [get_ports $::env(CLOCK_PORT)]]
+  set root [get_cells -of_objects [get_pins -of_objects $root_net -filter "direction == input"]]
+  if {[llength $root] != 1} {
+    error "$::env(CLOCK_PORT) drives [llength $root] cells, not one root buffer"
+  }
+  replace_cell $root $::env(CLOCK_ROOT_CELL)
+  estimate_parasitics -placement
+  puts "Root buffer [get_full_name $root] is now $::env(CLOCK_ROOT_CELL)"
+}
+
 # The chains are stitched again, leaf by leaf, now that the leaves stand.
 source [file join [file dirname [info script]] restitch.tcl]
 restitch_chains

@@ -6,6 +6,14 @@ proc setting {name value} {
   }
 }
 
+# A speed grade keeps its own settings in files by stage under SETTINGS_DIR.
+# They are read first, so their values win over those below.
+if {[info exists ::env(SETTINGS_DIR)] && $::env(SETTINGS_DIR) ne ""} {
+  foreach file [lsort [glob -nocomplain $::env(SETTINGS_DIR)/*.tcl]] {
+    source $file
+  }
+}
+
 # SETUP
 setting DESIGN_NAME        vfe
 setting PLATFORM_DIR       {${FLOW_HOME}/platforms/asap7}
@@ -104,6 +112,8 @@ setting REG_CLOCK_PORT     reg_clk
 setting CLOCK_WIRE_LAYER   M5
 setting CLOCK_LEAF_CELLS   {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 setting CLOCK_MAX_SKEW     30
+# The root buffer's cell, where it is not the one that the tree builder chose.
+setting CLOCK_ROOT_CELL    {}
 # Each SRAM clock pin leads the mean flop arrival by this much (ps), so that
 # its capture point lies as early at SS as it lies late at FF.
 setting SRAM_CLOCK_LEAD    {fakeram_256x128 90 fakeram_256x64 50}

@@ -14,9 +14,13 @@ OPENROAD_EXE    ?= openroad
 PYTHON          ?= python3
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 
+# A speed grade's settings, in files by stage, come before flow/settings.tcl.
+LAYOUT_SETTINGS_DIR ?=
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) MACRO_VIEWS_DIR=$(LAYOUT_VIEWS) \
-  RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK)
-LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/scan_func.sdc flow/sram_hold.sdc
+  RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
+  $(if $(LAYOUT_SETTINGS_DIR),SETTINGS_DIR=$(LAYOUT_SETTINGS_DIR))
+LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/scan_func.sdc flow/sram_hold.sdc \
+  $(if $(LAYOUT_SETTINGS_DIR),$(sort $(wildcard $(LAYOUT_SETTINGS_DIR)/*.tcl)))
 # A setting given to make or in the environment counts as an input too.
 LAYOUT_SETTINGS = $(shell sed -n 's/^setting \([A-Z0-9_]*\) .*/\1/p' flow/settings.tcl)
 LAYOUT_OVERRIDES = $(foreach name,$(LAYOUT_SETTINGS),$(if $(filter environment command%,$(origin $(name))),$(name)=$($(name))))

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import glob
 import os
 import re
 import sys
@@ -15,10 +16,14 @@ SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"
 
 
 def read_settings(path):
-    """The flow settings as the flow sees them: the file, then the environment."""
+    """The flow settings as the flow sees them: the environment, a grade's files, then the file."""
     with open(path) as handle:
         text = handle.read()
     values = {}
+    grade = os.environ.get("SETTINGS_DIR", "")
+    if grade:
+        files = sorted(glob.glob(os.path.join(grade, "*.tcl")))
+        text = "\n".join(open(name).read() for name in files) + "\n" + text
     for match in re.finditer(r"^setting\s+(\w+)[ \t]+", text, re.M):
         name, start = match.group(1), match.end()
         if text[start] == "{":
@@ -30,7 +35,8 @@ def read_settings(path):
             value = " ".join(text[start + 1:end].split())
         else:
             value = text[start:text.index("\n", start)].strip()
-        values[name] = re.sub(r"\$\{(\w+)\}", lambda found: os.environ.get(found.group(1), ""), value)
+        # The first file that sets a name wins, as in the flow.
+        values.setdefault(name, re.sub(r"\$\{(\w+)\}", lambda found: os.environ.get(found.group(1), ""), value))
     for name in values:
         if name in os.environ:
             values[name] = os.environ[name]
