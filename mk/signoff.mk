@@ -7,9 +7,11 @@ SIGNOFF_OUT     = build/signoff/vfe
 SIGNOFF_THREADS ?= 4
 TARGETS_DIR     = build/targets
 DESIGN_FILE     = design.json
-# The release's layout and then the ECO's, each with its own sign-off.
+# The release's layout, the ECO's and the speed grade's, each with its own
+# sign-off.
 SIGNOFF_STEPS   = signoff-build signoff-run signoff-scan four-state targets \
-                  eco-build eco-signoff-run eco-scan eco-four-state eco-targets
+                  eco-build eco-signoff-run eco-scan eco-four-state eco-targets \
+                  grade-build grade-signoff-run grade-scan grade-four-state grade-targets
 
 # Minimum length of each reset, in cycles of its own clock.
 RESET_LENGTHS = core_rst_n=core_clk:32 reg_rst_n=reg_clk:8
@@ -57,8 +59,15 @@ four-state:
 # own sign-off run.
 TARGETS_REPORTS   =
 TARGETS_FLOORPLAN =
+# A grade in the slot of a release keeps that release's outline and the mean
+# arrival of its spine.
+TARGETS_KEPT      =
+TARGETS_KEPT_FLOORPLAN =
+TARGETS_MEAN_ARRIVAL =
 
 targets:
 	$(PYTHON) scripts/check_targets.py --layout-dir $(LAYOUT_DIR) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
 	  --signoff-config $(SIGNOFF_CONFIG) --scan-log $(TARGETS_DIR)/scan_shift.log --work $(TARGETS_DIR) \
-	  $(if $(TARGETS_REPORTS),--signoff-reports $(TARGETS_REPORTS)) $(if $(TARGETS_FLOORPLAN),--floorplan-def $(TARGETS_FLOORPLAN))
+	  $(if $(TARGETS_REPORTS),--signoff-reports $(TARGETS_REPORTS)) $(if $(TARGETS_FLOORPLAN),--floorplan-def $(TARGETS_FLOORPLAN)) \
+	  $(if $(TARGETS_KEPT),--kept-outline $(TARGETS_KEPT)) $(if $(TARGETS_KEPT_FLOORPLAN),--kept-floorplan $(TARGETS_KEPT_FLOORPLAN)) \
+	  $(if $(TARGETS_MEAN_ARRIVAL),--mean-arrival $(TARGETS_MEAN_ARRIVAL))

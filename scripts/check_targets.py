@@ -20,6 +20,7 @@ ASPECT = 4.0
 ASPECT_TOLERANCE = 0.01
 START_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 0.5
+OUTLINE_TOLERANCE_UM = 0.005
 SLVT_MAX_PCT = 25.0
 HOLD_MAX_PCT = 10.0
 LATENCY_MAX_CYCLES = 15
@@ -93,12 +94,44 @@ def function_cells(layout, cells):
 
 
 # OUTLINE
+def starting_utilization(layout, cells):
+    core_x0, core_y0, core_x1, core_y1 = layout.core()
+    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
+    used = sum(cells[master].area for master in layout.components.values() if not cells[master].physical)
+    return 100.0 * used / core_area
+
+
+def check_kept_outline(args, cells, path, layout):
+    """A grade in the slot of a release: the same die and core, and its utilization beside the release's."""
+    if not os.path.exists(args.kept_outline):
+        raise CannotRun(f"no DEF of the kept outline {args.kept_outline}")
+    kept = load_def(args.kept_outline, cells)
+    sizes = []
+    for design in (layout, kept):
+        x0, y0, x1, y1 = design.die
+        core_x0, core_y0, core_x1, core_y1 = design.core()
+        sizes.append((x1 - x0, y1 - y0, core_x1 - core_x0, core_y1 - core_y0))
+    passed = all(abs(mine - theirs) <= OUTLINE_TOLERANCE_UM for mine, theirs in zip(*sizes))
+    die_width, die_height, core_width, core_height = sizes[0]
+    text = (f"die {die_width:.2f} x {die_height:.2f} um, core {core_width:.3f} x {core_height:.3f} um, "
+            f"{'equal to' if passed else 'unlike'} {os.path.relpath(args.kept_outline)}"
+            f"{'' if passed else ' (die %.2f x %.2f um, core %.3f x %.3f um)' % sizes[1]}, "
+            f"starting utilization {starting_utilization(layout, cells):.1f}%")
+    if args.kept_floorplan:
+        if not os.path.exists(args.kept_floorplan):
+            raise CannotRun(f"no floorplan DEF of the kept outline {args.kept_floorplan}")
+        text += f" against {starting_utilization(load_def(args.kept_floorplan, cells), cells):.1f}% there"
+    return passed, f"{text}, {os.path.relpath(path)}", []
+
+
 def check_outline(args):
     cells = lefs(args)
     path = args.floorplan_def or os.path.join(args.layout_dir, "floorplan.def")
     if not os.path.exists(path):
         raise CannotRun(f"no floorplan DEF {path}")
     layout = load_def(path, cells)
+    if args.kept_outline:
+        return check_kept_outline(args, cells, path, layout)
     x0, y0, x1, y1 = layout.die
     ratio = (x1 - x0) / (y1 - y0)
     core_x0, core_y0, core_x1, core_y1 = layout.core()
@@ -245,8 +278,29 @@ def check_clocks(args):
               and all(value <= SKEW_MAX_PS for value in skew.values()))
     figures = ", ".join(f"{insertion[corner]:.1f} ({late[corner]:.1f} late) and {skew[corner]:.1f} ps at {corner}"
                         for corner in sorted(insertion))
-    return passed, (f"{args.clock} insertion and skew {figures} (at most {INSERTION_MAX_PS:.0f} and "
-                    f"{SKEW_MAX_PS:.0f}), {os.path.relpath(path)}"), []
+    text = (f"{args.clock} insertion and skew {figures} (at most {INSERTION_MAX_PS:.0f} and "
+            f"{SKEW_MAX_PS:.0f})")
+
+    # The mean arrival at the flops at SS, where a grade must match the spine
+    # of the release whose slot it takes.
+    if args.mean_arrival:
+        low, _, high = args.mean_arrival.partition(":")
+        low, high = float(low), float(high)
+        section = False
+        mean = None
+        for line in lines:
+            if line.strip() == args.clock:
+                section = True
+            elif section and re.match(r"^\S+$", line.strip()) and not line.startswith("="):
+                section = False
+            found = re.match(r"^slow\s+flops\s+\d+\s+[-\d.]+\s+([-\d.]+)\s", line)
+            if section and found and mean is None:
+                mean = float(found.group(1))
+        if mean is None:
+            raise CannotRun(f"{path}: no mean arrival of {args.clock} at the flops at SS")
+        passed = passed and low <= mean <= high
+        text += f", mean arrival at the flops {mean:.1f} ps at slow ({low:g} to {high:g})"
+    return passed, f"{text}, {os.path.relpath(path)}", []
 
 
 # SCAN
@@ -298,6 +352,9 @@ def main():
     parser.add_argument("--hold-pattern", default="hold*", help="instance names that the router's hold repair gives")
     parser.add_argument("--scan-log", default=os.path.join(ROOT, "build", "targets", "scan_shift.log"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "targets"), help="folder for the clock report")
+    parser.add_argument("--kept-outline", help="DEF whose die and core the floorplan must equal, for a grade in its slot")
+    parser.add_argument("--kept-floorplan", help="floorplan DEF of the kept outline, for its starting utilization")
+    parser.add_argument("--mean-arrival", metavar="MIN:MAX", help="bounds in ps of the mean arrival at the flops at SS")
     args = parser.parse_args()
     unknown = [name for name in args.checks if name not in CHECKS]
     if unknown:

@@ -16,6 +16,9 @@ def main():
     parser.add_argument("--out", required=True, type=Path, help="folder for the patched copy")
     parser.add_argument("--design", required=True, type=Path, help="design file to write for the copy")
     parser.add_argument("--patch", action="append", default=[], type=Path, help="patch for patch -p1, in order")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=PERIOD:TARGET",
+                        help="a clock's period and target in ns, for a speed grade")
+    parser.add_argument("--sdc", action="append", default=[], help="the flow's constraints, for a speed grade")
     args = parser.parse_args()
 
     if args.out.exists():
@@ -36,9 +39,24 @@ def main():
             print(result.stderr, end="", file=sys.stderr)
             sys.exit(f"eco_source: {patch} does not apply")
 
+    # A speed grade's clocks and constraints, in the copy's design file too,
+    # so that a bench run in the copy takes the grade's period.
+    design = json.loads((args.out / "design.json").read_text())
+    for clock in args.clock:
+        port, _, times = clock.partition("=")
+        period, _, target = times.partition(":")
+        entries = [entry for entry in design["clocks"] if entry["port"] == port]
+        if not entries or not period or not target:
+            sys.exit(f"eco_source: --clock {clock} names no clock of the design, or lacks a time")
+        entries[0]["period_ns"] = float(period)
+        entries[0]["target_ns"] = float(target)
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
+    if args.clock or args.sdc:
+        (args.out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+
     # The design's own files point into the copy; the specification and the
     # model stay those of the project.
-    design = json.loads((args.out / "design.json").read_text())
 
     def moved(path):
         return str(args.out / path) if (args.out / path).exists() else path

@@ -293,3 +293,44 @@ def test_one_failure_fails_the_run(tmp_path):
 def test_an_unknown_check_is_refused(tmp_path):
     code, output = run_check(tmp_path, "area")
     assert code == 2
+
+
+# KEPT OUTLINE AND MEAN ARRIVAL
+def test_a_kept_outline_passes(tmp_path):
+    floorplan = case_copy(tmp_path, "floorplan.def")
+    code, output = run_check(tmp_path, "outline", "--floorplan-def", floorplan, "--kept-outline", floorplan,
+                             "--kept-floorplan", floorplan)
+    assert code == 0, output
+    assert "equal to" in output
+    assert "starting utilization 52.0% against 52.0% there" in output
+
+
+def test_a_moved_die_edge_fails_the_kept_outline(tmp_path):
+    kept = case_copy(tmp_path, "floorplan.def")
+    wider = tmp_path / "wider"
+    wider.mkdir()
+    path = case_copy(wider, "floorplan.def", "( 40000 10000 )", "( 40010 10000 )")
+    code, output = run_check(tmp_path, "outline", "--floorplan-def", path, "--kept-outline", kept)
+    assert code == 1
+    assert "unlike" in output
+
+
+def test_a_mean_arrival_in_its_band_passes(tmp_path):
+    code, output = run_check(tmp_path, "clocks", "--clock-report", case_copy(tmp_path, "clock_report.txt"),
+                             "--mean-arrival", "240:270")
+    assert code == 0, output
+    assert "mean arrival at the flops 254.3 ps at slow (240 to 270)" in output
+
+
+def test_a_mean_arrival_out_of_its_band_fails(tmp_path):
+    code, output = run_check(tmp_path, "clocks", "--clock-report", case_copy(tmp_path, "clock_report.txt"),
+                             "--mean-arrival", "285:315")
+    assert code == 1
+    assert "mean arrival at the flops 254.3 ps" in output
+
+
+def test_a_report_without_a_mean_arrival_fails(tmp_path):
+    path = case_copy(tmp_path, "clock_report.txt", "slow     flops", "slow     sinks")
+    code, output = run_check(tmp_path, "clocks", "--clock-report", path, "--mean-arrival", "240:270")
+    assert code == 1
+    assert "no mean arrival of core_clk" in output
