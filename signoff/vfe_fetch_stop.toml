@@ -1,4 +1,4 @@
-include = ["signoff/vfe.limits.toml", "signoff/vfe.checks.toml"]
+include = ["signoff/vfe.limits.toml", "signoff/vfe.modes.toml", "signoff/vfe.checks.toml"]
 design = "build/eco/fetch_stop/design.json"
 patience = 3
 
