@@ -1,9 +1,9 @@
 CI_THREADS ?= 8
 CI_OUT      = build/signoff
 
-.PHONY: ci ci-function ci-eco ci-flow ci-equivalence ci-early ci-tests
+.PHONY: ci ci-function ci-eco ci-grade ci-flow ci-equivalence ci-early ci-tests
 
-ci: ci-function ci-eco ci-flow ci-equivalence ci-early ci-tests
+ci: ci-function ci-eco ci-grade ci-flow ci-equivalence ci-early ci-tests
 
 # FUNCTION
 ci-function:
@@ -16,6 +16,15 @@ ci-eco:
 	$(MAKE) eco-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/ci-eco-function
 	$(MAKE) eco-sweep ECO_SWEEP_JOBS=$(CI_THREADS)
+
+# SPEED GRADE
+# The grade's sources get the function checks at its bench period, and its
+# flow runs through placement with the equivalence and early checks.
+ci-grade: views
+	$(MAKE) grade-source
+	signoff run $(GRADE_SIGNOFF) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/ci-grade-function
+	$(MAKE) grade-equivalence LAYOUT_THREADS=$(CI_THREADS)
+	signoff run $(GRADE_SIGNOFF) --early $(GRADE_LAYOUT)/place.def -j $(CI_THREADS) --out $(CI_OUT)/ci-grade-early
 
 # FLOW THROUGH PLACEMENT
 ci-flow: views synth
