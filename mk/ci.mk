@@ -23,6 +23,7 @@ ci-eco:
 ci-grade: views
 	$(MAKE) grade-source
 	signoff run $(GRADE_SIGNOFF) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/ci-grade-function
+	$(MAKE) grade-reset-window
 	$(MAKE) grade-equivalence LAYOUT_THREADS=$(CI_THREADS)
 	signoff run $(GRADE_SIGNOFF) --early $(GRADE_LAYOUT)/place.def -j $(CI_THREADS) --out $(CI_OUT)/ci-grade-early
 

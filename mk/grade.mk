@@ -23,16 +23,20 @@ GRADE_KEPT_DEF = $(ECO_LAYOUT)/final.def
 GRADE_MEAN_ARRIVAL = 285:315
 
 # The bench's core_clk period slides against reg_clk's 5 ns. At exactly 1 ns
-# every reg_clk edge would keep one phase to core_clk for a whole run.
-GRADE_CLOCK    = core_clk=0.999:1.0
+# every reg_clk edge would keep one phase to core_clk for a whole run. The
+# bench's precision is 1 ps, so the half period must be whole picoseconds:
+# 0.999 ns would run as 1.000 ns.
+GRADE_CLOCK    = core_clk=0.998:1.0
+GRADE_BENCH_PERIOD = $(firstword $(subst :, ,$(lastword $(subst =, ,$(GRADE_CLOCK)))))
 
 .PHONY: grade-source grade-synth grade-place grade-layout grade-gds grade-build grade-equivalence grade-paths grade-clock-report \
-  grade-handoff grade-signoff-run grade-scan grade-four-state grade-targets grade-sweep grade-signoff
+  grade-handoff grade-signoff-run grade-scan grade-four-state grade-targets grade-reset-window grade-sweep grade-signoff
 
 # SOURCES
 grade-source: $(GRADE_DESIGN)
 
-$(GRADE_DESIGN): $(RELEASED_FILES) $(GRADE_PATCHES) $(GRADE_SDC) scripts/eco_source.py
+# This file gives the grade's bench period, so a change here makes the copy again.
+$(GRADE_DESIGN): $(RELEASED_FILES) $(GRADE_PATCHES) $(GRADE_SDC) scripts/eco_source.py mk/grade.mk
 	$(PYTHON) scripts/eco_source.py --out $(GRADE_SOURCE) --design $@ $(foreach patch,$(GRADE_PATCHES),--patch $(patch)) \
 	  --clock $(GRADE_CLOCK) --sdc $(GRADE_SDC)
 
@@ -92,6 +96,14 @@ grade-targets: grade-layout
 grade-signoff:
 	$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="grade-build grade-signoff-run grade-scan grade-four-state grade-targets" \
 	  TARGETS_DIR=$(GRADE_TARGETS)
+
+# RESET WINDOW
+# Which of the bench's in-transfer resets land while the core side's
+# acknowledge is on its way through the reg-side synchronizer, at the grade's
+# bench period. It fails when none does.
+grade-reset-window: grade-source
+	bash scripts/reset_window_probe.sh $(GRADE_SOURCE) $(GRADE_DIR)/reset_window $(GRADE_BENCH_PERIOD) \
+	  > $(GRADE_DIR)/reset_window.log 2>&1; status=$$?; grep -v '^test=.* RESET ' $(GRADE_DIR)/reset_window.log; exit $$status
 
 # SEED SWEEP
 # The runs of the ECO's sweep at the grade's bench period.
