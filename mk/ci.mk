@@ -18,12 +18,14 @@ ci-eco:
 	$(MAKE) eco-sweep ECO_SWEEP_JOBS=$(CI_THREADS)
 
 # SPEED GRADE
-# The grade's sources get the function checks at its bench period, and its
+# The grade's sources get the function checks at its bench period, the probe
+# of the register crossing's reset window and a sweep of ten seeds, and its
 # flow runs through placement with the equivalence and early checks.
 ci-grade: views
 	$(MAKE) grade-source
 	signoff run $(GRADE_SIGNOFF) --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/ci-grade-function
 	$(MAKE) grade-reset-window
+	$(MAKE) grade-sweep GRADE_SWEEP_JOBS=$(CI_THREADS)
 	$(MAKE) grade-equivalence LAYOUT_THREADS=$(CI_THREADS)
 	signoff run $(GRADE_SIGNOFF) --early $(GRADE_LAYOUT)/place.def -j $(CI_THREADS) --out $(CI_OUT)/ci-grade-early
 

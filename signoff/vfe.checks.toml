@@ -119,8 +119,10 @@ from = ["u_register_file.acknowledge_data"]
 to = ["u_register_port.reg_rdata"]
 reason = "read data held by the core side while its acknowledge is high, and loaded on the synchronized acknowledge"
 
+# The stitching picks the tail's last flop by place among the register port's
+# flops: request_in in the releases, a read data flop in the 1.0 GHz grade.
 [[crossing]]
 scheme = "other"
-from = ["u_register_port.request_in"]
+from = ["u_register_port.*"]
 to = ["scan_out[11]"]
 reason = "the reg_clk tail of the last scan chain drives scan_out[11], which the functional constraints time against core_clk only so that no end is left unconstrained; scan_en is 0 in this mode, so the port carries nothing"
