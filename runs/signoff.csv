@@ -17,6 +17,24 @@ vfe,setup_slack_ns,0.131548
 vfe,synth_cells,47401
 vfe,timed_endpoints,55984
 vfe,wire_length_um,552556
+vfe_1ghz,bench_cycles_per_read_beat,1
+vfe_1ghz,bench_cycles_per_work_item,1.339
+vfe_1ghz,bench_refill_cycles_per_work_item,1.3873
+vfe_1ghz,bench_refill_longest_wait_cycles,38
+vfe_1ghz,bench_unblock_latency_cycles,12
+vfe_1ghz,cell_area_um2,8955.4
+vfe_1ghz,core_area_um2,37658.7
+vfe_1ghz,die_area_um2,39796
+vfe_1ghz,excepted_endpoints,244
+vfe_1ghz,exceptions,31
+vfe_1ghz,hold_slack_ns,0.011147
+vfe_1ghz,max_delays_ns,16
+vfe_1ghz,period_ns,1
+vfe_1ghz,power_mw,103.668
+vfe_1ghz,setup_slack_ns,0.110083
+vfe_1ghz,synth_cells,47670
+vfe_1ghz,timed_endpoints,55984
+vfe_1ghz,wire_length_um,563406
 vfe_fetch_stop,bench_cycles_per_read_beat,1
 vfe_fetch_stop,bench_cycles_per_work_item,1.3349
 vfe_fetch_stop,bench_refill_cycles_per_work_item,1.3925
