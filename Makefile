@@ -34,7 +34,9 @@ THREADS  ?= 4
 export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS SRAM_VIEWS DONT_USE SLVT_CELLS THREADS SESSIONS
 
 include tools/tools.mk
-include $(wildcard mk/*.mk)
+# The layout's file comes first, since the ECO's and the grade's stage rules
+# take its list of common inputs as they are read.
+include mk/layout.mk $(filter-out mk/layout.mk,$(wildcard mk/*.mk))
 
 # VIEWS
 .PHONY: views test-views

@@ -5,13 +5,6 @@ HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS  = ss tt ff
 HANDOFF_SCAN_SDC = flow/scan_func.sdc
 
-# This file is read before mk/layout.mk, and a rule takes its file names as it
-# is read, so the layout's defaults are repeated here.
-LAYOUT_DIR   ?= build/layout/vfe
-LAYOUT_SDC   ?= constraints/vfe_func.sdc
-SHIFT_SDC    ?= constraints/vfe_shift.sdc
-LAYOUT_VIEWS ?= build/views
-
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,vfe.gds vfe.lef $(foreach corner,$(HANDOFF_CORNERS),vfe_$(corner).lib) \
   vfe.v vfe.spef vfe_func.sdc vfe_shift.sdc vfe_north_pins.csv vfe_north_pattern.rpt vfe_clocks.rpt README.txt)
 

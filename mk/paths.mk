@@ -1,10 +1,6 @@
 # WORST PATHS AND HOLD CELLS
 # Both modes are timed on the final layout, one session each, and the reports
 # and logs go to its reports folder. The layout itself is only read.
-LAYOUT_DIR   ?= build/layout/vfe
-LAYOUT_SDC   ?= constraints/vfe_func.sdc
-SHIFT_SDC    ?= constraints/vfe_shift.sdc
-LAYOUT_VIEWS ?= build/views
 PATHS_THREADS ?= 4
 
 PATHS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_VIEWS_DIR=$(LAYOUT_VIEWS) RESULTS_DIR=$(LAYOUT_DIR) \
