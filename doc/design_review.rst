@@ -8,7 +8,8 @@ Libeccio-VFE interface, and what covers it. Rows R and L are from the first
 review and rows S from the second. Row A1 is a later change to the
 architecture, entered in the same form. Rows E are faults found after release
 1.0, by reading the released RTL and by bench runs with new seeds, and are
-fixed in release 1.1. Bench runs are runs of ``vfe_tb``.
+fixed in release 1.1. The review of the 1.0 GHz grade has a table of its
+own at the end. Bench runs are runs of ``vfe_tb``.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +252,83 @@ fixed in release 1.1. Bench runs are runs of ``vfe_tb``.
      - low
      - Corrected in Libeccio-VFE verification.
      - none needed
+
+The 1.0 GHz grade
+-----------------
+
+The 1.0 GHz grade (Libeccio-VFE specification, Speed grade at 1.0 GHz) was
+reviewed on its own, against the requirements, the plan's section on the
+grade, the grade's draft limits and the reports of a clean rebuild of
+release 1.1. The timing was found to hold. The rows below are numbered
+within this section, apart from the rows S of the plan's second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A die of 398.44 x 99.88 um has 39,796 um2 and passes a goal on the
+       area alone, yet fits no slot of the core row, and nothing held the
+       pins or their order. The project's own checks held a starting
+       utilization of 52%, which the kept outline need not give at the new
+       period.
+     - medium
+     - Goals on the die's and core's width and height in the grade's
+       limits, and a frozen table that keeps the ports, pins, pin order and
+       outline of release 1.1's final layout. The grade's utilization is
+       that of the kept outline, reported beside 1.1's, and its placed
+       figure stays under the floorplan check's bound of 62%.
+     - the grade's sign-off goals and frozen check, ``make grade-targets``
+       (the outline equal to 1.1's, starting utilization 52.1% against
+       52.0%), and the floorplan check at placement
+   * - S2
+     - The integration notes match the chip's spine to the block's mean
+       arrival of 299.7 ps at SS. A grade tree with a 330 ps mean passes the
+       350 ps limit, and its north outputs launch 30 ps late, inside the
+       cores' 400 ps.
+     - medium
+     - A goal of 285 to 315 ps on the mean arrival in the grade's limits.
+       The grade's first tree came out at 282.6 ps by the clock report, and
+       a smaller root buffer (``CLOCK_ROOT_CELL``) brought it into the band
+       (run 18).
+     - the grade's sign-off goal on ``clock_latency_ns``, the grade's clock
+       report and ``make grade-targets`` (mean arrival at the flops)
+   * - S3
+     - A second link register per link gives 13 cycles of latency, within
+       the 15 allowed, but 4 + 4 x 8 = 36 items of passed frames can then
+       sit inside the block, against the 28 that the specification gives
+       the host, and ``+test=stream`` fails.
+     - medium
+     - A stage for the grade may only go on the completion side or before
+       the item queue, where its room check counts it. The grade met timing
+       without an RTL change, so no stage was added.
+     - ``+test=stream`` and ``+test=latency`` of the 1.1 bench on the
+       grade's sources (12 cycles)
+   * - S4
+     - At 1.000 ns ``reg_clk`` is five ``core_clk`` periods, so every
+       ``reg_clk`` edge keeps one phase to ``core_clk`` for a whole run, and
+       the in-transfer reset cases see one ordering. At 0.999 ns the bench's
+       1 ps precision rounds the half period, and the clock still runs at
+       1.000 ns.
+     - medium
+     - The grade's bench runs at 0.998 ns, whose half period is whole
+       picoseconds and whose edges slide by 10 ps a ``reg_clk`` period. A
+       probe shows which in-transfer resets land in the window of row R5.
+     - ``make grade-reset-window``: 23 ``core_rst_n`` falls in the window
+       at 0.998 ns, 2 of them before ``reg_clk`` first samples the
+       acknowledge (none at 0.999 ns), and the seed sweep at 0.998 ns
+   * - S5
+     - At 1.0 GHz the block draws about 105 mW and drops about 1.6%, while
+       the integration notes gave the chip grid the 1.68% that release 1.1
+       leaves, so the two would add to about 3.3%.
+     - medium
+     - The limit stays the specification's 3% a rail. The grade's
+       integration notes give its own drop and the share left to the chip
+       grid.
+     - the grade's sign-off IR check with the SRAM powers scaled to 1.0 GHz,
+       and Libeccio-VFE integration notes, The 1.0 GHz grade

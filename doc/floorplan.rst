@@ -39,6 +39,11 @@ The synthesis at the chosen ``SESSIONS`` fixes the outline until RTL freeze,
 so every figure below moves with the netlist. The floorplan script computes
 them anew on each run.
 
+The 1.0 GHz grade keeps the frozen outline of release 1.1 (``FROZEN_CORE``),
+so its utilization is what its netlist gives there: 52.1% at the floorplan
+against 52.0% for release 1.1, 56.0% placed, under the floorplan check's
+bound of 62%, and 57.9% routed, by sign-off (runs 18 and 19).
+
 Height and the north band
 -------------------------
 

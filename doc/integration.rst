@@ -18,6 +18,11 @@ routed layout of 1.0, with no register, port, pin, clock cell or placed cell
 changed. The abstract, the pin order, the supply and the clock figures below
 hold for both, and the timing models and netlist must be taken again.
 
+Release 2.0 is the 1.0 GHz grade of release 1.1, for the same slot. Release
+1.1 stays the part for 850 MHz. The grade has the same function, abstract
+and pins, and its own timing models, netlist, constraints, clock and supply
+figures (The 1.0 GHz grade, below).
+
 Release 1.0 has one erratum. When a session is disabled, or one of its reads
 gets an error response, while a record fetch of its frame is still running
 and that frame has already issued, the fetch goes on and its beats are not
@@ -31,6 +36,46 @@ From its cause, a session disabled only once its ring is empty and its
 frames have completed cannot meet it, but that was not tested, and work
 items sent after an AXI read error may be wrong. Release 1.1 fixes it
 (Libeccio-VFE design review, row E1).
+
+The 1.0 GHz grade
+-----------------
+
+The grade is the design of release 1.1 implemented again with ``core_clk`` at
+1.000 ns (runs 18 and 19). It takes the same slot of the core row: die,
+core, pins, pin order and supply pins are those of release 1.1, and its
+abstract is the same file, byte for byte. The register port, the resets and
+their lengths, the scan chains and the test ports are unchanged. The timing
+models, the netlist, the parasitics and the functional constraints are its
+own, and ``make handoff`` writes them into ``build/handoff-vfe_1ghz/``, read
+back like those of 1.1. At SS the model agrees with flat timing within
+8.6 ps (``cpl_ready[7]``, setup), and leaves out a reconvergence credit of up
+to 29.5 ps at the outputs.
+
+=================================  ================  ================
+figure                             release 1.1       1.0 GHz grade
+=================================  ================  ================
+``core_clk`` period                1.176 ns          1.000 ns
+north budget outside, in and out   470 ps            400 ps
+AXI budget outside, in and out     530 ps            451 ps
+register port, shift mode          2.5 ns, 4 ns      the same
+mean arrival at the flops, SS      298.2 ps          289.8 ps
+mean arrival by sign-off, SS       299.7 ps          292.5 ps
+latest late arrival with 5% OCV    343.5 ps          330.3 ps
+skew, SS and FF                    58.4, 28.8 ps     37.5, 38.7 ps
+power at the bench's workload      88.4 mW           103.7 mW
+static IR drop, VDD and VSS        1.32%, 1.05%      1.56%, 1.24%
+left to the chip grid, worst rail  1.68%, 11.7 mV    1.44%, 10.1 mV
+=================================  ================  ================
+
+The north and south budgets keep the share of the period that they have at
+850 MHz, since the decode cores and the memory fabric of the faster
+accelerator run at 1.0 GHz too. The spine that was matched to release 1.1
+still fits the grade: its mean arrival lies 7.2 ps earlier by sign-off,
+within the 15 ps that the grade allows, so its north outputs launch that
+much earlier and its inputs are sampled that much earlier than the cores
+expect. The grade draws more power, so its drop leaves the chip grid 1.44%
+of the 3% instead of 1.68%. The SRAM powers of the IR check are scaled to
+1.0 GHz (4.706 and 2.942 mW), and power and drop are estimates.
 
 Placement
 ---------

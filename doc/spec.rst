@@ -755,3 +755,36 @@ static IR drop                         3% a rail, 21 mV                 81 mW (e
 core_rst_n minimum                     32 ``core_clk`` cycles           17 needed
 reg_rst_n minimum                      8 ``reg_clk`` cycles             2 needed
 =====================================  ===============================  ===============================================
+
+Speed grade at 1.0 GHz
+----------------------
+
+The 1.0 GHz grade is the RTL of release 1.1 with ``core_clk`` at 1.000 ns,
+for the same slot of the core row. Nothing of the function, the interface or
+the cycle counts changes, so the bench figures and their limits above hold
+in cycles. The grade's sources are the released ones with the fetch-stop
+patch, copied by ``make grade-source``. Its constraints
+(``constraints/vfe_1ghz_func.sdc``) differ from the release's in the items
+below, and shift mode is the release's.
+
+=====================================  ===============================  ===============================================
+item                                   grade                            derivation and margin
+=====================================  ===============================  ===============================================
+``core_clk`` period                    1.000 ns                         the grade
+north delay outside, in and out        400 ps                           470 of 1.176 ns kept as a share, rounded up
+AXI delay outside, in and out          451 ps                           530 of 1.176 ns kept as a share, rounded up
+resets, crossings into ``core_clk``,   1000 ps, no hold check           one period of the receiving clock
+scan ports
+mean ``core_clk`` arrival at SS        285 to 315 ps                    within 15 ps of release 1.1's 299.7 ps, so the
+                                                                        spine matched to 1.1 still fits
+outline, pins, pin order               those of release 1.1             the same slot
+SRAM power for IR drop                 4.706 and 2.942 mW               4.0 and 2.5 mW scaled to 1.0 GHz
+bench period of ``core_clk``           0.998 ns                         slides 10 ps a ``reg_clk`` period against
+                                                                        5.0 ns, in whole picoseconds
+added pipeline stage                   only on the completion side or   where the item queue's room check counts it,
+                                       before the item queue            so the read-pointer bounds hold
+=====================================  ===============================  ===============================================
+
+The grade's flow settings are files by stage in ``flow/vfe_1ghz``, read
+ahead of ``flow/settings.tcl``. It needed no RTL change: synthesis at the new
+period met timing at placement with +77.7 ps (run 18).

@@ -307,6 +307,65 @@ What stays weak:
   more item after it stalls the links; that held on all 299 seeds.
 - The windows use fabric delays of up to 490 cycles on single reads.
 
+The 1.0 GHz grade's bench
+-------------------------
+
+The 1.0 GHz grade is judged by the bench of release 1.1 unchanged, on the
+grade's copy of the sources (``make grade-source``). Its design file gives
+``core_clk`` a bench period of 0.998 ns against ``reg_clk``'s 5.0 ns, so that
+the two clocks' edges slide by 10 ps every ``reg_clk`` period. At 1.000 ns
+they would keep one phase for the whole run. The bench's precision is 1 ps,
+and at 0.999 ns the half period of 0.4995 ns is rounded, so the clock runs at
+exactly 1.000 ns. A probe that timed every edge measured that.
+
+The probe (``scripts/reset_window_probe.sh`` with the monitor
+``tests/probes/reset_window_tb.sv``, run by ``make grade-reset-window``)
+builds the bench around a monitor that watches the register crossing by
+name. For each reset that the ``core_reset``, ``reg_reset`` and
+``both_resets`` runs assert, it reports the phase of the register transfer
+that the reset hit. The window of review row R5 is open while the core
+side's acknowledge is high and the register behind ``reg_ack`` is still
+low, so the acknowledge is on its way through the reg-side synchronizer.
+Its mirror is open while the request is high and the core side has not yet
+seen it. The probe fails when no ``core_rst_n`` fall lands in the R5 window.
+
+====================  ======================================  ==============
+bench period          ``core_rst_n`` in the R5 window alone   reg-side window
+====================  ======================================  ==============
+0.998 ns (the grade)  23: 11 reads, 12 writes; 2 before the   4
+                      first ``reg_clk`` sample, 10 in the
+                      first stage, 11 in the second
+0.999 and 1.000 ns    21: none before the first sample        4
+1.176 ns (1.1)        23: 1 before the first sample           2
+====================  ======================================  ==============
+
+``both_resets`` puts 13 more ``core_rst_n`` falls into the same state at
+0.998 ns, with ``reg_rst_n`` falling in the same instant, which the review
+row does not ask for. A selection of runs in which no ``core_rst_n`` falls
+inside a transfer (``latency`` alone, or ``reg_reset`` alone) makes the
+probe fail, as it should. The probe shows where the resets land, and the bench's own checks
+judge what the design does there.
+
+The grade's sign-off run recorded in ``runs/signoff.csv`` passed all twelve
+runs at 0.998 ns, with 1.0 cycle a read beat, 1.339 cycles a work item and
+12 cycles of unblock latency. A sweep of seeds 2 to 100 of ``disable``,
+``displace``, ``stream``, ``errors`` and ``backpressure`` at 0.998 ns
+(``make grade-sweep``) passed 495 of 495 runs, and CI runs seeds 2 to 11.
+
+At exactly 1.000 ns the workload gave 1.424 cycles a work item against
+1.339 at 0.998 ns, with the same RTL and bench. Only the phase of the two
+clocks differs, so the rate depends on how the host's register accesses
+fall against ``core_clk``. We did not trace it further.
+
+What stays weak:
+
+- Every in-transfer reset of the bench is timed from the rise of
+  ``reg_req``, which the probe saw on a ``core_clk`` edge in every case,
+  although the host sets it after a ``reg_clk`` edge. The slide of the two
+  clocks moves the resets against ``reg_clk``, but we did not find why
+  ``reg_req`` rises there.
+- The probe was not run against a changed RTL.
+
 Running the bench
 -----------------
 
