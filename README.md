@@ -8,55 +8,65 @@ until every reference picture that it names has been decoded, and feeds its
 slices as 128-bit work items to eight decode cores, whose completions it takes
 back. It is one flat ASAP7 block of about 47,000 cells and 14 SRAM macros,
 laid out as a 4:1 strip between the decode core row (north) and the memory
-fabric (south), with `core_clk` at 850 MHz (1.176 ns).
+fabric (south). It comes in two grades for the same slot of the core row:
+`core_clk` at 850 MHz (1.176 ns, releases 1.0 and 1.1) and at 1.0 GHz
+(release 2.0).
 
-![Routed layout of release 1.1 (run 17)](doc/layout.png)
+![Routed layout of release 2.0, the 1.0 GHz grade (run 20)](doc/layout.png)
 
-**Status: signed off, release 1.1 (commit `49969a6`).** Release 1.1 is release 1.0 with one
-functional ECO, the fetch stop (run 16), made on the routed database of 1.0.
-Its layout passed its own sign-off with the frozen database in force, and
-the 1.0 layout still rebuilds exactly and passes (Release 1.1, below).
-`signoff/pending` is empty. Release 1.0 has an erratum, which 1.1 fixes.
+**Status: signed off, release 2.0 (commit `374adf5`, tag `v2.0`).** Release 2.0 is the
+design of release 1.1 implemented again with `core_clk` at 1.000 ns, with
+the outline, pins and pin order of 1.1 (runs 18 to 20). It needed no RTL
+change. Release 1.1 stays the 850 MHz part, and releases 1.0 and 1.1 still
+rebuild exactly and pass their sign-off. `signoff/pending` is empty.
 
 Targets and results
 -------------------
 
-The figures of release 1.1 come from run 16, the ECO's layout built on the
-final database of run 15 with `make eco-build` at commit `2e0472b` and judged
-by the whole sign-off run of `signoff/vfe_fetch_stop.toml` that recorded its
-rows in `runs/signoff.csv` (commit `b2ad858`, `runs/16-fetch-stop-eco.rst`),
-and by `make targets`, the scan shift check and the four-state simulation on
-the same layout. Those of release 1.0 come from run 14, the layout of commit
-`5a573a0` judged by its own whole sign-off (`runs/14-closure-signoff.rst`),
-which run 15 rebuilt exactly. SRAM timing, power and IR drop rest on
+The figures of release 2.0 come from run 19, the grade's layout built with
+`make grade-build` at commit `40e9f4e` and judged by the whole sign-off run
+of `signoff/vfe_1ghz.toml` that recorded its rows in `runs/signoff.csv`
+(commit `3019027`, `runs/19-grade-signoff.rst`), and by `make grade-targets`,
+the scan shift check and the four-state simulation on the same layout. Run
+20 rebuilt that layout exactly from a clean checkout of `374adf5`. The
+figures of release 1.1 come from run 16, the ECO's layout built on the final
+database of run 15 with `make eco-build` at commit `2e0472b` and judged by
+the whole sign-off run of `signoff/vfe_fetch_stop.toml` that recorded its
+rows (commit `b2ad858`, `runs/16-fetch-stop-eco.rst`). Release 1.0's are
+those of run 14 (`runs/14-closure-signoff.rst`), equal to 1.1's except where
+the 1.1 column says otherwise. SRAM timing, power and IR drop rest on
 typical-only views with an assumed internal clock latency, so figures that
 involve the macros are estimates.
 
-| target | limit | release 1.1 (run 16) | release 1.0 (run 14) | from | state |
+| target | limit | release 2.0, 1.0 GHz (run 19) | release 1.1, 850 MHz (run 16) | from | state |
 |---|---|---|---|---|---|
-| setup, `func` and `shift`, SS, TT and FF, 5% OCV, 35 ps uncertainty | 0 or more | +131.5 ps (func, SS) | +131.5 ps | sign-off slack | met |
-| hold, both modes, every corner | 0 or more | +11.4 ps (FF) | +11.4 ps | sign-off slack | met |
-| `core_clk` insertion to flops and SRAM capture points, SS | 350 ps | 317.6 ps midway, 343.5 ps late with OCV (FF 195.9 and 211.5 ps) | 317.5 ps, 343.4 ps late | `make targets` (clock report) | met |
-| skew over that set, SS | 80 ps | 58.4 ps (FF 28.8 ps) | 58.4 ps | `make targets` (clock report) | met |
-| port registers about the mean arrival | 30 ps | 17.3 ps | 17.3 ps | sign-off clocks | met |
-| setup slack at placement, before freeze | -59 ps or better | as 1.0 | +61 ps (run 5) | `runs/table.rst` | met |
-| starting utilization | 52% | 52.0% | 52.0% | `make targets` | met |
-| outline | 4:1, frozen at RTL freeze | 399.44 x 99.63 um die, 4.009:1, 39,796 um2 | the same | `make targets`, sign-off goals and frozen | met |
+| `core_clk` period in `func` | 1.000 ns (2.0), 1.176 ns (1.x) | 1.000 ns | 1.176 ns | constraints, sign-off sdc | met |
+| north and AXI delay outside, in and out | 400 and 451 ps (2.0), 470 and 530 ps (1.x) | 400 and 451 ps | 470 and 530 ps | constraints, sign-off sdc | met |
+| setup, `func` and `shift`, SS, TT and FF, 5% OCV, 35 ps uncertainty | 0 or more | +110.1 ps (func, SS) | +131.5 ps | sign-off slack | met |
+| hold, both modes, every corner | 0 or more | +11.1 ps (FF) | +11.4 ps | sign-off slack | met |
+| `core_clk` insertion to flops and SRAM capture points, SS | 350 ps | 305.8 ps midway, 330.3 ps late with OCV (FF 205.3 and 222.0 ps) | 317.6 ps, 343.5 ps late | `make targets` (clock report) | met |
+| skew over that set, SS | 80 ps | 37.5 ps (FF 38.7 ps) | 58.4 ps | `make targets` (clock report) | met |
+| mean `core_clk` arrival, SS | 285 to 315 ps (2.0) | 292.5 ps (289.8 ps at the flops by the clock report) | 299.7 ps | sign-off goals, `make targets` | met |
+| port registers about the mean arrival | 30 ps | 15.7 ps | 17.3 ps | sign-off clocks | met |
+| setup slack at placement | within 5% of the period | +77.7 ps (run 18) | +61 ps (run 5) | `runs/table.rst` | met |
+| outline | 4:1, frozen at RTL freeze; 2.0: that of 1.1 | 399.44 x 99.63 um die, 395.118 x 95.31 um core, equal to 1.1's, pins and pin order unchanged | 399.44 x 99.63 um, 4.009:1, 39,796 um2 | sign-off goals and frozen, `make targets` | met |
+| starting utilization | 52% (1.x); 2.0: that of the kept outline | 52.1%, 56.0% placed (bound 62%) | 52.0% | `make targets`, floorplan check | met |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | sign-off routing | met |
-| SLVT share of cells | 25% | 4.2% | 4.2% | `make targets` | met |
-| hold buffers, share of standard-cell area | under 10% | 2.60% (0.41% on SRAM inputs) | 2.60% | `make targets` | met |
-| static IR drop, each rail | 3% | 1.32% (VDD), 1.05% (VSS) | 1.32% (VDD), 1.05% (VSS) | sign-off ir | met |
+| SLVT share of cells | 25% | 4.9% | 4.2% | `make targets` | met |
+| hold buffers, share of standard-cell area | under 10% | 4.02% (0.80% on SRAM inputs) | 2.60% (0.41%) | `make targets` | met |
+| static IR drop, each rail | 3% | 1.56% (VDD), 1.24% (VSS), SRAMs at 4.706 and 2.942 mW | 1.32% (VDD), 1.05% (VSS) | sign-off ir | met |
+| power at the workload | none | 103.7 mW | 88.4 mW | sign-off power | estimate |
 | read beats | 1.0 cycle a beat | 1.00 | 1.00 | bench, workload run | met |
-| work items | 2.0 cycles an item | 1.33 | 1.33 | bench, workload run | met |
+| work items | 2.0 cycles an item | 1.34 | 1.33 | bench, workload run | met |
 | completion to unblocked work item | 15 cycles | 12 | 12 | bench, latency run | met |
 | scan chains | 12, within 10% | 12 of 1,062 to 1,063 flops, all shift | the same | `make targets` (scan shift) | met |
 | DRC and LVS | clean | 0 violations, LVS clean | the same | sign-off drc, lvs | met |
-| coverage, lines and branches | 90% | 99.6%, 98.9% | 99.6%, 98.7% | sign-off coverage | met |
+| coverage, lines and branches | 90% | 99.6%, 98.9% | 99.6%, 98.9% | sign-off coverage | met |
 | mutants, all and control | 85%, 70% | 100%, 100% | 100%, 100% | sign-off mutants | met |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks (29 in run 16, before its record existed) | SIGNOFF PASS, 29 checks | whole sign-off | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record written) | SIGNOFF PASS, 30 checks | whole sign-off | met |
 
-The ECO's own bounds, on the frozen figures against the final DEF of
-release 1.0 (sign-off frozen and goals, run 16):
+The ECO of release 1.1 has its own bounds, on the frozen figures against
+the final DEF of release 1.0 (sign-off frozen and goals, run 16):
 
 | figure | bound | measured |
 |---|---|---|
@@ -69,11 +79,58 @@ release 1.0 (sign-off frozen and goals, run 16):
 
 The design has 12,765 registers at `SESSIONS` = 16, the top of the accepted
 range of 12 to 16 and the nearest to the estimate of about 50,000 cells.
-Synthesis of the release 1.0 RTL gives 47,092 logic cells (47,401 with
-buffers and ties) and that of the release 1.1 RTL 47,040 (47,355), by the
-sign-off size check. The layout of 1.1 is that of 1.0 with 39 gates added. The
-locked limits bound the size at 100,000 planned cells, a ceiling of twice the
-estimate rather than a target.
+Synthesis of the release 1.1 RTL gives 47,040 logic cells (47,355 with
+buffers and ties) at 1.176 ns and 47,352 (47,670) at 1.000 ns, by the
+sign-off size check. The locked limits bound the size at 100,000 planned
+cells, a ceiling of twice the estimate rather than a target.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.0 GHz grade of release 1.1. Its sources are those of
+1.1 (the released RTL and bench with the patches of `eco/fetch_stop`),
+copied by `make grade-source` into `build/vfe_1ghz/source`. Its own files
+are the functional constraints `constraints/vfe_1ghz_func.sdc`, the flow
+settings by stage in `flow/vfe_1ghz/` (read ahead of `flow/settings.tcl`), the
+make file `mk/grade.mk` and the sign-off configuration
+`signoff/vfe_1ghz.toml`, which includes the locked limits of the grade and
+the checks shared with 1.x and freezes the ports, pins, pin order and
+outline of release 1.1's final DEF. The flow's scripts are shared, and the
+settings of 1.x are unchanged, so 1.0 and 1.1 still rebuild exactly.
+
+- No RTL change was needed: synthesis at 1.000 ns met timing at placement
+  with +77.7 ps, where the plan had expected four unit pairs up to 59 ps
+  short (run 18). So no pipeline stage was added and the architecture is
+  unchanged.
+- The first tree arrived at 282.6 ps at the flops, under the band that keeps
+  the chip's spine matched. A BUFx8 in place of the tree builder's BUFx12f
+  at the clock root (`CLOCK_ROOT_CELL`) brought the mean to 292.5 ps by
+  sign-off, with the latest late arrival at 330.3 ps (run 18).
+- The grade's bench runs at 0.998 ns, not 0.999 ns: the bench's precision
+  is 1 ps, so 0.999 ns runs as 1.000 ns, in one phase with `reg_clk`.
+  `make grade-reset-window` shows 23 in-transfer core resets in the window
+  of review row R5 at 0.998 ns (`doc/verification.rst`, The 1.0 GHz grade's
+  bench). Seeds 2 to 100 of `disable`, `displace`, `stream`, `errors` and
+  `backpressure` at 0.998 ns passed 495 of 495 runs.
+- `make handoff` writes the grade's views into `build/handoff-vfe_1ghz/`.
+  Its abstract is the same file as 1.1's. `doc/integration.rst` (The 1.0 GHz
+  grade) gives what differs, and the drop left to the chip grid, 1.44%.
+
+Release 2.0 was judged as commit `374adf5`, cloned beside the project's own
+folder and built from empty (run 20, `runs/20-release.rst`); the commit that
+records it adds only this record, the picture and the README:
+
+- `make signoff`, without `--record`: the layouts of release 1.0, of the ECO
+  of release 1.1 and of the grade, each with the same netlist and final DEF
+  as before (runs 14 to 19). Their sign-off runs gave `SIGNOFF PASS` with
+  29, 30 and 30 checks, with lock, goals, frozen (for 1.1 and the grade) and
+  record in force, and the scan shift check, the four-state simulation and
+  `make targets` passed on each layout.
+- `signoff run ... --release` on the same build, for `signoff/vfe_1ghz.toml`,
+  `signoff/vfe.toml` and `signoff/vfe_fetch_stop.toml`: `SIGNOFF PASS`, 30,
+  29 and 30 checks.
+- `make handoff`: the views of release 1.1 and of the grade were built, and
+  both read-back checks passed.
 
 Release 1.1
 -----------
@@ -169,6 +226,21 @@ Open points and deviations
   of them, and its directed windows force the fault with long fabric delays
   on single reads; a read error on a record burst of the fetch's own session
   was not forced (`doc/verification.rst`, Release 1.1 bench).
+- The plan named 0.999 ns as the grade's bench period. The bench's 1 ps
+  precision rounds its half period, so it runs at 1.000 ns in one phase with
+  `reg_clk`. The grade uses 0.998 ns. At exactly 1.000 ns the workload gave
+  1.42 cycles a work item against 1.34 at 0.998 ns, with the same RTL and
+  bench, and the cause was not traced beyond the phase of the two clocks.
+- The bench's in-transfer resets are timed from the rise of `reg_req`, which
+  the probe saw on a `core_clk` edge in every case although the host sets it
+  after a `reg_clk` edge. Why was not found. The probe was not run on a
+  changed RTL.
+- The grade's mean arrival lies 7.2 ps before release 1.1's, within the
+  15 ps allowed, and its hold cells take 4.02% of the cell area against
+  2.60%. Its latest late arrival leaves 19.7 ps of the 350 ps limit.
+- The grade's root buffer was sized down by a setting, from a trial of four
+  choices on the saved clock-tree stage (run 18). A later tree that comes
+  out longer would need the setting taken out again.
 
 RTL freeze
 ----------
@@ -187,7 +259,10 @@ mutants), synthesis and the layout flow through placement with the floorplan
 check, the equivalence check of the placed netlist against the RTL, the early
 sign-off check of the constraints on the placed layout, the function checks
 of the ECO's patched sources with a sweep of ten seeds over the runs that it
-touches, and the project's own tests (`pytest tests`).
+touches, the same for the 1.0 GHz grade's sources at its bench period with
+the reset-window probe, the grade's flow through placement with its
+equivalence and early checks, and the project's own tests (`pytest tests`).
+It took 13 minutes on a clean clone at 8 threads.
 
 | target | what it does |
 |---|---|
@@ -197,8 +272,12 @@ touches, and the project's own tests (`pytest tests`).
 | `make paths` | the worst paths by class in both modes and the hold cells by class, on the final layout |
 | `make eco-build` | the ECO of release 1.1: patched sources, their synthesis and the ECO's layout in `build/eco/fetch_stop/` |
 | `make eco-sweep` | bench runs over a range of seeds on the patched sources |
-| `make handoff` | the views of release 1.1 for chip integration in `build/handoff/`, read back against the layout (`make handoff-1.0` for those of 1.0) |
-| `make signoff` | rebuilds the layouts of release 1.0 and of the ECO from a clean checkout, and runs each one's whole sign-off and the project's own checks |
+| `make grade-build` | the 1.0 GHz grade: its copy of the sources, synthesis at 1.000 ns and the layout in `build/vfe_1ghz/` |
+| `make grade-place`, `grade-paths`, `grade-clock-report`, `grade-targets` | the grade's placement, worst paths, clock report and targets |
+| `make grade-reset-window` | which in-transfer resets of the bench land in the register crossing's reset window, at the grade's bench period |
+| `make grade-sweep` | bench runs over a range of seeds on the grade's sources |
+| `make handoff` | the views of release 1.1 for chip integration in `build/handoff/` and those of the 1.0 GHz grade in `build/handoff-vfe_1ghz/`, read back against their layouts (`make handoff-1.0` for those of 1.0) |
+| `make signoff` | rebuilds the layouts of release 1.0, of the ECO and of the 1.0 GHz grade from a clean checkout, and runs each one's whole sign-off and the project's own checks |
 | `make model` | the protocol models (not in CI) |
 | `make equivalence NETLIST=...` | equivalence of a netlist against the RTL |
 
@@ -212,14 +291,14 @@ Repository
 | `rtl/` | the RTL, one module per file; `rtl/files.f` lists them |
 | `tb/` | the self-checking testbench and simulation models of the macros and the clock gate |
 | `model/` | the reference model (Python) and the protocol models (Murphi) |
-| `constraints/` | the SDC of each mode, `func` and `shift` |
-| `flow/` | the layout scripts, a file per stage, with their settings |
+| `constraints/` | the SDC of each mode, `func` and `shift`, and the 1.0 GHz grade's `func` |
+| `flow/` | the layout scripts, a file per stage, with their settings; `flow/vfe_1ghz/` holds the grade's settings |
 | `scripts/` | SRAM timing views, floorplan and target checks, scan shift check, pictures |
-| `signoff/` | the sign-off configurations of release 1.0 and of the ECO, the checks they share, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of release 1.0, of the ECO and of the 1.0 GHz grade, the modes and checks they share, the locked limits and the open items |
 | `eco/` | each ECO's RTL and bench patches, layout script and note |
 | `doc/` | the interface, the specification, integration notes, the design review, verification and models |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | the project's own tests and their cases |
+| `tests/` | the project's own tests and their cases, and the reset-window probe |
 | `tools/` | everything that names a tool: see `tools/README.rst` |
 
 Tools
