@@ -1,0 +1,136 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# SRAM power at 1.0 GHz: the 850 MHz estimates of 4.0 and 2.5 mW scaled with
+# the clock frequency. Power, and the drop with it, is taken over the
+# sustained phase of the workload run at 0.998 ns (8,676 to 18,741 ns), less
+# a microsecond at each end.
+[power]
+macro_mw = { fakeram_256x128 = 4.706, fakeram_256x64 = 2.942 }
+from_ns = 9700
+to_ns = 17700
+
+# CLOCKS
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.000
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["core_clk", "reg_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# PORTS
+# The north and south budgets keep the share of the period that they have at
+# 850 MHz (470 and 530 ps of 1.176 ns), rounded up.
+[[timing.port]]
+name = ["work_*", "cpl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+against = "mean"
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.451]
+output_ns = [0.0, 0.451]
+against = "mean"
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# THROUGHPUT AND LATENCY
+[[goal]]
+figure = "bench_cycles_per_read_beat"
+max = 1.0
+
+[[goal]]
+figure = "bench_cycles_per_work_item"
+max = 2.0
+
+[[goal]]
+figure = "bench_max_unblock_latency_cycles"
+max = 15
+
+# OUTLINE OF RELEASE 1.1, KEPT
+# The grade drops into the slot of release 1.1: die 399.44 x 99.63 um, core
+# 395.118 x 95.31 um.
+[[goal]]
+figure = "die_area_um2"
+min = 39790
+max = 39800
+
+[[goal]]
+figure = "die_width_um"
+min = 399.43
+max = 399.45
+
+[[goal]]
+figure = "die_height_um"
+min = 99.62
+max = 99.64
+
+[[goal]]
+figure = "core_width_um"
+min = 395.11
+max = 395.13
+
+[[goal]]
+figure = "core_height_um"
+min = 95.30
+max = 95.32
+
+# CLOCK ARRIVAL MATCHED TO THE SPINE
+# The spine matched to release 1.1 (299.7 ps mean arrival at SS) still fits
+# within 15 ps.
+[[goal]]
+figure = "clock_latency_ns"
+min = 0.285
+max = 0.315
+
+# POWER
+# Each SRAM counts once, at its estimate: 4 x 4.706 + 10 x 2.942 mW.
+[[goal]]
+figure = "macro_power_mw"
+max = 48.25
+
+# Standard-cell power over the window, at most 75% of release 2.0's 17.35 mW
+# on the same window and bench.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 13.0
