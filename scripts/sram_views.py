@@ -77,6 +77,27 @@ def shift_timing(body, latency):
     return "".join(pieces)
 
 
+def drop_power(text):
+    """Take out the macro's own power, so that the estimate alone stands for it."""
+    pieces = []
+    position = 0
+    groups = 0
+    for match in re.finditer(r"[ \t]*\b(internal_power|leakage_power)\s*\(\s*\)\s*\{", text):
+        if match.start() < position:
+            continue
+        end = closing_brace(text, match.end() - 1)
+        pieces.append(text[position:match.start()])
+        position = end + 1
+        if text[position:position + 1] == "\n":
+            position += 1
+        groups += 1
+    pieces.append(text[position:])
+    text, leakages = re.subn(r"[ \t]*\bcell_leakage_power\s*:[^;]*;[ \t]*\n?", "", "".join(pieces))
+    if groups == 0 and leakages == 0:
+        raise ValueError("the view carries no power to drop")
+    return text, groups + leakages
+
+
 def derive(text, latency, clock=CLOCK_PIN):
     pieces = []
     position = 0
@@ -93,7 +114,8 @@ def derive(text, latency, clock=CLOCK_PIN):
     pieces.append(text[position:])
     if arcs == 0:
         raise ValueError("no arc is related to pin %s" % clock)
-    return "".join(pieces), arcs
+    text, dropped = drop_power("".join(pieces))
+    return text, arcs, dropped
 
 
 def parse_latency(word):
@@ -105,7 +127,8 @@ def parse_latency(word):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Write SRAM timing views whose clock arcs carry the macro's internal clock latency.")
+        description="Write SRAM timing views whose clock arcs carry the macro's internal clock latency "
+                    "and which carry no power of their own.")
     parser.add_argument("--kit", required=True, help="folder of the kit's Liberty views")
     parser.add_argument("--out", required=True, help="folder for the derived views")
     parser.add_argument("--latency", action="append", type=parse_latency, default=[],
@@ -122,12 +145,13 @@ def main():
             parser.error("no latency is known for %s" % name)
         with open(os.path.join(options.kit, name + ".lib")) as source:
             text = source.read()
-        view, arcs = derive(text, latencies[name])
+        view, arcs, dropped = derive(text, latencies[name])
         path = os.path.join(options.out, name + ".lib")
         with open(path + ".tmp", "w") as target:
             target.write(view)
         os.replace(path + ".tmp", path)
-        print("%s: %d clock arcs moved by %s ns" % (path, arcs, latencies[name]))
+        print("%s: %d clock arcs moved by %s ns, %d power statements dropped"
+              % (path, arcs, latencies[name], dropped))
 
 
 if __name__ == "__main__":

@@ -115,9 +115,29 @@ def compare_tables(kit, view, delta, where):
                                    % (where, old_value, new_value, delta))
 
 
+POWER = ("internal_power", "leakage_power", "cell_leakage_power")
+
+
+def without_power(tree):
+    return [item for item in tree if item[0] not in POWER]
+
+
+def check_no_power(tree, where="library"):
+    """Fail on any power that a view carries of its own."""
+    for item in tree:
+        name = "%s/%s" % (where, item[0])
+        if item[0] in ("internal_power", "leakage_power"):
+            raise ViewMismatch("%s: the view carries power" % name)
+        if item[0] == "cell_leakage_power" and numbers(item[1]) != [0]:
+            raise ViewMismatch("%s: the view carries leakage" % name)
+        if len(item) == 3:
+            check_no_power(item[2], name)
+
+
 def compare(kit, view, latency, clock="clk", where="library", arcs=None):
-    """Walk both trees and allow only the clock arcs' moves; return the arcs seen."""
+    """Walk both trees and allow only the clock arcs' moves and the power taken out; return the arcs seen."""
     arcs = [] if arcs is None else arcs
+    kit = without_power(kit)
     if len(kit) != len(view):
         raise ViewMismatch("%s: %d statements became %d" % (where, len(kit), len(view)))
     for old, new in zip(kit, view):
@@ -152,7 +172,9 @@ def compare(kit, view, latency, clock="clk", where="library", arcs=None):
 
 
 def check_view(kit_path, view_path, latency):
-    arcs = compare(read_liberty(kit_path), read_liberty(view_path), latency)
+    view = read_liberty(view_path)
+    check_no_power(view)
+    arcs = compare(read_liberty(kit_path), view, latency)
     kinds = {kind for _, kind in arcs}
     if kinds != set(MOVES):
         raise ViewMismatch("clock arcs found: %s" % sorted(kinds))
@@ -184,6 +206,26 @@ def test_view_moves_every_clock_arc_by_the_latency(views, macro):
 def test_view_keeps_the_macro_typical_only(views, macro):
     text = (views / (macro + ".lib")).read_text()
     assert re.findall(r"operating_conditions\s*\(([^)]*)\)", text) == ["tt_1.0_25.0"]
+
+
+@pytest.mark.parametrize("macro", sorted(LATENCY))
+def test_view_carries_no_power(views, macro):
+    check_no_power(read_liberty(views / (macro + ".lib")))
+
+
+@pytest.mark.parametrize("macro", sorted(LATENCY))
+def test_view_with_power_is_rejected(macro):
+    # the kit's own view carries clock-pin energy and leakage
+    with pytest.raises(ViewMismatch, match="carries"):
+        check_no_power(read_liberty(KIT / (macro + ".lib")))
+
+
+def test_view_with_leakage_alone_is_rejected(views):
+    text = (views / "fakeram_256x64.lib").read_text()
+    bad = text.replace("    area :", "    cell_leakage_power : 128.900;\n    area :", 1)
+    assert bad != text
+    with pytest.raises(ViewMismatch, match="carries leakage"):
+        check_no_power(statements(tokens(bad)))
 
 
 def test_wrong_latency_is_rejected(tmp_path):
