@@ -19,7 +19,10 @@ LAYOUT_SETTINGS_DIR ?=
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) MACRO_VIEWS_DIR=$(LAYOUT_VIEWS) \
   RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
   $(if $(LAYOUT_SETTINGS_DIR),SETTINGS_DIR=$(LAYOUT_SETTINGS_DIR))
+# Every stage times the SRAMs through their views, so the views count as
+# inputs of each.
 LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/scan_func.sdc flow/sram_hold.sdc \
+  $(LAYOUT_VIEWS)/fakeram_256x128.lib $(LAYOUT_VIEWS)/fakeram_256x64.lib \
   $(if $(LAYOUT_SETTINGS_DIR),$(sort $(wildcard $(LAYOUT_SETTINGS_DIR)/*.tcl)))
 # A setting given to make or in the environment counts as an input too.
 LAYOUT_SETTINGS = $(shell sed -n 's/^setting \([A-Z0-9_]*\) .*/\1/p' flow/settings.tcl)
@@ -45,8 +48,7 @@ endef
 # A make for an ECO's layout folder gives LAYOUT_STAGES = no, so that its
 # final database is taken as it is and never made by these stages.
 ifneq ($(LAYOUT_STAGES),no)
-$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(LAYOUT_NETLIST) $(LAYOUT_SDC) \
-  $(LAYOUT_VIEWS)/fakeram_256x128.lib $(LAYOUT_VIEWS)/fakeram_256x64.lib))
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(LAYOUT_NETLIST) $(LAYOUT_SDC)))
 $(eval $(call layout_stage,pins,flow/pins.tcl,$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(LAYOUT_DIR)/pins.odb))
 $(eval $(call layout_stage,scan,flow/scan.tcl,$(LAYOUT_DIR)/pdn.odb))
