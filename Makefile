@@ -23,8 +23,13 @@ DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 SLVT_CELLS = INVx* BUFx* NAND2x* NOR2x* AND2x* OR2x* AOI21x* OAI21x* AO21x* OA21x* XOR2x* XNOR2x*
 
 # SRAM VIEWS
+# Synthesis and layout read the views with the kit's power tables, as the
+# releases were built with them: the layout's timing-driven placement reads
+# them too. The sign-off's views carry no power of their own, so that its
+# estimate alone stands for each macro. Their timing is the same.
 MACROS     = fakeram_256x128 fakeram_256x64
 SRAM_VIEWS = $(foreach macro,$(MACROS),build/views/$(macro).lib)
+SIGNOFF_VIEWS = $(foreach macro,$(MACROS),build/signoff-views/$(macro).lib)
 
 # DESIGN
 RTL       = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f 2>/dev/null)
@@ -40,10 +45,13 @@ include mk/layout.mk $(filter-out mk/layout.mk,$(wildcard mk/*.mk))
 
 # VIEWS
 .PHONY: views test-views
-views: $(SRAM_VIEWS)
+views: $(SRAM_VIEWS) $(SIGNOFF_VIEWS)
 
 build/views/%.lib: $(KIT_LIBS)/%.lib scripts/sram_views.py
-	python3 scripts/sram_views.py --kit $(KIT_LIBS) --out build/views $*
+	python3 scripts/sram_views.py --kit $(KIT_LIBS) --out build/views --keep-power $*
+
+build/signoff-views/%.lib: $(KIT_LIBS)/%.lib scripts/sram_views.py
+	python3 scripts/sram_views.py --kit $(KIT_LIBS) --out build/signoff-views $*
 
 test-views:
 	python3 -m pytest -q tests/views

@@ -114,8 +114,7 @@ def derive(text, latency, clock=CLOCK_PIN):
     pieces.append(text[position:])
     if arcs == 0:
         raise ValueError("no arc is related to pin %s" % clock)
-    text, dropped = drop_power("".join(pieces))
-    return text, arcs, dropped
+    return "".join(pieces), arcs
 
 
 def parse_latency(word):
@@ -133,6 +132,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the derived views")
     parser.add_argument("--latency", action="append", type=parse_latency, default=[],
                         metavar="NAME=NS", help="replace the latency of one macro")
+    parser.add_argument("--keep-power", action="store_true",
+                        help="keep the kit's power tables, for the layout's views")
     parser.add_argument("macros", nargs="*", help="macros to derive (default: all that have a latency)")
     options = parser.parse_args()
 
@@ -145,13 +146,16 @@ def main():
             parser.error("no latency is known for %s" % name)
         with open(os.path.join(options.kit, name + ".lib")) as source:
             text = source.read()
-        view, arcs, dropped = derive(text, latencies[name])
+        view, arcs = derive(text, latencies[name])
+        dropped = 0
+        if not options.keep_power:
+            view, dropped = drop_power(view)
         path = os.path.join(options.out, name + ".lib")
         with open(path + ".tmp", "w") as target:
             target.write(view)
         os.replace(path + ".tmp", path)
-        print("%s: %d clock arcs moved by %s ns, %d power statements dropped"
-              % (path, arcs, latencies[name], dropped))
+        power = "power kept" if options.keep_power else "%d power statements dropped" % dropped
+        print("%s: %d clock arcs moved by %s ns, %s" % (path, arcs, latencies[name], power))
 
 
 if __name__ == "__main__":

@@ -1,11 +1,11 @@
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
-lib = { typical = "build/views/fakeram_256x128.lib" }
+lib = { typical = "build/signoff-views/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
-lib = { typical = "build/views/fakeram_256x64.lib" }
+lib = { typical = "build/signoff-views/fakeram_256x64.lib" }
 
 # SCAN
 [[inserted]]

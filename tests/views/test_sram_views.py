@@ -134,10 +134,12 @@ def check_no_power(tree, where="library"):
             check_no_power(item[2], name)
 
 
-def compare(kit, view, latency, clock="clk", where="library", arcs=None):
-    """Walk both trees and allow only the clock arcs' moves and the power taken out; return the arcs seen."""
+def compare(kit, view, latency, clock="clk", where="library", arcs=None, power=False):
+    """Walk both trees and allow only the clock arcs' moves, and the power taken out
+    unless it is kept; return the arcs seen."""
     arcs = [] if arcs is None else arcs
-    kit = without_power(kit)
+    if not power:
+        kit = without_power(kit)
     if len(kit) != len(view):
         raise ViewMismatch("%s: %d statements became %d" % (where, len(kit), len(view)))
     for old, new in zip(kit, view):
@@ -147,11 +149,11 @@ def compare(kit, view, latency, clock="clk", where="library", arcs=None):
             continue
         name = "%s/%s(%s)" % (where, old[0], ",".join(old[1]))
         if old[0] != "timing":
-            compare(old[2], new[2], latency, clock, name, arcs)
+            compare(old[2], new[2], latency, clock, name, arcs, power)
             continue
         attributes = {item[0]: unquote(item[1]) for item in old[2] if len(item) == 2}
         if attributes.get("related_pin") != clock:
-            compare(old[2], new[2], latency, clock, name, arcs)
+            compare(old[2], new[2], latency, clock, name, arcs, power)
             continue
         kind = attributes.get("timing_type")
         if kind not in MOVES:
@@ -171,10 +173,11 @@ def compare(kit, view, latency, clock="clk", where="library", arcs=None):
     return arcs
 
 
-def check_view(kit_path, view_path, latency):
+def check_view(kit_path, view_path, latency, power=False):
     view = read_liberty(view_path)
-    check_no_power(view)
-    arcs = compare(read_liberty(kit_path), view, latency)
+    if not power:
+        check_no_power(view)
+    arcs = compare(read_liberty(kit_path), view, latency, power=power)
     kinds = {kind for _, kind in arcs}
     if kinds != set(MOVES):
         raise ViewMismatch("clock arcs found: %s" % sorted(kinds))
@@ -193,6 +196,28 @@ def views(tmp_path_factory):
     out = tmp_path_factory.mktemp("views")
     generate(out)
     return out
+
+
+@pytest.fixture(scope="module")
+def layout_views(tmp_path_factory):
+    out = tmp_path_factory.mktemp("layout_views")
+    generate(out, "--keep-power")
+    return out
+
+
+@pytest.mark.parametrize("macro", sorted(LATENCY))
+def test_layout_view_keeps_the_kit_power(layout_views, macro):
+    arcs = check_view(KIT / (macro + ".lib"), layout_views / (macro + ".lib"), LATENCY[macro], power=True)
+    assert len(arcs) == 9
+    with pytest.raises(ViewMismatch, match="carries"):
+        check_no_power(read_liberty(layout_views / (macro + ".lib")))
+
+
+@pytest.mark.parametrize("macro", sorted(LATENCY))
+def test_views_differ_in_power_alone(views, layout_views, macro):
+    # the same timing in both, so the sign-off times what the layout timed
+    arcs = compare(read_liberty(layout_views / (macro + ".lib")), read_liberty(views / (macro + ".lib")), Decimal(0))
+    assert len(arcs) == 9
 
 
 @pytest.mark.parametrize("macro", sorted(LATENCY))
