@@ -7,10 +7,13 @@ proc setting {name value} {
 }
 
 # A speed grade keeps its own settings in files by stage under SETTINGS_DIR.
-# They are read first, so their values win over those below.
-if {[info exists ::env(SETTINGS_DIR)] && $::env(SETTINGS_DIR) ne ""} {
-  foreach file [lsort [glob -nocomplain $::env(SETTINGS_DIR)/*.tcl]] {
-    source $file
+# They are read first, so their values win over those below. A revision of a
+# grade lists its own folder ahead of the grade's.
+if {[info exists ::env(SETTINGS_DIR)]} {
+  foreach folder $::env(SETTINGS_DIR) {
+    foreach file [lsort [glob -nocomplain $folder/*.tcl]] {
+      source $file
+    }
   }
 }
 
@@ -103,6 +106,7 @@ setting SCAN_ENABLE_LEVELS {24 BUFx4_ASAP7_75t_R 12 BUFx8_ASAP7_75t_R 8 BUFx12f_
 
 # PLACE
 setting PLACE_DENSITY      0.62
+setting CLOCK_GATE_AT_BANK 0
 setting HELD_PORT_BUFFERS  {test_mode}
 setting PORT_BUFFER_CELL   BUFx4_ASAP7_75t_R
 

@@ -15,15 +15,16 @@ PYTHON          ?= python3
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 
 # A speed grade's settings, in files by stage, come before flow/settings.tcl.
+# A revision of a grade names its own folder ahead of the grade's.
 LAYOUT_SETTINGS_DIR ?=
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) MACRO_VIEWS_DIR=$(LAYOUT_VIEWS) \
   RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
-  $(if $(LAYOUT_SETTINGS_DIR),SETTINGS_DIR=$(LAYOUT_SETTINGS_DIR))
+  $(if $(LAYOUT_SETTINGS_DIR),SETTINGS_DIR="$(LAYOUT_SETTINGS_DIR)")
 # Every stage times the SRAMs through their views, so the views count as
 # inputs of each.
 LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/scan_func.sdc flow/sram_hold.sdc \
   $(LAYOUT_VIEWS)/fakeram_256x128.lib $(LAYOUT_VIEWS)/fakeram_256x64.lib \
-  $(if $(LAYOUT_SETTINGS_DIR),$(sort $(wildcard $(LAYOUT_SETTINGS_DIR)/*.tcl)))
+  $(foreach folder,$(LAYOUT_SETTINGS_DIR),$(sort $(wildcard $(folder)/*.tcl)))
 # A setting given to make or in the environment counts as an input too.
 LAYOUT_SETTINGS = $(shell sed -n 's/^setting \([A-Z0-9_]*\) .*/\1/p' flow/settings.tcl)
 LAYOUT_OVERRIDES = $(foreach name,$(LAYOUT_SETTINGS),$(if $(filter environment command%,$(origin $(name))),$(name)=$($(name))))

@@ -20,9 +20,9 @@ def read_settings(path):
     with open(path) as handle:
         text = handle.read()
     values = {}
-    grade = os.environ.get("SETTINGS_DIR", "")
-    if grade:
-        files = sorted(glob.glob(os.path.join(grade, "*.tcl")))
+    # A revision of a grade lists its own folder ahead of the grade's.
+    for folder in reversed(os.environ.get("SETTINGS_DIR", "").split()):
+        files = sorted(glob.glob(os.path.join(folder, "*.tcl")))
         text = "\n".join(open(name).read() for name in files) + "\n" + text
     for match in re.finditer(r"^setting\s+(\w+)[ \t]+", text, re.M):
         name, start = match.group(1), match.end()
