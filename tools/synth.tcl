@@ -51,9 +51,23 @@ foreach cell [get_cells -hierarchical *] {
 set_dont_touch [concat $gates $macros]
 puts "kept: [llength $gates] clock gates, [llength $macros] SRAM macros"
 
+# CLOCK GATING
+# A revision that gates register banks names the gate's cell, which then comes off the
+# don't-use list, and the fewest and most bits behind one gate. Its hints carry the
+# gates to the equivalence check.
+set gating [expr {[info exists env(CLOCK_GATE_CELL)] && $env(CLOCK_GATE_CELL) ne ""}]
+if {$gating} {
+    unset_dont_use $env(CLOCK_GATE_CELL)
+    set_clock_gating -cells $env(CLOCK_GATE_CELL) -min_bits $env(CLOCK_GATE_MIN_BITS) \
+        -max_bits $env(CLOCK_GATE_MAX_BITS)
+}
+
 # SYNTHESIS
 synthesize -stages $out/stages
 write_netlist $out/vfe.v
+if {$gating} {
+    write_hints $out/hints
+}
 
 # REPORTS
 report_results > $out/reports/results.rpt
