@@ -8,6 +8,45 @@ file mkdir $reports
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# CLOCK GATES
+# Where the setting asks for it, each clock gate goes to the centre of the
+# flops and latches that its clock output reaches, so that the gated net stays
+# short and the enable is timed from where the bank is. Legalization follows.
+if {$::env(CLOCK_GATE_AT_BANK)} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      error "clock gate [$inst getName] drives nothing"
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {$sink eq $inst || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set box [$sink getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] == 0} {
+      error "clock gate [$inst getName] reaches no flop"
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - $height / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "Clock gates placed at their banks: $moved"
+}
+
 # SCAN CHAINS
 source [file join [file dirname [info script]] stitch.tcl]
 foreach file $::env(EXTRA_SDC_FILES) {
