@@ -1,4 +1,4 @@
-include = ["signoff/vfe_1ghz.limits.toml", "signoff/vfe.checks.toml"]
+include = ["signoff/vfe_1ghz.limits.toml", "signoff/vfe_1ghz.modes.toml", "signoff/vfe.checks.toml"]
 design = "build/vfe_1ghz/design.json"
 patience = 3
 
@@ -6,17 +6,6 @@ patience = 3
 synth = "build/vfe_1ghz/synth/vfe.v"
 def = "build/vfe_1ghz/layout/final.def"
 gds = "build/vfe_1ghz/layout/final.gds"
-
-# MODES
-# The grade's functional constraints at 1.000 ns. Shift mode, the scan ports'
-# budgets and the lockup latch's bound are those of release 1.1.
-[[mode]]
-name = "func"
-sdc = ["constraints/vfe_1ghz_func.sdc", "flow/scan_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vfe_shift.sdc"]
 
 # FROZEN
 # The grade drops into the slot of release 1.1, so its ports, pin shapes, pin
