@@ -1,9 +1,9 @@
 CI_THREADS ?= 8
 CI_OUT      = build/signoff
 
-.PHONY: ci ci-function ci-eco ci-grade ci-flow ci-equivalence ci-early ci-tests
+.PHONY: ci ci-function ci-eco ci-grade ci-lp ci-flow ci-equivalence ci-early ci-tests
 
-ci: ci-function ci-eco ci-grade ci-flow ci-equivalence ci-early ci-tests
+ci: ci-function ci-eco ci-grade ci-lp ci-flow ci-equivalence ci-early ci-tests
 
 # FUNCTION
 ci-function:
@@ -28,6 +28,18 @@ ci-grade: views
 	$(MAKE) grade-sweep GRADE_SWEEP_JOBS=$(CI_THREADS)
 	$(MAKE) grade-equivalence LAYOUT_THREADS=$(CI_THREADS)
 	signoff run $(GRADE_SIGNOFF) --early $(GRADE_LAYOUT)/place.def -j $(CI_THREADS) --out $(CI_OUT)/ci-grade-early
+
+# LOW-POWER REVISION
+# The revision's sources, design and bench are the grade's, so the function
+# checks of ci-grade serve both, and here only its lock is compared. Its
+# synthesis with gates, the flow through placement, the gate check, the
+# equivalence check with synthesis's hints and the early check run on their own.
+ci-lp: views
+	$(MAKE) grade-source
+	signoff run $(LP_SIGNOFF) --only lock -j $(CI_THREADS) --out $(CI_OUT)/ci-lp-lock
+	$(MAKE) lp-equivalence LAYOUT_THREADS=$(CI_THREADS)
+	$(MAKE) lp-gates-place LAYOUT_THREADS=$(CI_THREADS)
+	signoff run $(LP_SIGNOFF) --early $(LP_LAYOUT)/place.def -j $(CI_THREADS) --out $(CI_OUT)/ci-lp-early
 
 # FLOW THROUGH PLACEMENT
 ci-flow: views synth

@@ -29,10 +29,16 @@ LP_CLOCK_GATE_MAX_BITS = 32
 # SYNTHESIS
 lp-synth: $(LP_SYNTH)
 
-$(LP_SYNTH): $(GRADE_DESIGN) $(SRAM_VIEWS) $(SYNTH_SCRIPT) mk/lp.mk
-	cd $(GRADE_SOURCE) && SYNTH_SDC=$(GRADE_SDC) SRAM_VIEWS="$(abspath $(SRAM_VIEWS))" \
+# Synthesis reads the grade's constraints, less the exception that would keep
+# the banks cleared by the core reset ungated (the file says why).
+LP_SYNTH_SDC = constraints/$(LP)_synth.sdc
+
+$(LP_SYNTH): SHELL = /bin/bash -o pipefail
+$(LP_SYNTH): $(GRADE_DESIGN) $(SRAM_VIEWS) $(SYNTH_SCRIPT) $(LP_SYNTH_SDC) mk/lp.mk
+	cd $(GRADE_SOURCE) && SYNTH_SDC=$(abspath $(LP_SYNTH_SDC)) SRAM_VIEWS="$(abspath $(SRAM_VIEWS))" \
 	  CLOCK_GATE_CELL=$(LP_CLOCK_GATE_CELL) CLOCK_GATE_MIN_BITS=$(LP_CLOCK_GATE_MIN_BITS) \
-	  CLOCK_GATE_MAX_BITS=$(LP_CLOCK_GATE_MAX_BITS) $(SYNTHESIZE) $(abspath $(@D)) $(SESSIONS)
+	  CLOCK_GATE_MAX_BITS=$(LP_CLOCK_GATE_MAX_BITS) $(SYNTHESIZE) $(abspath $(@D)) $(SESSIONS) 2>&1 | tee $(abspath $(@D))/synth.log
+	@! grep '$(notdir $(LP_SYNTH_SDC))' $(@D)/synth.log || { echo "synthesis did not read $(LP_SYNTH_SDC) whole"; rm -f $@; exit 1; }
 
 # LAYOUT
 LP_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(LP_LAYOUT) LAYOUT_NETLIST=$(LP_SYNTH) \
