@@ -16,3 +16,6 @@ ECO_REPAIR_HOOK = tools/eco_repair.tcl
 SIMULATE_NETLIST = tools/simulate_netlist.sh
 # The RTL from X through its resets, for the four-state check.
 SIMULATE_FOUR_STATE = tools/simulate_four_state.sh
+# A netlist with the kit's cell models and the bench's plusargs, for the idle
+# block's activity.
+SIMULATE_IDLE = tools/simulate_idle.sh
