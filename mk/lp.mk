@@ -24,7 +24,8 @@ LP_CLOCK_GATE_MIN_BITS = 5
 LP_CLOCK_GATE_MAX_BITS = 32
 
 .PHONY: lp-synth lp-place lp-layout lp-build lp-equivalence lp-gates lp-gates-place lp-paths lp-clock-report \
-  lp-handoff lp-signoff-run lp-scan lp-four-state lp-targets lp-signoff
+  lp-handoff lp-signoff-run lp-scan lp-four-state lp-targets lp-signoff lp-baseline-power lp-whole-power \
+  lp-power-report lp-idle-power
 
 # SYNTHESIS
 lp-synth: $(LP_SYNTH)
@@ -96,3 +97,43 @@ lp-targets: lp-layout
 lp-signoff:
 	$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="lp-build lp-gates lp-signoff-run lp-scan lp-four-state lp-targets" \
 	  TARGETS_DIR=$(LP_TARGETS)
+
+# POWER
+# Release 2.0's layout over the revision's window of the workload run, and
+# the revision's over the whole run, by the sign-off's power and drop checks.
+LP_BASELINE = build/signoff/$(GRADE)-window
+LP_WHOLE    = build/signoff/$(LP)-whole
+LP_POWER    = $(LP_DIR)/power
+
+lp-baseline-power: grade-layout
+	signoff run $(LP_SIGNOFF) --only power,ir -D build=$(GRADE_DIR) -j $(SIGNOFF_THREADS) --out $(LP_BASELINE) \
+	  2>&1 | tee $(LP_BASELINE).log; tail -n 1 $(LP_BASELINE).log | grep -q '^SIGNOFF PARTIAL'
+
+lp-whole-power: lp-layout
+	signoff run $(GRADE_SIGNOFF) --only power,ir -D build=$(LP_DIR) -j $(SIGNOFF_THREADS) --out $(LP_WHOLE) \
+	  2>&1 | tee $(LP_WHOLE).log; tail -n 1 $(LP_WHOLE).log | grep -q '^SIGNOFF PARTIAL'
+
+# Power by clocking class and unit, from each run's power of every instance.
+# Release 2.0's flops that the revision gates are counted apart.
+LP_REPORT = $(PYTHON) scripts/power_report.py --clock core_clk --clock reg_clk
+
+lp-power-report:
+	@mkdir -p $(LP_POWER)
+	$(LP_REPORT) --netlist $(GRADE_LAYOUT)/final.v --instances $(LP_BASELINE)/power/instances.tsv \
+	  --gated-in $(LP_LAYOUT)/final.v --title "Release 2.0, window" --out $(LP_POWER)/window_2.0.rst --tsv $(LP_POWER)/window_2.0.tsv
+	$(LP_REPORT) --netlist $(LP_LAYOUT)/final.v --instances build/signoff/$(LP)/power/instances.tsv \
+	  --title "Release 2.1, window" --out $(LP_POWER)/window_2.1.rst --tsv $(LP_POWER)/window_2.1.tsv
+	$(LP_REPORT) --netlist $(GRADE_LAYOUT)/final.v --instances build/signoff/$(GRADE)/power/instances.tsv \
+	  --gated-in $(LP_LAYOUT)/final.v --title "Release 2.0, whole run" --out $(LP_POWER)/whole_2.0.rst --tsv $(LP_POWER)/whole_2.0.tsv
+	$(LP_REPORT) --netlist $(LP_LAYOUT)/final.v --instances $(LP_WHOLE)/power/instances.tsv \
+	  --title "Release 2.1, whole run" --out $(LP_POWER)/whole_2.1.rst --tsv $(LP_POWER)/whole_2.1.tsv
+
+# The idle block: both resets released, both clocks running, no session
+# enabled and every port at rest, in a simulation of our own.
+lp-idle-power: grade-layout lp-layout views
+	SIMULATE_IDLE=$(abspath $(SIMULATE_IDLE)) bash scripts/idle_power.sh $(GRADE_LAYOUT) $(LP_POWER)/idle_2.0
+	SIMULATE_IDLE=$(abspath $(SIMULATE_IDLE)) bash scripts/idle_power.sh $(LP_LAYOUT) $(LP_POWER)/idle_2.1
+	$(LP_REPORT) --netlist $(GRADE_LAYOUT)/final.v --instances $(LP_POWER)/idle_2.0/reports/instances.tsv \
+	  --gated-in $(LP_LAYOUT)/final.v --title "Release 2.0, idle" --out $(LP_POWER)/idle_2.0.rst --tsv $(LP_POWER)/idle_2.0.tsv
+	$(LP_REPORT) --netlist $(LP_LAYOUT)/final.v --instances $(LP_POWER)/idle_2.1/reports/instances.tsv \
+	  --title "Release 2.1, idle" --out $(LP_POWER)/idle_2.1.rst --tsv $(LP_POWER)/idle_2.1.tsv

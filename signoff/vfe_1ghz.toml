@@ -2,10 +2,15 @@ include = ["signoff/vfe_1ghz.limits.toml", "signoff/vfe_1ghz.modes.toml", "signo
 design = "build/vfe_1ghz/design.json"
 patience = 3
 
+# The grade's layout. The low-power revision's is measured over the whole
+# workload run with -D build=build/vfe_1ghz_lp.
+[vars]
+build = "build/vfe_1ghz"
+
 [files]
-synth = "build/vfe_1ghz/synth/vfe.v"
-def = "build/vfe_1ghz/layout/final.def"
-gds = "build/vfe_1ghz/layout/final.gds"
+synth = "$build/synth/vfe.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 # FROZEN
 # The grade drops into the slot of release 1.1, so its ports, pin shapes, pin
