@@ -63,6 +63,14 @@ proc is_scan_end {pin} {
   return [expr {$name eq "SI" && [string match SDF* [get_property $cell ref_name]]}]
 }
 
+proc is_gate_enable {pin} {
+  if {[is_port $pin]} {
+    return 0
+  }
+  set cell [get_cells -of_objects $pin]
+  return [expr {[string match ICG* [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "ENA"}]
+}
+
 proc is_link_register {pin} {
   set name [get_full_name $pin]
   return [expr {[regexp {^u_dispatch_crossbar\.(g_link\[\d+\]\.(out|skid)|(out|skid)_valid)\[} $name]
@@ -86,6 +94,9 @@ proc path_class {start end start_clock end_clock} {
   }
   if {$start_clock ne "none" && $end_clock ne "none" && $start_clock ne $end_clock} {
     return crossing
+  }
+  if {[is_gate_enable $end]} {
+    return "clock gate"
   }
   if {[is_sram_pin $start] || [is_sram_pin $end]} {
     return SRAM
@@ -198,6 +209,29 @@ foreach {check delay corner} {setup max slow hold min fast} {
   puts $report [path_text $delay $corner [dict get $worst_ends $check]]
   puts $report ""
 }
+
+# CLOCK-GATE ENABLES
+# An enable is captured at the gate's clock pin, a leaf or more ahead of the
+# flops that the gate feeds, so these ends are read as a class of their own.
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
+puts $report "CLOCK-GATE ENABLES ($mode mode): [llength $gate_enables] gates"
+if {[llength $gate_enables] == 0} {
+  error "no clock gate in the design"
+}
+foreach {check delay corner library} {setup max slow SS hold min fast FF} {
+  set ends [find_timing_paths -to $gate_enables -path_delay $delay -corner $corner -group_path_count 5 \
+    -endpoint_path_count 1 -sort_by_slack]
+  set ends [lrange $ends 0 4]
+  if {[llength $ends] == 0} {
+    error "no $check path to a clock-gate enable in $mode mode"
+  }
+  puts $report "worst $check at $library"
+  foreach path_end $ends {
+    puts $report [format "%9.1f  %s -> %s" [expr {[$path_end slack] * 1e12}] \
+      [get_full_name [$path_end startpoint]] [get_full_name [$path_end pin]]]
+  }
+}
+puts $report ""
 
 # SRAM HOLD
 # The constraints derate the SRAM's delays by 10% because its views are
