@@ -84,8 +84,8 @@ eco-build: eco-source eco-synth eco-gds
 
 # Release 1.1 is the ECO's layout, so the hand-off views are made from it.
 # Those of release 1.0 go to a folder of their own, and those of the 1.0 GHz
-# grade to theirs (mk/grade.mk).
-handoff: eco-gds grade-handoff
+# grade and of its low-power revision to theirs (mk/grade.mk, mk/lp.mk).
+handoff: eco-gds grade-handoff lp-handoff
 	$(ECO_MAKE) handoff-views HANDOFF_DIR=build/handoff
 
 handoff-1.0: gds
