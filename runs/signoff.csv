@@ -12,7 +12,7 @@ vfe,exceptions,31
 vfe,hold_slack_ns,0.011389
 vfe,max_delays_ns,16.176
 vfe,period_ns,1.176
-vfe,power_mw,88.3697
+vfe,power_mw,54.4923
 vfe,setup_slack_ns,0.131548
 vfe,synth_cells,47401
 vfe,timed_endpoints,55984
@@ -30,7 +30,7 @@ vfe_1ghz,exceptions,31
 vfe_1ghz,hold_slack_ns,0.011147
 vfe_1ghz,max_delays_ns,16
 vfe_1ghz,period_ns,1
-vfe_1ghz,power_mw,103.668
+vfe_1ghz,power_mw,64.0721
 vfe_1ghz,setup_slack_ns,0.110083
 vfe_1ghz,synth_cells,47670
 vfe_1ghz,timed_endpoints,55984
@@ -48,7 +48,7 @@ vfe_fetch_stop,exceptions,31
 vfe_fetch_stop,hold_slack_ns,0.011389
 vfe_fetch_stop,max_delays_ns,16.176
 vfe_fetch_stop,period_ns,1.176
-vfe_fetch_stop,power_mw,88.3704
+vfe_fetch_stop,power_mw,54.4931
 vfe_fetch_stop,setup_slack_ns,0.131543
 vfe_fetch_stop,synth_cells,47355
 vfe_fetch_stop,timed_endpoints,55984
