@@ -8,8 +8,8 @@ Libeccio-VFE interface, and what covers it. Rows R and L are from the first
 review and rows S from the second. Row A1 is a later change to the
 architecture, entered in the same form. Rows E are faults found after release
 1.0, by reading the released RTL and by bench runs with new seeds, and are
-fixed in release 1.1. The review of the 1.0 GHz grade has a table of its
-own at the end. Bench runs are runs of ``vfe_tb``.
+fixed in release 1.1. The reviews of the 1.0 GHz grade and of its low-power
+revision have tables of their own at the end. Bench runs are runs of ``vfe_tb``.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +332,81 @@ within this section, apart from the rows S of the plan's second review.
        grid.
      - the grade's sign-off IR check with the SRAM powers scaled to 1.0 GHz,
        and Libeccio-VFE integration notes, The 1.0 GHz grade
+
+The low-power revision
+----------------------
+
+The low-power revision of the 1.0 GHz grade (release 2.1) was reviewed on
+its own, against the requirements, the plan's section on the revision and
+the per-instance power of a clean rebuild of releases 1.0 to 2.0. The SRAM
+figures, the cell power by unit and the leakage were found sound. Its rows
+are numbered within this section. The revision needed no RTL change, so no
+row covers one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The sign-off adds the specification's estimate to each SRAM, and the
+       SRAM views still carried the kit's clock-pin energy and leakage,
+       about 2.4 mW a macro at 850 MHz. Release 1.0's 88.4 mW held 34.0 mW
+       of view power beside 41.0 mW of estimate, so every power and drop
+       figure counted each SRAM twice and understated what is left to the
+       chip grid.
+     - medium
+     - The sign-off reads SRAM views with no power, so that the estimate
+       alone stands for each macro. Synthesis and layout keep the views
+       with the kit's power, because the layout's timing-driven placement
+       reads them and the released layouts would change without them (run
+       21). Corrected figures and an erratum for releases 1.0 to 2.0.
+     - the view test, which fails on a view that carries power; runs 21:
+       the three released levels recorded again with the same netlist and
+       final DEF sums
+   * - P2
+     - The workload run is 37,015 cycles at 0.998 ns, of which about
+       10,000 are sustained. The rest moves about 0.3 items a cycle, so the
+       run's average flatters clock gating and understates the drop under
+       load.
+     - medium
+     - The revision's power and drop are taken over 9,700 to 17,700 ns of
+       the run, inside the sustained phase, and release 2.0 is measured on
+       the same window. The whole run and an idle block are reported beside
+       it.
+     - the revision's sign-off power and IR checks; ``make
+       lp-baseline-power`` on release 2.0's layout (run 21); ``make
+       lp-whole-power`` and ``make lp-idle-power`` (run 23)
+   * - P3
+     - Both the synthesis and the layout don't-use lists bar ``ICG*``, and
+       naming a barred cell as the clock gate stops synthesis. Synthesis
+       ties an inferred gate's test enable to 0, so in shift mode a bank
+       whose enable is low gets no clock and every chain through it shifts
+       wrong. Both equivalence checks hold ``scan_en`` at 0 and cannot see
+       it.
+     - high
+     - The gate's cell comes off the don't-use list in the revision's
+       synthesis alone. The layout's scan step hangs every gate's test
+       enable on the ``scan_en`` tree, and a check of the project's fails
+       on any gate whose test enable is elsewhere.
+     - ``scripts/check_clock_gates.py`` (``make lp-gates``), seen to fail on
+       the revision's netlist with one test enable tied off; the scan shift
+       check through all twelve chains of the revision's layout
+   * - P4
+     - The BUFx12f and BUFx16f leaves draw 1.2 mW of internal power and
+       2.3 mW of net switching at 850 MHz, and the switching follows the
+       load. Smaller leaves save part of the 1.2 mW and spend the port
+       registers' 30 ps, hold at FF, the insertion limit and the mean
+       arrival band. A gate's clock pin loads the tree about as much as
+       four flops, so gates over one or two flops add load.
+     - medium
+     - Release 2.0's leaf cells and tree skew bound stay, and the savings
+       come from the loads moved behind gates. A bank has five flops at
+       least.
+     - the revision's clock report and sign-off clocks and goals; the bank
+       sizes of the gate check (5 to 32 bits behind an inferred gate)
+

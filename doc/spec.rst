@@ -788,3 +788,35 @@ added pipeline stage                   only on the completion side or   where th
 The grade's flow settings are files by stage in ``flow/vfe_1ghz``, read
 ahead of ``flow/settings.tcl``. It needed no RTL change: synthesis at the new
 period met timing at placement with +77.7 ps (run 18).
+
+Low-power revision of the 1.0 GHz grade
+---------------------------------------
+
+Release 2.1 is the 1.0 GHz grade implemented again for lower power, as a
+drop-in for release 2.0. Its RTL, bench, constraints, modes, outline, pins
+and pin order are the grade's, and so are the cycle counts above. It differs
+in its synthesis, which turns the enables of register banks into clock gates,
+and in its layout settings (``flow/vfe_1ghz_lp``, read ahead of the grade's).
+
+=====================================  ===============================  ===============================================
+item                                   revision                         derivation and margin
+=====================================  ===============================  ===============================================
+gate cell in synthesis                 ``ICGx1_ASAP7_75t_R``            the cell of the RTL's own ``clock_gate``
+bits behind an inferred gate           5 to 32                          a gate's clock pin loads the tree about as
+                                                                        much as four flops; up to 32 a gate drives its
+                                                                        bank without a tree of its own
+gate cells in layout                   ``ICGx1`` to ``ICGx5``           sized by the tree builder to their loads
+gate placement                         at the centre of its bank        the enable is timed at the gate, a leaf or more
+                                                                        ahead of the flops
+gate test enable                       on the ``scan_en`` tree          every bank shifts in scan mode
+power and drop, measured over          9,700 to 17,700 ns of the        inside the sustained phase of the workload run
+                                       workload run at 0.998 ns         (8,676 to 18,741 ns)
+standard-cell power over that window   at most 13.0 mW                  75% of release 2.0's 17.35 mW on the same window
+macro power                            the estimates, 48.24 mW          4 x 4.706 + 10 x 2.942 mW at 1.0 GHz
+=====================================  ===============================  ===============================================
+
+Synthesis reads the grade's constraints less the exception on the core
+reset's crossing to the reg side (``constraints/vfe_1ghz_lp_synth.sdc``),
+because it leaves ungated every enable that lies on a path with an
+exception, and the core reset clears most banks. Layout and sign-off read the
+grade's constraints whole.
