@@ -460,16 +460,16 @@ def check_gate(netlist, gate, tree, options, inverted=()):
 def bank_size(netlist, gate, options):
     start = netlist.single(gate, "GCLK")
     if start is None or isinstance(start, list) or is_constant(start):
-        return 0
+        return []
     seen = {start}
     queue = deque([start])
-    flops = 0
+    flops = []
     while queue:
         net = queue.popleft()
         for instance, pin in netlist.pins_on[net]:
             master = netlist.cells[instance][0]
             if pin == "CLK" and matches(master, options.flop_cells):
-                flops += 1
+                flops.append(instance)
             elif pin == "A" and matches(master, options.buffer_cells + options.inverter_cells):
                 output = netlist.single(instance, "Y")
                 if isinstance(output, str) and not is_constant(output) and output not in seen:
@@ -545,7 +545,8 @@ def main():
         return 1
 
     # SUMMARY
-    banks = {gate: bank_size(netlist, gate, options) for gate in gates}
+    members = {gate: bank_size(netlist, gate, options) for gate in gates}
+    banks = {gate: len(flops) for gate, flops in members.items()}
     levels = [tree[netlist.single(gate, "SE")] for gate in gates] or [0]
     print(f"PASS  {len(gates)} clock gates in {netlist.module.name}, every SE on the {options.scan_enable} tree")
     print(f"{options.scan_enable} tree: {buffers} buffers, depth {max(tree.values())}, "
@@ -559,7 +560,10 @@ def main():
         with open(options.banks, "w") as handle:
             handle.write("instance\tflops\tunit\n")
             for gate in gates:
-                handle.write(f"{gate}\t{banks[gate]}\t{gate.split('.', 1)[0]}\n")
+                # An inferred gate sits at the top, so its unit is that of most of its flops.
+                units = Counter(flop.split(".", 1)[0] for flop in members[gate] if "." in flop)
+                unit = units.most_common(1)[0][0] if units else gate.split(".", 1)[0]
+                handle.write(f"{gate}\t{banks[gate]}\t{unit}\n")
     return 0
 
 
