@@ -35,6 +35,25 @@ vfe_1ghz,setup_slack_ns,0.110083
 vfe_1ghz,synth_cells,47670
 vfe_1ghz,timed_endpoints,55984
 vfe_1ghz,wire_length_um,563406
+vfe_1ghz_lp,bench_cycles_per_read_beat,1
+vfe_1ghz_lp,bench_cycles_per_work_item,1.339
+vfe_1ghz_lp,bench_refill_cycles_per_work_item,1.3873
+vfe_1ghz_lp,bench_refill_longest_wait_cycles,38
+vfe_1ghz_lp,bench_unblock_latency_cycles,12
+vfe_1ghz_lp,cell_area_um2,8444.4
+vfe_1ghz_lp,cell_power_mw,12.5551
+vfe_1ghz_lp,core_area_um2,37658.7
+vfe_1ghz_lp,die_area_um2,39796
+vfe_1ghz_lp,excepted_endpoints,244
+vfe_1ghz_lp,exceptions,31
+vfe_1ghz_lp,hold_slack_ns,0.006932
+vfe_1ghz_lp,max_delays_ns,16
+vfe_1ghz_lp,period_ns,1
+vfe_1ghz_lp,power_mw,61.0021
+vfe_1ghz_lp,setup_slack_ns,0.062044
+vfe_1ghz_lp,synth_cells,42157
+vfe_1ghz_lp,timed_endpoints,56880
+vfe_1ghz_lp,wire_length_um,548946
 vfe_fetch_stop,bench_cycles_per_read_beat,1
 vfe_fetch_stop,bench_cycles_per_work_item,1.3349
 vfe_fetch_stop,bench_refill_cycles_per_work_item,1.3925
