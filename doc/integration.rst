@@ -23,6 +23,28 @@ Release 2.0 is the 1.0 GHz grade of release 1.1, for the same slot. Release
 and pins, and its own timing models, netlist, constraints, clock and supply
 figures (The 1.0 GHz grade, below).
 
+Release 2.1 is the low-power revision of the 1.0 GHz grade, a drop-in for
+release 2.0 with the same function, abstract, pins and constraints, its own
+netlist and timing models, and lower power (The low-power revision, below).
+
+Releases 1.0 to 2.0 have an erratum in their power and drop. Their figures
+counted each SRAM twice, once by the specification's estimate and once by
+the power that the SRAM views carried from the kit. The released layouts
+are unchanged, and their corrected figures, from the same layouts (run 21),
+are below. The chip grid has more of the 3% than the published notes gave.
+
+=====================================  ===============  ===============  ===============
+figure                                 release 1.0      release 1.1      release 2.0
+=====================================  ===============  ===============  ===============
+power at the workload, published       88.4 mW          88.4 mW          103.7 mW
+power at the workload, corrected       54.5 mW          54.5 mW          64.1 mW
+of it, the SRAMs                       41.2 mW          41.2 mW          48.4 mW
+drop, worst rail, published            1.32%            1.32%            1.56%
+drop, worst rail, corrected            0.98%, 6.8 mV    0.98%, 6.8 mV    1.15%, 8.1 mV
+left to the chip grid, published       1.68%            1.68%            1.44%
+left to the chip grid, corrected       2.02%, 14.2 mV   2.02%, 14.2 mV   1.85%, 12.9 mV
+=====================================  ===============  ===============  ===============
+
 Release 1.0 has one erratum. When a session is disabled, or one of its reads
 gets an error response, while a record fetch of its frame is still running
 and that frame has already issued, the fetch goes on and its beats are not
@@ -62,9 +84,9 @@ mean arrival at the flops, SS      298.2 ps          289.8 ps
 mean arrival by sign-off, SS       299.7 ps          292.5 ps
 latest late arrival with 5% OCV    343.5 ps          330.3 ps
 skew, SS and FF                    58.4, 28.8 ps     37.5, 38.7 ps
-power at the bench's workload      88.4 mW           103.7 mW
-static IR drop, VDD and VSS        1.32%, 1.05%      1.56%, 1.24%
-left to the chip grid, worst rail  1.68%, 11.7 mV    1.44%, 10.1 mV
+power at the bench's workload      54.5 mW           64.1 mW
+static IR drop, VDD and VSS        0.98%, 0.86%      1.15%, 1.01%
+left to the chip grid, worst rail  2.02%, 14.2 mV    1.85%, 12.9 mV
 =================================  ================  ================
 
 The north and south budgets keep the share of the period that they have at
@@ -73,9 +95,53 @@ accelerator run at 1.0 GHz too. The spine that was matched to release 1.1
 still fits the grade: its mean arrival lies 7.2 ps earlier by sign-off,
 within the 15 ps that the grade allows, so its north outputs launch that
 much earlier and its inputs are sampled that much earlier than the cores
-expect. The grade draws more power, so its drop leaves the chip grid 1.44%
-of the 3% instead of 1.68%. The SRAM powers of the IR check are scaled to
+expect. The grade draws more power, so its drop leaves the chip grid 1.85%
+of the 3% instead of 2.02% (1.44% and 1.68% before the erratum above). The SRAM powers of the IR check are scaled to
 1.0 GHz (4.706 and 2.942 mW), and power and drop are estimates.
+
+The low-power revision
+----------------------
+
+Release 2.1 is the 1.0 GHz grade implemented again with clock gates on the
+register banks that load on an enable (runs 22 and 23). It drops into the
+slot of release 2.0: die, core, pins, pin order, supply pins, constraints,
+modes, resets, test ports and function are those of 2.0, and its abstract is
+the same file, byte for byte. Its netlist, parasitics and timing models are
+its own, and ``make handoff`` writes them into
+``build/handoff-vfe_1ghz_lp/``, read back like those of 2.0. At SS the model
+agrees with flat timing within 1.9 ps (``axi_arlen[1]``, hold), and leaves
+out a reconvergence credit of up to 43.4 ps at the outputs.
+
+The scan chains are those of 2.0 in count and length. Every clock gate, the
+518 of which 459 were put in by synthesis, takes its test enable from
+``scan_en``, so every bank shifts while ``scan_en`` is high.
+
+=========================================  ===================  ===================
+figure                                     release 2.0          release 2.1
+=========================================  ===================  ===================
+mean arrival at the flops, SS              289.8 ps             295.5 ps
+mean arrival by sign-off, SS               292.5 ps             296.9 ps
+latest late arrival with 5% OCV            330.3 ps             335.0 ps
+skew, SS and FF                            37.5, 38.7 ps        52.5, 22.0 ps
+power over the sustained window            65.9 mW              61.0 mW
+of it, standard cells                      17.35 mW             12.56 mW
+power over the whole workload run          64.1 mW              59.3 mW
+of it, standard cells                      15.63 mW             10.91 mW
+standard cells, idle block                 11.50 mW             7.18 mW
+static IR drop over the window, VDD, VSS   1.15%, 1.01%         1.15%, 1.09%
+left to the chip grid, worst rail          1.85%, 12.9 mV       1.85%, 12.9 mV
+=========================================  ===================  ===================
+
+The sustained window is 9,700 to 17,700 ns of the bench's workload run at
+0.998 ns, in which a read beat arrives every cycle. The idle block has both
+resets released and both clocks running, with no session enabled and every
+port at rest, in a simulation of the routed netlist of our own
+(``make lp-idle-power``, activity from the simulator's VCD, power by OpenSTA
+at TT). Its SRAM power is left out, since the estimates are figures at work.
+Every figure that holds the SRAMs counts each at its estimate (4.706 and
+2.942 mW) plus the switching of the nets that it drives, and is an
+estimate. The drop under load is that of 2.0, since it is set near the SRAMs
+of the slice buffer, so the chip grid keeps the same share.
 
 Placement
 ---------
@@ -168,14 +234,14 @@ of them, because the IR drop of the block was computed with all of them fed.
 ===============================  ==============  ==========================
 figure                           value           from
 ===============================  ==============  ==========================
-power at the bench's workload    88.4 mW         run 14 (estimate)
-current on each rail             126 mA          that power at TT, 0.7 V
-static IR drop, worst rail       1.32%, 9.3 mV   run 14, VDD (estimate)
+power at the bench's workload    54.5 mW         run 21 (estimate)
+current on each rail             78 mA           that power at TT, 0.7 V
+static IR drop, worst rail       0.98%, 6.8 mV   run 21, VDD (estimate)
 limit, block and chip together   3%, 21 mV       the specification
-left to the chip grid            1.68%, 11.7 mV  the limit less the block
+left to the chip grid            2.02%, 14.2 mV  the limit less the block
 ===============================  ==============  ==========================
 
-The drops of the two levels add, so the block takes its measured 1.32% of
+The drops of the two levels add, so the block takes its measured 0.98% of
 the 3% and the chip grid, from the bumps to the M9 pins of the block, may
 take the rest. Power and drop rest on the macros' stated powers.
 
