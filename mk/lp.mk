@@ -36,6 +36,7 @@ LP_SYNTH_SDC = constraints/$(LP)_synth.sdc
 
 $(LP_SYNTH): SHELL = /bin/bash -o pipefail
 $(LP_SYNTH): $(GRADE_DESIGN) $(SRAM_VIEWS) $(SYNTH_SCRIPT) $(LP_SYNTH_SDC) mk/lp.mk
+	@mkdir -p $(@D)
 	cd $(GRADE_SOURCE) && SYNTH_SDC=$(abspath $(LP_SYNTH_SDC)) SRAM_VIEWS="$(abspath $(SRAM_VIEWS))" \
 	  CLOCK_GATE_CELL=$(LP_CLOCK_GATE_CELL) CLOCK_GATE_MIN_BITS=$(LP_CLOCK_GATE_MIN_BITS) \
 	  CLOCK_GATE_MAX_BITS=$(LP_CLOCK_GATE_MAX_BITS) $(SYNTHESIZE) $(abspath $(@D)) $(SESSIONS) 2>&1 | tee $(abspath $(@D))/synth.log
