@@ -536,10 +536,11 @@ def read_power(path):
         except ValueError:
             raise Failure(f"{path}:{number}: cannot read the power of {fields[0]}")
         # The total is rounded as written, so allow a part in a million. A
-        # NaN or an infinity fails every comparison.
-        if not (internal >= 0.0 and switching >= 0.0 and leakage >= 0.0
+        # NaN or an infinity fails every comparison. Internal power alone may
+        # be negative, as a library's internal energy can be for a transition.
+        if not (switching >= 0.0 and leakage >= 0.0 and total >= 0.0
                 and abs(internal + switching + leakage - total) <= 1e-6 * total + 1e-18):
-            if not (math.isfinite(sum(values)) and min(values) >= 0.0):
+            if not (math.isfinite(sum(values)) and min(switching, leakage, total) >= 0.0):
                 raise Failure(f"{path}:{number}: power of {fields[0]} is negative or not finite")
             raise Failure(f"{path}:{number}: total of {fields[0]} differs from the sum of its parts")
         if fields[0] in rows:

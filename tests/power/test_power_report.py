@@ -321,7 +321,7 @@ def test_bad_header_fails(tmp_path, header):
     ("_102_\tINVx1_ASAP7_75t_R\t1e-05\tn/a\t1e-06\t3.1e-05", "cannot read the power of _102_"),
     ("_102_\tINVx1_ASAP7_75t_R\t1e-05\tnan\t1e-06\t3.1e-05", "power of _102_ is negative or not finite"),
     ("_102_\tINVx1_ASAP7_75t_R\t1e-05\tinf\t1e-06\tinf", "power of _102_ is negative or not finite"),
-    ("_102_\tINVx1_ASAP7_75t_R\t-1e-05\t4e-05\t1e-06\t3.1e-05", "power of _102_ is negative or not finite"),
+    ("_102_\tINVx1_ASAP7_75t_R\t4e-05\t-1e-05\t1e-06\t3.1e-05", "power of _102_ is negative or not finite"),
     ("_102_\tINVx1_ASAP7_75t_R\t1e-05\t2e-05\t1e-06\t3.2e-05", "total of _102_ differs from the sum"),
     ("_100_\tNAND2xp5_ASAP7_75t_R\t1e-05\t2e-05\t1e-06\t3.1e-05", "instance _100_ appears twice"),
 ])
