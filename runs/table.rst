@@ -35,6 +35,10 @@ run  netlist                      stage reached        WNS ps    TNS ps   hold p
 18b  18a, smaller clock root      GDS, sign-off trial  +97.4     0        +4.5     0         0     8,946 (57.3%)
 19   18b, recorded sign-off       GDS, sign-off pass   +110.1    0        +11.1    0         0     8,955 (57.9%)
 20   374adf5, release 2.0         GDS, release pass    +110.1    0        +11.1    0         0     8,955 (57.9%)
+22a  gated, 344 gates, x8 root    GDS                  +72.5     0        +2.2     0         --    8,781 (56.9%)
+22b  459 gates, builder's root    GDS                  +77.9     0        +6.6     0         --    8,515 (56.2%)
+22c  22b, gates sized in layout   GDS                  +50.7     0        +6.7     0         0     8,434 (56.0%)
+23   22c, recorded sign-off       GDS, sign-off open   +62.0     0        +6.9     0         0     8,444 (56.0%)
 s1   synthesis, 16 sessions       synthesis            -138.3    -15314   --       --        --    6,723
 e1   s1, stitched scratch copy    detailed placement   -250.8    -250.8   -6.4     0         --    7,883 (55.1%)
 s2   synthesis, 5668429           synthesis            -149.4    -8435    --       --        --    6,782
@@ -58,7 +62,10 @@ the designed pin order", "Run 13: the ECO stage" and "Run 14: the whole
 sign-off with the designed pins and the ECO stage", "Run 15: release
 1.0", "Run 16: the fetch-stop ECO", "Run 17: release 1.1", "Run 18: the
 1.0 GHz grade's first layouts", "Run 19: the 1.0 GHz grade's recorded
-sign-off" and "Run 20: release 2.0".
+sign-off", "Run 20: release 2.0", "SRAM power counted once" (run 21,
+which rebuilt and judged the released layouts and added no row), "Layouts
+of the low-power revision" (22) and "Sign-off of the low-power revision"
+(23).
 
 Runs 11 and 12 give setup and hold as the flow measured them on its own
 extraction after the ECO stage, functional mode. Run 13 is the ECO's own
@@ -70,7 +77,12 @@ gives the ECO's layout, rebuilt from empty with release 1.0 beneath it.
 Runs 18a and 18b are the 1.0 GHz grade at 1.000 ns, with setup and hold as
 the flow measured them after the ECO stage, functional mode. Run 19 gives
 the layout of run 18b as its recorded sign-off measured it, and run 20 the
-same layout rebuilt from empty with releases 1.0 and 1.1 beneath it.
+same layout rebuilt from empty with releases 1.0 and 1.1 beneath it. Runs
+22a to 22c are the low-power revision with setup and hold as the flow
+measured them after the ECO stage. The router's count of 22a and 22b was
+not kept, since their folders were built over. Run 23 gives the layout of
+run 22c as its recorded sign-off measured it; it is open on one pending
+item, the macro power.
 
 Runs s1 and s2 are synthesis alone, of the RTL of commits 4ca8b37 and
 5668429 at 16 sessions. Their setup figures are those of synthesis's own
