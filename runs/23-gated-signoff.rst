@@ -67,6 +67,24 @@ The project's own checks on the layout of run 22c passed:
 - the hand-off (``make lp-handoff``): its LEF is release 2.0's byte for
   byte, and the SS model agrees with flat timing within 1.9 ps.
 
+Enables at the gates
+--------------------
+
+``make paths`` reads the ends at the gates' enable pins as a class of their
+own, functional mode, on the final layouts:
+
+==================  ===============================  ===============================
+figure              release 2.0                      release 2.1
+==================  ===============================  ===============================
+gates               59                               518
+worst setup at SS   +103.6 ps (``work_ready[0]``)    +141.9 ps (``clockgate$_231``)
+worst hold at FF    +30.5 ps (``cpl_valid[3]``)      +29.4 ps (``clockgate$_36``)
+==================  ===============================  ===============================
+
+The worst setup end of 2.1 is an inferred gate of the record parser
+(``clockgate$_231``); the north ports' gates come next, as on 2.0. The
+enables cost no margin that the other classes need.
+
 Power by class and unit
 -----------------------
 
