@@ -375,6 +375,26 @@ Names such as ``test=latency`` pick single runs. Two plusargs help when a run
 fails: ``+trace`` prints every read, write-back, issue, register access and
 acknowledge edge, and ``+errors=N`` lets the run go on to N errors.
 
+The low-power revision's checks
+-------------------------------
+
+The low-power revision has the grade's RTL, design file and bench, so the
+grade's function checks, probe and seed sweep stand for it too. The sign-off
+runs the bench on the revision's own netlist (gatesim), and its equivalence
+and RTL checks compare the netlist with clock gates against the grade's RTL,
+taking the gates as enables. The project's equivalence check proves the
+placed netlist against the RTL with synthesis's hints.
+
+Inferred gates bring one hazard that none of these can see, since they all
+hold ``scan_en`` at 0: a gate whose test enable is not on ``scan_en`` stops
+its bank in shift mode whenever its enable is low. ``scripts/check_clock_gates.py``
+(``make lp-gates``) follows the ``scan_en`` tree through buffers and pairs of
+inverters and fails on any gate whose test enable lies elsewhere. Its tests
+cover a tie-off, an inverter, another port and an open pin, and it failed
+on the revision's routed netlist with one test enable tied to 0. The scan
+shift check alone did not fail on that netlist, because that gate's enable
+stayed high through the shift (run 23).
+
 What is not checked
 -------------------
 
