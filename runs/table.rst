@@ -39,6 +39,7 @@ run  netlist                      stage reached        WNS ps    TNS ps   hold p
 22b  459 gates, builder's root    GDS                  +77.9     0        +6.6     0         --    8,515 (56.2%)
 22c  22b, gates sized in layout   GDS                  +50.7     0        +6.7     0         0     8,434 (56.0%)
 23   22c, recorded sign-off       GDS, sign-off open   +62.0     0        +6.9     0         0     8,444 (56.0%)
+24   0f28936, release 2.1         GDS, release fail    +62.0     0        +6.9     0         0     8,444 (56.0%)
 s1   synthesis, 16 sessions       synthesis            -138.3    -15314   --       --        --    6,723
 e1   s1, stitched scratch copy    detailed placement   -250.8    -250.8   -6.4     0         --    7,883 (55.1%)
 s2   synthesis, 5668429           synthesis            -149.4    -8435    --       --        --    6,782
@@ -65,7 +66,7 @@ sign-off with the designed pins and the ECO stage", "Run 15: release
 sign-off", "Run 20: release 2.0", "SRAM power counted once" (run 21,
 which rebuilt and judged the released layouts and added no row), "Layouts
 of the low-power revision" (22) and "Sign-off of the low-power revision"
-(23).
+(23) and "Run 24: release 2.1".
 
 Runs 11 and 12 give setup and hold as the flow measured them on its own
 extraction after the ECO stage, functional mode. Run 13 is the ECO's own
@@ -82,7 +83,9 @@ same layout rebuilt from empty with releases 1.0 and 1.1 beneath it. Runs
 measured them after the ECO stage. The router's count of 22a and 22b was
 not kept, since their folders were built over. Run 23 gives the layout of
 run 22c as its recorded sign-off measured it; it is open on one pending
-item, the macro power.
+item, the macro power. Run 24 is the same layout rebuilt from empty with
+releases 1.0 to 2.0 beneath it, whose release run fails on that item, since
+a release run takes no pending row.
 
 Runs s1 and s2 are synthesis alone, of the RTL of commits 4ca8b37 and
 5668429 at 16 sessions. Their setup figures are those of synthesis's own

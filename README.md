@@ -10,18 +10,60 @@ back. It is one flat ASAP7 block of about 47,000 cells and 14 SRAM macros,
 laid out as a 4:1 strip between the decode core row (north) and the memory
 fabric (south). It comes in two grades for the same slot of the core row:
 `core_clk` at 850 MHz (1.176 ns, releases 1.0 and 1.1) and at 1.0 GHz
-(release 2.0).
+(release 2.0, and release 2.1, its low-power revision).
 
-![Routed layout of release 2.0, the 1.0 GHz grade (run 20)](doc/layout.png)
+![Routed layout of release 2.1, the low-power revision of the 1.0 GHz grade (run 23)](doc/layout.png)
 
-**Status: signed off, release 2.0 (commit `374adf5`, tag `v2.0`).** Release 2.0 is the
-design of release 1.1 implemented again with `core_clk` at 1.000 ns, with
-the outline, pins and pin order of 1.1 (runs 18 to 20). It needed no RTL
-change. Release 1.1 stays the 850 MHz part, and releases 1.0 and 1.1 still
-rebuild exactly and pass their sign-off. `signoff/pending` is empty.
+**Status: release 2.1 (commit `0f28936`) is not signed off.** Release 2.1 is
+release 2.0 implemented again with clock gates inferred on the register
+banks that load on an enable, in the same slot (runs 22 and 23). It meets
+its power target, 12.56 mW of standard cells over the sustained window
+against 13.0 mW, and every other target, but its sign-off stays open on one
+item in `signoff/pending`: the locked bound on macro power, 48.25 mW,
+leaves no room for the 0.20 mW of switching on the SRAMs' output nets that
+the sign-off counts with the macros (48.447 mW). Releases 1.0, 1.1 and 2.0
+still rebuild exactly and pass their sign-off, and their power and IR
+figures have an erratum: every SRAM was counted twice (run 21).
 
 Targets and results
 -------------------
+
+The figures of release 2.1 come from run 23, the layout of run 22c built
+with `make lp-build` and judged by the whole sign-off run of
+`signoff/vfe_1ghz_lp.toml` that recorded its rows (commit `0e85b12`,
+`runs/23-gated-signoff.rst`), by the clock report, the gate check, the scan
+shift check and the hand-off's read-back on the same layout, and by `make
+lp-baseline-power` on release 2.0's layout over the same window (run 21).
+Power and drop are taken over 9,700 to 17,700 ns of the workload run at
+0.998 ns. Release 2.1 was then rebuilt from a clean checkout (run 24,
+`runs/24-release.rst`).
+
+| target | limit | release 2.1 (run 23) | release 2.0 (runs 19, 21) | state |
+|---|---|---|---|---|
+| setup, both modes, SS, TT and FF, 5% OCV | 0 or more | +62.0 ps | +110.1 ps | met |
+| hold, both modes, every corner | 0 or more | +6.9 ps | +11.1 ps | met |
+| standard-cell power over the window | 13.0 mW, 75% of 2.0's | 12.555 mW (72.3%) | 17.354 mW | met |
+| macro power over the window | 48.25 mW | 48.447 mW: 48.244 of estimates and 0.203 of switching on the SRAMs' output nets | 48.525 mW | open, pending |
+| static IR drop over the window, each rail | 3% | 1.151% (VDD), 1.094% (VSS) | 1.154%, 1.010% | met |
+| mean `core_clk` arrival by sign-off, SS | 285 to 315 ps | 296.9 ps | 292.5 ps | met |
+| insertion, latest late arrival with OCV | 350 ps | 310.6 ps, 335.0 ps late | 305.8, 330.3 ps | met |
+| skew over flops and SRAM capture points | 80 ps | 52.5 ps (FF 22.0 ps) | 37.5 ps | met |
+| port registers about the mean, over every sink | 30 ps | 14.7 ps | 15.7 ps | met |
+| outline, pins, pin order | those of 2.0's final DEF | equal (frozen and goals); LEF identical byte for byte | -- | met |
+| utilization, starting and routed | that of the kept outline | 51.0%, 56.0% | 52.1%, 57.9% | met |
+| SLVT share of cells | 25% | 5.8% | 4.9% | met |
+| hold cells, share of cell area | under 10% | 3.48% | 4.02% | met |
+| scan chains | 12 within 10%, all shifting | 12 of 1,062 to 1,063 flops, all shift | the same | met |
+| clock gates' test enables | every one on `scan_en` | 518 of 518 | 59 of 59 | met |
+| read beats, work items, latency | 1.0, 2.0, 15 cycles | 1.00, 1.34, 12 | the same | met |
+| DRC, LVS, equivalence, RTL | clean, proved | 0 violations, LVS clean, both proved | the same | met |
+| sign-off verdict | SIGNOFF PASS | open on the macro power | SIGNOFF PASS | open |
+
+Beside the window, and not targets: over the whole workload run the
+revision draws 59.29 mW, 10.91 mW of it in standard cells (2.0: 64.07 and
+15.63 mW), and idle, with both clocks running and no session enabled,
+7.18 mW of standard cells (2.0: 11.50 mW), by a simulation of our own
+(`make lp-idle-power`).
 
 The figures of release 2.0 come from run 19, the grade's layout built with
 `make grade-build` at commit `40e9f4e` and judged by the whole sign-off run
@@ -54,8 +96,8 @@ involve the macros are estimates.
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | sign-off routing | met |
 | SLVT share of cells | 25% | 4.9% | 4.2% | `make targets` | met |
 | hold buffers, share of standard-cell area | under 10% | 4.02% (0.80% on SRAM inputs) | 2.60% (0.41%) | `make targets` | met |
-| static IR drop, each rail | 3% | 1.56% (VDD), 1.24% (VSS), SRAMs at 4.706 and 2.942 mW | 1.32% (VDD), 1.05% (VSS) | sign-off ir | met |
-| power at the workload | none | 103.7 mW | 88.4 mW | sign-off power | estimate |
+| static IR drop, each rail | 3% | 1.150% (VDD), 1.008% (VSS), SRAMs at 4.706 and 2.942 mW (run 21; 1.56% before the fix) | 0.976% (VDD), 0.855% (VSS) (run 21; 1.32% before) | sign-off ir | met |
+| power at the workload | none | 64.07 mW (run 21; 103.7 mW before the fix) | 54.49 mW (run 21; 88.4 mW before) | sign-off power | estimate |
 | read beats | 1.0 cycle a beat | 1.00 | 1.00 | bench, workload run | met |
 | work items | 2.0 cycles an item | 1.34 | 1.33 | bench, workload run | met |
 | completion to unblocked work item | 15 cycles | 12 | 12 | bench, latency run | met |
@@ -83,6 +125,70 @@ Synthesis of the release 1.1 RTL gives 47,040 logic cells (47,355 with
 buffers and ties) at 1.176 ns and 47,352 (47,670) at 1.000 ns, by the
 sign-off size check. The locked limits bound the size at 100,000 planned
 cells, a ceiling of twice the estimate rather than a target.
+
+Release 2.1
+-----------
+
+Release 2.1 is the low-power revision of the 1.0 GHz grade, a drop-in for
+release 2.0. Its sources, bench, constraints and modes are the grade's, and
+the grade's copy of the sources serves both. Its own files are the make file
+`mk/lp.mk`, the synthesis constraints `constraints/vfe_1ghz_lp_synth.sdc`,
+the settings in `flow/vfe_1ghz_lp/` (read ahead of the grade's) and the
+sign-off configuration `signoff/vfe_1ghz_lp.toml`, which includes the locked
+limits and the shared checks and freezes the ports, pins, pin order and
+outline of release 2.0's final DEF.
+
+- Synthesis turns the enables of register banks of 5 to 32 bits into gates
+  of the RTL's own gate cell: 459 gates over 5,060 bits. It reads the grade's
+  constraints less the core reset's crossing exception, without which it
+  kept every bank that the core reset clears ungated (344 gates over 3,111
+  bits, run 22). The equivalence check proves the placed netlist against the
+  RTL with synthesis's hints. No RTL change was needed.
+- The layout puts each gate at the centre of its bank, the scan step hangs
+  every gate's test enable on the `scan_en` tree, and `make lp-gates`
+  checks it. The tree builder may size the gates from x1 to x5 and keeps its
+  own root buffer: with x1 gates the late arrival was 360.3 ps (run 22b).
+- `make lp-baseline-power`, `lp-whole-power`, `lp-idle-power` and
+  `lp-power-report` give release 2.0 over the window, the revision over the
+  whole run, the idle block of both and the power by class and unit.
+- `make handoff` writes the revision's views into
+  `build/handoff-vfe_1ghz_lp/`; its abstract is 2.0's, byte for byte.
+  `doc/integration.rst` (The low-power revision) gives what differs.
+
+Release 2.1 was judged as commit `0f28936`, cloned beside the project's own
+folder and built from empty (run 24, `runs/24-release.rst`).
+
+- `make signoff`, without `--record`: the layouts of releases 1.0, 1.1, 2.0
+  and 2.1, each with the same netlist and final DEF as runs 14 to 23. The
+  sign-off runs of releases 1.0, 1.1 and 2.0 gave `SIGNOFF PASS` (29, 30
+  and 30 checks), and that of release 2.1 `SIGNOFF OPEN` on its pending
+  macro power, with 29 checks passed, frozen and record among them. Every
+  project check passed on every layout, the revision's gate check too.
+- `signoff run ... --release`: `SIGNOFF FAIL` on release 2.1, whose pending
+  row a release run does not take, and `SIGNOFF PASS` on releases 2.0, 1.0
+  and 1.1.
+- `make handoff`: the views of releases 1.1, 2.0 and 2.1 were built, and all three read-back checks passed.
+- CI's placement of the revision then failed its floorplan check, which
+  wanted the grade's 52% starting utilization; commit `bf8e943` sets the
+  revision's figure to the 51.0% that its cells give, and its layout built
+  again has the same final DEF. Later commits add records and documents.
+
+Erratum of releases 1.0 to 2.0
+------------------------------
+
+The power and IR figures published with releases 1.0, 1.1 and 2.0 counted
+each SRAM twice: the sign-off added the specification's estimate, and the
+SRAM views still carried the kit's clock-pin energy and leakage. The
+sign-off's views now carry no power (run 21). The layouts are unchanged, so
+synthesis and layout keep the views as released, and the three levels
+rebuild with the same netlist and final DEF sums. Their rows were recorded
+again, one whole run each.
+
+| release | power, published | power, corrected | drop, published | drop, corrected | left to the chip grid |
+|---|---|---|---|---|---|
+| 1.0 | 88.4 mW | 54.49 mW | 1.32% | 0.976% (6.83 mV) | 2.02%, 14.2 mV |
+| 1.1 | 88.4 mW | 54.49 mW | 1.32% | 0.976% (6.83 mV) | 2.02%, 14.2 mV |
+| 2.0 | 103.7 mW | 64.07 mW | 1.56% | 1.150% (8.05 mV) | 1.85%, 12.9 mV |
 
 Release 2.0
 -----------
@@ -239,8 +345,26 @@ Open points and deviations
   15 ps allowed, and its hold cells take 4.02% of the cell area against
   2.60%. Its latest late arrival leaves 19.7 ps of the 350 ps limit.
 - The grade's root buffer was sized down by a setting, from a trial of four
-  choices on the saved clock-tree stage (run 18). A later tree that comes
-  out longer would need the setting taken out again.
+  choices on the saved clock-tree stage (run 18). The low-power revision's
+  longer tree takes it out again.
+- Release 2.1's sign-off is open on macro power: 48.447 mW over the window
+  against the locked 48.25 mW, which counts the estimates alone while the
+  sign-off adds the switching of the nets that the SRAMs drive. Release 2.0
+  measures 48.525 mW on the same window.
+- The layout's timing-driven placement reads the SRAM views' power tables,
+  so synthesis and layout keep the kit's power in their views and only the
+  sign-off's views carry none (run 21).
+- The revision's synthesis reads the constraints without the core reset's
+  crossing exception, because synthesis leaves every enable on a path with
+  an exception ungated. Layout and sign-off read them whole.
+- The scan shift check did not see one gate whose test enable was tied off,
+  because that gate's enable stayed high through the shift; 20 tied off
+  failed 8 chains. The gate check is what holds every gate to `scan_en`.
+- The revision's 2,863 flops still clocked every cycle draw 3.56 mW of the
+  12.56 mW; the largest groups are the SRAM wrappers' read-data registers
+  and the scoreboard's busy marks, slot states and slice counts, which only
+  an RTL change could gate. The gates were chosen on the same run as the
+  window that judges them, and the idle block was simulated for 2 us only.
 
 RTL freeze
 ----------
@@ -261,8 +385,11 @@ sign-off check of the constraints on the placed layout, the function checks
 of the ECO's patched sources with a sweep of ten seeds over the runs that it
 touches, the same for the 1.0 GHz grade's sources at its bench period with
 the reset-window probe, the grade's flow through placement with its
-equivalence and early checks, and the project's own tests (`pytest tests`).
-It took 13 minutes on a clean clone at 8 threads.
+equivalence and early checks, the low-power revision's lock, synthesis with
+gates, placement, gate check, equivalence with synthesis's hints and early
+check (its sources, design and bench are the grade's, whose function checks
+serve both), and the project's own tests (`pytest tests`).
+It took 32 minutes on a clean clone at 3 threads, beside a sign-off run.
 
 | target | what it does |
 |---|---|
@@ -276,8 +403,11 @@ It took 13 minutes on a clean clone at 8 threads.
 | `make grade-place`, `grade-paths`, `grade-clock-report`, `grade-targets` | the grade's placement, worst paths, clock report and targets |
 | `make grade-reset-window` | which in-transfer resets of the bench land in the register crossing's reset window, at the grade's bench period |
 | `make grade-sweep` | bench runs over a range of seeds on the grade's sources |
-| `make handoff` | the views of release 1.1 for chip integration in `build/handoff/` and those of the 1.0 GHz grade in `build/handoff-vfe_1ghz/`, read back against their layouts (`make handoff-1.0` for those of 1.0) |
-| `make signoff` | rebuilds the layouts of release 1.0, of the ECO and of the 1.0 GHz grade from a clean checkout, and runs each one's whole sign-off and the project's own checks |
+| `make lp-build` | the low-power revision: synthesis with clock gates and the layout in `build/vfe_1ghz_lp/` |
+| `make lp-gates`, `lp-paths`, `lp-clock-report`, `lp-targets`, `lp-equivalence` | the revision's gate check, worst paths, clock report, targets and equivalence check |
+| `make lp-baseline-power`, `lp-whole-power`, `lp-idle-power`, `lp-power-report` | release 2.0 over the revision's window, the revision over the whole run, the idle block of both, and power by class and unit |
+| `make handoff` | the views of release 1.1 for chip integration in `build/handoff/`, those of the 1.0 GHz grade in `build/handoff-vfe_1ghz/` and those of its low-power revision in `build/handoff-vfe_1ghz_lp/`, read back against their layouts (`make handoff-1.0` for those of 1.0) |
+| `make signoff` | rebuilds the layouts of release 1.0, of the ECO, of the 1.0 GHz grade and of its low-power revision from a clean checkout, and runs each one's whole sign-off and the project's own checks |
 | `make model` | the protocol models (not in CI) |
 | `make equivalence NETLIST=...` | equivalence of a netlist against the RTL |
 
@@ -291,14 +421,14 @@ Repository
 | `rtl/` | the RTL, one module per file; `rtl/files.f` lists them |
 | `tb/` | the self-checking testbench and simulation models of the macros and the clock gate |
 | `model/` | the reference model (Python) and the protocol models (Murphi) |
-| `constraints/` | the SDC of each mode, `func` and `shift`, and the 1.0 GHz grade's `func` |
-| `flow/` | the layout scripts, a file per stage, with their settings; `flow/vfe_1ghz/` holds the grade's settings |
-| `scripts/` | SRAM timing views, floorplan and target checks, scan shift check, pictures |
-| `signoff/` | the sign-off configurations of release 1.0, of the ECO and of the 1.0 GHz grade, the modes and checks they share, the locked limits and the open items |
+| `constraints/` | the SDC of each mode, `func` and `shift`, the 1.0 GHz grade's `func` and its low-power revision's synthesis constraints |
+| `flow/` | the layout scripts, a file per stage, with their settings; `flow/vfe_1ghz/` and `flow/vfe_1ghz_lp/` hold the grade's and the revision's settings |
+| `scripts/` | SRAM timing views, floorplan and target checks, scan shift and clock-gate checks, power reports, pictures |
+| `signoff/` | the sign-off configurations of release 1.0, of the ECO, of the 1.0 GHz grade and of its low-power revision, the modes and checks they share, the locked limits and the open items |
 | `eco/` | each ECO's RTL and bench patches, layout script and note |
 | `doc/` | the interface, the specification, integration notes, the design review, verification and models |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | the project's own tests and their cases, and the reset-window probe |
+| `tests/` | the project's own tests and their cases, and the reset-window and idle-block probes |
 | `tools/` | everything that names a tool: see `tools/README.rst` |
 
 Tools
