@@ -123,10 +123,14 @@ min = 0.285
 max = 0.315
 
 # POWER
-# Each SRAM counts once, at its estimate: 4 x 4.706 + 10 x 2.942 mW.
+# Each SRAM counts once, at its estimate: 4 x 4.706 + 10 x 2.942 mW, or
+# 48.244 mW. The sign-off books the switching of the read-data nets that a
+# macro drives to the macro as well (0.20 mW on release 2.1 and 0.28 mW on
+# 2.0 over the window), so the bound allows 0.5 mW for those nets. A view
+# that still carried the kit's power would add 1.8 to 34 mW.
 [[goal]]
 figure = "macro_power_mw"
-max = 48.25
+max = 48.75
 
 # Standard-cell power over the window, at most 75% of release 2.0's 17.35 mW
 # on the same window and bench.
