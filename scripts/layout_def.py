@@ -100,3 +100,17 @@ def footprint(component, sizes):
     if component.orient in {"E", "W", "FE", "FW"}:
         width, height = height, width
     return (component.x, component.y, component.x + width, component.y + height)
+
+
+def read_nets(path, wanted):
+    """Pins of the nets for which wanted(name, pins) is true, as (instance, pin) pairs."""
+    with open(path) as handle:
+        text = handle.read()
+    nets = {}
+    for statement in statements(text, "NETS"):
+        head = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        name = head.split()[0]
+        pins = re.findall(r"\( (\S+) (\S+) \)", head)
+        if wanted(name, pins):
+            nets[name] = pins
+    return nets
