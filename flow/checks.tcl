@@ -1,7 +1,50 @@
+# A spare flop has its clock on its island's TIELO, so the timer counts it
+# as an unclocked register. Those, and only those, are accepted.
 proc check_constrained {} {
-  if {![check_setup -unconstrained_endpoints -no_clock -verbose]} {
+  with_output_to_variable text {set clean [check_setup -unconstrained_endpoints -no_clock -verbose]}
+  puts -nonewline $text
+  if {$clean} {
+    return
+  }
+  set block [ord::get_db_block]
+  set section ""
+  set spares 0
+  set faults 0
+  foreach line [split $text \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![string match { *} $line]} {
+      set section [expr {[string match {*unclocked register*} $line] ? "unclocked" : "other"}]
+      if {$section eq "other"} {
+        incr faults
+      }
+      continue
+    }
+    if {$section ne "unclocked" || ![regexp {^\s*(spare_[0-9]+_sdfh\S*)/CLK$} $line -> name]} {
+      incr faults
+      continue
+    }
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    set drivers {}
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+          lappend drivers [[$iterm getInst] getName]
+        }
+      }
+    }
+    if {[llength $drivers] != 1 || ![string match spare_*_tielo [lindex $drivers 0]]} {
+      puts "Spare flop $name has its clock on no island tie ([expr {$net eq "NULL" ? "no net" : [$net getName]}]: $drivers)"
+      incr faults
+      continue
+    }
+    incr spares
+  }
+  if {$faults > 0} {
     error "unconstrained timing ends or unclocked registers (see check_setup above)"
   }
+  puts "Unclocked registers: $spares spare flops, each with its clock on its island's tie"
 }
 
 proc check_macros {} {

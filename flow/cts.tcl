@@ -2,7 +2,7 @@ set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
-load_design place
+load_design $::env(TREE_INPUT)
 
 set block [ord::get_db_block]
 set db [ord::get_db]

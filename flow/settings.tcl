@@ -111,6 +111,8 @@ setting HELD_PORT_BUFFERS  {test_mode}
 setting PORT_BUFFER_CELL   BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
+# The stage that the tree starts from: spares where a level has them.
+setting TREE_INPUT         place
 setting CLOCK_PORT         core_clk
 setting REG_CLOCK_PORT     reg_clk
 setting CLOCK_WIRE_LAYER   M5

@@ -19,7 +19,11 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_SETTINGS_DIR ?=
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) MACRO_VIEWS_DIR=$(LAYOUT_VIEWS) \
   RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
-  $(if $(LAYOUT_SETTINGS_DIR),SETTINGS_DIR="$(LAYOUT_SETTINGS_DIR)")
+  $(if $(LAYOUT_SETTINGS_DIR),SETTINGS_DIR="$(LAYOUT_SETTINGS_DIR)") $(if $(LAYOUT_SPARES),TREE_INPUT=spares)
+# A level with spare cells puts them in after placement, and its clock tree
+# starts from that stage.
+LAYOUT_SPARES ?=
+TREE_INPUT = $(if $(LAYOUT_SPARES),spares,place)
 # Every stage times the SRAMs through their views, so the views count as
 # inputs of each.
 LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/scan_func.sdc flow/sram_hold.sdc \
@@ -54,7 +58,10 @@ $(eval $(call layout_stage,pins,flow/pins.tcl,$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(LAYOUT_DIR)/pins.odb))
 $(eval $(call layout_stage,scan,flow/scan.tcl,$(LAYOUT_DIR)/pdn.odb))
 $(eval $(call layout_stage,place,flow/place.tcl flow/stitch.tcl flow/checks.tcl flow/report.tcl,$(LAYOUT_DIR)/scan.odb))
-$(eval $(call layout_stage,cts,flow/cts.tcl flow/restitch.tcl flow/checks.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/place.odb))
+ifneq ($(LAYOUT_SPARES),)
+$(eval $(call layout_stage,spares,flow/spares.tcl flow/checks.tcl flow/report.tcl,$(LAYOUT_DIR)/place.odb))
+endif
+$(eval $(call layout_stage,cts,flow/cts.tcl flow/restitch.tcl flow/checks.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/$(TREE_INPUT).odb))
 $(eval $(call layout_stage,timing,flow/timing.tcl flow/checks.tcl flow/report.tcl flow/clock_report.tcl,$(LAYOUT_DIR)/cts.odb))
 $(eval $(call layout_stage,groute,flow/groute.tcl flow/report.tcl,$(LAYOUT_DIR)/timing.odb))
 $(eval $(call layout_stage,shift,flow/shift.tcl flow/checks.tcl flow/report.tcl $(SHIFT_SDC),$(LAYOUT_DIR)/groute.odb))
@@ -98,6 +105,31 @@ $(LAYOUT_DIR)/place.check: $(LAYOUT_DIR)/place.odb scripts/check_floorplan.py sc
 	@mv $@.new $@
 	@cat $@
 
+# SPARES
+# Every spare is found present, unmoved and tied as inserted after each stage
+# from the insertion on, and the last report gives share, mix and reach.
+SPARE_CHECK_STAGES = spares cts timing groute shift route eco_func eco_shift final
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --record $(LAYOUT_DIR)/spares.tsv $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
+
+$(LAYOUT_DIR)/%.spares: $(LAYOUT_DIR)/%.odb scripts/check_spares.py scripts/layout_def.py
+	$(SPARE_CHECK) $(LAYOUT_DIR)/$*.def > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $@
+
+$(LAYOUT_DIR)/spares.check: $(LAYOUT_DIR)/spares.odb scripts/check_floorplan.py scripts/layout_def.py
+	$(LAYOUT_ENV) $(PYTHON) scripts/check_floorplan.py $(LAYOUT_DIR)/spares.def --floorplan $(LAYOUT_DIR)/floorplan.def \
+	  --chains $(LAYOUT_DIR)/scan_chains.place.tsv --spares $(LAYOUT_DIR)/spares.tsv \
+	  $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+place-spares: $(LAYOUT_DIR)/spares.check $(LAYOUT_DIR)/spares.spares $(LAYOUT_DIR)/spares.png
+check-spares: $(foreach stage,$(SPARE_CHECK_STAGES),$(LAYOUT_DIR)/$(stage).spares)
+	@cat $(LAYOUT_DIR)/final.spares
+
+$(LAYOUT_DIR)/spares.png: $(LAYOUT_DIR)/spares.odb scripts/layout_picture.py scripts/layout_def.py
+	$(PYTHON) scripts/layout_picture.py $(LAYOUT_DIR)/spares.def $@ $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
+
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb scripts/layout_picture.py scripts/layout_def.py
 	$(PYTHON) scripts/layout_picture.py $(LAYOUT_DIR)/place.def $@ $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
 
@@ -125,7 +157,8 @@ clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	$(PYTHON) scripts/clock_report.py $(LAYOUT_DIR)/reports/$(CLOCK_STAGE).clock.tsv \
 	  --out $(LAYOUT_DIR)/reports/$(CLOCK_STAGE).clock.rpt $(CLOCK_REPORT_ARGS)
 
-.PHONY: floorplan place cts route eco gds layout-picture clock-report scan-check layout-ci layout-test layout-clean layout-force
+.PHONY: floorplan place cts route eco gds layout-picture clock-report scan-check layout-ci layout-test layout-clean layout-force \
+  place-spares check-spares
 floorplan: $(LAYOUT_DIR)/scan.odb
 place: $(LAYOUT_DIR)/place.check $(LAYOUT_DIR)/place.png
 cts: $(LAYOUT_DIR)/cts.odb

@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_def import UPRIGHT, footprint, read_def, read_lef_sizes  # noqa: E402
+from layout_def import UPRIGHT, footprint, read_def, read_lef_sizes, read_nets  # noqa: E402
 from north_pins import PIN_NAME, north_links, read_pins  # noqa: E402
 
 # Signal routing stays on M1 to M7, which is the specification's target.
@@ -149,6 +149,37 @@ def check_pins(result, settings, def_file):
         result.check(title, not faults, detail if not faults else "; ".join(faults))
 
 
+def spare_flops(result, args, flops):
+    """Spare flops stay off the chains. Exactly those with their clock on
+    their own island's TIELO are accepted."""
+    if not args.spares:
+        return set()
+    clocks = {}
+    with open(args.spares) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        for line in handle:
+            row = dict(zip(header, line.rstrip("\n").split("\t")))
+            if row["master"].startswith("SDF") and row["pin"] == "CLK":
+                clocks[row["instance"]] = (row["island"], row["net"])
+    nets = read_nets(args.def_file, lambda name, pins: name.startswith("spare_"))
+    accepted = set()
+    for flop in flops:
+        if flop.name not in clocks:
+            continue
+        island, net = clocks[flop.name]
+        pins = nets.get(net, [])
+        if (flop.name, "CLK") in pins and (f"spare_{island}_tielo", "L") in pins:
+            accepted.add(flop.name)
+    spares = [flop.name for flop in flops if flop.name.startswith("spare_")]
+    stray = sorted(set(spares) - accepted)
+    result.check("spare flops", not stray and len(accepted) == len(clocks),
+                 f"{len(accepted)} spare flops off the chains, each with its clock on its island's TIELO"
+                 if not stray and len(accepted) == len(clocks) else
+                 f"{len(stray)} spare flops without their clock on their island's TIELO, "
+                 f"{len(clocks) - len(accepted)} recorded ones not found so, such as {(stray or sorted(clocks))[0]}")
+    return accepted
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed DEF")
@@ -156,6 +187,7 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan, before scan and repairs")
     parser.add_argument("--settings", default=SETTINGS)
     parser.add_argument("--chains", help="the stitching's record of the scan chains")
+    parser.add_argument("--spares", help="the spare stage's record of every spare pin")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -321,6 +353,7 @@ def main():
                 name = row["instance"].replace("\\", "")
                 seen[name] = seen.get(name, 0) + 1
         scanned = {c.name.replace("\\", "") for c in flops if c.master.startswith("SDF")}
+        scanned -= spare_flops(result, args, flops)
         wanted = int(settings["SCAN_CHAINS"])
         shortest, longest = min(lengths.values(), default=0), max(lengths.values(), default=0)
         result.check("scan chains", len(lengths) == wanted and longest <= 1.1 * shortest,

@@ -15,6 +15,7 @@ MACRO = (110, 110, 110)
 MACRO_EDGE = (40, 40, 40)
 PIN_SIDE = (230, 140, 40)
 PORT = (200, 0, 0)
+SPARE = (20, 150, 60)
 OUTLINE = (0, 0, 0)
 
 
@@ -70,8 +71,14 @@ def main():
             fill((pin_x, box[1], pin_x + 1.0, box[3]), PIN_SIDE)
         elif component.master.startswith("TAPCELL"):
             fill(box, TAP)
-        else:
+        elif not component.name.startswith("spare_"):
             fill(box, CELL)
+
+    # Spare islands are drawn last and a little larger, so that they show.
+    for component in design.components:
+        if component.name.startswith("spare_") and component.master in sizes:
+            box = footprint(component, sizes)
+            fill((box[0] - 0.4, box[1] - 0.4, box[2] + 0.4, box[3] + 0.4), SPARE)
 
     for pin in design.pins:
         if pin.special or pin.layer == "":

@@ -29,6 +29,10 @@ MACRO DFFHQNx1_ASAP7_75t_R
   CLASS CORE ;
   SIZE 1.080 BY 0.270 ;
 END DFFHQNx1_ASAP7_75t_R
+MACRO TIELOx1_ASAP7_75t_R
+  CLASS CORE TIELOW ;
+  SIZE 0.162 BY 0.270 ;
+END TIELOx1_ASAP7_75t_R
 MACRO TAPCELL_ASAP7_75t_R
   CLASS CORE WELLTAP ;
   SIZE 0.108 BY 0.270 ;
@@ -318,6 +322,55 @@ def test_a_wrong_chain_count_fails(tmp_path):
     count, result = run_chain_check(tmp_path, 1, wanted="12")
     assert result.returncode == 1
     assert "FAIL  scan chains" in result.stdout
+
+
+# SPARE FLOPS
+# A spare flop is off the chains. It is accepted only with the spare
+# record given and its clock on its own island's TIELO.
+def run_spare_check(tmp_path, clock_net, record=True):
+    components, pins, rows = layout()
+    components += [["spare_1_sdfh_1", "SDFHx1_ASAP7_75t_R", 200.0, 50.22, "FS"],
+                   ["spare_1_tielo", "TIELOx1_ASAP7_75t_R", 201.35, 50.22, "FS"]]
+    chains = tmp_path / "scan_chains.tsv"
+    chains.write_text("chain\tposition\tinstance\tkind\tclock\n"
+                      "0\t1\tu_reference_scoreboard.slot_state$_DFF_P_\tflop\tcore_clk\n")
+    spares = tmp_path / "spares.tsv"
+    spares.write_text("island\tregion\tinstance\tmaster\tx_um\ty_um\torient\tpin\tnet\n"
+                      + "".join(f"1\tcontrol\tspare_1_sdfh_1\tSDFHx1_ASAP7_75t_R\t200.000\t50.220\tMX\t{pin}\tspare_1_low\n"
+                                for pin in ("CLK", "D", "SE", "SI")))
+    lef = tmp_path / "sizes.lef"
+    lef.write_text(LEF)
+    def_file = tmp_path / "place.def"
+    write_def(def_file, components, pins, rows)
+    nets = ("NETS 2 ;\n"
+            "    - spare_1_low ( spare_1_tielo L ) ( spare_1_sdfh_1 D ) ( spare_1_sdfh_1 SE ) ( spare_1_sdfh_1 SI )"
+            + (" ( spare_1_sdfh_1 CLK )" if clock_net == "spare_1_low" else "") + " + USE SIGNAL ;\n"
+            "    - core_clk ( PIN core_clk )" + (" ( spare_1_sdfh_1 CLK )" if clock_net == "core_clk" else "")
+            + " + USE CLOCK ;\nEND NETS\n")
+    def_file.write_text(def_file.read_text().replace("END DESIGN", nets + "END DESIGN"))
+    options = ["--spares", str(spares)] if record else []
+    env = dict(os.environ, SCAN_CHAINS="1")
+    return subprocess.run([sys.executable, CHECK, str(def_file), "--lef", str(lef), "--chains", str(chains), *options],
+                          capture_output=True, text=True, env=env)
+
+
+def test_tied_spare_flop_passes(tmp_path):
+    result = run_spare_check(tmp_path, "spare_1_low")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS  spare flops: 1 spare flops off the chains" in result.stdout
+
+
+def test_spare_flop_without_the_record_fails(tmp_path):
+    result = run_spare_check(tmp_path, "spare_1_low", record=False)
+    assert result.returncode == 1
+    assert "FAIL  chain members: 1 scan flops on no chain" in result.stdout
+
+
+def test_clocked_spare_flop_fails(tmp_path):
+    result = run_spare_check(tmp_path, "core_clk")
+    assert result.returncode == 1
+    assert "FAIL  spare flops" in result.stdout
+    assert "FAIL  chain members" in result.stdout
 
 
 def run_north_pins(tmp_path, pins):
