@@ -50,6 +50,13 @@ foreach port [get_ports $::env(SCAN_IN_PORT)*] {
     set loads [get_pins -of_objects $net -filter "direction == input"]
     set buffer [lindex [get_cells -of_objects $loads] 0]
     set next [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    # The hold repair above may have put its own buffers between the port
+    # and the port's buffer, which is kept as it is. The delay goes after
+    # the port's buffer.
+    for {set step 0} {$step < 8 && ![[$block findInst [get_full_name $buffer]] isDoNotTouch]} {incr step} {
+      set buffer [lindex [get_cells -of_objects [get_pins -of_objects $next -filter "direction == input"]] 0]
+      set next [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    }
     set heads [get_pins -of_objects $next -filter "direction == input"]
     insert_buffer -buffer_cell $::env(SCAN_IN_DELAY_CELL) -load_pins $heads \
       -buffer_name scan_in_delay_${head}_$padded -net_name scan_in_delay_${head}_$padded
