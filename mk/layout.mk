@@ -130,6 +130,35 @@ check-spares: $(foreach stage,$(SPARE_CHECK_STAGES),$(LAYOUT_DIR)/$(stage).spare
 $(LAYOUT_DIR)/spares.png: $(LAYOUT_DIR)/spares.odb scripts/layout_picture.py scripts/layout_def.py
 	$(PYTHON) scripts/layout_picture.py $(LAYOUT_DIR)/spares.def $@ $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
 
+# METAL-ONLY CHANGES
+# An edit list is made on the final database of a level with spares, in a
+# folder of its own, by spares and metal alone. The stage times the
+# functional mode itself and scan shift in a second session, and fails on a
+# miss.
+METAL_EDITS ?=
+METAL_DIR   ?= $(LAYOUT_DIR)/metal
+METAL_ENV = $(filter-out RESULTS_DIR=%,$(LAYOUT_ENV)) RESULTS_DIR=$(METAL_DIR) METAL_START=$(LAYOUT_DIR)/final.odb \
+  METAL_EDITS=$(METAL_EDITS) METAL_CHAINS=$(LAYOUT_DIR)/scan_chains.tsv SPARE_RECORD=$(LAYOUT_DIR)/spares.tsv
+METAL_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(METAL_DIR) LAYOUT_STAGES=no
+
+ifneq ($(METAL_DIR),$(LAYOUT_DIR))
+$(METAL_DIR)/final.odb: $(METAL_EDITS) $(LAYOUT_DIR)/final.odb flow/metal_eco.tcl flow/metal_timing.tcl $(LAYOUT_COMMON)
+	@test -n "$(METAL_EDITS)" || { echo "metal: METAL_EDITS names no edit list"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "metal: $(METAL_EDITS) on $(LAYOUT_DIR)/final.odb"
+	@$(METAL_ENV) $(OPENROAD_EXE) -exit -no_init flow/metal_eco.tcl > $(METAL_DIR)/metal_eco.log 2>&1 \
+	  || { tail -30 $(METAL_DIR)/metal_eco.log; echo "metal: edit failed, see $(METAL_DIR)/metal_eco.log"; rm -f $@; exit 1; }
+	@$(METAL_ENV) $(OPENROAD_EXE) -exit -no_init flow/metal_timing.tcl > $(METAL_DIR)/metal_timing.log 2>&1 \
+	  || { tail -30 $(METAL_DIR)/metal_timing.log; echo "metal: shift timing failed, see $(METAL_DIR)/metal_timing.log"; rm -f $@; exit 1; }
+endif
+
+metal-eco: $(METAL_DIR)/final.odb
+	$(METAL_MAKE) gds
+	$(SPARE_CHECK) $(METAL_DIR)/final.def --used $(METAL_DIR)/spares_used.txt > $(METAL_DIR)/final.spares \
+	  || { cat $(METAL_DIR)/final.spares; exit 1; }
+	@cat $(METAL_DIR)/final.spares
+	@cat $(METAL_DIR)/reports/metal_edit.rpt | head -40
+
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.odb scripts/layout_picture.py scripts/layout_def.py
 	$(PYTHON) scripts/layout_picture.py $(LAYOUT_DIR)/place.def $@ $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
 
@@ -158,7 +187,7 @@ clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	  --out $(LAYOUT_DIR)/reports/$(CLOCK_STAGE).clock.rpt $(CLOCK_REPORT_ARGS)
 
 .PHONY: floorplan place cts route eco gds layout-picture clock-report scan-check layout-ci layout-test layout-clean layout-force \
-  place-spares check-spares
+  place-spares check-spares metal-eco
 floorplan: $(LAYOUT_DIR)/scan.odb
 place: $(LAYOUT_DIR)/place.check $(LAYOUT_DIR)/place.png
 cts: $(LAYOUT_DIR)/cts.odb
@@ -173,3 +202,11 @@ layout-ci: place layout-test
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
+
+# The trial's edit list, chosen on the final layout's timing.
+trial-edits:
+	$(LAYOUT_ENV) SPARE_RECORD=$(LAYOUT_DIR)/spares.tsv TRIAL_EDITS=$(TRIAL_EDITS) TRIAL_UNITS="$(TRIAL_UNITS)" \
+	  TRIAL_SETUP_SLACK=$(TRIAL_SETUP_SLACK) TRIAL_REACH=$(TRIAL_REACH) \
+	  $(OPENROAD_EXE) -exit -no_init flow/spare_trial.tcl > $(LAYOUT_DIR)/trial_edits.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/trial_edits.log; exit 1; }
+	@cat $(TRIAL_EDITS)
