@@ -17,7 +17,8 @@ SPARE_KEPT_DEF = $(LP_LAYOUT)/final.def
 
 .PHONY: spare-synth spare-place spare-layout spare-build spare-equivalence spare-gates-place spare-gates \
   spare-checks spare-paths spare-clock-report spare-handoff spare-signoff-run spare-scan spare-four-state \
-  spare-targets spare-signoff spare-whole-power spare-power-report
+  spare-targets spare-signoff spare-whole-power spare-power-report spare-metal spare-trial spare-trial-signoff \
+  spare-trial-scan spare-trial-clock-report
 
 # NETLIST
 spare-synth: $(SPARE_SYNTH)
@@ -100,3 +101,41 @@ spare-power-report:
 	  --title "Release 2.2, window" --out $(SPARE_POWER)/window_2.2.rst --tsv $(SPARE_POWER)/window_2.2.tsv
 	$(LP_REPORT) --netlist $(SPARE_LAYOUT)/final.v --instances $(SPARE_WHOLE)/power/instances.tsv \
 	  --title "Release 2.2, whole run" --out $(SPARE_POWER)/whole_2.2.rst --tsv $(SPARE_POWER)/whole_2.2.tsv
+
+# METAL-ONLY CHANGES
+# make spare-metal METAL_EDITS=FILE makes the edit list on the level's final
+# database, in build/vfe_1ghz_spare/metal/NAME.
+spare-metal: spare-layout
+	$(SPARE_MAKE) metal-eco METAL_EDITS=$(abspath $(METAL_EDITS)) METAL_DIR=$(SPARE_DIR)/metal/$(basename $(notdir $(METAL_EDITS)))
+
+# TRIAL
+# Spares spliced into a register output of every unit without changing the
+# function, and one spare flop on the tree and a chain. The edit list is
+# chosen on the final layout's timing. The trial is not a release: its own
+# sign-off configuration judges it, outside make signoff.
+SPARE_TRIAL       = $(SPARE_DIR)/metal/trial
+SPARE_TRIAL_EDITS = $(SPARE_DIR)/trial.edits
+TRIAL_UNITS = u_dispatch_crossbar u_reference_scoreboard u_register_file u_ring_fetcher u_command_buffer u_record_parser \
+  u_completion_arbiter u_session_scheduler u_slice_buffer u_descriptor_table u_register_port
+TRIAL_SETUP_SLACK = 300
+TRIAL_REACH       = 20
+
+$(SPARE_TRIAL_EDITS): $(SPARE_LAYOUT)/final.odb flow/spare_trial.tcl
+	$(SPARE_MAKE) trial-edits TRIAL_EDITS=$(abspath $@) TRIAL_UNITS="$(TRIAL_UNITS)" \
+	  TRIAL_SETUP_SLACK=$(TRIAL_SETUP_SLACK) TRIAL_REACH=$(TRIAL_REACH)
+
+spare-trial: spare-layout $(SPARE_TRIAL_EDITS)
+	$(SPARE_MAKE) metal-eco METAL_EDITS=$(abspath $(SPARE_TRIAL_EDITS)) METAL_DIR=$(SPARE_TRIAL)
+
+SPARE_TRIAL_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(SPARE_TRIAL) LAYOUT_STAGES=no LAYOUT_SDC=$(GRADE_SDC)
+SPARE_TRIAL_VARIABLES = SIGNOFF_CONFIG=signoff/$(SPARE)_trial.toml SIGNOFF_OUT=build/signoff/$(SPARE)_trial \
+  TARGETS_DIR=$(SPARE_DIR)/trial-targets
+
+spare-trial-signoff:
+	$(SPARE_TRIAL_MAKE) signoff-run $(SPARE_TRIAL_VARIABLES)
+
+spare-trial-scan:
+	$(SPARE_TRIAL_MAKE) signoff-scan $(SPARE_TRIAL_VARIABLES)
+
+spare-trial-clock-report:
+	$(SPARE_TRIAL_MAKE) clock-report
