@@ -372,7 +372,7 @@ while {[gets $file line] >= 0} {
       if {[[$next_inst findITerm SI] getNet] ne $scan_net} {
         error "line $number: [$next_inst getName]/SI is not on [$member_inst getName]/QN as the chain record says"
       }
-      set out_net [odb::dbNet_create $block ${name}_scan_out]
+      set out_net [odb::dbNet_create $block ${label}_scan_out]
       lappend added_nets [$out_net getName]
       connect_pin $inst SI $scan_net
       connect_pin $inst QN $out_net
@@ -380,7 +380,7 @@ while {[gets $file line] >= 0} {
       lassign [lindex $chain_rows $index] chain
       set chain_rows [linsert $chain_rows [expr {$index + 1}] [list $chain 0 $name flop $clock]]
       dict set labels $label $name
-      lappend used [concat $name CLK SE SI [dict keys $pins]]
+      lappend used [concat $name CLK SE SI QN [dict keys $pins]]
       puts $log [format "  flop     %-24s %-8s spare %-20s at %8.3f %7.3f um, clock %s, scan enable %s, after %s on chain %s" \
         $label $clock $name [um $x] [um $y] [$leaf getName] [$enable getName] [$member_inst getName] $chain]
     }

@@ -171,7 +171,7 @@ scan-check: $(SCAN_NETLIST)
 	$(PYTHON) scripts/scan_shift_check.py $(SCAN_NETLIST) --chains-record $(LAYOUT_DIR)/scan_chains.tsv \
 	  --simulator $(SIMULATE_NETLIST) --cells $(PLATFORM_DIR)/verilog/stdcell \
 	  $(foreach model,$(SCAN_MODELS),--model $(model)) --work $(LAYOUT_DIR)/scan_check \
-	  --clock core_clk --clock reg_clk --hold scan_en=1 --hold test_mode=1
+	  --clock core_clk --clock reg_clk --hold scan_en=1 --hold test_mode=1 $(if $(LAYOUT_SPARES),--spares)
 
 $(LAYOUT_DIR)/place.v: $(LAYOUT_DIR)/place.odb
 

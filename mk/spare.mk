@@ -127,7 +127,7 @@ $(SPARE_TRIAL_EDITS): $(SPARE_LAYOUT)/final.odb flow/spare_trial.tcl
 spare-trial: spare-layout $(SPARE_TRIAL_EDITS)
 	$(SPARE_MAKE) metal-eco METAL_EDITS=$(abspath $(SPARE_TRIAL_EDITS)) METAL_DIR=$(SPARE_TRIAL)
 
-SPARE_TRIAL_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(SPARE_TRIAL) LAYOUT_STAGES=no LAYOUT_SDC=$(GRADE_SDC)
+SPARE_TRIAL_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(SPARE_TRIAL) LAYOUT_STAGES=no LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SPARES=yes
 SPARE_TRIAL_VARIABLES = SIGNOFF_CONFIG=signoff/$(SPARE)_trial.toml SIGNOFF_OUT=build/signoff/$(SPARE)_trial \
   TARGETS_DIR=$(SPARE_DIR)/trial-targets
 

@@ -217,6 +217,17 @@ def check_structure(netlist, chains, args):
 
     scan_flops = {name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master)}
     off_chain = sorted(scan_flops - on_chains)
+    # Unused spare flops stay off the chains, each with its clock on its
+    # own island's TIELO.
+    if args.spares:
+        tied = []
+        for name in off_chain:
+            island = re.match(r"spare_(\d+)_", name)
+            tie = netlist.cells.get(f"spare_{island.group(1)}_tielo") if island else None
+            if tie and tie[1].get("L") is not None and netlist.cells[name][1].get("CLK") == tie[1]["L"]:
+                tied.append(name)
+        off_chain = [name for name in off_chain if name not in tied]
+        print(f"{len(tied)} spare flops off the chains, each with its clock on its island's TIELO")
     if off_chain:
         faults.append(f"{len(off_chain)} scan flops are on no chain, such as {off_chain[0]}")
     plain_flops = sorted(name for name, (master, _) in netlist.cells.items()
@@ -323,6 +334,7 @@ def main():
     parser.add_argument("--chains", type=int, default=12)
     parser.add_argument("--balance", type=float, default=10.0, help="largest spread of chain lengths, percent")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", action="store_true", help="accept spare flops clocked by their island's tie")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)

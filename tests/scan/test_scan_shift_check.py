@@ -9,14 +9,14 @@ SIMULATOR = os.path.join(ROOT, "tools", "simulate_netlist.sh")
 CELLS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
 
 
-def run_check(tmp_path, netlist_text):
+def run_check(tmp_path, netlist_text, *options):
     netlist = tmp_path / "scan_pair.v"
     netlist.write_text(netlist_text)
     result = subprocess.run(
         [sys.executable, SCRIPT, str(netlist),
          "--chains-record", os.path.join(CASES, "scan_pair_chains.tsv"),
          "--simulator", SIMULATOR, "--cells", CELLS, "--work", str(tmp_path / "work"),
-         "--clock", "clock", "--hold", "scan_en=1", "--chains", "2"],
+         "--clock", "clock", "--hold", "scan_en=1", "--chains", "2", *options],
         capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -80,3 +80,39 @@ def test_a_simulator_that_cannot_run_fails(tmp_path):
         capture_output=True, text=True)
     assert result.returncode == 1
     assert "did not run to its end" in result.stdout
+
+
+# SPARE FLOPS
+# A spare flop off the chains passes only with --spares and its clock on its
+# own island's TIELO.
+SPARE = """  wire spare_1_low;
+  TIELOx1_ASAP7_75t_R spare_1_tielo (.L(spare_1_low));
+  SDFHx1_ASAP7_75t_R spare_1_sdfh_1 (.CLK(CLOCK),
+    .D(spare_1_low),
+    .SE(spare_1_low),
+    .SI(spare_1_low));
+endmodule"""
+
+
+def with_spare(clock):
+    text = original()
+    assert text.rstrip().endswith("endmodule")
+    return text.rstrip()[:-len("endmodule")] + SPARE.replace("CLOCK", clock) + "\n"
+
+
+def test_tied_spare_flop_passes_with_spares(tmp_path):
+    code, output = run_check(tmp_path, with_spare("spare_1_low"), "--spares")
+    assert code == 0, output
+    assert "1 spare flops off the chains" in output
+
+
+def test_spare_flop_fails_without_spares(tmp_path):
+    code, output = run_check(tmp_path, with_spare("spare_1_low"))
+    assert code == 1
+    assert "FAIL  1 scan flops are on no chain, such as spare_1_sdfh_1" in output
+
+
+def test_clocked_spare_flop_fails(tmp_path):
+    code, output = run_check(tmp_path, with_spare("clock"), "--spares")
+    assert code == 1
+    assert "FAIL  1 scan flops are on no chain" in output
