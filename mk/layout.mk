@@ -142,9 +142,13 @@ METAL_ENV = $(filter-out RESULTS_DIR=%,$(LAYOUT_ENV)) RESULTS_DIR=$(METAL_DIR) M
 METAL_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(METAL_DIR) LAYOUT_STAGES=no
 
 ifneq ($(METAL_DIR),$(LAYOUT_DIR))
-$(METAL_DIR)/final.odb: $(METAL_EDITS) $(LAYOUT_DIR)/final.odb flow/metal_eco.tcl flow/metal_timing.tcl $(LAYOUT_COMMON)
+$(METAL_DIR)/final.sum: $(METAL_EDITS) $(LAYOUT_DIR)/final.odb flow/metal_eco.tcl flow/metal_timing.tcl $(LAYOUT_COMMON) layout-force
 	@test -n "$(METAL_EDITS)" || { echo "metal: METAL_EDITS names no edit list"; exit 1; }
 	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out layout-force,$^); echo '$(METAL_ENV)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_DIR)/final.odb: $(METAL_DIR)/final.sum
 	@echo "metal: $(METAL_EDITS) on $(LAYOUT_DIR)/final.odb"
 	@$(METAL_ENV) $(OPENROAD_EXE) -exit -no_init flow/metal_eco.tcl > $(METAL_DIR)/metal_eco.log 2>&1 \
 	  || { tail -30 $(METAL_DIR)/metal_eco.log; echo "metal: edit failed, see $(METAL_DIR)/metal_eco.log"; rm -f $@; exit 1; }
