@@ -29,17 +29,20 @@ ci-grade: views
 	$(MAKE) grade-equivalence LAYOUT_THREADS=$(CI_THREADS)
 	signoff run $(GRADE_SIGNOFF) --early $(GRADE_LAYOUT)/place.def -j $(CI_THREADS) --out $(CI_OUT)/ci-grade-early
 
-# LOW-POWER REVISION
+# LOW-POWER REVISION AND SPARE CELLS
 # The revision's sources, design and bench are the grade's, so the function
-# checks of ci-grade serve both, and here only its lock is compared. Its
-# synthesis with gates, the flow through placement, the gate check, the
-# equivalence check with synthesis's hints and the early check run on their own.
+# checks of ci-grade serve both, and here only their locks are compared.
+# Release 2.2 is laid out from the revision's synthesis, so its placement
+# with the spares stands for both: the synthesis with gates, the flow through
+# the spare stage with the floorplan and spare checks, the gate check, the
+# equivalence check with synthesis's hints and the early check.
 ci-lp: views
 	$(MAKE) grade-source
 	signoff run $(LP_SIGNOFF) --only lock -j $(CI_THREADS) --out $(CI_OUT)/ci-lp-lock
-	$(MAKE) lp-equivalence LAYOUT_THREADS=$(CI_THREADS)
-	$(MAKE) lp-gates-place LAYOUT_THREADS=$(CI_THREADS)
-	signoff run $(LP_SIGNOFF) --early $(LP_LAYOUT)/place.def -j $(CI_THREADS) --out $(CI_OUT)/ci-lp-early
+	signoff run $(SPARE_SIGNOFF) --only lock -j $(CI_THREADS) --out $(CI_OUT)/ci-spare-lock
+	$(MAKE) spare-equivalence LAYOUT_THREADS=$(CI_THREADS)
+	$(MAKE) spare-gates-place LAYOUT_THREADS=$(CI_THREADS)
+	signoff run $(SPARE_SIGNOFF) --early $(SPARE_LAYOUT)/spares.def -j $(CI_THREADS) --out $(CI_OUT)/ci-spare-early
 
 # FLOW THROUGH PLACEMENT
 ci-flow: views synth
