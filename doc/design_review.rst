@@ -8,8 +8,9 @@ Libeccio-VFE interface, and what covers it. Rows R and L are from the first
 review and rows S from the second. Row A1 is a later change to the
 architecture, entered in the same form. Rows E are faults found after release
 1.0, by reading the released RTL and by bench runs with new seeds, and are
-fixed in release 1.1. The reviews of the 1.0 GHz grade and of its low-power
-revision have tables of their own at the end. Bench runs are runs of ``vfe_tb``.
+fixed in release 1.1. The reviews of the 1.0 GHz grade, of its low-power
+revision and of the spare cells have tables of their own at the end. Bench
+runs are runs of ``vfe_tb``.
 
 .. list-table::
    :header-rows: 1
@@ -410,3 +411,96 @@ row covers one.
      - the revision's clock report and sign-off clocks and goals; the bank
        sizes of the gate check (5 to 32 bits behind an inferred gate)
 
+   * - P5
+     - The sign-off books the switching of the nets that a macro drives to
+       that macro. Release 2.1 measured 48.447 mW of macro power over the
+       window against the bound of 48.25 mW, of which 48.244 mW are the
+       estimates and 0.203 mW the SRAMs' read-data wires, and release 2.0
+       measures 48.525 mW on the same window. No layout could meet the
+       bound. Found in the revision's own sign-off.
+     - medium
+     - The bound is 48.75 mW, the estimates and 0.5 mW for those wires. A
+       view that still carried the kit's leakage alone would add 1.8 mW, so
+       a SRAM counted twice still fails. Standard-cell power keeps its
+       definition and its 13.0 mW bound.
+     - the whole sign-off of release 2.1's unchanged layout under the
+       corrected limits and ``--release`` on it, release 2.1.1 (run 25)
+
+The spare cells
+---------------
+
+The plan for release 2.2, the revision implemented again with islands of
+spare cells and a metal-only ECO stage, was reviewed on its own, against the
+requirements, the plan's section on spare cells and metal-only changes, the
+flow, the floorplan and the runs of release 2.1 and of the 1.1 change. The
+corrected bound on macro power, the spares' power and utilization, and the
+sign-off's handling of tied spares were found sound. The rows are numbered
+within this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S1
+     - The plan marked every spare don't-touch before the tree. The tree
+       builder stops on a don't-touch flop at the first island.
+     - high
+     - Only the spare gates and ties are don't-touch. The spare flops are
+       held by their fixed places, and the spare check finds every spare
+       present, unmoved and tied after each later stage.
+     - the clock tree stage of release 2.2 and ``scripts/check_spares.py``
+       after every stage from the insertion to the final database (run 26)
+   * - S2
+     - Spares put in before the stitch are taken onto chains, or stop it on
+       a clock tied low. Put in after it, the placement's constraint check
+       counts a register clock pin with no clock, and the floorplan check
+       reports flops neither scanned nor excluded, so CI stops at
+       placement.
+     - high
+     - Spares go in after the stitch and global placement, under the prefix
+       ``spare_``. The unclocked-register rule and the scan rules of the
+       floorplan check and the scan shift check accept exactly the spare
+       flops whose clock is on their own island's TIELO. The early sign-off
+       check runs on the placed layout.
+     - CI's placement of release 2.2 with the floorplan check, and
+       ``--early`` on it; the tests of both checks, which fail a clocked
+       spare flop and a spare flop checked without the spare record
+   * - S3
+     - Release 1.1's change has 39 cells (9 NAND2, 7 INV, 5 OA222, 5 OA21,
+       4 XOR2, 4 XNOR2, 2 AND4, an OR5, an OAI21 and an AND2). Five of those
+       kinds, 14 cells, were not in the island set, and remapping the five
+       OA222 alone needs 15 NOR2 and 5 NOR3 against one of each an island.
+     - high
+     - Each island also holds OA21, OAI21, OA222, AND4 and OR5. The islands
+       that reach the ring fetcher and the session scheduler hold the 39
+       cells by kind between them.
+     - the spare check on release 2.2's final layout: 41 islands reach the
+       two units (run 26)
+   * - S4
+     - The first metal-only change that needs a register adds a working
+       flop on no chain, against the requirements' full scan.
+     - high
+     - The spare flops are SDFH, the scan step's own kind. The metal-only
+       stage clocks a used one from the nearest ungated leaf net, stitches
+       it into the nearest chain by metal and renumbers the chain record.
+     - the trial's spare flop, on the tree and on a chain, with the scan
+       shift check and the chain balance (run 27)
+   * - S5
+     - A trial judged on frozen, routing, DRC, LVS and equivalence alone
+       misses timing, while release 2.1 has +62.0 ps of setup, +6.9 ps of
+       hold and 335.0 of 350 ps of late insertion to spend. The ECO stage
+       of release 1.1 removes fillers and repairs hold by adding cells,
+       either of which fails ``base_layers``.
+     - high
+     - The metal-only stage removes no filler and runs no repair. It fails
+       on any cell that moves or changes and on negative setup or hold in
+       either mode after extraction, so a miss is mended with spares in the
+       edit list. The trial takes nets with slack and passes the whole
+       sign-off of a scratch level, the clock report and the scan shift
+       check.
+     - the trial's run record (run 27)

@@ -281,6 +281,87 @@ clock tree and the hold buffers), the macro groups, orientations, columns and
 halos, the north band, the pin edges and orders, the routing layers and
 the scan swap.
 
+Spare cells
+-----------
+
+Release 2.2 is release 2.1 laid out again with islands of spare cells, so
+that a later change can be made in metal alone. The spares are put in by
+``flow/spares.tcl`` after the scan stitch and global placement, before the
+clock tree, and the settings are in ``flow/vfe_1ghz_spare/spares.tcl``.
+
+Each island holds the same 19 cells, RVT at the drives that the revision's
+netlist uses most:
+
+=====================================  =====  ==========================
+cells                                  count  inputs tied to
+=====================================  =====  ==========================
+SDFHx1, the scan step's flop           2      TIELO (CLK, D, SE, SI)
+INVx1 and INVx2, BUFx2 and BUFx4       4      TIELO
+NAND2x1, AND2x2                        2      TIEHI
+NOR2x1, OR2x2, XOR2x2, XNOR2x2         4      TIELO
+OA21x2, OAI21x1                        2      B to TIEHI, A1 and A2 to TIELO
+OA222x2                                1      B1 and C1 to TIEHI, the rest to TIELO
+AND4x1                                 1      TIEHI
+OR5x1                                  1      TIELO
+TIEHIx1, TIELOx1                       2      the island's own ties
+=====================================  =====  ==========================
+
+The tie values leave the first input (A, or A1) in control, so every kind
+can stand in as a buffer or an inverter with one pin moved. Outputs drive
+nothing. An island is 2.377 um2, packed west to east in rows of 4.32 um
+about its centre. The spare gates and ties, and the tie nets, are
+don't-touch. The flops are not, since the tree builder stops at a
+don't-touch flop, and their fixed places hold them.
+
+The count and the places come from release 2.1's final layout, by region:
+
+================================  ========  ==========  ===========  ======
+region                            cells     cell area   row area     used
+================================  ========  ==========  ===========  ======
+control region, 135.8 to 289.0    38,831    6,276 um2   13,045 um2   48.1%
+nine SRAM channels and end strips 2,203     330 um2     6,142 um2    5.4%
+north band, above 87.4 um         10,935    1,839 um2   3,995 um2    46.0%
+================================  ========  ==========  ===========  ======
+
+By unit the named registers hold 1,340 um2 in the dispatch crossbar, 983 in
+the reference scoreboard, 753 in the register file, 598 in the ring fetcher,
+322 in the command buffer, 237 in the record parser, 147 in the completion
+arbiter, 145 in the session scheduler and under 80 in each of the rest, and
+3,763 um2 of logic carries no unit's name. The fetcher and the scheduler sit
+in the control region.
+
+- Share. 2% of 2.1's 8,444 um2 of standard cells is 169 um2, or 71 islands.
+- Reach. Every cell must lie within 25 um of an island. A grid of 35 um
+  pitch would do that in the control region, but the share and the control
+  logic's need for spares call for a finer one: 8 islands across its
+  153.1 um and 5 up its 84.1 um, a pitch of 19.1 by 16.8 um. A cell there is
+  at most 12.7 um from an island centre, and the band above it at most
+  21.6 um from the top row at 77.9 um.
+- Channels. The channels hold little logic (5.4% of their rows), so an
+  island costs the SRAM channel registers no room there. Each channel and
+  end strip takes three islands, at 0.1, 0.5 and 0.92 of the column height
+  (10.6, 44.2 and 79.6 um). The top one reaches the link registers over the
+  columns on either side, at most 21.7 um away across half the column pitch
+  of 25.4 um.
+- North band. Its rows carry the link registers, up to full rows over the
+  link groups, so it takes no island.
+
+That gives 40 islands over the control logic and 27 over the macro columns,
+67 in all, 159.2 um2 of spares (1.86% of release 2.2's standard-cell area),
+and 2.71 islands per 1,000 um2 of floor over the control logic against 1.16
+over the columns and their channels. The 41 islands within reach of the ring
+fetcher and the session scheduler hold 41 of each gate kind and 82
+inverters, against the 39 cells of the 1.1 change.
+
+Legalization then moves the cells that the islands cover, by 1.2 um at the
+most. The placement's constraint check, the floorplan check and the scan
+shift check accept exactly the spare flops whose clock is on their island's
+TIELO. ``scripts/check_spares.py`` compares the DEF of every later stage
+with the record that the insertion wrote (``spares.tsv``): every spare
+present, fixed where it was put, every input on its tie, every tie on its
+own island and no output loaded, with the share, mix, reach, density and
+the 1.1 kinds.
+
 Clock tree
 ----------
 
