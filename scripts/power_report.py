@@ -29,6 +29,7 @@ CLASSES = [
     ("flop_untraced", "flops with an untraced clock"),
     ("lockup_latch", "lockup latches"),
     ("logic", "logic"),
+    ("spare", "spare cells"),
     ("physical", "fill, tap and decap"),
 ]
 CLOCK_PARTS = [
@@ -575,7 +576,9 @@ def classify(netlist, trace, power, revision):
     for name, (cell, values) in power.items():
         kind = trace.kinds.get(name, "physical")
         unit = unit_of(name)
-        if name in trace.buffers:
+        if name.startswith("spare_"):
+            key = "spare"
+        elif name in trace.buffers:
             key, unit = trace.parts[name], "-"
         elif kind == "gate":
             key = "gate_rtl" if name in trace.rtl else "gate_inferred"
