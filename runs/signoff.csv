@@ -54,6 +54,25 @@ vfe_1ghz_lp,setup_slack_ns,0.062044
 vfe_1ghz_lp,synth_cells,42157
 vfe_1ghz_lp,timed_endpoints,56880
 vfe_1ghz_lp,wire_length_um,548946
+vfe_1ghz_spare,bench_cycles_per_read_beat,1
+vfe_1ghz_spare,bench_cycles_per_work_item,1.339
+vfe_1ghz_spare,bench_refill_cycles_per_work_item,1.3873
+vfe_1ghz_spare,bench_refill_longest_wait_cycles,38
+vfe_1ghz_spare,bench_unblock_latency_cycles,12
+vfe_1ghz_spare,cell_area_um2,8550.57
+vfe_1ghz_spare,cell_power_mw,12.4509
+vfe_1ghz_spare,core_area_um2,37658.7
+vfe_1ghz_spare,die_area_um2,39796
+vfe_1ghz_spare,excepted_endpoints,244
+vfe_1ghz_spare,exceptions,31
+vfe_1ghz_spare,hold_slack_ns,0.008375
+vfe_1ghz_spare,max_delays_ns,16
+vfe_1ghz_spare,period_ns,1
+vfe_1ghz_spare,power_mw,60.9
+vfe_1ghz_spare,setup_slack_ns,0.110445
+vfe_1ghz_spare,synth_cells,42157
+vfe_1ghz_spare,timed_endpoints,56880
+vfe_1ghz_spare,wire_length_um,547161
 vfe_fetch_stop,bench_cycles_per_read_beat,1
 vfe_fetch_stop,bench_cycles_per_work_item,1.3349
 vfe_fetch_stop,bench_refill_cycles_per_work_item,1.3925
