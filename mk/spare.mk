@@ -18,7 +18,7 @@ SPARE_KEPT_DEF = $(LP_LAYOUT)/final.def
 .PHONY: spare-synth spare-place spare-layout spare-build spare-equivalence spare-gates-place spare-gates \
   spare-checks spare-paths spare-clock-report spare-handoff spare-signoff-run spare-scan spare-four-state \
   spare-targets spare-signoff spare-whole-power spare-power-report spare-metal spare-trial spare-trial-signoff \
-  spare-trial-scan spare-trial-clock-report
+  spare-trial-scan spare-trial-clock-report spare-pictures
 
 # NETLIST
 spare-synth: $(SPARE_SYNTH)
@@ -139,3 +139,11 @@ spare-trial-scan:
 
 spare-trial-clock-report:
 	$(SPARE_TRIAL_MAKE) clock-report
+
+# PICTURES
+# The routed layout and the spare map of the level, copied into the
+# documents on request.
+spare-pictures: spare-layout
+	$(SPARE_MAKE) layout-picture
+	$(SPARE_MAKE) $(SPARE_LAYOUT)/spares.png
+	cp $(SPARE_LAYOUT)/spares.png doc/spares.png
