@@ -26,6 +26,15 @@ figures (The 1.0 GHz grade, below).
 Release 2.1 is the low-power revision of the 1.0 GHz grade, a drop-in for
 release 2.0 with the same function, abstract, pins and constraints, its own
 netlist and timing models, and lower power (The low-power revision, below).
+It was first released with its sign-off open on the bound on macro power,
+which left no room for the SRAMs' read-data wires. Release 2.1.1 is the same
+layout signed off under the corrected bound (run 25). Its views are those of
+2.1: the GDS, LEF, Liberty, netlist and SPEF have the same sums.
+
+Release 2.2 is release 2.1 laid out again with islands of spare cells, for
+later changes in metal alone (Spare cells and metal-only changes, below). It
+has the same function, abstract, pins and constraints as 2.1 and its own
+netlist, parasitics and timing models.
 
 Releases 1.0 to 2.0 have an erratum in their power and drop. Their figures
 counted each SRAM twice, once by the specification's estimate and once by
@@ -142,6 +151,58 @@ Every figure that holds the SRAMs counts each at its estimate (4.706 and
 2.942 mW) plus the switching of the nets that it drives, and is an
 estimate. The drop under load is that of 2.0, since it is set near the SRAMs
 of the slice buffer, so the chip grid keeps the same share.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 2.2 comes from the same synthesis as release 2.1 and takes the same
+slot: die, core, pins, pin order, supply pins, constraints, modes, resets,
+test ports and function are those of 2.1, and its abstract is the same file.
+Its cells are placed again around 67 islands of spare cells, and its
+netlist, parasitics and timing models are its own. ``make handoff`` writes
+them into ``build/handoff-vfe_1ghz_spare/``.
+
+Each island holds two SDFHx1 scan flops, INVx1, INVx2, BUFx2, BUFx4, NAND2,
+NOR2, AND2, OR2, XOR2, XNOR2, OA21, OAI21, OA222, AND4 and OR5, with its own
+TIEHI and TIELO. There are 40 islands in a grid of 8 by 5 over the control
+logic between the descriptor table and the slice buffer, and three up each
+SRAM channel and end strip, so every cell lies within 25 um of one. The
+spares are named ``spare_N_KIND``, with N the island, and the netlist shows
+them with their inputs tied and their outputs open. Their list with places
+and ties is ``build/vfe_1ghz_spare/layout/spares.tsv``, and
+``build/vfe_1ghz_spare/layout/spares.png`` draws them.
+
+A change in metal alone is written as an edit list and made with ``make
+spare-metal METAL_EDITS=FILE`` on the final database of 2.2. A line is one
+of:
+
+=============================================  ===========================================
+line                                           effect
+=============================================  ===========================================
+``net NAME``                                   a new net
+``cell LABEL KIND PIN=NET ... [near=CELL]``    the nearest free spare of KIND (``INV``, or
+                                               one size such as ``INVx2``) to the pins it
+                                               joins or to CELL, with the named pins moved
+                                               from their ties onto the nets
+``move CELL/PIN NET``                          a pin taken onto another net
+``flop LABEL CLOCK [D=NET] [QN=NET]``          a spare flop, clocked from the nearest
+                                               ungated leaf of CLOCK, enabled from the
+                                               nearest scan enable net and spliced into
+                                               the nearest chain
+=============================================  ===========================================
+
+A net is named as itself or by a pin on it (``CELL/PIN``), and a label
+stands for the spare that its line took. Pins not named stay on their
+ties, which leave the first input (A, or A1) in control, so any kind can
+stand in as a buffer or an inverter. The stage moves, adds or removes no
+cell and no filler, routes only the touched nets again, and fails on
+negative setup or hold in either mode after extraction. A miss is mended
+with more spares in the edit list. The folder
+``build/vfe_1ghz_spare/metal/NAME`` then holds the database, DEF, netlist,
+SPEF, GDS, the updated chain record and ``reports/metal_edit.rpt``, which
+lists the spare each line took, the nets routed again and the pins that
+left their ties. Its sign-off keeps ``base_layers`` against 2.2's final DEF,
+as ``signoff/vfe_1ghz_spare_trial.toml`` does for the trial of run 27.
 
 Placement
 ---------

@@ -395,6 +395,29 @@ on the revision's routed netlist with one test enable tied to 0. The scan
 shift check alone did not fail on that netlist, because that gate's enable
 stayed high through the shift (run 23).
 
+Release 2.2's checks
+--------------------
+
+Release 2.2 has the revision's netlist, so the grade's function checks and
+the revision's gate check stand for it, and the sign-off runs the bench on
+its routed netlist with the spares in. Spares add three hazards of their
+own, each with a check that we saw fail:
+
+- A spare moved, resized, flipped, unfixed or gone, an input off its tie or
+  on another island's, a tie driving logic, or a spare output with a load.
+  ``scripts/check_spares.py`` compares each stage's DEF with the insertion's
+  record, and its tests fail on each of these.
+- A spare flop clocked by the tree, or a real flop left off the chains under
+  cover of the spares. The placement's constraint check, the floorplan check
+  and the scan shift check accept only spare flops whose clock is on their
+  own island's TIELO, and their tests fail a clocked spare flop and one
+  checked without the spare record.
+- A metal-only change that moves a cell or misses timing. The stage
+  compares every cell before and after, and times both modes at SS and FF
+  on its own extraction. The trial (run 27) passed the whole sign-off of a
+  scratch level with ``base_layers`` kept, the clock report with its new
+  sink and the scan shift check with the longer chain.
+
 What is not checked
 -------------------
 
