@@ -401,7 +401,7 @@ Release 2.2's checks
 Release 2.2 has the revision's netlist, so the grade's function checks and
 the revision's gate check stand for it, and the sign-off runs the bench on
 its routed netlist with the spares in. Spares add three hazards of their
-own, each with a check that we saw fail:
+own, each with a check:
 
 - A spare moved, resized, flipped, unfixed or gone, an input off its tie or
   on another island's, a tie driving logic, or a spare output with a load.
@@ -412,11 +412,15 @@ own, each with a check that we saw fail:
   and the scan shift check accept only spare flops whose clock is on their
   own island's TIELO, and their tests fail a clocked spare flop and one
   checked without the spare record.
-- A metal-only change that moves a cell or misses timing. The stage
-  compares every cell before and after, and times both modes at SS and FF
-  on its own extraction. The trial (run 27) passed the whole sign-off of a
-  scratch level with ``base_layers`` kept, the clock report with its new
-  sink and the scan shift check with the longer chain.
+- A metal-only change that misses timing or moves a cell. The stage times
+  both modes at SS and FF on its own extraction and stops on a miss:
+  ``tests/probes/metal_miss_fails.sh`` detours release 2.2's worst setup
+  path through two buffers of the island at the west end, and the stage
+  stopped at -289.5 ps of setup. It also compares every cell before and
+  after the routing and stops on a difference. That comparison was never
+  seen to fail, since no edit can move a cell. The trial (run 27) passed the
+  whole sign-off of a scratch level with ``base_layers`` kept, the clock
+  report with its new sink and the scan shift check with the longer chain.
 
 What is not checked
 -------------------
