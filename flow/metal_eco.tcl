@@ -249,6 +249,7 @@ close $chain_file
 # EDITS
 set added_nets {}
 set used {}
+set moved_pins {}
 set file [open $::env(METAL_EDITS)]
 set number 0
 while {[gets $file line] >= 0} {
@@ -303,6 +304,7 @@ while {[gets $file line] >= 0} {
       set old [$iterm getNet]
       set net [find_net $net_text]
       connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $net
+      lappend moved_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       puts $log "  move     $pin_text from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to [$net getName]"
     }
     flop {
@@ -464,6 +466,16 @@ foreach corner $corners {
 read_mode_constraints
 report_stage final extracted
 write_clock_arrivals $reports/final.clock.tsv
+
+# SLACK AT THE MOVED PINS
+set slack_file [open $reports/metal_slack.rpt w]
+puts $slack_file [format "%-48s %10s %10s" "moved pin" "setup ps" "hold ps"]
+foreach name $moved_pins {
+  set pin [get_pins [string map {\\ {}} $name]]
+  puts $slack_file [format "%-48s %10.1f %10.1f" $name [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+close $slack_file
+
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 if {$setup < 0 || $hold < 0} {
