@@ -470,8 +470,11 @@ class Trace:
                     label[output] = (port, after)
                     queue.append(output)
 
+        # Spare flops have their clock on their island's tie, and are a
+        # class of their own.
         self.untraced = sorted(name for name, kind in self.kinds.items()
-                               if kind in ("flop", "latch", "gate", "macro") and name not in self.clocked)
+                               if kind in ("flop", "latch", "gate", "macro") and name not in self.clocked
+                               and not name.startswith("spare_"))
 
         # Buffers by what their output reaches before the next gate, taken in
         # reverse order of the trace so that every later buffer is settled first.
