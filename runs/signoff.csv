@@ -73,6 +73,25 @@ vfe_1ghz_spare,setup_slack_ns,0.110445
 vfe_1ghz_spare,synth_cells,42157
 vfe_1ghz_spare,timed_endpoints,56880
 vfe_1ghz_spare,wire_length_um,547161
+vfe_1ghz_spare_trial,bench_cycles_per_read_beat,1
+vfe_1ghz_spare_trial,bench_cycles_per_work_item,1.339
+vfe_1ghz_spare_trial,bench_refill_cycles_per_work_item,1.3873
+vfe_1ghz_spare_trial,bench_refill_longest_wait_cycles,38
+vfe_1ghz_spare_trial,bench_unblock_latency_cycles,12
+vfe_1ghz_spare_trial,cell_area_um2,8550.57
+vfe_1ghz_spare_trial,cell_power_mw,12.4534
+vfe_1ghz_spare_trial,core_area_um2,37658.7
+vfe_1ghz_spare_trial,die_area_um2,39796
+vfe_1ghz_spare_trial,excepted_endpoints,244
+vfe_1ghz_spare_trial,exceptions,31
+vfe_1ghz_spare_trial,hold_slack_ns,0.008703
+vfe_1ghz_spare_trial,max_delays_ns,16
+vfe_1ghz_spare_trial,period_ns,1
+vfe_1ghz_spare_trial,power_mw,60.9026
+vfe_1ghz_spare_trial,setup_slack_ns,0.110487
+vfe_1ghz_spare_trial,synth_cells,42157
+vfe_1ghz_spare_trial,timed_endpoints,56882
+vfe_1ghz_spare_trial,wire_length_um,547376
 vfe_fetch_stop,bench_cycles_per_read_beat,1
 vfe_fetch_stop,bench_cycles_per_work_item,1.3349
 vfe_fetch_stop,bench_refill_cycles_per_work_item,1.3925
