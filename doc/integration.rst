@@ -162,6 +162,19 @@ Its cells are placed again around 67 islands of spare cells, and its
 netlist, parasitics and timing models are its own. ``make handoff`` writes
 them into ``build/handoff-vfe_1ghz_spare/``.
 
+=========================================  ===================  ===================
+figure                                     release 2.1          release 2.2
+=========================================  ===================  ===================
+mean arrival at the flops, SS              295.5 ps             294.3 ps
+mean arrival by sign-off, SS               296.9 ps             294.2 ps
+latest late arrival with 5% OCV            335.0 ps             332.7 ps
+skew, SS and FF                            52.5, 22.0 ps        49.8, 35.2 ps
+power over the sustained window            61.0 mW              60.9 mW
+of it, standard cells                      12.56 mW             12.45 mW
+power over the whole workload run          59.3 mW              59.3 mW
+static IR drop over the window, worst rail 1.15%                1.17%
+=========================================  ===================  ===================
+
 Each island holds two SDFHx1 scan flops, INVx1, INVx2, BUFx2, BUFx4, NAND2,
 NOR2, AND2, OR2, XOR2, XNOR2, OA21, OAI21, OA222, AND4 and OR5, with its own
 TIEHI and TIELO. There are 40 islands in a grid of 8 by 5 over the control

@@ -71,7 +71,7 @@ scan chains                                 1,062 to 1,063  1,062 to 1,064
 The whole sign-off run of ``signoff/vfe_1ghz_spare_trial.toml``, the first
 of the scratch level and so with ``--record``, gave::
 
-    PASS  frozen       4 of 4 items passed
+    PASS  frozen       5 of 5 items passed
     PASS  equiv        6 of 6 items passed
     PASS  lvs          7 of 7 items passed
     PASS  drc          3 of 3 items passed

@@ -40,6 +40,10 @@ run  netlist                      stage reached        WNS ps    TNS ps   hold p
 22c  22b, gates sized in layout   GDS                  +50.7     0        +6.7     0         0     8,434 (56.0%)
 23   22c, recorded sign-off       GDS, sign-off open   +62.0     0        +6.9     0         0     8,444 (56.0%)
 24   0f28936, release 2.1         GDS, release fail    +62.0     0        +6.9     0         0     8,444 (56.0%)
+26a  2.1 with 67 spare islands   GDS                  +106.0    0        +9.1     0         --    8,584 (56.3%)
+26b  26a, 2.1's BUFx8 root       GDS                  +94.7     0        +8.8     0         0     8,551 (56.2%)
+26   26b, recorded sign-off       GDS, sign-off pass   +110.4    0        +8.4     0         0     8,551 (56.2%)
+27   26, metal-only trial         GDS, sign-off pass   +110.5    0        +8.7     0         0     8,551 (56.2%)
 s1   synthesis, 16 sessions       synthesis            -138.3    -15314   --       --        --    6,723
 e1   s1, stitched scratch copy    detailed placement   -250.8    -250.8   -6.4     0         --    7,883 (55.1%)
 s2   synthesis, 5668429           synthesis            -149.4    -8435    --       --        --    6,782
@@ -86,6 +90,12 @@ run 22c as its recorded sign-off measured it; it is open on one pending
 item, the macro power. Run 24 is the same layout rebuilt from empty with
 releases 1.0 to 2.0 beneath it, whose release run fails on that item, since
 a release run takes no pending row.
+Runs 26a and 26b are release 2.2, the revision with spare islands, with
+setup and hold as the flow measured them after the ECO stage; the router's
+count of 26a was not kept. Run 26 gives the layout of 26b as its recorded
+sign-off measured it, and run 27 the trial of the metal-only stage on it,
+judged by its scratch level's sign-off. Run 28 is the clean rebuild of
+every level at commit dce3146, which also judged release 2.1.1 (run 25).
 
 Runs s1 and s2 are synthesis alone, of the RTL of commits 4ca8b37 and
 5668429 at 16 sessions. Their setup figures are those of synthesis's own

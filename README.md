@@ -10,60 +10,67 @@ back. It is one flat ASAP7 block of about 47,000 cells and 14 SRAM macros,
 laid out as a 4:1 strip between the decode core row (north) and the memory
 fabric (south). It comes in two grades for the same slot of the core row:
 `core_clk` at 850 MHz (1.176 ns, releases 1.0 and 1.1) and at 1.0 GHz
-(release 2.0, and release 2.1, its low-power revision).
+(release 2.0, its low-power revision 2.1, signed off as 2.1.1, and release
+2.2, the revision with spare cells for later changes in metal alone).
 
-![Routed layout of release 2.1, the low-power revision of the 1.0 GHz grade (run 23)](doc/layout.png)
+![Routed layout of release 2.2, the low-power revision with spare islands (run 26b)](doc/layout.png)
 
-**Status: release 2.1 (commit `0f28936`) is not signed off.** Release 2.1 is
-release 2.0 implemented again with clock gates inferred on the register
-banks that load on an enable, in the same slot (runs 22 and 23). It meets
-its power target, 12.56 mW of standard cells over the sustained window
-against 13.0 mW, and every other target, but its sign-off stays open on one
-item in `signoff/pending`: the locked bound on macro power, 48.25 mW,
-leaves no room for the 0.20 mW of switching on the SRAMs' output nets that
-the sign-off counts with the macros (48.447 mW). Releases 1.0, 1.1 and 2.0
-still rebuild exactly and pass their sign-off, and their power and IR
-figures have an erratum: every SRAM was counted twice (run 21).
+**Status: release 2.2 (commit `dce3146`) and release 2.1.1 (commit
+`17ae592`) are signed off, and their release runs are still to be made.**
+A clean `make signoff` of commit `dce3146` gave `SIGNOFF PASS` at all five
+levels, with every project check passing (run 28). Release 2.2 is release
+2.1 laid out again with 67 islands of spare cells in the same slot, with a
+metal-only ECO stage and a trial of it (runs 26 and 27). Release 2.1.1 is
+release 2.1's unchanged layout judged under the corrected bound on macro
+power, 48.75 mW, which leaves room for the SRAMs' read-data wires (run 25).
+`signoff run ... --release` was not run on any level in this round: the
+clean run took the time left. `signoff/pending` is empty.
 
 Targets and results
 -------------------
 
-The figures of release 2.1 come from run 23, the layout of run 22c built
-with `make lp-build` and judged by the whole sign-off run of
-`signoff/vfe_1ghz_lp.toml` that recorded its rows (commit `0e85b12`,
-`runs/23-gated-signoff.rst`), by the clock report, the gate check, the scan
-shift check and the hand-off's read-back on the same layout, and by `make
-lp-baseline-power` on release 2.0's layout over the same window (run 21).
+The figures of release 2.2 come from run 26, the layout of run 26b built
+with `make spare-build` and judged by the whole sign-off run of
+`signoff/vfe_1ghz_spare.toml` that recorded its rows (commit `773f494`,
+`runs/26-spare-layout.rst`), and by the spare check, the clock report, the
+gate check, the scan shift check and `make spare-targets` on the same
+layout. Those of release 2.1 come from run 23 (`runs/23-gated-signoff.rst`),
+and its macro power is judged again under the corrected bound in run 25.
 Power and drop are taken over 9,700 to 17,700 ns of the workload run at
-0.998 ns. Release 2.1 was then rebuilt from a clean checkout (run 24,
-`runs/24-release.rst`).
+0.998 ns. Both layouts were rebuilt from a clean checkout with the same sums
+(run 28, `runs/28-release.rst`).
 
-| target | limit | release 2.1 (run 23) | release 2.0 (runs 19, 21) | state |
+| target | limit | release 2.2 (run 26) | release 2.1 (runs 23, 25) | state |
 |---|---|---|---|---|
-| setup, both modes, SS, TT and FF, 5% OCV | 0 or more | +62.0 ps | +110.1 ps | met |
-| hold, both modes, every corner | 0 or more | +6.9 ps | +11.1 ps | met |
-| standard-cell power over the window | 13.0 mW, 75% of 2.0's | 12.555 mW (72.3%) | 17.354 mW | met |
-| macro power over the window | 48.25 mW | 48.447 mW: 48.244 of estimates and 0.203 of switching on the SRAMs' output nets | 48.525 mW | open, pending |
-| static IR drop over the window, each rail | 3% | 1.151% (VDD), 1.094% (VSS) | 1.154%, 1.010% | met |
-| mean `core_clk` arrival by sign-off, SS | 285 to 315 ps | 296.9 ps | 292.5 ps | met |
-| insertion, latest late arrival with OCV | 350 ps | 310.6 ps, 335.0 ps late | 305.8, 330.3 ps | met |
-| skew over flops and SRAM capture points | 80 ps | 52.5 ps (FF 22.0 ps) | 37.5 ps | met |
-| port registers about the mean, over every sink | 30 ps | 14.7 ps | 15.7 ps | met |
-| outline, pins, pin order | those of 2.0's final DEF | equal (frozen and goals); LEF identical byte for byte | -- | met |
-| utilization, starting and routed | that of the kept outline | 51.0%, 56.0% | 52.1%, 57.9% | met |
-| SLVT share of cells | 25% | 5.8% | 4.9% | met |
-| hold cells, share of cell area | under 10% | 3.48% | 4.02% | met |
-| scan chains | 12 within 10%, all shifting | 12 of 1,062 to 1,063 flops, all shift | the same | met |
-| clock gates' test enables | every one on `scan_en` | 518 of 518 | 59 of 59 | met |
-| read beats, work items, latency | 1.0, 2.0, 15 cycles | 1.00, 1.34, 12 | the same | met |
+| setup, both modes, SS, TT and FF, 5% OCV | 0 or more | +110.4 ps | +62.0 ps | met |
+| hold, both modes, every corner | 0 or more | +8.4 ps | +6.9 ps | met |
+| standard-cell power over the window | 13.0 mW | 12.451 mW | 12.555 mW | met |
+| macro power over the window | 48.75 mW | 48.449 mW | 48.447 mW (open on 48.25 mW in run 23, met in run 25) | met |
+| static IR drop over the window, worst rail | 3% | 1.172% | 1.151% | met |
+| mean `core_clk` arrival by sign-off, SS | 285 to 315 ps | 294.2 ps | 296.9 ps | met |
+| insertion, latest late arrival with OCV | 350 ps | 308.3 ps, 332.7 ps late | 310.6 ps, 335.0 ps late | met |
+| skew over flops and SRAM capture points, SS | 80 ps | 49.8 ps (FF 35.2 ps) | 52.5 ps (FF 22.0 ps) | met |
+| port registers about the mean | 30 ps | 14.6 ps | 14.7 ps | met |
+| outline, pins, pin order | those of 2.1's final DEF | equal (frozen); LEF identical byte for byte | equal to 2.0's | met |
+| spare share of standard-cell area | about 2%, 1.5 to 3% | 1.86% (159.2 of 8,550.6 um2) | no spares | met |
+| island set and ties | as the plan | 67 islands of the same 19 cells, every input on its island's tie, no output loaded | -- | met |
+| reach | every cell within 25 um of an island | 22.8 um at most, over 51,100 cells | -- | met |
+| 1.1 change near the fetcher and scheduler | 39 cells by kind | 41 islands reach them, 41 of each gate kind and 82 inverters | -- | met |
+| utilization, starting and routed | that of the kept outline | 51.0%, 56.2% | 51.0%, 56.0% | met |
+| SLVT share of cells | 25% | 6.0% | 5.8% | met |
+| hold cells, share of cell area | under 10% | 2.35% | 3.48% | met |
+| scan chains | 12 within 10%, all shifting | 12 of 1,062 to 1,063 flops, all shift, 134 spare flops off them | the same, no spares | met |
+| clock gates' test enables | every one on `scan_en` | 518 of 518 | 518 of 518 | met |
+| read beats, work items, latency | 1.0, 2.0, 15 cycles | 1.00, 1.34, 12 | 1.00, 1.34, 12 | met |
 | DRC, LVS, equivalence, RTL | clean, proved | 0 violations, LVS clean, both proved | the same | met |
-| sign-off verdict | SIGNOFF PASS | open on the macro power | SIGNOFF PASS | open |
+| metal-only stage and its trial | whole sign-off with `base_layers` kept | SIGNOFF PASS (run 27) | -- | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 26), 30 in run 28 | SIGNOFF PASS, 30 checks (run 28) | met |
 
-Beside the window, and not targets: over the whole workload run the
-revision draws 59.29 mW, 10.91 mW of it in standard cells (2.0: 64.07 and
-15.63 mW), and idle, with both clocks running and no session enabled,
-7.18 mW of standard cells (2.0: 11.50 mW), by a simulation of our own
-(`make lp-idle-power`).
+Beside the window, and not targets: over the whole workload run release
+2.2 draws 59.28 mW, 10.89 mW of it in standard cells (2.1: 59.29 and 10.91
+mW, `make spare-whole-power`), and its 1,273 spares draw 0.21 uW over the
+window, their leakage alone, by the power report's class of spare cells
+(`make spare-power-report`).
 
 The figures of release 2.0 come from run 19, the grade's layout built with
 `make grade-build` at commit `40e9f4e` and judged by the whole sign-off run
@@ -125,6 +132,59 @@ Synthesis of the release 1.1 RTL gives 47,040 logic cells (47,355 with
 buffers and ties) at 1.176 ns and 47,352 (47,670) at 1.000 ns, by the
 sign-off size check. The locked limits bound the size at 100,000 planned
 cells, a ceiling of twice the estimate rather than a target.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 laid out again with islands of spare cells, as
+the base of later changes in metal alone. Its netlist is the revision's
+synthesis, copied unchanged (`cccfcf08`), and the spares exist in the layout
+alone. Its own files are the make file `mk/spare.mk`, the settings in
+`flow/vfe_1ghz_spare/` (read ahead of the revision's and the grade's) and
+the sign-off configuration `signoff/vfe_1ghz_spare.toml`, which includes the
+revision's locked limits, the grade's modes and the shared checks, and
+freezes the ports, pins, pin order and outline of release 2.1's final DEF.
+
+- `flow/spares.tcl` puts in 67 islands of 19 cells after the scan stitch and
+  global placement and before the tree: 40 in a grid over the control logic
+  and three up each SRAM channel, fixed, the gates and ties don't-touch. The
+  count and places are derived in `doc/floorplan.rst` (Spare cells), and
+  `doc/spares.png` maps them. `scripts/check_spares.py` checks every later
+  stage's DEF against the insertion's record, and the placement, floorplan
+  and scan shift checks accept exactly the spare flops whose clock is on
+  their island's tie.
+- The tree builder chose a BUFx12f root around the islands and the mean
+  arrival fell to 285.5 ps; release 2.1's BUFx8 is set at the root (run
+  26b).
+- `make spare-metal METAL_EDITS=FILE` makes a change in metal alone on the
+  final database (`flow/metal_eco.tcl`): the nearest free spare of each
+  kind, a used flop on the nearest leaf and chain, only touched nets routed
+  again, and a failure on any moved cell or timing miss.
+  `doc/integration.rst` (Spare cells and metal-only changes) describes the
+  edit list. `make spare-trial` is its trial (run 27): 16 spares in every
+  unit and one spare flop on the tree and a chain, judged by
+  `signoff/vfe_1ghz_spare_trial.toml` with `base_layers` kept. The trial
+  is not a release and stays out of `make signoff`.
+- `make handoff` writes release 2.2's views into
+  `build/handoff-vfe_1ghz_spare/`; its abstract is 2.1's, byte for byte.
+
+Release 2.2 was judged as commit `dce3146`, cloned beside the project's own
+folder and built from empty by `make signoff` (run 28,
+`runs/28-release.rst`). Its release run, and those of the other levels, are
+still to be made.
+
+Release 2.1.1
+-------------
+
+Release 2.1's sign-off was open on macro power: the locked bound of 48.25 mW
+counted the SRAM estimates alone, while the sign-off also books to each
+macro the switching of the read-data wires that it drives. The corrected
+lock bounds it at 48.75 mW, and release 2.1.1 is release 2.1's layout,
+unchanged, signed off under it. Commit `17ae592` copies the lock in and
+clears the pending row, and changes nothing else of the revision. Its
+netlist and final DEF keep their sums (`cccfcf08`, `746b7d5b`), and its
+views are those of 2.1. Run 25 (`runs/25-release.rst`) gives its verdicts,
+from the clean build of run 28. Its release run is still to be made.
 
 Release 2.1
 -----------
@@ -347,10 +407,11 @@ Open points and deviations
 - The grade's root buffer was sized down by a setting, from a trial of four
   choices on the saved clock-tree stage (run 18). The low-power revision's
   longer tree takes it out again.
-- Release 2.1's sign-off is open on macro power: 48.447 mW over the window
-  against the locked 48.25 mW, which counts the estimates alone while the
-  sign-off adds the switching of the nets that the SRAMs drive. Release 2.0
-  measures 48.525 mW on the same window.
+- Release 2.1 was released with its sign-off open on macro power, 48.447 mW
+  over the window against the locked 48.25 mW, which counted the estimates
+  alone while the sign-off adds the switching of the nets that the SRAMs
+  drive. The corrected lock bounds it at 48.75 mW, and release 2.1.1 passes
+  under it with the same layout.
 - The layout's timing-driven placement reads the SRAM views' power tables,
   so synthesis and layout keep the kit's power in their views and only the
   sign-off's views carry none (run 21).
@@ -365,6 +426,33 @@ Open points and deviations
   and the scoreboard's busy marks, slot states and slice counts, which only
   an RTL change could gate. The gates were chosen on the same run as the
   window that judges them, and the idle block was simulated for 2 us only.
+- The plan expected the SRAM channels to be full. In release 2.1's final
+  layout they hold 5.4% of their row area in cells, so each takes three
+  islands. The north band, 46% used and full over the link groups, takes
+  none, and its cells are reached from the islands below it, 22.8 um away
+  at the most against the 25 um bound.
+- Reach is measured from each cell's centre to the nearest island's box.
+  Density is counted per floor area, macros included: 2.71 islands per
+  1,000 um2 over the control logic against 1.16 over the columns.
+- The metal-only stage chooses spares by distance alone. It times both
+  modes at SS and FF on its own extraction and leaves slew, load, antennas
+  and DRC to the sign-off of the changed level. It fails on a miss rather
+  than mending it, so a functional change must bring its own spare buffers
+  in the edit list. No functional change has yet been made with it: the
+  trial changes no function.
+- The trial's edits are chosen on the layout's own timing by
+  `flow/spare_trial.tcl`, so a rebuilt layout with other net names gives
+  other edits. Its scratch level's rows were recorded by its own first run
+  (run 27).
+- The release runs (`signoff run ... --release`) of releases 2.1.1 and 2.2,
+  and those of 1.0, 1.1 and 2.0 on the rebuilt layouts, were not made in
+  this round. Those of 1.0, 1.1 and 2.0 passed in run 24 on layouts with the
+  same sums and unchanged configurations.
+- CI takes 40 minutes alone, twice its 20-minute aim.
+- The first clean `make signoff` of this round (commit `17ae592`) passed
+  release 1.0's sign-off and was then stopped to give the machine to the
+  spare level; its scan shift and target steps of 1.0 were cut off by the
+  stop, not failed (run 25).
 
 RTL freeze
 ----------
@@ -386,10 +474,16 @@ of the ECO's patched sources with a sweep of ten seeds over the runs that it
 touches, the same for the 1.0 GHz grade's sources at its bench period with
 the reset-window probe, the grade's flow through placement with its
 equivalence and early checks, the low-power revision's lock, synthesis with
-gates, placement, gate check, equivalence with synthesis's hints and early
-check (its sources, design and bench are the grade's, whose function checks
-serve both), and the project's own tests (`pytest tests`).
-It took 32 minutes on a clean clone at 3 threads, beside a sign-off run.
+gates, and release 2.2's placement from it with the spare stage, the
+floorplan and spare checks, the gate check, the equivalence check with
+synthesis's hints and the early check (the revision's and 2.2's sources,
+design and bench are the grade's, whose function checks serve all three, and
+2.2's placement stands for the revision's), and the project's own tests
+(`pytest tests`).
+It took 40 minutes alone on a clean clone of `dce3146` at its 8 threads,
+twice the 20 minutes aimed at. Its steps were not timed one by one; the
+early check of the spare level's placement alone took 6 minutes in the
+project's folder.
 
 | target | what it does |
 |---|---|
@@ -406,8 +500,13 @@ It took 32 minutes on a clean clone at 3 threads, beside a sign-off run.
 | `make lp-build` | the low-power revision: synthesis with clock gates and the layout in `build/vfe_1ghz_lp/` |
 | `make lp-gates`, `lp-paths`, `lp-clock-report`, `lp-targets`, `lp-equivalence` | the revision's gate check, worst paths, clock report, targets and equivalence check |
 | `make lp-baseline-power`, `lp-whole-power`, `lp-idle-power`, `lp-power-report` | release 2.0 over the revision's window, the revision over the whole run, the idle block of both, and power by class and unit |
-| `make handoff` | the views of release 1.1 for chip integration in `build/handoff/`, those of the 1.0 GHz grade in `build/handoff-vfe_1ghz/` and those of its low-power revision in `build/handoff-vfe_1ghz_lp/`, read back against their layouts (`make handoff-1.0` for those of 1.0) |
-| `make signoff` | rebuilds the layouts of release 1.0, of the ECO, of the 1.0 GHz grade and of its low-power revision from a clean checkout, and runs each one's whole sign-off and the project's own checks |
+| `make spare-build` | release 2.2: the revision's netlist copied, the layout with spare islands and the spare check after every stage in `build/vfe_1ghz_spare/` |
+| `make spare-place`, `spare-gates`, `spare-paths`, `spare-clock-report`, `spare-targets`, `spare-equivalence` | release 2.2's placement with its spares and checks, gate check, worst paths, clock report, targets and equivalence check |
+| `make spare-metal METAL_EDITS=FILE` | a change in metal alone on release 2.2's final database, in `build/vfe_1ghz_spare/metal/NAME/` |
+| `make spare-trial`, `spare-trial-signoff`, `spare-trial-scan`, `spare-trial-clock-report` | the trial of the metal-only stage and its checks |
+| `make spare-whole-power`, `spare-power-report`, `spare-pictures` | release 2.2 over the whole run, power by class and unit with the spares apart, and the pictures in `doc/` |
+| `make handoff` | the views of release 1.1 for chip integration in `build/handoff/`, and those of the 1.0 GHz grade, of its low-power revision and of release 2.2 in `build/handoff-vfe_1ghz/`, `build/handoff-vfe_1ghz_lp/` and `build/handoff-vfe_1ghz_spare/`, read back against their layouts (`make handoff-1.0` for those of 1.0) |
+| `make signoff` | rebuilds the layouts of release 1.0, of the ECO, of the 1.0 GHz grade, of its low-power revision and of release 2.2 from a clean checkout, and runs each one's whole sign-off and the project's own checks |
 | `make model` | the protocol models (not in CI) |
 | `make equivalence NETLIST=...` | equivalence of a netlist against the RTL |
 
@@ -422,9 +521,9 @@ Repository
 | `tb/` | the self-checking testbench and simulation models of the macros and the clock gate |
 | `model/` | the reference model (Python) and the protocol models (Murphi) |
 | `constraints/` | the SDC of each mode, `func` and `shift`, the 1.0 GHz grade's `func` and its low-power revision's synthesis constraints |
-| `flow/` | the layout scripts, a file per stage, with their settings; `flow/vfe_1ghz/` and `flow/vfe_1ghz_lp/` hold the grade's and the revision's settings |
-| `scripts/` | SRAM timing views, floorplan and target checks, scan shift and clock-gate checks, power reports, pictures |
-| `signoff/` | the sign-off configurations of release 1.0, of the ECO, of the 1.0 GHz grade and of its low-power revision, the modes and checks they share, the locked limits and the open items |
+| `flow/` | the layout scripts, a file per stage, with their settings, and the metal-only stage; `flow/vfe_1ghz/`, `flow/vfe_1ghz_lp/` and `flow/vfe_1ghz_spare/` hold the grade's, the revision's and release 2.2's settings |
+| `scripts/` | SRAM timing views, floorplan and target checks, scan shift, clock-gate and spare checks, power reports, pictures |
+| `signoff/` | the sign-off configurations of release 1.0, of the ECO, of the 1.0 GHz grade, of its low-power revision, of release 2.2 and of the trial, the modes and checks they share, the locked limits and the open items |
 | `eco/` | each ECO's RTL and bench patches, layout script and note |
 | `doc/` | the interface, the specification, integration notes, the design review, verification and models |
 | `runs/` | the table of runs and a record of each run that decided something |
