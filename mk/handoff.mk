@@ -129,3 +129,20 @@ export HANDOFF_README
 $(HANDOFF_DIR)/README.txt: mk/handoff.mk
 	@mkdir -p $(@D)
 	echo "$$HANDOFF_README" > $@
+
+# COMPARISON OF TWO HAND-OFFS
+# make handoff-compare HANDOFF_A=DIR HANDOFF_B=DIR: every view of the list
+# must be in both folders and equal byte for byte, except the GDS, which is
+# compared record by record apart from the dates that its writer stamps on
+# the library and on each structure. A missing view fails.
+.PHONY: handoff-compare
+handoff-compare:
+	@test -n "$(HANDOFF_A)" && test -n "$(HANDOFF_B)" || { echo "set HANDOFF_A and HANDOFF_B"; exit 1; }
+	@status=0; for view in $(notdir $(HANDOFF_VIEWS)); do \
+	  a=$(HANDOFF_A)/$$view; b=$(HANDOFF_B)/$$view; \
+	  if [ ! -f $$a ] || [ ! -f $$b ]; then echo "FAIL $$view: missing"; status=1; \
+	  elif [ $$view = vfe.gds ]; then \
+	    printf "%s: " $$view; $(PYTHON) scripts/compare_gds.py $$a $$b || status=1; \
+	  elif cmp -s $$a $$b; then echo "PASS $$view: equal, $$(sha256sum < $$a | cut -c1-8)"; \
+	  else echo "FAIL $$view: differs"; status=1; fi; \
+	done; exit $$status
