@@ -66,13 +66,40 @@ $(HANDOFF_DIR)/vfe.lef: $(LAYOUT_DIR)/final.odb flow/handoff.tcl flow/settings.t
 	  || { tail -20 $(HANDOFF_WORK)/vfe_lef.log; exit 1; }
 
 # TIMING MODELS
-# One session a corner.
-$(HANDOFF_DIR)/vfe_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(HANDOFF_WORK)/vfe_func_model.sdc \
+# One session a corner. The writer leaves out the adders' output-to-output
+# arcs, which flat timing follows: scripts/model_arcs.py moves the arcs of
+# each port that loses slack to them, by what flat timing measures with and
+# without them, with ideal inputs and with the hand-off's input driver
+# (flow/output_arcs.tcl). A model with no such port is the writer's, unchanged.
+$(HANDOFF_WORK)/vfe_%.written.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(HANDOFF_WORK)/vfe_func_model.sdc \
     $(HANDOFF_SCAN_SDC) $(SRAM_VIEWS) flow/handoff.tcl flow/settings.tcl
 	$(HANDOFF_ENV) HANDOFF_VIEW=model HANDOFF_CORNER=$* HANDOFF_FILE=$@ \
 	  HANDOFF_SDC="$(HANDOFF_WORK)/vfe_func_model.sdc $(HANDOFF_SCAN_SDC)" \
 	  $(OPENROAD_EXE) -exit -no_init flow/handoff.tcl > $(HANDOFF_WORK)/vfe_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/vfe_$*.log; exit 1; }
+
+$(HANDOFF_WORK)/vfe_arcs_%_ideal.tsv: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(HANDOFF_WORK)/vfe_func_model.sdc \
+    $(HANDOFF_SCAN_SDC) $(SRAM_VIEWS) flow/handoff.tcl flow/output_arcs.tcl flow/settings.tcl
+	$(HANDOFF_ENV) HANDOFF_VIEW=arcs HANDOFF_CORNER=$* HANDOFF_FILE=$@ \
+	  HANDOFF_SDC="$(HANDOFF_WORK)/vfe_func_model.sdc $(HANDOFF_SCAN_SDC)" \
+	  $(OPENROAD_EXE) -exit -no_init flow/handoff.tcl > $(HANDOFF_WORK)/vfe_arcs_$*_ideal.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/vfe_arcs_$*_ideal.log; exit 1; }
+
+$(HANDOFF_WORK)/vfe_arcs_%_driven.tsv: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/vfe_func.sdc \
+    $(SRAM_VIEWS) flow/handoff.tcl flow/output_arcs.tcl flow/settings.tcl
+	$(HANDOFF_ENV) HANDOFF_VIEW=arcs HANDOFF_CORNER=$* HANDOFF_FILE=$@ HANDOFF_SDC=$(HANDOFF_DIR)/vfe_func.sdc \
+	  $(OPENROAD_EXE) -exit -no_init flow/handoff.tcl > $(HANDOFF_WORK)/vfe_arcs_$*_driven.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/vfe_arcs_$*_driven.log; exit 1; }
+
+.PRECIOUS: $(HANDOFF_WORK)/vfe_%.written.lib $(HANDOFF_WORK)/vfe_arcs_%_ideal.tsv $(HANDOFF_WORK)/vfe_arcs_%_driven.tsv
+
+$(HANDOFF_DIR)/vfe_%.lib: $(HANDOFF_WORK)/vfe_%.written.lib $(HANDOFF_WORK)/vfe_arcs_%_ideal.tsv \
+    $(HANDOFF_WORK)/vfe_arcs_%_driven.tsv $(HANDOFF_WORK)/vfe_func_model.sdc scripts/model_arcs.py scripts/check_handoff.py
+	$(PYTHON) scripts/model_arcs.py $< $(HANDOFF_WORK)/vfe_arcs_$*_ideal.tsv $(HANDOFF_WORK)/vfe_arcs_$*_driven.tsv \
+	  --constraints $(HANDOFF_WORK)/vfe_func_model.sdc --out $@.new > $(HANDOFF_WORK)/vfe_$*.arcs.log 2>&1 \
+	  || { cat $(HANDOFF_WORK)/vfe_$*.arcs.log; rm -f $@.new; exit 1; }
+	@tail -1 $(HANDOFF_WORK)/vfe_$*.arcs.log
+	@mv $@.new $@
 
 # NORTH PIN LIST
 # The full list and one link's pattern, which every link repeats.
@@ -115,6 +142,13 @@ corner at a time from the functional constraints, less the input driving
 cell. The SRAM macros inside are timed with typical-only views at every
 corner, so the figures of paths through them are estimates, as the comment
 of each library says.
+
+The kit's full and half adders time their sum output also from their own
+carry output. The model writer leaves those arcs out, so where a port's worst
+path takes one, its arcs are moved by what flat timing loses to them, the
+larger of the loss with ideal inputs and with the input driver of vfe_func.sdc.
+The library comment says how many tables moved, and work/vfe_CORNER.arcs.log
+which.
 
 The clock-to-output arcs carry no on-chip variation derate, because the
 chip's own cell delay derates apply to them as to any cell. The setup and
