@@ -96,10 +96,9 @@ $(HANDOFF_WORK)/vfe_arcs_%_driven.tsv: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/fin
 $(HANDOFF_DIR)/vfe_%.lib: $(HANDOFF_WORK)/vfe_%.written.lib $(HANDOFF_WORK)/vfe_arcs_%_ideal.tsv \
     $(HANDOFF_WORK)/vfe_arcs_%_driven.tsv $(HANDOFF_WORK)/vfe_func_model.sdc scripts/model_arcs.py scripts/check_handoff.py
 	$(PYTHON) scripts/model_arcs.py $< $(HANDOFF_WORK)/vfe_arcs_$*_ideal.tsv $(HANDOFF_WORK)/vfe_arcs_$*_driven.tsv \
-	  --constraints $(HANDOFF_WORK)/vfe_func_model.sdc --out $@.new > $(HANDOFF_WORK)/vfe_$*.arcs.log 2>&1 \
-	  || { cat $(HANDOFF_WORK)/vfe_$*.arcs.log; rm -f $@.new; exit 1; }
+	  --constraints $(HANDOFF_WORK)/vfe_func_model.sdc --out $@ > $(HANDOFF_WORK)/vfe_$*.arcs.log 2>&1 \
+	  || { cat $(HANDOFF_WORK)/vfe_$*.arcs.log; exit 1; }
 	@tail -1 $(HANDOFF_WORK)/vfe_$*.arcs.log
-	@mv $@.new $@
 
 # NORTH PIN LIST
 # The full list and one link's pattern, which every link repeats.

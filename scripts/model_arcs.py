@@ -213,8 +213,10 @@ def main():
     except (OSError, Failed, CannotRun) as error:
         print(f"FAIL {error}")
         return 1
-    with open(args.out, "w") as handle:
+    # Written whole or not at all, so that make never takes a part for the model.
+    with open(args.out + ".new", "w") as handle:
         handle.write(text)
+    os.replace(args.out + ".new", args.out)
     if found:
         print(f"PASS {args.out}: {len(found)} port checks moved")
     else:
