@@ -46,6 +46,10 @@ foreach file $::env(HANDOFF_SDC) {
 set_propagated_clock [all_clocks]
 
 # PORT TIMING
+if {$view eq "arcs_ends"} {
+  source [file join [file dirname [info script]] output_arcs_ends.tcl]
+  exit
+}
 if {$view eq "arcs"} {
   source [file join [file dirname [info script]] output_arcs.tcl]
   exit

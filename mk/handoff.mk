@@ -179,3 +179,17 @@ handoff-compare:
 	  elif cmp -s $$a $$b; then echo "PASS $$view: equal, $$(sha256sum < $$a | cut -c1-8)"; \
 	  else echo "FAIL $$view: differs"; status=1; fi; \
 	done; exit $$status
+
+# COST OF THE OUTPUT-TO-OUTPUT ARCS
+# make output-arcs (spare-output-arcs for release 2.2): what the kit's
+# output-to-output arcs cost every end of the block in functional mode, at SS
+# and at FF, in the layout's reports. The sign-off's timer leaves them out.
+.PHONY: output-arcs
+output-arcs: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(SRAM_VIEWS)
+	@for corner in ss ff; do \
+	  $(HANDOFF_ENV) HANDOFF_VIEW=arcs_ends HANDOFF_CORNER=$$corner HANDOFF_FILE=$(LAYOUT_DIR)/reports/output_arcs_$$corner.rpt \
+	    HANDOFF_SDC="$(LAYOUT_SDC) $(HANDOFF_SCAN_SDC)" \
+	    $(OPENROAD_EXE) -exit -no_init flow/handoff.tcl > $(LAYOUT_DIR)/reports/output_arcs_$$corner.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/reports/output_arcs_$$corner.log; exit 1; }; \
+	  cat $(LAYOUT_DIR)/reports/output_arcs_$$corner.rpt; \
+	done

@@ -15,7 +15,7 @@ SPARE_TARGETS  = $(SPARE_DIR)/targets
 SPARE_HANDOFF  = build/handoff-$(SPARE)
 SPARE_KEPT_DEF = $(LP_LAYOUT)/final.def
 
-.PHONY: spare-synth spare-place spare-layout spare-build spare-equivalence spare-gates-place spare-gates \
+.PHONY: spare-output-arcs spare-synth spare-place spare-layout spare-build spare-equivalence spare-gates-place spare-gates \
   spare-checks spare-paths spare-clock-report spare-handoff spare-signoff-run spare-scan spare-four-state \
   spare-targets spare-signoff spare-whole-power spare-power-report spare-metal spare-trial spare-trial-signoff \
   spare-trial-scan spare-trial-clock-report spare-pictures
@@ -59,6 +59,9 @@ spare-paths: spare-layout
 
 spare-clock-report: spare-layout
 	$(SPARE_MAKE) clock-report
+
+spare-output-arcs: spare-layout
+	$(SPARE_MAKE) output-arcs
 
 spare-handoff: spare-layout
 	$(SPARE_MAKE) handoff-views HANDOFF_DIR=$(SPARE_HANDOFF)
