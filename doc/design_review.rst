@@ -504,3 +504,18 @@ within this section.
        sign-off of a scratch level, the clock report and the scan shift
        check.
      - the trial's run record (run 27)
+   * - S6
+     - The kit's full and half adders time their sum output also from their
+       own carry output. Flat timing follows those arcs, the timing model's
+       writer leaves them out and the sign-off's timer does not read them.
+       Release 2.2's model read ``cpl_valid[4]``'s setup 11.7 ps better
+       than flat timing, and its hand-off's read-back failed. Found in the
+       hand-off of run 29, after the plan's review.
+     - medium
+     - Each port's slack is measured with and without the arcs, with ideal
+       inputs and with the hand-off's driver, and the model's tables of a
+       losing port move by the larger loss. The sign-off's omission stands
+       in ``signoff/pending`` as a tool item, and the layout flow's timing,
+       which follows the arcs, stands in for it.
+     - the read-back of all four hand-offs (run 29); the tests of
+       ``scripts/model_arcs.py``; ``make spare-output-arcs``

@@ -29,7 +29,9 @@ netlist and timing models, and lower power (The low-power revision, below).
 It was first released with its sign-off open on the bound on macro power,
 which left no room for the SRAMs' read-data wires. Release 2.1.1 is the same
 layout signed off under the corrected bound (run 25). Its views are those of
-2.1: the GDS, LEF, Liberty, netlist and SPEF have the same sums.
+2.1: built at release 2.1.1's judged build and at release 2.1's own commit,
+every view is equal byte for byte, and the GDS record by record apart from
+the dates that its writer stamps (run 29, ``make handoff-compare``).
 
 Release 2.2 is release 2.1 laid out again with islands of spare cells, for
 later changes in metal alone (Spare cells and metal-only changes, below). It
@@ -41,6 +43,28 @@ counted each SRAM twice, once by the specification's estimate and once by
 the power that the SRAM views carried from the kit. The released layouts
 are unchanged, and their corrected figures, from the same layouts (run 21),
 are below. The chip grid has more of the 3% than the published notes gave.
+
+Releases 1.1 to 2.1.1 have an erratum in their timing models, and so does
+release 2.2 as built at ``dce3146``. The kit's full and half adders time
+their sum output also from their own carry output, and the model writer
+leaves those arcs out, so a port whose worst path takes one reads better in
+the model than in flat timing. Views built from release 2.2's commit on move
+each such port's tables by what flat timing loses to the arcs (Hand-off
+views, below). The released models read better than flat timing by:
+
+================  ==================================================================
+release           optimistic in the model, at SS (run 29)
+================  ==================================================================
+1.1               hold at six ``cpl_valid`` inputs, up to 1.7 ps
+2.0               hold at three ``cpl_valid`` inputs, up to 1.6 ps
+2.1, 2.1.1        hold at six ``cpl_valid`` inputs, up to 1.8 ps
+2.2 at dce3146    setup at ``cpl_valid[4]``, 11.5 ps for a fall and 4.0 for a
+                  rise; hold at seven ``cpl_valid`` inputs, up to 2.8 ps
+================  ==================================================================
+
+The losses are measured with ideal inputs; with the hand-off's input driver
+they are smaller. Every released figure stayed within the read-back check's
+10 ps except 2.2's ``cpl_valid[4]``, which failed it.
 
 =====================================  ===============  ===============  ===============
 figure                                 release 1.0      release 1.1      release 2.0
@@ -160,7 +184,10 @@ slot: die, core, pins, pin order, supply pins, constraints, modes, resets,
 test ports and function are those of 2.1, and its abstract is the same file.
 Its cells are placed again around 67 islands of spare cells, and its
 netlist, parasitics and timing models are its own. ``make handoff`` writes
-them into ``build/handoff-vfe_1ghz_spare/``.
+them into ``build/handoff-vfe_1ghz_spare/``, and its read-back passed with
+the models moved for the adders' arcs, within 2.7 ps of flat timing at SS
+(run 29). Without the move, ``cpl_valid[4]``'s setup read 11.7 ps better in
+the model than in flat timing.
 
 =========================================  ===================  ===================
 figure                                     release 2.1          release 2.2
@@ -460,6 +487,21 @@ The models have these limits:
   the layout of release 1.1.
 - They are written without the input driving cell, so the drivers of the
   chip are counted once.
+- The model writer leaves out the kit's arcs from an adder's carry output to
+  its sum output, which flat timing follows. ``flow/output_arcs.tcl`` times
+  every port for setup and hold at a rise and a fall with those arcs and
+  without them, once with ideal inputs and once with the input driver of
+  ``vfe_func.sdc``, and ``scripts/model_arcs.py`` moves the tables of each
+  port that loses slack by the larger loss: a constraint grows, a late
+  delay grows, an early delay shrinks. Each table moves as a whole, so it
+  is exact at the two measured points and keeps the writer's shape
+  elsewhere. The library comment counts the moved tables, and
+  ``work/vfe_CORNER.arcs.log`` names them. All are at ``cpl_valid``
+  inputs: at SS 6 on release 1.1, 3 on 2.0, 6 on 2.1.1 and 9 on 2.2
+  (run 29).
+- ``make handoff-compare HANDOFF_A=DIR HANDOFF_B=DIR`` compares two
+  hand-offs. The GDS carries the time of writing, so its sum changes with
+  every build.
 
 Not checked
 -----------

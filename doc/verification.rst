@@ -421,6 +421,17 @@ own, each with a check:
   seen to fail, since no edit can move a cell. The trial (run 27) passed the
   whole sign-off of a scratch level with ``base_layers`` kept, the clock
   report with its new sink and the scan shift check with the longer chain.
+- A timing model that reads better than flat timing through the adders'
+  output-to-output arcs. The hand-off's read-back failed on release 2.2's
+  model, 11.7 ps at ``cpl_valid[4]``, and passed at all four levels once
+  ``scripts/model_arcs.py`` had moved the losing ports' tables (run 29). Its
+  tests fail on a slack that rises with the arcs, a loss at a port timed by
+  a path delay, a port or arc missing from the model and an unreadable
+  table, and show that a model with no loss is copied byte for byte.
+- Two hand-offs that differ. ``make handoff-compare`` failed on a copy of
+  release 2.1's views with one model edited and one removed, and the tests
+  of ``scripts/compare_gds.py`` fail on a moved vertex, another layer, a
+  renamed structure, a missing record and a cut file.
 
 What is not checked
 -------------------

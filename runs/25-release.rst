@@ -75,10 +75,14 @@ at TT and ``bfebcab9`` at FF), and the read-back check passed, within
 views are 2.1's rests on their layout's sums alone, not on a check of the
 hand-off's files.
 
-Not done
---------
+Release runs and views (run 29)
+-------------------------------
 
-The release runs, ``signoff run ... --release``, were not made on release
-2.1.1 or on releases 1.0, 1.1 and 2.0 in this round, because the clean run
-of five levels took the time left. Those of 1.0, 1.1 and 2.0 passed in run
-24 on layouts with the same sums and unchanged configurations and limits.
+``signoff run signoff/vfe_1ghz_lp.toml --release`` on run 28's build gave
+``SIGNOFF PASS`` with 30 checks, and so did the release runs of releases
+1.0 (29), 1.1 (30) and 2.0 (30) on the same build. ``make handoff`` there
+wrote release 2.1.1's views, and its read-back passed, within 1.9 ps of
+flat timing at SS. Release 2.1's views, built again from empty at its own
+commit ``0f28936``, are equal to them view by view, byte for byte, and the
+GDS record by record apart from the dates that its writer stamps
+(``runs/29-release-runs.rst``).

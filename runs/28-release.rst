@@ -12,7 +12,10 @@ judged from an empty build:
   check, the four-state simulation and the targets, on the revision and on
   2.2 the gate check, and on 2.2 the spare check after every stage.
 ``make signoff`` took 157 minutes and every step passed. The release runs
-and ``make handoff`` were not run on this build, for lack of time.
+and ``make handoff`` were made on this build in run 29
+(``runs/29-release-runs.rst``): every release run passed, and the hand-off
+passed once the timing models were moved for the adders' output-to-output
+arcs.
 
 =====================  ===============  ============  ============  =====================
 level                  netlist          final DEF     same as       verdict

@@ -15,16 +15,23 @@ fabric (south). It comes in two grades for the same slot of the core row:
 
 ![Routed layout of release 2.2, the low-power revision with spare islands (run 26b)](doc/layout.png)
 
-**Status: release 2.2 (commit `dce3146`) and release 2.1.1 (commit
-`17ae592`) are signed off, and their release runs are still to be made.**
-A clean `make signoff` of commit `dce3146` gave `SIGNOFF PASS` at all five
-levels, with every project check passing (run 28). Release 2.2 is release
-2.1 laid out again with 67 islands of spare cells in the same slot, with a
-metal-only ECO stage and a trial of it (runs 26 and 27). Release 2.1.1 is
-release 2.1's unchanged layout judged under the corrected bound on macro
-power, 48.75 mW, which leaves room for the SRAMs' read-data wires (run 25).
-`signoff run ... --release` was not run on any level in this round: the
-clean run took the time left. `signoff/pending` is empty.
+**Status: release 2.2 (commit `5de72b1`) and release 2.1.1 (commit
+`17ae592`) are signed off, with their release runs passed.** A clean `make
+signoff` of commit `dce3146` gave `SIGNOFF PASS` at all five levels, with
+every project check passing (run 28), and `signoff run ... --release` then
+passed at all five on that build (run 29). Release 2.2 is release 2.1 laid
+out again with 67 islands of spare cells in the same slot, with a
+metal-only ECO stage and a trial of it (runs 26 and 27). Its commit is
+`dce3146`'s layout, flow and sign-off configuration with the hand-off's
+timing models corrected: the model writer leaves out the kit's full and half
+adders' output-to-output arcs, and 2.2's model read one input 11.7 ps
+better than flat timing, so its read-back failed until the models were
+moved by what those arcs cost (run 29). Release 2.1.1 is release 2.1's
+unchanged layout judged under the corrected bound on macro power, 48.75 mW
+(run 25); its hand-off views are release 2.1's, file by file (run 29).
+`signoff/pending` holds one tool item: the sign-off's timer leaves those
+same arcs out, and the layout flow's own timing stands in for it (Open
+points).
 
 Targets and results
 -------------------
@@ -38,7 +45,8 @@ layout. Those of release 2.1 come from run 23 (`runs/23-gated-signoff.rst`),
 and its macro power is judged again under the corrected bound in run 25.
 Power and drop are taken over 9,700 to 17,700 ns of the workload run at
 0.998 ns. Both layouts were rebuilt from a clean checkout with the same sums
-(run 28, `runs/28-release.rst`).
+(run 28, `runs/28-release.rst`), and run 29 (`runs/29-release-runs.rst`)
+made the release runs and the hand-off on that build.
 
 | target | limit | release 2.2 (run 26) | release 2.1 (runs 23, 25) | state |
 |---|---|---|---|---|
@@ -65,6 +73,8 @@ Power and drop are taken over 9,700 to 17,700 ns of the workload run at
 | DRC, LVS, equivalence, RTL | clean, proved | 0 violations, LVS clean, both proved | the same | met |
 | metal-only stage and its trial | whole sign-off with `base_layers` kept | SIGNOFF PASS (run 27) | -- | met |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 26), 30 in run 28 | SIGNOFF PASS, 30 checks (run 28) | met |
+| release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks (run 29) | SIGNOFF PASS, 30 checks (run 29) | met |
+| hand-off views, read back | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC; model within 10 ps of flat timing | all written, LEF 2.1's byte for byte, worst -2.7 ps (run 29, models moved) | all written, equal to 2.1's file by file (the GDS apart from its dates), worst -1.9 ps (run 29) | met |
 
 Beside the window, and not targets: over the whole workload run release
 2.2 draws 59.28 mW, 10.89 mW of it in standard cells (2.1: 59.29 and 10.91
@@ -167,11 +177,25 @@ freezes the ports, pins, pin order and outline of release 2.1's final DEF.
   is not a release and stays out of `make signoff`.
 - `make handoff` writes release 2.2's views into
   `build/handoff-vfe_1ghz_spare/`; its abstract is 2.1's, byte for byte.
+  The model writer leaves out the kit's full and half adders' arcs from
+  their carry output to their sum output, which flat timing follows, and
+  2.2's model read `cpl_valid[4]`'s setup 11.7 ps better than flat timing.
+  `flow/output_arcs.tcl` times every port with and without those arcs, and
+  `scripts/model_arcs.py` moves each losing port's tables by the loss;
+  `make handoff-compare` compares two hand-offs view by view.
 
 Release 2.2 was judged as commit `dce3146`, cloned beside the project's own
 folder and built from empty by `make signoff` (run 28,
-`runs/28-release.rst`). Its release run, and those of the other levels, are
-still to be made.
+`runs/28-release.rst`): `SIGNOFF PASS` at all five levels with every own
+step. `signoff run ... --release` then passed on all five levels of that
+build (run 29, `runs/29-release-runs.rst`). `make handoff` on it stopped on
+2.2's read-back, for the reason above; with the models moved (`1e3994a`)
+all four read-backs passed. Release 2.2 is commit `5de72b1`, which changes
+only the hand-off's scripts and tests, a report of the arcs' cost,
+`signoff/pending`, the tools' notes and the records since `dce3146`; its
+views were built and read back there, and its release run was repeated at
+`14a2edb` with the tool item in place (run 29). A clean `make signoff` of
+`5de72b1` itself was not made.
 
 Release 2.1.1
 -------------
@@ -184,7 +208,11 @@ unchanged, signed off under it. Commit `17ae592` copies the lock in and
 clears the pending row, and changes nothing else of the revision. Its
 netlist and final DEF keep their sums (`cccfcf08`, `746b7d5b`), and its
 views are those of 2.1. Run 25 (`runs/25-release.rst`) gives its verdicts,
-from the clean build of run 28. Its release run is still to be made.
+from the clean build of run 28. Its release run passed on that build, and
+its views, built there, equal those of release 2.1 built again from empty
+at `0f28936`, file by file, the GDS apart from the dates that its writer
+stamps (run 29). Views built by later commits carry moved models (Release
+2.2).
 
 Release 2.1
 -----------
@@ -444,10 +472,26 @@ Open points and deviations
   `flow/spare_trial.tcl`, so a rebuilt layout with other net names gives
   other edits. Its scratch level's rows were recorded by its own first run
   (run 27).
-- The release runs (`signoff run ... --release`) of releases 2.1.1 and 2.2,
-  and those of 1.0, 1.1 and 2.0 on the rebuilt layouts, were not made in
-  this round. Those of 1.0, 1.1 and 2.0 passed in run 24 on layouts with the
-  same sums and unchanged configurations.
+- Tool item (`signoff/pending`): the sign-off's timer does not read the
+  kit's timing arcs from an output to an output, the full and half adders'
+  CON to SN, so its setup and hold leave them out. On release 2.2 they cost
+  173 ends up to 22.1 ps of setup and 224 ends up to 10.5 ps of hold at SS,
+  and the least slack of an end that they touch is +128.1 ps of setup at SS
+  and +32.7 ps of hold at FF (`make spare-output-arcs`, run 29). The layout
+  flow's own timing follows them and stands in: +94.7 ps of setup and
+  +8.8 ps of hold on 2.2's final layout. The other levels were not measured
+  this way.
+- The timing model's writer leaves the same arcs out. The hand-off moves a
+  losing port's tables as a whole by the larger loss with ideal inputs and
+  with the hand-off's driver, so the model is exact at those two points and
+  keeps the writer's shape elsewhere, and reads up to 2.7 ps pessimistic at
+  2.2's `cpl_valid[6]` hold. The views of releases 1.1, 2.0 and 2.1.1 as
+  released, and 2.2's built at `dce3146`, keep the writer's models: their
+  `cpl_valid` hold constraints read up to 1.8 ps optimistic (run 29), and
+  2.2's `cpl_valid[4]` setup 11.5 ps at SS.
+- The GDS writer stamps the time of writing on the library and on each
+  structure, so two builds of one layout have different GDS sums. `make
+  handoff-compare` reads every other record.
 - CI takes 40 minutes alone, twice its 20-minute aim.
 - The first clean `make signoff` of this round (commit `17ae592`) passed
   release 1.0's sign-off and was then stopped to give the machine to the
@@ -506,6 +550,8 @@ project's folder.
 | `make spare-trial`, `spare-trial-signoff`, `spare-trial-scan`, `spare-trial-clock-report` | the trial of the metal-only stage and its checks |
 | `make spare-whole-power`, `spare-power-report`, `spare-pictures` | release 2.2 over the whole run, power by class and unit with the spares apart, and the pictures in `doc/` |
 | `make handoff` | the views of release 1.1 for chip integration in `build/handoff/`, and those of the 1.0 GHz grade, of its low-power revision and of release 2.2 in `build/handoff-vfe_1ghz/`, `build/handoff-vfe_1ghz_lp/` and `build/handoff-vfe_1ghz_spare/`, read back against their layouts (`make handoff-1.0` for those of 1.0) |
+| `make handoff-compare HANDOFF_A=DIR HANDOFF_B=DIR` | two hand-offs view by view: byte for byte, the GDS record by record apart from its dates |
+| `make spare-output-arcs` | what the adders' output-to-output arcs cost every end of release 2.2, at SS and FF (`make output-arcs` in any level's own make call) |
 | `make signoff` | rebuilds the layouts of release 1.0, of the ECO, of the 1.0 GHz grade, of its low-power revision and of release 2.2 from a clean checkout, and runs each one's whole sign-off and the project's own checks |
 | `make model` | the protocol models (not in CI) |
 | `make equivalence NETLIST=...` | equivalence of a netlist against the RTL |
