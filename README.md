@@ -492,7 +492,7 @@ Open points and deviations
 - The GDS writer stamps the time of writing on the library and on each
   structure, so two builds of one layout have different GDS sums. `make
   handoff-compare` reads every other record.
-- CI takes 40 minutes alone, twice its 20-minute aim.
+- CI takes 40 to 44 minutes alone, twice its 20-minute aim.
 - The first clean `make signoff` of this round (commit `17ae592`) passed
   release 1.0's sign-off and was then stopped to give the machine to the
   spare level; its scan shift and target steps of 1.0 were cut off by the
@@ -525,7 +525,7 @@ design and bench are the grade's, whose function checks serve all three, and
 2.2's placement stands for the revision's), and the project's own tests
 (`pytest tests`).
 It took 40 minutes alone on a clean clone of `dce3146` at its 8 threads,
-twice the 20 minutes aimed at. Its steps were not timed one by one; the
+and 44 minutes on one of `5bad324`, twice the 20 minutes aimed at. Its steps were not timed one by one; the
 early check of the spare level's placement alone took 6 minutes in the
 project's folder.
 
