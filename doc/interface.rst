@@ -280,7 +280,7 @@ unmapped.
    * - 0x008
      - ``AXI_CONTROL``
      - RW
-     - 3:0 ``id``, 15:8 ``read_lead`` (cycles, reset 40)
+     - 3:0 ``id``, 15:8 ``read_lead`` (cycles, reset 40), 16 ``wait_records`` (release 2.2.1 and later, reset 0)
    * - 0x00C
      - ``STRAY_COUNT``
      - RO, cleared by a write
@@ -428,6 +428,30 @@ ends, the current session's next frame is staged ahead of other sessions'
 frames. When both staged frames are blocked and another session has a ready
 frame, the younger staged frame gives way; beats still due for it are
 accepted and discarded, and it is staged again later.
+
+A staged frame that is ready can issue before all of its slice records have
+landed, once their fetch has started and at most two of them are missing. Its
+header and reference items then leave, and its slice items follow as their
+records land.
+
+``AXI_CONTROL.wait_records`` turns this off. While it is 1, a staged frame is
+a candidate for issue only once the last beat of its slice records has been
+taken from AXI, so no item of the frame reaches a north port before that
+beat. The bit withholds candidates and changes no other rule:
+
+- A read error on the frame's own records can only come before its issue, so
+  the frame is dropped with the session's other staged frames and none of its
+  items leave.
+- A read error on any other read of the session (the next frame's records, a
+  command burst) and a disable still stop a frame that is being split, as
+  Errors and Session disable say. Its header and some of its slices may
+  then already be in the cores.
+- A write that changes the bit acts on the candidates from the cycle after it
+  is performed. A frame that issued before that is not affected, so a write
+  and an issue that meet are ordered freely.
+
+Bits 15:0 of ``AXI_CONTROL`` keep their meaning, and a read returns the bit.
+Every release before 2.2.1 reads bit 16 as 0 and ignores it on a write.
 
 Session disable
 ~~~~~~~~~~~~~~~

@@ -208,6 +208,17 @@ before all its records have landed, once their fetch has started and at most
 two of them are missing. Its header and reference items go out, and its
 slices wait for the last record.
 
+From release 2.2.1, ``AXI_CONTROL.wait_records`` masks that early term in
+both halves' candidate terms, so a frame becomes a candidate only from the
+cycle after its last record beat, when ``records_loaded`` is set. The rest of
+the candidate term, the choice between the halves and the split are as
+before. A frame whose records are already on chip issues at the same cycle
+with the bit at 0 or 1, so the unblock latency is unchanged. A frame whose
+records are late waits for them, and the frame boundary then costs up to the
+time that its last two records take to land. The bit is a register of its own
+next to ``id`` and ``read_lead``, loaded by the same write, and is 0 after a
+core reset.
+
 A staged frame that is still blocked gives up its half at a frame boundary
 when both staged frames are blocked and another session has a ready frame.
 The younger of the two gives way. Beats still due for it are accepted and
@@ -309,6 +320,10 @@ Errors
   ``AXI_ERROR``. The session at the head of the burst queue stops with
   ``error_code`` 2, and the beats are dropped. The session's staged frames are
   dropped as well, and a frame that is being split sends no more slices.
+  With ``AXI_CONTROL.wait_records`` set, the error can no longer fall on the
+  records of the frame being split, since those have all landed before it
+  issues. An error on the next frame's records or on a command burst still
+  stops the frame being split.
 - A write response that is not OKAY, or that carries another ID, sets
   ``AXI_ERROR`` only.
 - A completion with a non-zero decode status sets ``decode_error`` and counts
