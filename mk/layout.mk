@@ -142,7 +142,8 @@ METAL_ENV = $(filter-out RESULTS_DIR=%,$(LAYOUT_ENV)) RESULTS_DIR=$(METAL_DIR) M
 METAL_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(METAL_DIR) LAYOUT_STAGES=no
 
 ifneq ($(METAL_DIR),$(LAYOUT_DIR))
-$(METAL_DIR)/final.sum: $(METAL_EDITS) $(LAYOUT_DIR)/final.odb flow/metal_eco.tcl flow/metal_timing.tcl $(LAYOUT_COMMON) layout-force
+$(METAL_DIR)/final.sum: $(METAL_EDITS) $(LAYOUT_DIR)/final.odb flow/metal_eco.tcl flow/metal_edits.tcl flow/metal_timing.tcl \
+  $(LAYOUT_COMMON) layout-force
 	@test -n "$(METAL_EDITS)" || { echo "metal: METAL_EDITS names no edit list"; exit 1; }
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out layout-force,$^); echo '$(METAL_ENV)'; } > $@.new
