@@ -18,7 +18,8 @@ SPARE_KEPT_DEF = $(LP_LAYOUT)/final.def
 .PHONY: spare-output-arcs spare-synth spare-place spare-layout spare-build spare-equivalence spare-gates-place spare-gates \
   spare-checks spare-paths spare-clock-report spare-handoff spare-signoff-run spare-scan spare-four-state \
   spare-targets spare-signoff spare-whole-power spare-power-report spare-metal spare-trial spare-trial-signoff \
-  spare-trial-scan spare-trial-clock-report spare-pictures
+  spare-trial-scan spare-trial-clock-report spare-flop-trial spare-flop-trial-signoff spare-flop-trial-scan \
+  spare-flop-trial-clock-report spare-pictures
 
 # NETLIST
 spare-synth: $(SPARE_SYNTH)
@@ -142,6 +143,32 @@ spare-trial-scan:
 
 spare-trial-clock-report:
 	$(SPARE_TRIAL_MAKE) clock-report
+
+# WORKING-FLOP TRIAL
+# A spare flop that takes its D from the register file's logic and whose QN
+# a spare gate and a chain read, with the function unchanged. Its scratch
+# level is judged outside make signoff. The trial starts from the level's
+# final database as it stands: the netlist is not made again by its date,
+# since the layout stages go by the sums of their inputs anyway.
+SPARE_FLOP_TRIAL       = $(SPARE_DIR)/metal/flop_trial
+SPARE_FLOP_TRIAL_EDITS = flow/$(SPARE)/flop_trial.edits
+
+spare-flop-trial:
+	$(SPARE_MAKE) -o $(SPARE_SYNTH) metal-eco METAL_EDITS=$(abspath $(SPARE_FLOP_TRIAL_EDITS)) METAL_DIR=$(SPARE_FLOP_TRIAL)
+
+SPARE_FLOP_TRIAL_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(SPARE_FLOP_TRIAL) LAYOUT_STAGES=no LAYOUT_SDC=$(GRADE_SDC) \
+  LAYOUT_SPARES=yes
+SPARE_FLOP_TRIAL_VARIABLES = SIGNOFF_CONFIG=signoff/$(SPARE)_flop.toml SIGNOFF_OUT=build/signoff/$(SPARE)_flop \
+  TARGETS_DIR=$(SPARE_DIR)/flop-trial-targets SIGNOFF_THREADS=8
+
+spare-flop-trial-signoff:
+	$(SPARE_FLOP_TRIAL_MAKE) signoff-run $(SPARE_FLOP_TRIAL_VARIABLES)
+
+spare-flop-trial-scan:
+	$(SPARE_FLOP_TRIAL_MAKE) signoff-scan $(SPARE_FLOP_TRIAL_VARIABLES)
+
+spare-flop-trial-clock-report:
+	$(SPARE_FLOP_TRIAL_MAKE) clock-report
 
 # PICTURES
 # The routed layout and the spare map of the level, copied into the
