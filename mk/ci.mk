@@ -1,9 +1,9 @@
 CI_THREADS ?= 8
 CI_OUT      = build/signoff
 
-.PHONY: ci ci-function ci-eco ci-grade ci-lp ci-flow ci-equivalence ci-early ci-tests
+.PHONY: ci ci-function ci-eco ci-grade ci-lp ci-wait ci-flow ci-equivalence ci-early ci-tests
 
-ci: ci-function ci-eco ci-grade ci-lp ci-flow ci-equivalence ci-early ci-tests
+ci: ci-function ci-eco ci-grade ci-lp ci-wait ci-flow ci-equivalence ci-early ci-tests
 
 # FUNCTION
 ci-function:
@@ -43,6 +43,20 @@ ci-lp: views
 	$(MAKE) spare-equivalence LAYOUT_THREADS=$(CI_THREADS)
 	$(MAKE) spare-gates-place LAYOUT_THREADS=$(CI_THREADS)
 	signoff run $(SPARE_SIGNOFF) --early $(SPARE_LAYOUT)/spares.def -j $(CI_THREADS) --out $(CI_OUT)/ci-spare-early
+
+# RELEASE 2.2.1
+# The changed sources get the function checks with coverage and mutants,
+# and their own synthesis is built. Their layout is release 2.2's changed in
+# metal alone, which CI does not route, so the early check reads release
+# 2.2's placement under the level's configuration. The synthesized netlist
+# can't serve there: the shift mode's constraints name the lockup latches
+# that the scan stage adds.
+ci-wait: views
+	$(MAKE) wait-source
+	signoff run $(WAIT_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/ci-wait-function
+	$(MAKE) wait-synth
+	$(MAKE) spare-place LAYOUT_THREADS=$(CI_THREADS)
+	signoff run $(WAIT_SIGNOFF) --early $(SPARE_LAYOUT)/spares.def -j $(CI_THREADS) --out $(CI_OUT)/ci-wait-early
 
 # FLOW THROUGH PLACEMENT
 ci-flow: views synth
