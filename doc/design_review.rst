@@ -506,16 +506,67 @@ within this section.
      - the trial's run record (run 27)
    * - S6
      - The kit's full and half adders time their sum output also from their
-       own carry output. Flat timing follows those arcs, the timing model's
-       writer leaves them out and the sign-off's timer does not read them.
-       Release 2.2's model read ``cpl_valid[4]``'s setup 11.7 ps better
-       than flat timing, and its hand-off's read-back failed. Found in the
-       hand-off of run 29, after the plan's review.
+       own carry output. Flat timing and the sign-off's timer follow those
+       arcs, and the timing model's writer leaves them out. Release 2.2's
+       model read ``cpl_valid[4]``'s setup 11.7 ps better than flat timing,
+       and its hand-off's read-back failed. Found in the hand-off of run 29,
+       after the plan's review.
      - medium
      - Each port's slack is measured with and without the arcs, with ideal
        inputs and with the hand-off's driver, and the model's tables of a
-       losing port move by the larger loss. The sign-off's omission stands
-       in ``signoff/pending`` as a tool item, and the layout flow's timing,
-       which follows the arcs, stands in for it.
+       losing port move by the larger loss. The sign-off needs no stand-in,
+       since it times the arcs (row R1 of release 2.2.1).
      - the read-back of all four hand-offs (run 29); the tests of
        ``scripts/model_arcs.py``; ``make spare-output-arcs``
+
+Release 2.2.1: a control bit made in metal alone
+------------------------------------------------
+
+Release 2.2.1 adds a control bit to release 2.2 by a change in metal alone,
+on the spare cells. The rows are numbered within this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - Run 29 put a tool item in ``signoff/pending`` saying that the
+       sign-off's timer reads none of the adders' CON-to-SN arcs, so that
+       its setup and hold leave them out. It rested on openroad's
+       ``STA-1212`` warning on those Liberty groups, which does not drop
+       them. On release 2.2's sign-off inputs at SS the timer lists the
+       arcs, and ``u_dispatch_crossbar.credit[14]``'s setup runs through
+       ``_66428_``'s CON and SN at +220.6 ps, as in the sign-off's report,
+       against +242.0 ps with the arcs disabled. The false item sent the
+       worst figures to the layout flow's timing, which reads 15.7 ps less
+       setup than the sign-off.
+     - high
+     - The item is cleared, and the tools' notes, run 29's record, the
+       README, row S6 and the comments of ``make output-arcs`` are
+       corrected. A tool item must show the omission by a path timed on
+       the sign-off's own inputs, not by a warning.
+     - ``report_edges``, ``report_checks`` through CON and SN, and
+       ``flow/output_arcs_ends.tcl`` on the sign-off's inputs, which give
+       its setup slack at all 28,441 ends (run 29, Erratum)
+   * - R2
+     - On release 2.2's final layout the layout flow's timing gives
+       +94.7 ps of setup at SS and the sign-off +110.4 ps, at other ends.
+       The metal-only stage judges its edits on the flow's timing. The flow's
+       timer times a gate's inputs that carry one signal as switching
+       together, which costs up to 38.5 ps on 577 ends and 26.0 ps at its
+       worst end, and its extraction holds 7.2% more capacitance than the
+       sign-off's, 11.0 ps at the sign-off's worst end. Libraries, clocks,
+       derates and uncertainty agree within 0.1 ps.
+     - medium
+     - None to the flow. Both causes read the flow lower than the sign-off:
+       each of the 181 ends under +192.5 ps in the sign-off reads at least
+       2.5 ps worse in the flow, so a pass of the stage holds for the
+       sign-off there. An edit refused for a narrow miss is judged by the
+       sign-off.
+     - both extractions timed by both timers at SS, with and without joint
+       inputs (release 2.2.1's run record)

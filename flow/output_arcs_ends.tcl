@@ -1,9 +1,7 @@
 # COST OF THE OUTPUT-TO-OUTPUT ARCS INSIDE THE BLOCK
 # Every end's worst setup and hold slack in functional mode, with the kit's
 # output-to-output arcs (flow/output_arcs.tcl) and without them: how many ends
-# they touch, by how much at most, and the least slack of a touched end. The
-# sign-off's timer reads none of these arcs, so this says what its figures
-# leave out.
+# they touch, by how much at most, and the least slack of a touched end.
 set output_arcs {
   FAx1_ASAP7_75t_* CON SN
   HAxp5_ASAP7_75t_* CON SN

@@ -183,7 +183,7 @@ handoff-compare:
 # COST OF THE OUTPUT-TO-OUTPUT ARCS
 # make output-arcs (spare-output-arcs for release 2.2): what the kit's
 # output-to-output arcs cost every end of the block in functional mode, at SS
-# and at FF, in the layout's reports. The sign-off's timer leaves them out.
+# and at FF, in the layout's reports.
 .PHONY: output-arcs
 output-arcs: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(SRAM_VIEWS)
 	@for corner in ss ff; do \

@@ -189,3 +189,57 @@ Not done
 - A clean ``make signoff`` of ``5de72b1`` was not made. Its layouts and
   sign-off configurations are those of ``dce3146``, and only release 2.2's
   release run was repeated after ``dce3146``.
+
+Erratum: the sign-off's timer and the output-to-output arcs
+-----------------------------------------------------------
+
+The section "The sign-off's timer and the output-to-output arcs" above is
+wrong, and its tool row is cleared from ``signoff/pending``. openroad warns
+``STA-1212`` ("timing group from output port") on each of the adders'
+CON-to-SN groups as it reads the Liberty, and we took the warning for the
+arcs being dropped. The reader builds the arcs all the same, and the
+sign-off's setup and hold follow them. Its timing step suppresses the
+warning, so its logs never showed it.
+
+We checked this on release 2.2's own sign-off inputs at SS in functional
+mode: the Liberty files, database, SPEF and constraints that the sign-off's
+timing script reads, loaded in the same order in openroad 26Q2. They gave
+the sign-off's worst setup and hold, +110.4 and +25.5 ps, and the setup
+slack of the sign-off's table at every one of its 28,441 ends. The end that
+``make spare-output-arcs`` finds most touched at SS,
+``u_dispatch_crossbar.credit[14]``, runs through the full adder
+``_66428_``::
+
+   report_edges -from _66428_/CON
+   CON -> SN combinational
+     ^ -> v 25.96:31.14
+     v -> ^ 25.20:31.99
+
+   report_checks -path_delay max -through _66428_/CON -through _66428_/SN
+      1.5   70.7  951.5 v _66428_/CON (FAx1_ASAP7_75t_R)
+      0.5   33.6  985.1 ^ _66428_/SN (FAx1_ASAP7_75t_R)
+      0.6   46.1 1031.1 ^ _66429_/Y (OR2x2_ASAP7_75t_R)
+                 220.6   slack (MET)
+
+The sign-off's report gives this end +220.6 ps. With ``set_disable_timing
+-from CON -to SN`` on every FAx1 and HAxp5 the path runs from the adder's CI
+to SN, and the slack becomes +242.0 ps. ``flow/output_arcs_ends.tcl`` on
+the same inputs counts what the arcs cost in the sign-off's own timing,
+beside the layout flow's figures above, which were given again by its
+script at SS on the same layout:
+
+====================================  =========================  ====================
+at SS, functional mode                 layout flow's timing       sign-off's timing
+====================================  =========================  ====================
+setup ends losing over 0.5 ps, most   173, 22.1 ps               168, 21.8 ps
+least setup slack of those             +128.1 ps                  +137.8 ps
+hold ends losing over 0.5 ps, most    224, 10.5 ps               218, 10.4 ps
+least hold slack of those              +86.2 ps                   +89.6 ps
+least slack of every end               +94.7 ps setup, +24.9 ps   +110.4 ps setup,
+                                       hold                       +25.5 ps hold
+====================================  =========================  ====================
+
+So the sign-off's figures of release 2.2 already carry the arcs' cost. The
+model writer's omission and the moved models stand as measured above. Only
+SS in functional mode was checked on the sign-off's inputs. FF, TT, the
+shift mode and the other levels were not.

@@ -29,9 +29,8 @@ better than flat timing, so its read-back failed until the models were
 moved by what those arcs cost (run 29). Release 2.1.1 is release 2.1's
 unchanged layout judged under the corrected bound on macro power, 48.75 mW
 (run 25); its hand-off views are release 2.1's, file by file (run 29).
-`signoff/pending` holds one tool item: the sign-off's timer leaves those
-same arcs out, and the layout flow's own timing stands in for it (Open
-points).
+`signoff/pending` is empty. Its tool item, that the sign-off's timer leaves
+those same arcs out, was wrong: the sign-off times them (run 29, Erratum).
 
 Targets and results
 -------------------
@@ -472,14 +471,13 @@ Open points and deviations
   `flow/spare_trial.tcl`, so a rebuilt layout with other net names gives
   other edits. Its scratch level's rows were recorded by its own first run
   (run 27).
-- Tool item (`signoff/pending`): the sign-off's timer does not read the
-  kit's timing arcs from an output to an output, the full and half adders'
-  CON to SN, so its setup and hold leave them out. On release 2.2 they cost
-  173 ends up to 22.1 ps of setup and 224 ends up to 10.5 ps of hold at SS,
-  and the least slack of an end that they touch is +128.1 ps of setup at SS
-  and +32.7 ps of hold at FF (`make spare-output-arcs`, run 29). The layout
-  flow's own timing follows them and stands in: +94.7 ps of setup and
-  +8.8 ps of hold on 2.2's final layout. The other levels were not measured
+- The sign-off's timer times the kit's arcs from an output to an output,
+  the full and half adders' CON to SN, although openroad warns `STA-1212`
+  on each as it reads the Liberty. The tool item of run 29 that said
+  otherwise is cleared (run 29, Erratum). In the sign-off's own timing of
+  release 2.2 at SS they cost 168 ends up to 21.8 ps of setup and 218 ends
+  up to 10.4 ps of hold, and the least setup slack of an end that they
+  touch is +137.8 ps. The other levels, corners and modes were not checked
   this way.
 - The timing model's writer leaves the same arcs out. The hand-off moves a
   losing port's tables as a whole by the larger loss with ideal inputs and
