@@ -570,3 +570,68 @@ on the spare cells. The rows are numbered within this section.
        sign-off.
      - both extractions timed by both timers at SS, with and without joint
        inputs (release 2.2.1's run record)
+   * - W1
+     - With the bit at 1, frame F1 issues with all its records on chip and
+       sends its header and part of its slices. The next frame F2 of the
+       same session is staged and its record burst returns SLVERR. The
+       splitter stops on any read error of its session, so F1 sends no more
+       slices and is never passed. A failed command burst or a disable does
+       the same.
+     - high
+     - The guarantee is stated exactly in Libeccio-VFE interface,
+       Scheduling: with the bit set a frame's items leave only once its own
+       records are on chip, so only an error on its own records is taken
+       out. Other read errors and disables stop the splitter as Errors and
+       Session disable say.
+     - the errors run with the bit set, under the unchanged Errors rule, and
+       the directed run of a read error on the issuing frame's own records
+       at 0 and at 1
+   * - W2
+     - Bit 16 of every read word is 0 in release 2.2, so synthesis left no
+       select on acknowledge data bit 16. A term built from the offset
+       decode alone returns the bit on a read of ``RING_SIZE`` (offset 0x08
+       of a session block) or on a write's acknowledge.
+     - medium
+     - The edit list builds the whole term from access_perform, a global
+       read (``_15482_``), global offset 2 (``_23829_``) and the bit, in one
+       AND4, ORed into the register's D. Slack into acknowledge data bit 16
+       was read before the edit (+219.9 ps at SS by the sign-off's
+       parasitics) and after it.
+     - the bench reads ``RING_SIZE`` of every session and the global
+       registers with the bit set; the level's equivalence check
+   * - W3
+     - The bench's register-map check writes ``AXI_CONTROL`` whole and back
+       to its defaults, the errors run writes it in its loop, the reset runs
+       write it whole, and a core reset clears it. Runs meant to have the
+       bit set would pass with it at 0.
+     - medium
+     - Every write of ``AXI_CONTROL`` in a run carries the run's value of the
+       bit, the bit is written again after each core reset, a read checks it
+       at each checkpoint, and the check that no header leaves before its
+       frame's last record beat stays armed in every run with the bit set.
+     - a bench mutant that drops the bit from one write fails its run
+   * - W4
+     - The metal-only stage's trial flop had its D tied and was read only by
+       the chain. An edit that names the flop's output net for logic had
+       that net moved to the chain splice, which left the logic undriven. A
+       flop whose D net had no pins yet went to the spare nearest any leaf
+       in the strip, and a net that drives only clock-gate clock pins was
+       taken for a leaf.
+     - medium
+     - The chain is spliced from the named output net, the edit can name a
+       cell or island for the flop, only nets that clock flops are leaves,
+       and every edited net must have one driver and a load before routing.
+     - the stage's edit-reading tests (``tests/metal``), which fail with
+       each fix taken out; the working-flop trial (run 30)
+   * - W5
+     - The ECO rules key on one ``ECO`` name, whose patches are the grade's.
+       Building the change as ``ECO=wait_records`` drops the fetch-stop
+       patches from the grade, the revision and release 2.2, whose netlists
+       then no longer rebuild, and starts from release 1.0's database.
+     - medium
+     - The level has variables of its own (``mk/wait.mk``): the fetch-stop
+       patches and then its own, the revision's synthesis settings for its
+       equivalence reference, and the metal-only rule on release 2.2's
+       final database. ``ECO`` and ``GRADE_PATCHES`` are unchanged.
+     - a clean ``make signoff`` with six levels whose netlist and DEF sums
+       of 1.0 to 2.2 equal run 28's

@@ -36,3 +36,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The edit list changes the pins of 29 nets (9 of them new). The router may
+# lay up to as many neighbours again.
+[[goal]]
+figure = "nets_rerouted"
+max = 58
