@@ -18,7 +18,7 @@ WAIT_TARGETS  = $(WAIT_DIR)/targets
 WAIT_HANDOFF  = build/handoff-$(WAIT)
 
 .PHONY: wait-source wait-synth wait-layout wait-build wait-function wait-gates wait-paths wait-clock-report \
-  wait-handoff wait-signoff-run wait-scan wait-four-state wait-targets wait-signoff wait-sweep
+  wait-handoff wait-masks wait-signoff-run wait-scan wait-four-state wait-targets wait-signoff
 
 # SOURCES
 wait-source: $(WAIT_DESIGN)
@@ -68,6 +68,16 @@ wait-clock-report: wait-layout
 wait-handoff: wait-layout
 	$(WAIT_MAKE) handoff-views HANDOFF_DIR=$(WAIT_HANDOFF)
 
+# MASKS
+# The layers on which 2.2.1's GDS differs from 2.2's, which must be metal and
+# via layers alone.
+WAIT_LAYER_NAMES = $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+wait-masks: wait-layout
+	@mkdir -p $(WAIT_TARGETS)
+	set -o pipefail; $(PYTHON) scripts/gds_layers.py $(SPARE_LAYOUT)/final.gds $(WAIT_LAYOUT)/final.gds \
+	  --layers $(WAIT_LAYER_NAMES) | tee $(WAIT_TARGETS)/masks.txt
+
 # SIGN-OFF
 WAIT_SIGNOFF_VARIABLES = SIGNOFF_CONFIG=$(WAIT_SIGNOFF) SIGNOFF_OUT=build/signoff/$(WAIT) TARGETS_DIR=$(WAIT_TARGETS) \
   DESIGN_FILE=$(WAIT_DESIGN) TARGETS_REPORTS=build/signoff/$(WAIT)/report.json TARGETS_KEPT=$(SPARE_LAYOUT)/final.def \
@@ -86,5 +96,5 @@ wait-targets: wait-layout
 	$(WAIT_MAKE) targets $(WAIT_SIGNOFF_VARIABLES)
 
 wait-signoff:
-	$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="wait-build wait-gates wait-signoff-run wait-scan \
+	$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="wait-build wait-gates wait-masks wait-signoff-run wait-scan \
 	  wait-four-state wait-targets" TARGETS_DIR=$(WAIT_TARGETS)
