@@ -8,12 +8,14 @@ SIGNOFF_THREADS ?= 4
 TARGETS_DIR     = build/targets
 DESIGN_FILE     = design.json
 # The release's layout, the ECO's, the speed grade's, its low-power
-# revision's and the level with spares, each with its own sign-off.
+# revision's, the level with spares and its change in metal alone, each with
+# its own sign-off.
 SIGNOFF_STEPS   = signoff-build signoff-run signoff-scan four-state targets \
                   eco-build eco-signoff-run eco-scan eco-four-state eco-targets \
                   grade-build grade-signoff-run grade-scan grade-four-state grade-targets \
                   lp-build lp-gates lp-signoff-run lp-scan lp-four-state lp-targets \
-                  spare-build spare-gates spare-signoff-run spare-scan spare-four-state spare-targets
+                  spare-build spare-gates spare-signoff-run spare-scan spare-four-state spare-targets \
+                  wait-build wait-gates wait-masks wait-signoff-run wait-scan wait-four-state wait-targets
 
 # Minimum length of each reset, in cycles of its own clock.
 RESET_LENGTHS = core_rst_n=core_clk:32 reg_rst_n=reg_clk:8
