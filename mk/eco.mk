@@ -84,9 +84,10 @@ eco-build: eco-source eco-synth eco-gds
 
 # Release 1.1 is the ECO's layout, so the hand-off views are made from it.
 # Those of release 1.0 go to a folder of their own, and those of the 1.0 GHz
-# grade, of its low-power revision and of the level with spares to theirs
-# (mk/grade.mk, mk/lp.mk, mk/spare.mk).
-handoff: eco-gds grade-handoff lp-handoff spare-handoff
+# grade, of its low-power revision, of the level with spares and of its
+# change in metal alone to theirs (mk/grade.mk, mk/lp.mk, mk/spare.mk,
+# mk/wait.mk).
+handoff: eco-gds grade-handoff lp-handoff spare-handoff wait-handoff
 	$(ECO_MAKE) handoff-views HANDOFF_DIR=build/handoff
 
 handoff-1.0: gds
