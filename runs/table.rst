@@ -45,6 +45,7 @@ run  netlist                      stage reached        WNS ps    TNS ps   hold p
 26   26b, recorded sign-off       GDS, sign-off pass   +110.4    0        +8.4     0         0     8,551 (56.2%)
 27   26, metal-only trial         GDS, sign-off pass   +110.5    0        +8.7     0         0     8,551 (56.2%)
 29   dce3146, release 2.2         GDS, release pass    +110.4    0        +8.4     0         0     8,551 (56.2%)
+30   26, working-flop trial       GDS, sign-off fail   +110.4    0        +8.1     0         0     8,551 (56.2%)
 s1   synthesis, 16 sessions       synthesis            -138.3    -15314   --       --        --    6,723
 e1   s1, stitched scratch copy    detailed placement   -250.8    -250.8   -6.4     0         --    7,883 (55.1%)
 s2   synthesis, 5668429           synthesis            -149.4    -8435    --       --        --    6,782
@@ -74,8 +75,8 @@ of the low-power revision" (22) and "Sign-off of the low-power revision"
 (23), "Run 24: release 2.1", "Run 25: release 2.1.1", "Run 26: release
 2.2, the revision with spare islands", "Run 27: trial of the metal-only
 stage on release 2.2", "Run 28: release 2.2, and the clean judgement of
-every level" and "Run 29: release runs and hand-off of releases 2.1.1 and
-2.2".
+every level", "Run 29: release runs and hand-off of releases 2.1.1 and
+2.2" and "Run 30: trial of a working spare flop on release 2.2".
 
 Runs 11 and 12 give setup and hold as the flow measured them on its own
 extraction after the ECO stage, functional mode. Run 13 is the ECO's own
@@ -103,6 +104,9 @@ judged by its scratch level's sign-off. Run 28 is the clean rebuild of
 every level at commit dce3146, which also judged release 2.1.1 (run 25),
 and run 29 the release runs of all five levels and the hand-off on that
 build; its row gives release 2.2 as its release run measured it.
+Run 30 is a working spare flop made in metal alone on the layout of run 26,
+judged by its scratch level's sign-off, which failed on the record check
+alone, since that level has no recorded rows yet.
 
 Runs s1 and s2 are synthesis alone, of the RTL of commits 4ca8b37 and
 5668429 at 16 sessions. Their setup figures are those of synthesis's own
