@@ -38,6 +38,11 @@ later changes in metal alone (Spare cells and metal-only changes, below). It
 has the same function, abstract, pins and constraints as 2.1 and its own
 netlist, parasitics and timing models.
 
+Release 2.2.1 is release 2.2 with one control bit, ``AXI_CONTROL.wait_records``,
+made in metal alone on 2.2's spare cells (Release 2.2.1, below). Its base
+layers, abstract, pins and constraints are 2.2's, and its netlist,
+parasitics, timing models, GDS and clock report are its own.
+
 Releases 1.0 to 2.0 have an erratum in their power and drop. Their figures
 counted each SRAM twice, once by the specification's estimate and once by
 the power that the SRAM views carried from the kit. The released layouts
@@ -226,9 +231,11 @@ line                                           effect
                                                from their ties onto the nets
 ``move CELL/PIN NET``                          a pin taken onto another net
 ``flop LABEL CLOCK [D=NET] [QN=NET]``          a spare flop, clocked from the nearest
-                                               ungated leaf of CLOCK, enabled from the
-                                               nearest scan enable net and spliced into
-                                               the nearest chain
+``[near=CELL | island=N]``                     ungated leaf of CLOCK that clocks flops,
+                                               enabled from the nearest scan enable net
+                                               and spliced into the nearest chain; with
+                                               QN named, the chain is spliced from that
+                                               net and its loads keep the flop
 =============================================  ===========================================
 
 A net is named as itself or by a pin on it (``CELL/PIN``), and a label
@@ -243,6 +250,61 @@ SPEF, GDS, the updated chain record and ``reports/metal_edit.rpt``, which
 lists the spare each line took, the nets routed again and the pins that
 left their ties. Its sign-off keeps ``base_layers`` against 2.2's final DEF,
 as ``signoff/vfe_1ghz_spare_trial.toml`` does for the trial of run 27.
+
+Release 2.2.1
+-------------
+
+Release 2.2.1 adds bit 16 of ``AXI_CONTROL``, ``wait_records``, to release
+2.2. It is 0 after a core reset, and at 0 the block behaves as 2.2. At 1 a
+staged frame waits for the last beat of its slice records before it can
+issue, so a frame's items leave only with all of its own records on chip
+(Libeccio-VFE interface, Scheduling). A driver that must not have a read
+error on a frame's records cut that frame short in the cores sets the bit.
+Read errors on other reads of the session and disables still stop a frame
+that is being split. With the bit at 1 the bench's sustained workload takes
+1.50 cycles a work item against 1.34 at 0, and the unblock latency stays at
+12 cycles with the records on chip.
+
+The change was made in metal alone on 2.2's final database, from nine of
+its spare cells, by the edit list ``eco/wait_records/wait_records.edits``:
+
+=================  =====================  ==========================================
+spare              kind                   use
+=================  =====================  ==========================================
+spare_23_sdfh_2    SDFHx1                 the bit, on ``clknet_leaf_119_core_clk``,
+                                          after ``g_session[12].size[2]`` on chain 2
+spare_21_nor2      NOR2x1                 load term of its D input
+spare_26_nor2      NOR2x1                 hold term of its D input
+spare_23_oa21      OA21x2                 its D input, cleared by the core reset
+spare_23_inv_2     INVx2                  the bit, from the flop's QN
+spare_27_and4      AND4x1                 a read of ``AXI_CONTROL`` with the bit set
+spare_22_or2       OR2x2                  into acknowledge data bit 16
+spare_23_or2       OR2x2                  masks half 0's early issue
+spare_18_or2       OR2x2                  masks half 1's early issue
+=================  =====================  ==========================================
+
+What is the same as 2.2: every cell and filler in its place, so the base
+layers are 2.2's; the abstract (``vfe.lef`` equal to 2.2's byte for byte),
+the pins and pin order, the supply pins, the constraints and modes, and the
+port timing within the read-back's tolerance. The chains keep their count,
+with chain 2 one flop longer (1,064), so the chains run from 1,062 to 1,064
+flops. The clock has one more sink, 12,683 flops in all.
+
+The masks that change are M1 to M7 and V1 to V6, and no other layer: a
+comparison of the two GDS files layer by layer (``make wait-masks``) finds
+3,358 shapes and vias changed on those 13 layers and no cell or macro
+reference changed. The change touched 29 nets, 9 of them new.
+
+After the change 1,130 of the 1,139 usable spares are free: 133 SDFHx1,
+67 each of INVx1, BUFx2, BUFx4, NAND2, AND2, XOR2, XNOR2, OAI21, OA222 and
+OR5, 66 each of INVx2, OA21 and AND4, 65 NOR2 and 64 OR2. Islands 18, 21,
+22, 23, 26 and 27, between the register file and the scheduler, each gave
+one to three cells.
+
+``make handoff`` writes 2.2.1's views into
+``build/handoff-vfe_wait_records/``. Its netlist, parasitics, timing models,
+GDS and clock report are its own. Its read-back passed, within 2.7 ps of
+flat timing at SS (``cpl_valid[6]``, hold).
 
 Placement
 ---------
