@@ -686,10 +686,10 @@ index b97550b..a79d425 100644
    wait_quiet(200000, "after both resets");
 diff --git a/tb/vfe_tb_wait.sv b/tb/vfe_tb_wait.sv
 new file mode 100644
-index 0000000..0518806
+index 0000000..6cd8037
 --- /dev/null
 +++ b/tb/vfe_tb_wait.sv
-@@ -0,0 +1,172 @@
+@@ -0,0 +1,177 @@
 +// AXI_CONTROL.WAIT_RECORDS
 +static task automatic write_wait_records(bit value, int id, int lead);
 +  bit [31:0] word;
@@ -779,6 +779,7 @@ index 0000000..0518806
 +  int s;
 +  int frame;
 +  int next;
++  string outcome;
 +  s = value ? 7 : 6;
 +  write_wait_records(value, 0, 40);
 +  session_start(s, 4, 1);
@@ -796,8 +797,12 @@ index 0000000..0518806
 +  core_cycles(200);
 +  tail_cycles = 0;
 +  status_expect(s, 1, 0, 1, 2, 32'h0000_00F6, "read error on the frame's own records");
++  if (f_issued[frame])
++    outcome = "issued";
++  else
++    outcome = "did not issue";
 +  note($sformatf("read error on its own records with wait_records %0d: %s %s, %0d of its slices sent", value,
-+                 frame_text(frame), f_issued[frame] ? "issued" : "did not issue", f_slices_sent[frame]));
++                 frame_text(frame), outcome, f_slices_sent[frame]));
 +  if (value && (f_issued[frame] || f_header_links[frame] != 0 || f_slices_sent[frame] != 0))
 +    fail($sformatf("%s sent items although its records failed and wait_records is set", frame_text(frame)));
 +  if (f_slice_seen[frame][1])
