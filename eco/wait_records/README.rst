@@ -1,6 +1,45 @@
 Wait for records
 ================
 
+Release 2.2.1 adds ``AXI_CONTROL.wait_records`` (bit 16) to release 2.2. While
+it is 1, a staged frame is a candidate for issue only once the last beat of
+its slice records has been taken from AXI (Libeccio-VFE interface,
+Scheduling). The change is made in metal alone on release 2.2's final
+database, from its spare cells.
+
+Files
+-----
+
+========================  =============================================================
+``rtl.patch``             the register, its read-back and the masked early term, and the
+                          top's wiring, after the fetch-stop patches
+``bench.patch``           the bench's runs and checks with the bit (Bench, below)
+``wait_records.edits``    the same change as spare cells and wires on 2.2's final database
+========================  =============================================================
+
+``make wait-source`` copies the released sources to
+``build/vfe_wait_records/source`` and applies the fetch-stop patches and then
+these. ``make wait-synth`` synthesizes the copy with the revision's settings,
+the reference of the equivalence check. ``make wait-layout`` runs the
+metal-only stage with the edit list on 2.2's final database, and ``make
+wait-signoff`` judges the result with ``signoff/vfe_wait_records.toml``.
+
+Edit list
+---------
+
+The edit list is written against release 2.2's netlist, whose names it
+uses, and its header comment names each reused net. The register's D input
+is ``~in_reset & ((write & data) | (~write & bit))``, built from two NOR2
+and an OA21 on the AXI_CONTROL bank's own write, complement and reset nets,
+since a spare scan flop has neither Q nor a reset. The read-back is one AND4
+of ``access_perform``, a global read, global offset 2 and the bit, ORed into
+acknowledge data bit 16's D, which reads 0 for every other access.
+``records_requested`` of each half reaches the scheduler through one pin of
+that half's candidate term alone, as its complement, so an OR2 with the bit
+on that pin masks the early term and nothing else. The level's equivalence
+check proves the result against the changed sources' synthesis, and its rtl
+check against the changed RTL.
+
 Bench
 -----
 
