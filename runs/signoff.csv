@@ -110,3 +110,27 @@ vfe_fetch_stop,setup_slack_ns,0.131543
 vfe_fetch_stop,synth_cells,47355
 vfe_fetch_stop,timed_endpoints,55984
 vfe_fetch_stop,wire_length_um,553137
+vfe_wait_records,bench_cycles_per_read_beat,1
+vfe_wait_records,bench_cycles_per_work_item,1.339
+vfe_wait_records,bench_refill_cycles_per_work_item,1.387
+vfe_wait_records,bench_refill_longest_wait_cycles,46
+vfe_wait_records,bench_unblock_latency_cycles,12
+vfe_wait_records,bench_wait_cycles_per_read_beat,1
+vfe_wait_records,bench_wait_cycles_per_work_item,1.4987
+vfe_wait_records,bench_wait_refill_cycles_per_work_item,1.5934
+vfe_wait_records,bench_wait_refill_longest_wait_cycles,47
+vfe_wait_records,bench_wait_unblock_latency_cycles,12
+vfe_wait_records,cell_area_um2,8550.57
+vfe_wait_records,cell_power_mw,12.453
+vfe_wait_records,core_area_um2,37658.7
+vfe_wait_records,die_area_um2,39796
+vfe_wait_records,excepted_endpoints,244
+vfe_wait_records,exceptions,31
+vfe_wait_records,hold_slack_ns,0.008502
+vfe_wait_records,max_delays_ns,16
+vfe_wait_records,period_ns,1
+vfe_wait_records,power_mw,60.9021
+vfe_wait_records,setup_slack_ns,0.110443
+vfe_wait_records,synth_cells,42029
+vfe_wait_records,timed_endpoints,56884
+vfe_wait_records,wire_length_um,547549
