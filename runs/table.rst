@@ -46,6 +46,7 @@ run  netlist                      stage reached        WNS ps    TNS ps   hold p
 27   26, metal-only trial         GDS, sign-off pass   +110.5    0        +8.7     0         0     8,551 (56.2%)
 29   dce3146, release 2.2         GDS, release pass    +110.4    0        +8.4     0         0     8,551 (56.2%)
 30   26, working-flop trial       GDS, sign-off fail   +110.4    0        +8.1     0         0     8,551 (56.2%)
+31   26, release 2.2.1 edit list  GDS, sign-off pass   +110.4    0        +8.5     0         0     8,551 (56.2%)
 s1   synthesis, 16 sessions       synthesis            -138.3    -15314   --       --        --    6,723
 e1   s1, stitched scratch copy    detailed placement   -250.8    -250.8   -6.4     0         --    7,883 (55.1%)
 s2   synthesis, 5668429           synthesis            -149.4    -8435    --       --        --    6,782
@@ -76,7 +77,8 @@ of the low-power revision" (22) and "Sign-off of the low-power revision"
 2.2, the revision with spare islands", "Run 27: trial of the metal-only
 stage on release 2.2", "Run 28: release 2.2, and the clean judgement of
 every level", "Run 29: release runs and hand-off of releases 2.1.1 and
-2.2" and "Run 30: trial of a working spare flop on release 2.2".
+2.2", "Run 30: trial of a working spare flop on release 2.2" and "Run 31:
+release 2.2.1, the wait_records bit in metal alone".
 
 Runs 11 and 12 give setup and hold as the flow measured them on its own
 extraction after the ECO stage, functional mode. Run 13 is the ECO's own
@@ -107,6 +109,8 @@ build; its row gives release 2.2 as its release run measured it.
 Run 30 is a working spare flop made in metal alone on the layout of run 26,
 judged by its scratch level's sign-off, which failed on the record check
 alone, since that level has no recorded rows yet.
+Run 31 is release 2.2.1, the edit list of ``eco/wait_records`` made on the
+layout of run 26 and judged by its level's whole sign-off with ``--record``.
 
 Runs s1 and s2 are synthesis alone, of the RTL of commits 4ca8b37 and
 5668429 at 16 sessions. Their setup figures are those of synthesis's own
