@@ -433,6 +433,35 @@ own, each with a check:
   of ``scripts/compare_gds.py`` fail on a moved vertex, another layer, a
   renamed structure, a missing record and a cut file.
 
+Release 2.2.1's checks
+----------------------
+
+Release 2.2.1 has its own sources and bench (``eco/wait_records``), whose
+notes give the bench's runs and checks. They run under the level's
+configuration in CI (``make ci-wait``: lock, design, bench, coverage and
+mutants) and in the whole sign-off, which also runs every bench run on the
+routed netlist. The edit list is never trusted: the level's ``equiv`` check
+proves the routed netlist against the changed sources' own synthesis and
+its ``rtl`` check against the changed RTL, register by register.
+
+- A frame whose header leaves before its last record beat with the bit set.
+  The bench's record order check fails the run, and with the bit at 0 it
+  counted 5 of 8 early headers in the directed case.
+- A run that meant to set the bit and did not. Every write of
+  ``AXI_CONTROL`` in such a run must carry the bit, and the bit is read back
+  at each checkpoint. ``tests/faults/wait_records_dropped_write.patch`` drops
+  it from one write, and the bit-set reset run then fails.
+- A mutant of the changed lines. The sign-off's draw hit none of them, so
+  nine were made by hand (reset value, lost reset, write decode, the bit
+  loaded as 0 or 1, read-back, load on a read, early term unmasked and
+  inverted), and each fails a run.
+- An edit that leaves a net undriven or unread, a flop on a clock gate's
+  leaf, or a chain taken from the flop's logic net. The stage's edit reading
+  stops on each, and ``tests/metal`` fails with each fix taken out.
+- A change on a base layer. ``make wait-masks`` compares 2.2.1's GDS with
+  2.2's layer by layer and fails on any layer but metal and via, or on a
+  moved cell; its tests fail on a gate shape, a moved cell and a cut file.
+
 What is not checked
 -------------------
 

@@ -135,6 +135,8 @@ after reset; and ``make wait-masks`` found only M1 to M7 and V1 to V6
 changed against 2.2's GDS (3,358 shapes and vias differ, no cell or macro
 reference). ``make wait-handoff`` wrote the views, with the LEF equal to
 2.2's byte for byte, and its read-back passed within 2.7 ps of flat timing.
+The flow's path report (``make wait-paths``) lists the same five worst setup
+and hold paths and the same worst port paths as 2.2's, within 1.1 ps.
 Layout timing against the sign-off on release 2.2
 --------------------------------------------------
 
