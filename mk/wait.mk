@@ -79,9 +79,11 @@ wait-masks: wait-layout
 	  --layers $(WAIT_LAYER_NAMES) | tee $(WAIT_TARGETS)/masks.txt
 
 # SIGN-OFF
+# The layout's floorplan is release 2.2's, which is also the kept outline.
 WAIT_SIGNOFF_VARIABLES = SIGNOFF_CONFIG=$(WAIT_SIGNOFF) SIGNOFF_OUT=build/signoff/$(WAIT) TARGETS_DIR=$(WAIT_TARGETS) \
   DESIGN_FILE=$(WAIT_DESIGN) TARGETS_REPORTS=build/signoff/$(WAIT)/report.json TARGETS_KEPT=$(SPARE_LAYOUT)/final.def \
-  TARGETS_KEPT_FLOORPLAN=build/layout/vfe/floorplan.def TARGETS_MEAN_ARRIVAL=$(GRADE_MEAN_ARRIVAL)
+  TARGETS_FLOORPLAN=$(SPARE_LAYOUT)/floorplan.def TARGETS_KEPT_FLOORPLAN=$(SPARE_LAYOUT)/floorplan.def \
+  TARGETS_MEAN_ARRIVAL=$(GRADE_MEAN_ARRIVAL)
 
 wait-signoff-run:
 	$(WAIT_MAKE) signoff-run $(WAIT_SIGNOFF_VARIABLES)
