@@ -137,6 +137,17 @@ reference). ``make wait-handoff`` wrote the views, with the LEF equal to
 2.2's byte for byte, and its read-back passed within 2.7 ps of flat timing.
 The flow's path report (``make wait-paths``) lists the same five worst setup
 and hold paths and the same worst port paths as 2.2's, within 1.1 ps.
+
+The release run, ``signoff run signoff/vfe_wait_records.toml --release`` on
+the same build at commit ``0d732d9``, passed with the recorded rows compared::
+
+   SIGNOFF PASS vfe_wait_records: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make wait-targets`` first failed on the outline, as it looked for a
+floorplan in the level's own folder, which a metal-only layout does not
+have. It now reads release 2.2's floorplan, which the level keeps, and
+passes every target: starting utilization 51.0% as 2.2's, SLVT 6.0%, hold
+cells 2.35%, latency 12 cycles, the clocks and the 12 chains.
 Layout timing against the sign-off on release 2.2
 --------------------------------------------------
 

@@ -10,13 +10,32 @@ back. It is one flat ASAP7 block of about 47,000 cells and 14 SRAM macros,
 laid out as a 4:1 strip between the decode core row (north) and the memory
 fabric (south). It comes in two grades for the same slot of the core row:
 `core_clk` at 850 MHz (1.176 ns, releases 1.0 and 1.1) and at 1.0 GHz
-(release 2.0, its low-power revision 2.1, signed off as 2.1.1, and release
-2.2, the revision with spare cells for later changes in metal alone).
+(release 2.0, its low-power revision 2.1, signed off as 2.1.1, release
+2.2, the revision with spare cells for later changes in metal alone, and
+release 2.2.1, which adds one control bit to 2.2 in metal alone).
 
 ![Routed layout of release 2.2, the low-power revision with spare islands (run 26b)](doc/layout.png)
 
-**Status: release 2.2 (commit `5de72b1`) and release 2.1.1 (commit
-`17ae592`) are signed off, with their release runs passed.** A clean `make
+**Status: release 2.2.1 (commit `0d732d9`) is signed off, with its release
+run passed.** It adds `AXI_CONTROL.wait_records` (bit 16) to release 2.2:
+while it is 1 a staged frame issues only once its last record beat has
+been taken from AXI. The change was made in metal alone on 2.2's final
+layout from nine spare cells, by the edit list `eco/wait_records/wait_records.edits`
+and the metal-only stage (run 31). Its level, `signoff/vfe_wait_records.toml`,
+keeps 2.2's base layers, pins and outline with 0 cells added, removed,
+moved or resized, and proves the edit list against the changed sources'
+own synthesis and RTL. Its whole sign-off with `--record` gave `SIGNOFF
+PASS` with 29 checks (run 31), and `signoff run --release` then gave
+`SIGNOFF PASS` with 30 checks on the same build. Commits after `0d732d9` change only records, documents and the floorplan that `make wait-targets` reads.
+A clean `make signoff` of all six levels from a fresh checkout was not
+made for 2.2.1. The last ones cover five levels: run 28 at `dce3146`, and
+a clean `make signoff` of `74c6549` (the commit after 2.2's with records
+only, 188 minutes at 12 threads), which gave `SIGNOFF PASS` at all five with
+run 28's netlist and DEF sums. The layout that 2.2.1 starts from was built
+on this machine with those sums (final DEF `3fcab8a3`).
+
+Release 2.2 (commit `5de72b1`) and release 2.1.1 (commit `17ae592`) are
+signed off, with their release runs passed. A clean `make
 signoff` of commit `dce3146` gave `SIGNOFF PASS` at all five levels, with
 every project check passing (run 28), and `signoff run ... --release` then
 passed at all five on that build (run 29). Release 2.2 is release 2.1 laid
@@ -34,6 +53,39 @@ those same arcs out, was wrong: the sign-off times them (run 29, Erratum).
 
 Targets and results
 -------------------
+
+Release 2.2.1 holds every target of 2.2. Its figures come from run 31: the
+layout made by `make wait-layout` on 2.2's final database, the whole
+sign-off of `signoff/vfe_wait_records.toml` that recorded its rows (commit
+`0d732d9`, `runs/31-wait-records.rst`), and the scan shift check, clock
+report, gate check, four-state simulation, mask comparison and hand-off on
+the same layout. The 2.2 column is run 26's, as in the table below.
+
+| target | limit | release 2.2.1 (run 31) | release 2.2 (run 26) | state |
+|---|---|---|---|---|
+| `AXI_CONTROL.wait_records` | RW, 0 after a core reset; at 1 no item of a frame before its last record beat | bench: 12 runs pass, 4 with the bit set; no early header at 1, 5 of 8 early at 0 | -- | met |
+| sources and bench | the grade's, then `eco/wait_records` | `make wait-source`; 1.0 to 2.2 built from their own variables | -- | met |
+| coverage, lines and branches; mutants | 90%; 85% and 70% | 99.6%, 98.9%; 30 of 30, 20 of 20 | the same | met |
+| layout | 2.2's final database and one edit list | 9 spares, 29 nets edited (9 new) | -- | met |
+| frozen against 2.2's final DEF | base layers, ports, pins, pin order, outline; 0 cells changed; nets bound 58 | all kept; 0, 0, 0, 0; 34 nets routed again | -- | met |
+| equivalence and RTL | proved | both proved | both proved | met |
+| setup, both modes, SS, TT and FF, 5% OCV | 0 or more | +110.4 ps | +110.4 ps | met |
+| hold, both modes, every corner | 0 or more | +8.5 ps | +8.4 ps | met |
+| standard-cell and macro power over the window | 13.0 and 48.75 mW | 12.453, 48.449 mW | 12.451, 48.449 mW | met |
+| static IR drop, worst rail | 3% | 1.172% | 1.172% | met |
+| mean arrival, latest late arrival, skew | 285 to 315 ps, 350 ps, 80 ps | 294.2 ps, 332.6 ps, 49.8 ps (12,683 flops) | 294.2 ps, 332.7 ps, 49.8 ps | met |
+| port registers about the mean | 30 ps | 14.6 ps | 14.6 ps | met |
+| SLVT share; hold cells | 25%; under 10% | 6.0%; 2.35% | 6.0%; 2.35% | met |
+| scan chains, gates | 12 within 10%, all shifting; every test enable on `scan_en` | 12 of 1,062 to 1,064 flops, the bit's flop on chain 2, all shift; 518 of 518 | 1,062 to 1,063; 518 of 518 | met |
+| read beats, work items, latency (bit 0) | 1.0, 2.0, 15 cycles | 1.00, 1.34, 12 | 1.00, 1.34, 12 | met |
+| work items, latency (bit 1) | stated; 15 cycles | 1.50, 12 | -- | met |
+| masks | metal and via layers only | M1 to M7, V1 to V6; no cell or macro reference changed | -- | met |
+| LEF | 2.2's byte for byte | equal (`b0defdb1`) | -- | met |
+| hand-off read-back | within 10 ps of flat timing | worst -2.7 ps (`cpl_valid[6]` hold) | worst -2.7 ps | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, rows recorded | SIGNOFF PASS | met |
+| release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks (run 31) | SIGNOFF PASS (run 29) | met |
+| clean `make signoff` of six levels | all `SIGNOFF PASS`, 1.0 to 2.2 with run 28's sums | not made | five levels, run 28 | open |
+
 
 The figures of release 2.2 come from run 26, the layout of run 26b built
 with `make spare-build` and judged by the whole sign-off run of
@@ -465,8 +517,8 @@ Open points and deviations
   modes at SS and FF on its own extraction and leaves slew, load, antennas
   and DRC to the sign-off of the changed level. It fails on a miss rather
   than mending it, so a functional change must bring its own spare buffers
-  in the edit list. No functional change has yet been made with it: the
-  trial changes no function.
+  in the edit list. Release 2.2.1 is the first functional change made with
+  it, and needed no extra spare.
 - The trial's edits are chosen on the layout's own timing by
   `flow/spare_trial.tcl`, so a rebuilt layout with other net names gives
   other edits. Its scratch level's rows were recorded by its own first run
@@ -490,7 +542,25 @@ Open points and deviations
 - The GDS writer stamps the time of writing on the library and on each
   structure, so two builds of one layout have different GDS sums. `make
   handoff-compare` reads every other record.
-- CI takes 40 to 44 minutes alone, twice its 20-minute aim.
+- CI takes CI_TIME alone, against its 20-minute aim and the 60 minutes
+  allowed with release 2.2.1's function checks in it.
+- Release 2.2.1 has no clean `make signoff` of its own commit yet. The
+  level's steps are in `make signoff` after 2.2's, and each was run once on
+  this machine's build (run 31).
+- The working-flop trial's scratch level (run 30) passed every check but
+  the record check, because the level had no recorded rows; it was not run
+  again with `--record`.
+- The metal-only stage requires every edited net to keep a driver and a
+  load, so an edit that takes the last spare input off an island's tie
+  stops the stage on that tie net. No edit so far has done so.
+- The sign-off takes 12 bench runs at most, so 2.2.1's bench merges
+  released tests into shared runs (stream, refill and displace; the three
+  reset tests) to make room for four runs with the bit set. With the bit
+  set, work items and latency are measured and stated, and only the
+  15-cycle latency limit is asserted.
+- An edit list names the nets of the layout that it was written for. A
+  rebuilt 2.2 with other net names needs its edit list derived again, and
+  the equivalence check is what shows a stale one.
 - The first clean `make signoff` of this round (commit `17ae592`) passed
   release 1.0's sign-off and was then stopped to give the machine to the
   spare level; its scan shift and target steps of 1.0 were cut off by the
