@@ -148,6 +148,25 @@ floorplan in the level's own folder, which a metal-only layout does not
 have. It now reads release 2.2's floorplan, which the level keeps, and
 passes every target: starting utilization 51.0% as 2.2's, SLVT 6.0%, hold
 cells 2.35%, latency 12 cycles, the clocks and the 12 chains.
+
+Clean rebuild
+-------------
+
+A fresh clone of commit ``2ba3615`` beside the project's folder ran ``make
+wait-signoff SIGNOFF_THREADS=8 LAYOUT_THREADS=8`` from an empty build. It
+rebuilt release 2.2 with run 28's sums (netlist ``cccfcf08``, final DEF
+``3fcab8a3``), the changed sources' synthesis as here (``2058301a``) and
+release 2.2.1's layout with the same final DEF as the judged one
+(``cbefabcd``), in 17 minutes up to its sign-off step. That step was
+stopped, since the release run above was still going and only one whole
+sign-off runs at a time, and was then run alone at 12 threads::
+
+   SIGNOFF PASS vfe_wait_records: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The gate check, mask comparison, scan shift and four-state steps passed,
+and the target step passed once the clone had the outline fix
+(``440cc0d``). This is a clean build of the new level alone, not the clean
+``make signoff`` of all six levels, which was not made.
 Layout timing against the sign-off on release 2.2
 --------------------------------------------------
 

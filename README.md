@@ -28,7 +28,9 @@ own synthesis and RTL. Its whole sign-off with `--record` gave `SIGNOFF
 PASS` with 29 checks (run 31), and `signoff run --release` then gave
 `SIGNOFF PASS` with 30 checks on the same build. Commits after `0d732d9` change only records, documents and the floorplan that `make wait-targets` reads.
 A clean `make signoff` of all six levels from a fresh checkout was not
-made for 2.2.1. The last ones cover five levels: run 28 at `dce3146`, and
+made for 2.2.1; a fresh clone of `2ba3615` rebuilt 2.2 and 2.2.1 with the
+judged DEF sums and passed 2.2.1's own sign-off steps (run 31, Clean
+rebuild). The last clean runs of `make signoff` cover five levels: run 28 at `dce3146`, and
 a clean `make signoff` of `74c6549` (the commit after 2.2's with records
 only, 188 minutes at 12 threads), which gave `SIGNOFF PASS` at all five with
 run 28's netlist and DEF sums. The layout that 2.2.1 starts from was built
