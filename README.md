@@ -18,23 +18,25 @@ release 2.2.1, which adds one control bit to 2.2 in metal alone).
 
 **Status: release 2.2.1 (commit `0d732d9`) is signed off, with its release
 run passed.** It adds `AXI_CONTROL.wait_records` (bit 16) to release 2.2:
-while it is 1 a staged frame issues only once its last record beat has
-been taken from AXI. The change was made in metal alone on 2.2's final
-layout from nine spare cells, by the edit list `eco/wait_records/wait_records.edits`
-and the metal-only stage (run 31). Its level, `signoff/vfe_wait_records.toml`,
-keeps 2.2's base layers, pins and outline with 0 cells added, removed,
-moved or resized, and proves the edit list against the changed sources'
-own synthesis and RTL. Its whole sign-off with `--record` gave `SIGNOFF
-PASS` with 29 checks (run 31), and `signoff run --release` then gave
-`SIGNOFF PASS` with 30 checks on the same build. Commits after `0d732d9` change only records, documents and the floorplan that `make wait-targets` reads.
-A clean `make signoff` of all six levels from a fresh checkout was not
-made for 2.2.1; a fresh clone of `2ba3615` rebuilt 2.2 and 2.2.1 with the
-judged DEF sums and passed 2.2.1's own sign-off steps (run 31, Clean
-rebuild). The last clean runs of `make signoff` cover five levels: run 28 at `dce3146`, and
-a clean `make signoff` of `74c6549` (the commit after 2.2's with records
-only, 188 minutes at 12 threads), which gave `SIGNOFF PASS` at all five with
-run 28's netlist and DEF sums. The layout that 2.2.1 starts from was built
-on this machine with those sums (final DEF `3fcab8a3`).
+while it is 1 a staged frame issues only once its last record beat has been
+taken from AXI. The change was made in metal alone on 2.2's final layout
+from nine spare cells, by the edit list
+`eco/wait_records/wait_records.edits` and the metal-only stage (run 31). Its
+level, `signoff/vfe_wait_records.toml`, keeps 2.2's base layers, pins and
+outline with 0 cells added, removed, moved or resized, and proves the edit
+list against the changed sources' own synthesis and RTL. Its whole sign-off
+with `--record` gave `SIGNOFF PASS` with 29 checks (run 31), and `signoff
+run --release` then gave `SIGNOFF PASS` with 30 checks on the same build.
+Commits after `0d732d9` change only records, documents and the floorplan
+that `make wait-targets` reads. A clean `make signoff` of all six levels
+from a fresh checkout was not made for 2.2.1; a fresh clone of `2ba3615`
+rebuilt 2.2 and 2.2.1 with the judged DEF sums and passed 2.2.1's own
+sign-off steps (run 31, Clean rebuild). The last clean runs of `make
+signoff` cover five levels: run 28 at `dce3146`, and a clean `make signoff`
+of `74c6549` (the commit after 2.2's with records only, 188 minutes at 12
+threads), which gave `SIGNOFF PASS` at all five with run 28's netlist and
+DEF sums. The layout that 2.2.1 starts from was built on this machine with
+those sums (final DEF `3fcab8a3`).
 
 Release 2.2 (commit `5de72b1`) and release 2.1.1 (commit `17ae592`) are
 signed off, with their release runs passed. A clean `make
@@ -228,6 +230,13 @@ freezes the ports, pins, pin order and outline of release 2.1's final DEF.
   unit and one spare flop on the tree and a chain, judged by
   `signoff/vfe_1ghz_spare_trial.toml` with `base_layers` kept. The trial
   is not a release and stays out of `make signoff`.
+- Release 2.2.1 is the first change made with the stage: nine spares and 29
+  nets, from `eco/wait_records/wait_records.edits`, derived gate by gate on
+  2.2's netlist (`eco/wait_records/README.rst`). Before it the stage was
+  made to build a working flop: the chain is spliced from the flop's named
+  output net, the edit can place the flop near a cell or an island, only
+  nets that clock flops are leaves, and every edited net must keep one
+  driver and a load (run 30, `tests/metal`).
 - `make handoff` writes release 2.2's views into
   `build/handoff-vfe_1ghz_spare/`; its abstract is 2.1's, byte for byte.
   The model writer leaves out the kit's full and half adders' arcs from
@@ -619,10 +628,13 @@ project's folder.
 | `make spare-metal METAL_EDITS=FILE` | a change in metal alone on release 2.2's final database, in `build/vfe_1ghz_spare/metal/NAME/` |
 | `make spare-trial`, `spare-trial-signoff`, `spare-trial-scan`, `spare-trial-clock-report` | the trial of the metal-only stage and its checks |
 | `make spare-whole-power`, `spare-power-report`, `spare-pictures` | release 2.2 over the whole run, power by class and unit with the spares apart, and the pictures in `doc/` |
-| `make handoff` | the views of release 1.1 for chip integration in `build/handoff/`, and those of the 1.0 GHz grade, of its low-power revision and of release 2.2 in `build/handoff-vfe_1ghz/`, `build/handoff-vfe_1ghz_lp/` and `build/handoff-vfe_1ghz_spare/`, read back against their layouts (`make handoff-1.0` for those of 1.0) |
+| `make handoff` | the views of release 1.1 for chip integration in `build/handoff/`, and those of the 1.0 GHz grade, of its low-power revision, of release 2.2 and of release 2.2.1 in `build/handoff-vfe_1ghz/`, `build/handoff-vfe_1ghz_lp/`, `build/handoff-vfe_1ghz_spare/` and `build/handoff-vfe_wait_records/`, read back against their layouts (`make handoff-1.0` for those of 1.0) |
 | `make handoff-compare HANDOFF_A=DIR HANDOFF_B=DIR` | two hand-offs view by view: byte for byte, the GDS record by record apart from its dates |
 | `make spare-output-arcs` | what the adders' output-to-output arcs cost every end of release 2.2, at SS and FF (`make output-arcs` in any level's own make call) |
-| `make signoff` | rebuilds the layouts of release 1.0, of the ECO, of the 1.0 GHz grade, of its low-power revision and of release 2.2 from a clean checkout, and runs each one's whole sign-off and the project's own checks |
+| `make wait-source`, `wait-synth`, `wait-layout`, `wait-function` | release 2.2.1: the changed sources, their synthesis (the equivalence reference), the metal-only change on release 2.2's final database in `build/vfe_wait_records/layout/`, and the function checks of the changed sources |
+| `make wait-gates`, `wait-masks`, `wait-paths`, `wait-clock-report`, `wait-signoff-run`, `wait-scan`, `wait-four-state`, `wait-targets`, `wait-handoff`, `wait-signoff` | release 2.2.1's checks, the layer-by-layer comparison with 2.2's GDS, its sign-off and hand-off |
+| `make spare-flop-trial`, `spare-flop-trial-signoff`, `spare-flop-trial-scan`, `spare-flop-trial-clock-report` | the working-flop trial of the metal-only stage (run 30) and its checks |
+| `make signoff` | rebuilds the layouts of release 1.0, of the ECO, of the 1.0 GHz grade, of its low-power revision, of release 2.2 and of release 2.2.1 from a clean checkout, and runs each one's whole sign-off and the project's own checks |
 | `make model` | the protocol models (not in CI) |
 | `make equivalence NETLIST=...` | equivalence of a netlist against the RTL |
 
