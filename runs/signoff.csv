@@ -73,6 +73,25 @@ vfe_1ghz_spare,setup_slack_ns,0.110445
 vfe_1ghz_spare,synth_cells,42157
 vfe_1ghz_spare,timed_endpoints,56880
 vfe_1ghz_spare,wire_length_um,547161
+vfe_1ghz_spare_flop,bench_cycles_per_read_beat,1
+vfe_1ghz_spare_flop,bench_cycles_per_work_item,1.339
+vfe_1ghz_spare_flop,bench_refill_cycles_per_work_item,1.3873
+vfe_1ghz_spare_flop,bench_refill_longest_wait_cycles,38
+vfe_1ghz_spare_flop,bench_unblock_latency_cycles,12
+vfe_1ghz_spare_flop,cell_area_um2,8550.57
+vfe_1ghz_spare_flop,cell_power_mw,12.4527
+vfe_1ghz_spare_flop,core_area_um2,37658.7
+vfe_1ghz_spare_flop,die_area_um2,39796
+vfe_1ghz_spare_flop,excepted_endpoints,244
+vfe_1ghz_spare_flop,exceptions,31
+vfe_1ghz_spare_flop,hold_slack_ns,0.008059
+vfe_1ghz_spare_flop,max_delays_ns,16
+vfe_1ghz_spare_flop,period_ns,1
+vfe_1ghz_spare_flop,power_mw,60.9018
+vfe_1ghz_spare_flop,setup_slack_ns,0.110446
+vfe_1ghz_spare_flop,synth_cells,42157
+vfe_1ghz_spare_flop,timed_endpoints,56884
+vfe_1ghz_spare_flop,wire_length_um,547175
 vfe_1ghz_spare_trial,bench_cycles_per_read_beat,1
 vfe_1ghz_spare_trial,bench_cycles_per_work_item,1.339
 vfe_1ghz_spare_trial,bench_refill_cycles_per_work_item,1.3873

@@ -45,7 +45,7 @@ run  netlist                      stage reached        WNS ps    TNS ps   hold p
 26   26b, recorded sign-off       GDS, sign-off pass   +110.4    0        +8.4     0         0     8,551 (56.2%)
 27   26, metal-only trial         GDS, sign-off pass   +110.5    0        +8.7     0         0     8,551 (56.2%)
 29   dce3146, release 2.2         GDS, release pass    +110.4    0        +8.4     0         0     8,551 (56.2%)
-30   26, working-flop trial       GDS, sign-off fail   +110.4    0        +8.1     0         0     8,551 (56.2%)
+30   26, working-flop trial       GDS, sign-off pass   +110.4    0        +8.1     0         0     8,551 (56.2%)
 31   26, release 2.2.1 edit list  GDS, sign-off pass   +110.4    0        +8.5     0         0     8,551 (56.2%)
 s1   synthesis, 16 sessions       synthesis            -138.3    -15314   --       --        --    6,723
 e1   s1, stitched scratch copy    detailed placement   -250.8    -250.8   -6.4     0         --    7,883 (55.1%)
@@ -107,8 +107,9 @@ every level at commit dce3146, which also judged release 2.1.1 (run 25),
 and run 29 the release runs of all five levels and the hand-off on that
 build; its row gives release 2.2 as its release run measured it.
 Run 30 is a working spare flop made in metal alone on the layout of run 26,
-judged by its scratch level's sign-off, which failed on the record check
-alone, since that level has no recorded rows yet.
+judged by its scratch level's sign-off, which first failed on the record
+check alone, since that level had no recorded rows, and passed when run
+again with ``--record``.
 Run 31 is release 2.2.1, the edit list of ``eco/wait_records`` made on the
 layout of run 26 and judged by its level's whole sign-off with ``--record``.
 

@@ -553,14 +553,17 @@ Open points and deviations
 - The GDS writer stamps the time of writing on the library and on each
   structure, so two builds of one layout have different GDS sums. `make
   handoff-compare` reads every other record.
-- CI takes CI_TIME alone, against its 20-minute aim and the 60 minutes
-  allowed with release 2.2.1's function checks in it.
+- CI took 57.5 minutes on a clean clone of `440cc0d`, beside a sign-off
+  run at 6 threads, with release 2.2.1's function checks in it: under the
+  60 minutes allowed, and nearly three times its 20-minute aim. It was not
+  timed alone this time (44 minutes before those checks).
 - Release 2.2.1 has no clean `make signoff` of its own commit yet. The
   level's steps are in `make signoff` after 2.2's, and each was run once on
   this machine's build (run 31).
-- The working-flop trial's scratch level (run 30) passed every check but
-  the record check, because the level had no recorded rows; it was not run
-  again with `--record`.
+- The working-flop trial's scratch level (run 30) first failed the record
+  check alone, having no recorded rows. Its run with `--record`, which
+  passed, came after release 2.2.1's edit list had been made, though
+  before that list was judged.
 - The metal-only stage requires every edited net to keep a driver and a
   load, so an edit that takes the last spare input off an island's tie
   stops the stage on that tie net. No edit so far has done so.
