@@ -596,7 +596,7 @@ on the spare cells. The rows are numbered within this section.
        read (``_15482_``), global offset 2 (``_23829_``) and the bit, in one
        AND4, ORed into the register's D. Slack into acknowledge data bit 16
        was read before the edit (+219.9 ps at SS by the sign-off's
-       parasitics) and after it.
+       parasitics) and after it (+128.4 ps, run 31).
      - the bench reads ``RING_SIZE`` of every session and the global
        registers with the bit set; the level's equivalence check
    * - W3
