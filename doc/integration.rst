@@ -204,7 +204,7 @@ skew, SS and FF                            52.5, 22.0 ps        49.8, 35.2 ps
 power over the sustained window            61.0 mW              60.9 mW
 of it, standard cells                      12.56 mW             12.45 mW
 power over the whole workload run          59.3 mW              59.3 mW
-static IR drop over the window, worst rail 1.15%                1.17%
+IR drop over the window, worst rail        1.15%                1.17%
 =========================================  ===================  ===================
 
 Each island holds two SDFHx1 scan flops, INVx1, INVx2, BUFx2, BUFx4, NAND2,

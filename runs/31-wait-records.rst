@@ -36,22 +36,19 @@ An INV gives the bit, an AND4 the read term and an OR2 joins it to
 acknowledge data bit 16's D. Two OR2 mask the early terms. The stage put
 the flop at island 23 near ``_46147_``:
 
-===================  ==================  ==========  ============================
-edit                 spare               distance    pins
-===================  ==================  ==========  ============================
-flop ``wait_records``  spare_23_sdfh_2   at _46147_  ``clknet_leaf_119_core_clk``,
-                                                     chain 2 after
-                                                     ``g_session[12].size[2]``
-wait_load (NOR2)     spare_21_nor2       10.0 um     ``_25141_``, ``_01788_``
-wait_hold (NOR2)     spare_26_nor2       8.1 um      ``_25140_``, QN
-wait_next (OA21)     spare_23_oa21       8.0 um      both terms, ``net3393``
-wait_true (INV)      spare_23_inv_2      7.1 um      QN
-wait_read (AND4)     spare_27_and4       12.9 um     ``net1213``, ``_15482_``,
-                                                     ``_23829_``, the bit
-wait_acknowledge     spare_22_or2        10.6 um     ``_24813_``, the read term
-wait_mask_0 (OR2)    spare_23_or2        9.6 um      ``net1182``, the bit
-wait_mask_1 (OR2)    spare_18_or2        9.1 um      ``net3611``, the bit
-===================  ==================  ==========  ============================
+======================  ===============  ==========  =============================================================
+edit                    spare            distance    pins
+======================  ===============  ==========  =============================================================
+flop wait_records       spare_23_sdfh_2  at _46147_  clknet_leaf_119_core_clk, chain 2 after g_session[12].size[2]
+wait_load (NOR2)        spare_21_nor2    10.0 um     _25141_, _01788_
+wait_hold (NOR2)        spare_26_nor2    8.1 um      _25140_, QN
+wait_next (OA21)        spare_23_oa21    8.0 um      both terms, net3393
+wait_true (INV)         spare_23_inv_2   7.1 um      QN
+wait_read (AND4)        spare_27_and4    12.9 um     net1213, _15482_, _23829_, the bit
+wait_acknowledge (OR2)  spare_22_or2     10.6 um     _24813_, the read term
+wait_mask_0 (OR2)       spare_23_or2     9.6 um      net1182, the bit
+wait_mask_1 (OR2)       spare_18_or2     9.1 um      net3611, the bit
+======================  ===============  ==========  =============================================================
 
 Distances are from the centre of the pins each spare joins, or from the cell
 named by ``near=``. The stage edited 29 nets (9 new), each with one driver

@@ -40,8 +40,8 @@ run  netlist                      stage reached        WNS ps    TNS ps   hold p
 22c  22b, gates sized in layout   GDS                  +50.7     0        +6.7     0         0     8,434 (56.0%)
 23   22c, recorded sign-off       GDS, sign-off open   +62.0     0        +6.9     0         0     8,444 (56.0%)
 24   0f28936, release 2.1         GDS, release fail    +62.0     0        +6.9     0         0     8,444 (56.0%)
-26a  2.1 with 67 spare islands   GDS                  +106.0    0        +9.1     0         --    8,584 (56.3%)
-26b  26a, 2.1's BUFx8 root       GDS                  +94.7     0        +8.8     0         0     8,551 (56.2%)
+26a  2.1 with 67 spare islands    GDS                  +106.0    0        +9.1     0         --    8,584 (56.3%)
+26b  26a, 2.1's BUFx8 root        GDS                  +94.7     0        +8.8     0         0     8,551 (56.2%)
 26   26b, recorded sign-off       GDS, sign-off pass   +110.4    0        +8.4     0         0     8,551 (56.2%)
 27   26, metal-only trial         GDS, sign-off pass   +110.5    0        +8.7     0         0     8,551 (56.2%)
 29   dce3146, release 2.2         GDS, release pass    +110.4    0        +8.4     0         0     8,551 (56.2%)
