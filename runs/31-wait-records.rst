@@ -282,7 +282,10 @@ joint-input model or either extractor is the closer to silicon.
 Not run
 -------
 
-- The release run (``--release``) is recorded in the README, not here.
+- Release 2.2's release run was made again on the same build, with the
+  output-arcs row gone from ``signoff/pending``, and passed with 30 checks.
+  Those of releases 1.0, 1.1, 2.0 and 2.1.1 were not made again; their
+  configurations did not change.
 - A clean ``make signoff`` of all six levels from a fresh checkout was not
   made in this run. The layout of 2.2 that the change starts from is the one
   built at 8 threads on this machine, with run 28's sums (final DEF

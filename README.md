@@ -54,6 +54,8 @@ unchanged layout judged under the corrected bound on macro power, 48.75 mW
 (run 25); its hand-off views are release 2.1's, file by file (run 29).
 `signoff/pending` is empty. Its tool item, that the sign-off's timer leaves
 those same arcs out, was wrong: the sign-off times them (run 29, Erratum).
+With the item gone, 2.2's release run was made again on the same build and
+gave `SIGNOFF PASS` with 30 checks (run 31).
 
 Targets and results
 -------------------
