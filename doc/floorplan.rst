@@ -315,13 +315,13 @@ don't-touch flop, and their fixed places hold them.
 
 The count and the places come from release 2.1's final layout, by region:
 
-================================  ========  ==========  ===========  ======
-region                            cells     cell area   row area     used
-================================  ========  ==========  ===========  ======
-control region, 135.8 to 289.0    38,831    6,276 um2   13,045 um2   48.1%
-nine SRAM channels and end strips 2,203     330 um2     6,142 um2    5.4%
-north band, above 87.4 um         10,935    1,839 um2   3,995 um2    46.0%
-================================  ========  ==========  ===========  ======
+==================================  ========  ==========  ===========  ======
+region                              cells     cell area   row area     used
+==================================  ========  ==========  ===========  ======
+control region, 135.8 to 289.0      38,831    6,276 um2   13,045 um2   48.1%
+nine SRAM channels and end strips   2,203     330 um2     6,142 um2    5.4%
+north band, above 87.4 um           10,935    1,839 um2   3,995 um2    46.0%
+==================================  ========  ==========  ===========  ======
 
 By unit the named registers hold 1,340 um2 in the dispatch crossbar, 983 in
 the reference scoreboard, 753 in the register file, 598 in the ring fetcher,

@@ -85,18 +85,18 @@ with no router violation. Hold cells take 3.48% of the cell area (4.02% on
 release 2.0) and the utilization is 56.0%. Its power over the window, by
 class (``scripts/power_report.py``):
 
-===========================  ======  ========
-class                         count  total mW
-===========================  ======  ========
-clock network                   559     3.561
-clock gates, RTL's               59     0.063
-clock gates, inferred           459     0.224
-flops behind the RTL's gates  4,842     1.302
-flops behind inferred gates   5,060     0.192
-flops clocked every cycle     2,863     3.555
-logic                        38,126     3.657
-cell total                               12.555
-===========================  ======  ========
+==============================  ======  ========
+class                            count  total mW
+==============================  ======  ========
+clock network                      559     3.561
+clock gates, RTL's                  59     0.063
+clock gates, inferred              459     0.224
+flops behind the RTL's gates     4,842     1.302
+flops behind inferred gates      5,060     0.192
+flops clocked every cycle        2,863     3.555
+logic                           38,126     3.657
+cell total                                12.555
+==============================  ======  ========
 
 The worst enables at the gates have +141.9 ps of setup at SS and +29.4 ps
 of hold at FF (``make lp-paths``). The gate check passes: 518 gates, every

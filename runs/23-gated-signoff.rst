@@ -32,22 +32,22 @@ macros.
 Figures
 -------
 
-=========================================  ============  ============  ==========
-figure                                     release 2.0   run 23        limit
-=========================================  ============  ============  ==========
-setup, SS, both modes                      +110.1 ps     +62.0 ps      0
-hold, FF, both modes                       +11.1 ps      +6.9 ps       0
-mean arrival by sign-off, SS               292.5 ps      296.9 ps      285 to 315
-port registers about the mean, SS          15.7 ps       14.7 ps       30
-standard-cell power over the window        17.354 mW     12.555 mW     13.0
-macro power over the window                48.525 mW     48.447 mW     48.25
-power over the window                      65.88 mW      61.00 mW      --
-static drop over the window, VDD, VSS      1.154, 1.010% 1.151, 1.094% 3%
-power over the whole run                   64.07 mW      59.29 mW      --
-standard cells over the whole run          15.63 mW      10.91 mW      --
-standard cells, idle block                 11.50 mW      7.18 mW       --
-synthesized cells                          47,670        42,157        100,000
-=========================================  ============  ============  ==========
+=========================================  =============  =============  ==========
+figure                                     release 2.0    run 23         limit
+=========================================  =============  =============  ==========
+setup, SS, both modes                      +110.1 ps      +62.0 ps       0
+hold, FF, both modes                       +11.1 ps       +6.9 ps        0
+mean arrival by sign-off, SS               292.5 ps       296.9 ps       285 to 315
+port registers about the mean, SS          15.7 ps        14.7 ps        30
+standard-cell power over the window        17.354 mW      12.555 mW      13.0
+macro power over the window                48.525 mW      48.447 mW      48.25
+power over the window                      65.88 mW       61.00 mW       --
+static drop over the window, VDD, VSS      1.154, 1.010%  1.151, 1.094%  3%
+power over the whole run                   64.07 mW       59.29 mW       --
+standard cells over the whole run          15.63 mW       10.91 mW       --
+standard cells, idle block                 11.50 mW       7.18 mW        --
+synthesized cells                          47,670         42,157         100,000
+=========================================  =============  =============  ==========
 
 The standard-cell power over the window is 72.3% of release 2.0's, against
 the target of 75%. Over the whole run it is 69.8%, and idle 62.4%.

@@ -11,6 +11,7 @@ judged from an empty build:
   runs on each its whole sign-off without ``--record``, then the scan shift
   check, the four-state simulation and the targets, on the revision and on
   2.2 the gate check, and on 2.2 the spare check after every stage.
+
 ``make signoff`` took 157 minutes and every step passed. The release runs
 and ``make handoff`` were made on this build in run 29
 (``runs/29-release-runs.rst``): every release run passed, and the hand-off

@@ -164,6 +164,7 @@ The gate check, mask comparison, scan shift and four-state steps passed,
 and the target step passed once the clone had the outline fix
 (``440cc0d``). This is a clean build of the new level alone, not the clean
 ``make signoff`` of all six levels, which was not made.
+
 Layout timing against the sign-off on release 2.2
 --------------------------------------------------
 
