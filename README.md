@@ -654,9 +654,9 @@ Repository
 | `tb/` | the self-checking testbench and simulation models of the macros and the clock gate |
 | `model/` | the reference model (Python) and the protocol models (Murphi) |
 | `constraints/` | the SDC of each mode, `func` and `shift`, the 1.0 GHz grade's `func` and its low-power revision's synthesis constraints |
-| `flow/` | the layout scripts, a file per stage, with their settings, and the metal-only stage; `flow/vfe_1ghz/`, `flow/vfe_1ghz_lp/` and `flow/vfe_1ghz_spare/` hold the grade's, the revision's and release 2.2's settings |
+| `flow/` | the layout scripts, a file per stage, with their settings, and the metal-only stage; `flow/vfe_1ghz/`, `flow/vfe_1ghz_lp/` and `flow/vfe_1ghz_spare/` hold the grade's, the revision's and release 2.2's settings, the last with the working-flop trial's edit list |
 | `scripts/` | SRAM timing views, floorplan and target checks, scan shift, clock-gate and spare checks, power reports, pictures |
-| `signoff/` | the sign-off configurations of release 1.0, of the ECO, of the 1.0 GHz grade, of its low-power revision, of release 2.2 and of the trial, the modes and checks they share, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of release 1.0, of the ECO, of the 1.0 GHz grade, of its low-power revision, of releases 2.2 and 2.2.1 and of the two trials of the metal-only stage, the modes and checks they share, the locked limits and the open items |
 | `eco/` | each ECO's RTL and bench patches, layout script and note |
 | `doc/` | the interface, the specification, integration notes, the design review, verification and models |
 | `runs/` | the table of runs and a record of each run that decided something |
