@@ -634,4 +634,4 @@ on the spare cells. The rows are numbered within this section.
        equivalence reference, and the metal-only rule on release 2.2's
        final database. ``ECO`` and ``GRADE_PATCHES`` are unchanged.
      - a clean ``make signoff`` with six levels whose netlist and DEF sums
-       of 1.0 to 2.2 equal run 28's
+       of 1.0 to 2.2 equal run 28's (run 32)

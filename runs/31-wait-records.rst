@@ -288,7 +288,7 @@ Not run
   Those of releases 1.0, 1.1, 2.0 and 2.1.1 were not made again; their
   configurations did not change.
 - A clean ``make signoff`` of all six levels from a fresh checkout was not
-  made in this run. The layout of 2.2 that the change starts from is the one
+  made in this run (run 32 made it later, on ``2ddb026``). The layout of 2.2 that the change starts from is the one
   built at 8 threads on this machine, with run 28's sums (final DEF
   ``3fcab8a3``).
 - The working-flop trial (run 30) passed every check of its scratch level

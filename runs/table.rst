@@ -47,6 +47,7 @@ run  netlist                      stage reached        WNS ps    TNS ps   hold p
 29   dce3146, release 2.2         GDS, release pass    +110.4    0        +8.4     0         0     8,551 (56.2%)
 30   26, working-flop trial       GDS, sign-off pass   +110.4    0        +8.1     0         0     8,551 (56.2%)
 31   26, release 2.2.1 edit list  GDS, sign-off pass   +110.4    0        +8.5     0         0     8,551 (56.2%)
+32   2ddb026, clean, 2.2.1       GDS, release pass   +110.4    0        +8.5     0         0     8,551 (56.2%)
 s1   synthesis, 16 sessions       synthesis            -138.3    -15314   --       --        --    6,723
 e1   s1, stitched scratch copy    detailed placement   -250.8    -250.8   -6.4     0         --    7,883 (55.1%)
 s2   synthesis, 5668429           synthesis            -149.4    -8435    --       --        --    6,782
@@ -112,6 +113,9 @@ check alone, since that level had no recorded rows, and passed when run
 again with ``--record``.
 Run 31 is release 2.2.1, the edit list of ``eco/wait_records`` made on the
 layout of run 26 and judged by its level's whole sign-off with ``--record``.
+Run 32 is the clean rebuild of every level at commit 2ddb026 with release
+2.2.1 as the sixth, and the release runs on that build; its row gives
+release 2.2.1 as that build measured it.
 
 Runs s1 and s2 are synthesis alone, of the RTL of commits 4ca8b37 and
 5668429 at 16 sessions. Their setup figures are those of synthesis's own

@@ -29,14 +29,12 @@ with `--record` gave `SIGNOFF PASS` with 29 checks (run 31), and `signoff
 run --release` then gave `SIGNOFF PASS` with 30 checks on the same build.
 Commits after `0d732d9` change only records, documents and the floorplan
 that `make wait-targets` reads. A clean `make signoff` of all six levels
-from a fresh checkout was not made for 2.2.1; a fresh clone of `2ba3615`
-rebuilt 2.2 and 2.2.1 with the judged DEF sums and passed 2.2.1's own
-sign-off steps (run 31, Clean rebuild). The last clean runs of `make
-signoff` cover five levels: run 28 at `dce3146`, and a clean `make signoff`
-of `74c6549` (the commit after 2.2's with records only, 188 minutes at 12
-threads), which gave `SIGNOFF PASS` at all five with run 28's netlist and
-DEF sums. The layout that 2.2.1 starts from was built on this machine with
-those sums (final DEF `3fcab8a3`).
+from a fresh clone of `2ddb026` beside the project's folder (203 minutes at
+12 sign-off threads) gave `SIGNOFF PASS` at every level, with 1.0 to 2.2
+at run 28's netlist and DEF sums and 2.2.1 at its judged final DEF
+`cbefabcd`, and every own step passed (run 32).
+`signoff run --release` then gave `SIGNOFF PASS` with 30 checks on
+2.2.1 on that build (run 32).
 
 Release 2.2 (commit `5de72b1`) and release 2.1.1 (commit `17ae592`) are
 signed off, with their release runs passed. A clean `make
@@ -90,7 +88,7 @@ the same layout. The 2.2 column is run 26's, as in the table below.
 | hand-off read-back | within 10 ps of flat timing | worst -2.7 ps (`cpl_valid[6]` hold) | worst -2.7 ps | met |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, rows recorded | SIGNOFF PASS | met |
 | release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks (run 31) | SIGNOFF PASS (run 29) | met |
-| clean `make signoff` of six levels | all `SIGNOFF PASS`, 1.0 to 2.2 with run 28's sums | not made | five levels, run 28 | open |
+| clean `make signoff` of six levels | all `SIGNOFF PASS`, 1.0 to 2.2 with run 28's sums | all six pass, sums equal, every own step passes (run 32, `2ddb026`) | five levels, run 28 | met |
 
 
 The figures of release 2.2 come from run 26, the layout of run 26b built
@@ -559,9 +557,11 @@ Open points and deviations
   run at 6 threads, with release 2.2.1's function checks in it: under the
   60 minutes allowed, and nearly three times its 20-minute aim. It was not
   timed alone this time (44 minutes before those checks).
-- Release 2.2.1 has no clean `make signoff` of its own commit yet. The
-  level's steps are in `make signoff` after 2.2's, and each was run once on
-  this machine's build (run 31).
+- The clean `make signoff` of all six levels (run 32) was made on
+  `2ddb026`, not on release 2.2.1's own commit `0d732d9`. The commits
+  between change records, documents and the floorplan that `make
+  wait-targets` reads, and no source, patch, edit list, flow script,
+  constraint or sign-off configuration.
 - The working-flop trial's scratch level (run 30) first failed the record
   check alone, having no recorded rows. Its run with `--record`, which
   passed, came after release 2.2.1's edit list had been made, though
