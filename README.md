@@ -87,7 +87,7 @@ the same layout. The 2.2 column is run 26's, as in the table below.
 | LEF | 2.2's byte for byte | equal (`b0defdb1`) | -- | met |
 | hand-off read-back | within 10 ps of flat timing | worst -2.7 ps (`cpl_valid[6]` hold) | worst -2.7 ps | met |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, rows recorded | SIGNOFF PASS | met |
-| release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks (run 31) | SIGNOFF PASS (run 29) | met |
+| release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks (run 31; again on the clean build, run 32) | SIGNOFF PASS (run 29) | met |
 | clean `make signoff` of six levels | all `SIGNOFF PASS`, 1.0 to 2.2 with run 28's sums | all six pass, sums equal, every own step passes (run 32, `2ddb026`) | five levels, run 28 | met |
 
 
