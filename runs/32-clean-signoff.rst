@@ -78,5 +78,10 @@ aside (a release run writes to the level's default output folder, which
    PASS  record       26 of 26 items passed, 0 s
    SIGNOFF PASS vfe_wait_records: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-It took 29 minutes.
+It took 29 minutes. Then releases 1.0 and 1.1::
+
+   SIGNOFF PASS vfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vfe_fetch_stop: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+in 28 minutes each.
 
