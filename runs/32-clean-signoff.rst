@@ -83,5 +83,34 @@ It took 29 minutes. Then releases 1.0 and 1.1::
    SIGNOFF PASS vfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS vfe_fetch_stop: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-in 28 minutes each.
+in 28 minutes each, and release 2.0 in 22::
+
+   SIGNOFF PASS vfe_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 2.1.1's run was first started by the same loop and stopped within
+seconds of its start, when the loop was cut to fit the session's time. It
+was then started again alone, at 14 threads, and took 18 minutes::
+
+   SIGNOFF PASS vfe_1ghz_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Hand-off views by corner
+------------------------
+
+Each Liberty view is written in a session that loads one corner alone
+(``flow/handoff.tcl``), because with several corners loaded every view gets
+the slow corner's clock-to-output and hides hold at the chip. On release
+2.2.1's views (``make wait-handoff``, run 31) the first values of
+``work_valid[0]``'s clock-to-output table read 486.3 ps at SS, 347.9 ps at
+TT and 271.1 ps at FF, so each view carries its own corner. The views are
+also written without the input driving cell (``mk/handoff.mk``).
+
+Not run
+-------
+
+- Release 2.2's release run was not made on this build. Its configuration
+  is unchanged since it passed with 30 checks on the project's own build
+  (run 31), with the same final DEF.
+- CI was not run on the commits of this record, which change documents
+  alone.
+
 

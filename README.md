@@ -33,8 +33,8 @@ from a fresh clone of `2ddb026` beside the project's folder (203 minutes at
 12 sign-off threads) gave `SIGNOFF PASS` at every level, with 1.0 to 2.2
 at run 28's netlist and DEF sums and 2.2.1 at its judged final DEF
 `cbefabcd`, and every own step passed (run 32).
-`signoff run --release` then gave `SIGNOFF PASS` with 30 checks on
-2.2.1 on that build (run 32).
+`signoff run --release` then gave `SIGNOFF PASS` on that build at 2.2.1
+(30 checks), 1.0 (29), 1.1 (30), 2.0 (30) and 2.1.1 (30) (run 32), and 2.2's passed again on the project's own build (run 31).
 
 Release 2.2 (commit `5de72b1`) and release 2.1.1 (commit `17ae592`) are
 signed off, with their release runs passed. A clean `make
