@@ -308,7 +308,7 @@ unmapped.
    * - 0x08
      - ``RING_SIZE``
      - RW
-     - 3:0 log2 of the number of entries, 4 to 15 (smaller values act as 4)
+     - 3:0 log2 of the number of entries, 4 to 15 (a smaller value acts as 4 and reads back as written)
    * - 0x0C
      - ``WRITE_POINTER``
      - RW
@@ -332,7 +332,7 @@ unmapped.
    * - 0x20
      - ``STATUS``
      - RO
-     - 0 ``active``, 1 ``draining``, 2 ``error``, 7:4 ``error_code``, 8 ``decode_error``
+     - 0 ``active`` (``CONTROL.enable``, which a malformed command or read error leaves at 1 until the host disables the session), 1 ``draining``, 2 ``error``, 7:4 ``error_code``, 8 ``decode_error``
 
 Pointers are 16-bit counters. Command ``n`` lies at
 ``ring_base + 64 * (n mod 2^RING_SIZE)``. The ring holds
@@ -414,7 +414,8 @@ Header and reference items are sent on all eight links. Such an item has
 left the block once every link has taken it. A slice item is sent on exactly
 one link, chosen in round-robin order among the links that are ready; which
 link takes a given slice is free. Items of one frame reach each link in the
-order header, references, slices. A link holds ``work_valid`` and
+order header, references, slices, and on each link all items of a frame come
+before any item of the next frame. A link holds ``work_valid`` and
 ``work_data`` until ``work_ready`` is seen.
 
 Scheduling
@@ -423,16 +424,21 @@ Scheduling
 Sessions take turns in round-robin order. The session in turn keeps the
 splitter for up to ``time_slice`` frames, and gives it up at a frame
 boundary, or earlier if its next frame is not ready. The block stages two
-frames at a time, each with its slice records loaded. Until its time slice
+frames at a time, each with its slice records loaded. The splitter takes the
+oldest staged frame that can issue, so a session can keep the splitter for
+one frame more than its time slice while another session's older staged
+frame waits for its records. Until its time slice
 ends, the current session's next frame is staged ahead of other sessions'
 frames. When both staged frames are blocked and another session has a ready
 frame, the younger staged frame gives way; beats still due for it are
 accepted and discarded, and it is staged again later.
 
 A staged frame that is ready can issue before all of its slice records have
-landed, once their fetch has started and at most two of them are missing. Its
-header and reference items then leave, and its slice items follow as their
-records land.
+landed, once the fetcher has begun their fetch (whose first read may still
+wait to be presented) and at most two of them are missing. A record counts as
+landed once its bytes 0 to 47, which hold its fields, have been taken from
+AXI. The frame's header and reference items then leave, and its slice items
+follow as their records land.
 
 ``AXI_CONTROL.wait_records`` turns this off. While it is 1, a staged frame is
 a candidate for issue only once the last beat of its slice records has been
@@ -456,9 +462,16 @@ Every release before 2.2.1 reads bit 16 as 0 and ignores it on a write.
 Session disable
 ~~~~~~~~~~~~~~~
 
-Writing ``enable`` = 0 stops fetching at once, empties the session's slots
-and command queue, and discards its staged frames, its unsent slice items and
-any read data still due for it. ``active`` falls and ``draining`` is 1 until
+Writing ``enable`` = 0 empties the session's slots and command queue, and
+discards its staged frames, the slice items that the splitter has not started
+and any read data still due for it. The block decides no read of the session
+after the cycle in which the write is performed. Up to two reads already
+decided are still sent, and their data is not used. The items that the
+splitter has already started, the header first, still leave on every link,
+however long a link stalls, even after the session is idle. The frame's later
+items, references included, are dropped. ``READ_POINTER`` passes a frame only
+after its last slice has been started, so every item of a passed frame still
+leaves. ``active`` falls and ``draining`` is 1 until
 the session has no read or write outstanding on AXI and no slice in the
 cores. Only then is the session idle, and only then can it be enabled
 again. Completions that arrive while it drains count down its slice count,
@@ -472,11 +485,16 @@ A malformed command (bad ``opcode``, ``slice_count`` of 0 or above 128, or
 head of the session's queue: ``error`` is set with ``error_code`` 1, frames
 already staged ahead of it still issue, and the session fetches and stages
 nothing more until it is disabled. An AXI read or write error
-response, or a response with the wrong ID, sets ``AXI_ERROR``; for a read of a
-session it also stops that session with ``error_code`` 2. The data of an error
-response is discarded, the session's staged frames are dropped and a frame
-that it cuts short sends no more slices. Disabling the session clears
-``error``.
+response, or a response with the wrong ID, sets ``AXI_ERROR``. For a read of
+an enabled session it also stops that session with ``error_code`` 2, and for
+a read of a draining session it sets ``AXI_ERROR`` only. The data of an error
+response is discarded and the session's staged frames are dropped. The block
+decides no read of the session later than two cycles after it takes up the
+error beat. Up to two reads already decided are still sent, and their data is
+not used. Of a frame that the error cuts short, the items that the splitter
+has already started, the header first, still leave on every link, however
+long a link stalls. Its later items, references included, are dropped.
+Disabling the session clears ``error``.
 
 Register port
 -------------
@@ -507,9 +525,10 @@ that was performed: the core side's read-data register has no reset.
 
 - ``core_rst_n`` alone: every session, slot, queue and register of the core
   domain returns to its reset value. The memory fabric and the decode cores
-  must be reset with it. A register request that is open while the core
-  domain is in reset is held (``reg_ack`` stays low, and falls if it was
-  high) and is performed once after the reset ends. A doorbell write that was
+  must be reset with it. A register request that the core side has not
+  acknowledged when the core reset comes is held and performed once after
+  the reset ends. An access already acknowledged is not performed again, and
+  ``reg_ack`` falls if it was high. A doorbell write that was
   handed to the core domain just before the reset can take effect after it,
   so the driver writes ``WRITE_POINTER`` again before it enables a session
   after a core reset.

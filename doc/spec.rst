@@ -202,11 +202,15 @@ the scheduler stages, in this order of preference:
 #. a ready frame of the following sessions, in round-robin order,
 #. a blocked frame, only when no session has a ready frame.
 
-The splitter takes the oldest staged frame that is ready. A frame boundary
-costs no cycle when the next frame is already staged. A ready frame may issue
-before all its records have landed, once their fetch has started and at most
-two of them are missing. Its header and reference items go out, and its
-slices wait for the last record.
+The splitter takes the oldest staged frame that can issue, so a session can
+keep the splitter for one frame more than its time slice while another
+session's older staged frame waits for its records. A frame boundary costs no
+cycle when the next frame is already staged. A ready frame may issue before
+all its records have landed, once the fetcher has begun their fetch (whose
+first read may still wait to be presented) and at most two of them are
+missing. A record counts as landed once its bytes 0 to 47, which hold its
+fields, have been taken from AXI. Its header and reference items go out, and
+its slices wait for the last record.
 
 From release 2.2.1, ``AXI_CONTROL.wait_records`` masks that early term in
 both halves' candidate terms, so a frame becomes a candidate only from the
@@ -230,8 +234,10 @@ staged only ready frames would hand the free half to another session, and a
 time slice of more than two frames would never be used.
 
 With a time slice of one frame, two sessions with ready frames alternate from
-the third frame on. The first two frames can go either way, because the other
-session's commands may still be on their way from memory.
+the third frame on, except that a session can issue a second frame in a row
+while the other session's older staged frame still waits for its first
+records. The first two frames can go either way, because the other session's
+commands may still be on their way from memory.
 
 Fetching and the read pointer
 -----------------------------
@@ -294,10 +300,15 @@ order, and the write carries the newest value when its data beat is formed.
 Session disable
 ---------------
 
-Writing ``enable`` = 0 stops fetching at once, empties the session's slots and
-command queue, drops its staged frames and unsent slice items, and marks its
-read data still due for discarding. The session stays draining until all of
-the following hold:
+Writing ``enable`` = 0 empties the session's slots and command queue, drops
+its staged frames and the slice items that the splitter has not started, and
+marks its read data still due for discarding. No read of the session is
+decided after the cycle in which the write is performed. Up to two reads
+already decided are still sent, and their data is not used. Items that the
+splitter has already started still leave on every link, and the frame's later
+items, references included, are dropped. The pointer passes a frame only
+after its last slice has been started, so every item of a passed frame still
+leaves. The session stays draining until all of the following hold:
 
 - no frame of the session is queued, staged or being split,
 - no AXI read or write of the session is outstanding, and a pending
