@@ -1,9 +1,9 @@
 CI_THREADS ?= 8
 CI_OUT      = build/signoff
 
-.PHONY: ci ci-function ci-eco ci-grade ci-lp ci-wait ci-flow ci-equivalence ci-early ci-tests
+.PHONY: ci ci-function ci-eco ci-grade ci-lp ci-wait ci-repair ci-flow ci-equivalence ci-early ci-tests
 
-ci: ci-function ci-eco ci-grade ci-lp ci-wait ci-flow ci-equivalence ci-early ci-tests
+ci: ci-function ci-eco ci-grade ci-lp ci-wait ci-repair ci-flow ci-equivalence ci-early ci-tests
 
 # FUNCTION
 ci-function:
@@ -32,31 +32,31 @@ ci-grade: views
 # LOW-POWER REVISION AND SPARE CELLS
 # The revision's sources, design and bench are the grade's, so the function
 # checks of ci-grade serve both, and here only their locks are compared.
-# Release 2.2 is laid out from the revision's synthesis, so its placement
-# with the spares stands for both: the synthesis with gates, the flow through
-# the spare stage with the floorplan and spare checks, the gate check, the
-# equivalence check with synthesis's hints and the early check.
+# Release 2.3 is laid out with release 2.2's flow, so its placement stands
+# for the spare flow (ci-repair).
 ci-lp: views
 	$(MAKE) grade-source
 	signoff run $(LP_SIGNOFF) --only lock -j $(CI_THREADS) --out $(CI_OUT)/ci-lp-lock
 	signoff run $(SPARE_SIGNOFF) --only lock -j $(CI_THREADS) --out $(CI_OUT)/ci-spare-lock
-	$(MAKE) spare-equivalence LAYOUT_THREADS=$(CI_THREADS)
-	$(MAKE) spare-gates-place LAYOUT_THREADS=$(CI_THREADS)
-	signoff run $(SPARE_SIGNOFF) --early $(SPARE_LAYOUT)/spares.def -j $(CI_THREADS) --out $(CI_OUT)/ci-spare-early
 
 # RELEASE 2.2.1
-# The changed sources get the function checks with coverage and mutants,
-# and their own synthesis is built. Their layout is release 2.2's changed in
-# metal alone, which CI does not route, so the early check reads release
-# 2.2's placement under the level's configuration. The synthesized netlist
-# can't serve there: the shift mode's constraints name the lockup latches
-# that the scan stage adds.
+# The changed sources get the function checks with coverage and mutants.
+# Its layout, release 2.2's changed in metal alone, is no longer built here.
 ci-wait: views
 	$(MAKE) wait-source
 	signoff run $(WAIT_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/ci-wait-function
-	$(MAKE) wait-synth
-	$(MAKE) spare-place LAYOUT_THREADS=$(CI_THREADS)
-	signoff run $(WAIT_SIGNOFF) --early $(SPARE_LAYOUT)/spares.def -j $(CI_THREADS) --out $(CI_OUT)/ci-wait-early
+
+# RELEASE 2.3
+# The repaired sources get the function checks with coverage and mutants,
+# and their layout runs through the spare stage with the floorplan and spare
+# checks, the gate check, the equivalence check with synthesis's hints and
+# the early check.
+ci-repair: views
+	$(MAKE) repair-source
+	signoff run $(REPAIR_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/ci-repair-function
+	$(MAKE) repair-equivalence LAYOUT_THREADS=$(CI_THREADS)
+	$(MAKE) repair-gates-place LAYOUT_THREADS=$(CI_THREADS)
+	signoff run $(REPAIR_SIGNOFF) --early $(REPAIR_LAYOUT)/spares.def -j $(CI_THREADS) --out $(CI_OUT)/ci-repair-early
 
 # FLOW THROUGH PLACEMENT
 ci-flow: views synth

@@ -16,7 +16,7 @@ ECO_TARGETS    = $(ECO_DIR)/targets
 ECO_START      = build/layout/vfe/final.odb
 RELEASED_FILES = design.json rtl/files.f $(RTL) $(wildcard tb/*.sv tb/*.sh tb/models/*.v constraints/*.sdc)
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-build handoff handoff-1.0 eco-paths eco-clock-report \
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-build handoff-1.1 handoff-1.0 eco-paths eco-clock-report \
   eco-signoff eco-signoff-run eco-scan eco-four-state eco-targets eco-sweep
 
 # SOURCES
@@ -82,13 +82,13 @@ eco-gds: eco-layout
 
 eco-build: eco-source eco-synth eco-gds
 
-# Release 1.1 is the ECO's layout, so the hand-off views are made from it.
+# Release 1.1 is the ECO's layout, so its hand-off views are made from it.
 # Those of release 1.0 go to a folder of their own, and those of the 1.0 GHz
 # grade, of its low-power revision, of the level with spares and of its
 # change in metal alone to theirs (mk/grade.mk, mk/lp.mk, mk/spare.mk,
-# mk/wait.mk).
-handoff: eco-gds grade-handoff lp-handoff spare-handoff wait-handoff
-	$(ECO_MAKE) handoff-views HANDOFF_DIR=build/handoff
+# mk/wait.mk). make handoff gives those of the current release (mk/repair.mk).
+handoff-1.1: eco-gds
+	$(ECO_MAKE) handoff-views HANDOFF_DIR=build/handoff-1.1
 
 handoff-1.0: gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=build/handoff-1.0

@@ -16,7 +16,7 @@ HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_VIEWS_DIR=$(LAYOUT_VIEWS) THREA
   HANDOFF_DB=$(LAYOUT_DIR)/final.odb HANDOFF_SPEF=$(LAYOUT_DIR)/final.spef
 
 # The views of the layout in LAYOUT_DIR. make handoff gives those of the
-# current release (mk/eco.mk).
+# current release (mk/repair.mk).
 .PHONY: handoff-views
 handoff-views: gds $(HANDOFF_VIEWS) $(HANDOFF_PORT_TIMING)
 	@$(PYTHON) scripts/check_handoff.py --lef $(HANDOFF_DIR)/vfe.lef --def $(LAYOUT_DIR)/final.def \

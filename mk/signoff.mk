@@ -7,15 +7,11 @@ SIGNOFF_OUT     = build/signoff/vfe
 SIGNOFF_THREADS ?= 4
 TARGETS_DIR     = build/targets
 DESIGN_FILE     = design.json
-# The release's layout, the ECO's, the speed grade's, its low-power
-# revision's, the level with spares and its change in metal alone, each with
-# its own sign-off.
-SIGNOFF_STEPS   = signoff-build signoff-run signoff-scan four-state targets \
-                  eco-build eco-signoff-run eco-scan eco-four-state eco-targets \
-                  grade-build grade-signoff-run grade-scan grade-four-state grade-targets \
-                  lp-build lp-gates lp-signoff-run lp-scan lp-four-state lp-targets \
-                  spare-build spare-gates spare-signoff-run spare-scan spare-four-state spare-targets \
-                  wait-build wait-gates wait-masks wait-signoff-run wait-scan wait-four-state wait-targets
+# The current release, with release 2.2's layout, whose outline, pins and pin
+# order it keeps. The earlier releases' own steps stay in their make files
+# and are run by make signoff at the commit that the README names.
+SIGNOFF_STEPS   = spare-layout \
+                  repair-build repair-gates repair-signoff-run repair-scan repair-four-state repair-targets
 
 # Minimum length of each reset, in cycles of its own clock.
 RESET_LENGTHS = core_rst_n=core_clk:32 reg_rst_n=reg_clk:8
