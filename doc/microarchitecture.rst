@@ -83,8 +83,12 @@ Register port and register file
 The reg_clk side registers ``reg_req`` and passes a level request to the core
 side. It raises the request only while its synchronized copy of the
 acknowledge is low, so after its own reset it waits for the core side to
-finish an older access. Address, direction and data follow the pins until the
-request is passed on, then hold.
+finish an older access. It lowers the request as soon as the synchronized
+acknowledge arrives, and a flag (``answered``) keeps a ``reg_req`` that the
+host still holds from being passed on again, so one host access is one core
+access however long the host holds ``reg_req``. ``reg_ack`` stays high until
+the host lowers ``reg_req``. Address, direction and data follow the pins
+until the request is passed on, then hold.
 
 The core side synchronizes the request, takes the held fields into its access
 register, decodes the address in the next cycle, performs the write or selects
@@ -130,9 +134,12 @@ in that half, once that frame has all its records and at most ``read_lead``
 slices left. Bursts hold at most 16 beats and stop at 4 KB lines; the length
 of the next burst is registered, so one frame sends a burst at most every
 other cycle. Each record
-fetch gets a four-bit tag that its bursts carry; dropping a staged frame marks
+fetch gets a four-bit tag that its bursts carry. Dropping a staged frame marks
 only the bursts with its tag, because the same half may still be loading the
-frame that the splitter holds.
+frame that the splitter holds. Only the last fetch of each half can have
+bursts that are not marked, and a new fetch skips the tag of the other half's
+last fetch. A blocked frame can therefore stay staged while any number of
+fetches start, and its drop never marks another fetch's bursts.
 
 A burst is decided into a spare address register, from which the address
 register loads when it is free or taken, so ``axi_arready`` reaches only the
@@ -152,7 +159,8 @@ is steered in the cycle after it is taken:
 
 * a command beat is written into the command buffer at once;
 * a record beat goes to the aligner, unless the splitter is reading that half;
-* a beat with an error response or the wrong ID stops its session.
+* a beat with an error response or the wrong ID sets ``AXI_ERROR`` and stops
+  its session, also when the beat itself is being discarded.
 
 The write-back sends one single-beat write at a time, round robin over the
 sessions with an advance pending, and carries the newest ``READ_POINTER``. The
@@ -193,7 +201,8 @@ its item is pushed into the crossbar's item queue two cycles later. An
 operation starts only if the queue will have room, counting the items still
 in the pipeline. A disable or read error of the frame's session stops the
 splitter a cycle after its pulse; the one item that may still start is sent
-and counted.
+and counted. A frame that issues in the cycle of such a pulse is stopped
+before its header.
 
 A frame may issue when its records are complete or at most two records short.
 Its slices then wait until the last record has been written, and beats for
@@ -240,7 +249,11 @@ The queue heads' state (waiting, ready, first of the session) and each
 session's oldest-frame summary are registered. A free half is therefore named
 only when no naming or giving way has happened in the last two cycles and no
 issue in the last three, since the registered state then still shows the old
-queue. A disable acts on the choice at once. A free half takes the chosen
+queue. A disable or a read error acts on the choice at once: its pulse
+clears the session from the choice in its own cycle and from the registered
+state of the next, until the session's ``error`` bit has reached it, and no
+naming or giving way is decided in the cycle of a read-error pulse. A free
+half takes the chosen
 session and summary every cycle, and keeps them once it is named.
 The choice is:
 
@@ -255,7 +268,9 @@ The splitter takes the older of the staged frames that are ready, first in
 their session, have their command, and have their records complete or nearly
 so. When both halves hold frames that are not ready and another session has a
 ready queue head, the younger staged frame gives way and the turn ends. A
-disable or a read error of a session drops its staged frames.
+disable or a read error of a session drops its staged frames, and no frame
+gives way in that cycle, so a give-way never reaches a queue that a disable
+has just emptied.
 
 Command buffer
 --------------
@@ -358,9 +373,12 @@ reset whose output does only that gating, so that the output paths do not
 wait on the reset tree of every core flop.
 
 * Core reset: the reg side sees the core's reset through a two-flop
-  synchronizer and keeps ``reg_ack`` low while it is set. The core side's
-  request synchronizer has no reset, so a request that is still open when the
-  core reset ends is performed then, once.
+  synchronizer and keeps ``reg_ack`` low while it is set. The flag also gates
+  the input of the acknowledge synchronizer, which clears it, and no
+  acknowledge is taken while the flag is set. The core side's request
+  synchronizer has no reset, so a request that has no answer when the core
+  reset ends is performed then, once. An access already answered is not
+  passed on again.
 * Reg reset: the core side sees the reg side's reset through a synchronizer
   and starts no access while it is set. An access already taken completes and
   its acknowledge falls when the request is seen low.

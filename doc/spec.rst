@@ -328,9 +328,12 @@ Errors
   stops with ``error_code`` 1 and stages nothing more, while frames already
   staged ahead of the command still issue.
 - An AXI read response that is not OKAY, or that carries another ID, sets
-  ``AXI_ERROR``. The session at the head of the burst queue stops with
-  ``error_code`` 2, and the beats are dropped. The session's staged frames are
-  dropped as well, and a frame that is being split sends no more slices.
+  ``AXI_ERROR``, also on a beat that was to be discarded. The session at the
+  head of the burst queue stops with ``error_code`` 2 if it is enabled, and a
+  draining session only sets ``AXI_ERROR``. The beats are dropped. The
+  session's staged frames are dropped as well, no frame of the session is
+  named or issues after the cycle of the error's pulse, and a frame that is
+  being split sends no more slices.
   With ``AXI_CONTROL.wait_records`` set, the error can no longer fall on the
   records of the frame being split, since those have all landed before it
   issues. An error on the next frame's records or on a command burst still
@@ -381,8 +384,10 @@ running domain without reference to its clock.
 - ``core_rst_n`` alone returns every session, slot, queue and core-domain
   register to its reset value. The reg side sees the flag within three
   ``reg_clk`` edges. It then clears its acknowledge synchronizer and holds
-  ``reg_ack`` low from the next edge, and keeps an open request, which is
-  performed once after the core reset ends. The memory fabric and the decode
+  ``reg_ack`` low from the next edge, and keeps a request that has no answer
+  yet, which is performed once after the core reset ends. An access that has
+  its answer is not performed again, even while the host still holds
+  ``reg_req``. The memory fabric and the decode
   cores must be reset together with the block.
 - A doorbell write handed to the core side just before a core reset can take
   effect after it, and leaves an idle session with a stale ``WRITE_POINTER``.
