@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index d0fb102..c0afc42 100644
+index f727899..f3f4988 100644
 --- a/design.json
 +++ b/design.json
 @@ -58,15 +58,15 @@
@@ -9,7 +9,7 @@ index d0fb102..c0afc42 100644
 -      "+test=latency",
 -      "+test=backpressure +seed=1",
 -      "+test=backpressure +seed=2",
-+      "+test=latency,read_error_stop,held_request_reset",
++      "+test=latency,read_error_stop,held_request_reset,error_issue_race",
 +      "+test=backpressure,give_way_race +seed=1",
 +      "+test=backpressure,discarded_error,drop_other_reads +seed=2",
        "+test=errors",
@@ -23,7 +23,7 @@ index d0fb102..c0afc42 100644
        "+test=wait_records,refill,reg_reset +wait_records=1"
      ]
 diff --git a/tb/run.sh b/tb/run.sh
-index 55230bd..0775d00 100755
+index 55230bd..9824986 100755
 --- a/tb/run.sh
 +++ b/tb/run.sh
 @@ -6,15 +6,15 @@ build=$root/build/tb
@@ -33,7 +33,7 @@ index 55230bd..0775d00 100755
 -  "+test=latency"
 -  "+test=backpressure +seed=1"
 -  "+test=backpressure +seed=2"
-+  "+test=latency,read_error_stop,held_request_reset"
++  "+test=latency,read_error_stop,held_request_reset,error_issue_race"
 +  "+test=backpressure,give_way_race +seed=1"
 +  "+test=backpressure,discarded_error,drop_other_reads +seed=2"
    "+test=errors"
@@ -47,10 +47,10 @@ index 55230bd..0775d00 100755
    "+test=wait_records,refill,reg_reset +wait_records=1"
  )
 diff --git a/tb/vfe_tb.sv b/tb/vfe_tb.sv
-index dca0371..9182b11 100644
+index dca0371..1676094 100644
 --- a/tb/vfe_tb.sv
 +++ b/tb/vfe_tb.sv
-@@ -328,6 +328,11 @@ module vfe_tb;
+@@ -328,6 +328,12 @@ module vfe_tb;
          "reg_reset": Steps::test_reg_reset();
          "both_resets": Steps::test_both_resets();
          "wait_records": Steps::test_wait_records();
@@ -59,6 +59,7 @@ index dca0371..9182b11 100644
 +        "drop_other_reads": Steps::test_drop_other_reads();
 +        "give_way_race": Steps::test_give_way_race();
 +        "held_request_reset": Steps::test_held_request_reset();
++        "error_issue_race": Steps::test_error_issue_race();
          default: fail($sformatf("no test named %s", tests[n]));
        endcase
      end
@@ -85,10 +86,10 @@ index dd5c596..dd7680a 100644
  function automatic bit [39:0] ring_base_of(int s);
    return 40'h81_0000_0000 + 40'(s) * 40'h10_0000 + ((s % 2) == 1 ? 40'hE00 : 40'h400);
 diff --git a/tb/vfe_tb_memory.sv b/tb/vfe_tb_memory.sv
-index ff8e239..14e8198 100644
+index ff8e239..79171e0 100644
 --- a/tb/vfe_tb_memory.sv
 +++ b/tb/vfe_tb_memory.sv
-@@ -112,6 +112,11 @@ function automatic void read_address_taken();
+@@ -112,15 +112,24 @@ function automatic void read_address_taken();
    end
    if (address < watch_high && address + 40'(32 * beats) > watch_low)
      watch_reads++;
@@ -100,7 +101,9 @@ index ff8e239..14e8198 100644
    due = cycle + READ_LATENCY;
    if (slow_cycles > 0 && address < slow_high && address + 40'(32 * beats) > slow_low)
      due += slow_cycles;
-@@ -119,8 +124,10 @@ function automatic void read_address_taken();
++  if (fault != 0 && read_fault_due > 0)
++    due = read_fault_due;
+   frame = -1;
    fetch = 0;
    if (line_records.exists(address[39:5])) begin
      frame = line_records[address[39:5]];
@@ -128,10 +131,28 @@ index c8427b8..7147eb5 100644
    writeback_order(s, value[15:0]);
    s_writeback_seen[s] = 1;
 diff --git a/tb/vfe_tb_state.sv b/tb/vfe_tb_state.sv
-index 9ec7447..84ca006 100644
+index 9ec7447..e26d699 100644
 --- a/tb/vfe_tb_state.sv
 +++ b/tb/vfe_tb_state.sv
-@@ -250,3 +250,11 @@ int core_running_reg_edges = 0;
+@@ -18,6 +18,9 @@ localparam int STOP_GRACE = 48;
+ // after the acknowledge, so the check of record order is armed this many cycles after it.
+ localparam int ARM_GRACE = 24;
+ 
++// Specification, Unblock latency: the header operation comes 6 cycles after the completion.
++localparam int UNBLOCK_TO_ISSUE = 6;
++
+ localparam bit [1:0] SLOT_EMPTY = 2'd0;
+ localparam bit [1:0] SLOT_PENDING = 2'd1;
+ localparam bit [1:0] SLOT_DECODED = 2'd2;
+@@ -61,6 +64,7 @@ int read_fault_kind = 0;          // armed fault: 1 SLVERR, 2 DECERR on the last
+ int read_fault_session = 0;
+ bit [39:0] read_fault_low = 0;
+ bit [39:0] read_fault_high = 0;
++longint read_fault_due = 0;       // cycle at which the failing burst is answered, if set
+ bit [39:0] watch_low = 0;
+ bit [39:0] watch_high = 0;
+ int watch_reads = 0;
+@@ -250,3 +254,11 @@ int core_running_reg_edges = 0;
  int register_hold = 0;
  int reg_edges = 0;
  longint core_release_cycle = 0;
@@ -144,10 +165,18 @@ index 9ec7447..84ca006 100644
 +int stop_watch_session = -1;      // this session reads nothing once its read error has been taken
 +bit [15:0] pointer_limit = 0;     // write-backs of stop_watch_session may not pass this command
 diff --git a/tb/vfe_tb_tests.sv b/tb/vfe_tb_tests.sv
-index a79d425..8909bd3 100644
+index a79d425..80907ac 100644
 --- a/tb/vfe_tb_tests.sv
 +++ b/tb/vfe_tb_tests.sv
-@@ -64,6 +64,7 @@ static function automatic void bench_defaults();
+@@ -35,6 +35,7 @@ static function automatic void bench_defaults();
+   read_fault_session = 0;
+   read_fault_low = 0;
+   read_fault_high = 0;
++  read_fault_due = 0;
+   watch_low = 0;
+   watch_high = 0;
+   watch_reads = 0;
+@@ -64,6 +65,7 @@ static function automatic void bench_defaults();
    read_beats = 0;
    register_hold = 0;
    issue_log.delete();
@@ -155,7 +184,7 @@ index a79d425..8909bd3 100644
  endfunction
  
  // The next test of a run starts from both resets.
-@@ -1479,3 +1480,553 @@ static task automatic test_both_resets();
+@@ -1479,3 +1481,742 @@ static task automatic test_both_resets();
    back_pressure(0);
    check_all_done("after both resets");
  endtask
@@ -708,4 +737,193 @@ index a79d425..8909bd3 100644
 +  end
 +  register_hold = 0;
 +  set_axi_control(0, 40);
++endtask
++
++// A READ ERROR THAT MEETS AN ISSUE
++// Interface, Errors: the splitter starts no item of the session later than the cycle after it
++// takes up the error beat, so no frame of the session issues after that cycle; Fetching and the
++// read pointer: a frame whose split the error cuts short is never passed. A frame of 96 slices is
++// split while a frame of 3 slices waits behind it, ready and loaded, and the command read of a
++// third frame is answered with SLVERR. The answer is swept over the cycles around the short
++// frame's issue, timed in a clean try, so that one try takes the error beat in the cycle in which
++// the scheduler decides that issue.
++//
++// The error beat is taken in cycle E (rvalid, rready and SLVERR). No frame may issue after cycle
++// E + 1, and with every link ready a header shows at a north port a fixed number of cycles after
++// its operation, so no header of the session may show after cycle E + 1 + that latency. Frames
++// whose header shows by then are not judged on their later items, because the block steers a beat
++// in the cycle after it is taken and a frame that is being split starts items up to E + 2. The
++// latency is measured on the design: the unblock path takes 11 cycles, of which the specification
++// puts 6 before the header operation, so 5.
++static task automatic issue_pipeline(int s, output int latency);
++  int blocker;
++  int waiter;
++  int waited;
++  string what;
++  what = "read error meeting an issue, pipeline latency";
++  latency = -1;
++  completion_delay_min = 4;
++  completion_delay_max = 4;
++  hold_sessions[s] = 1'b1;
++  blocker = make_frame(s, 1, 0, 8'h01, 1, 0);
++  waiter = make_frame(s, 2, 8'h01, 0, 2, 16);
++  host_place(s, blocker);
++  host_place(s, waiter);
++  doorbell(s);
++  waited = 0;
++  while (!(f_split_done[blocker] && frame_loaded(waiter)) && waited < 3000) begin
++    core_cycles(1);
++    waited++;
++  end
++  core_cycles(60);
++  hold_sessions[s] = 1'b0;
++  wait_frame_issued(waiter, 2000, what);
++  if (!f_issued[waiter])
++    return;
++  latency = int'(f_issue_cycle[waiter] - last_completion_cycle[s]) - UNBLOCK_TO_ISSUE;
++  note($sformatf("%s: header %0d cycles after the completion, so %0d cycles from its operation", what,
++                 f_issue_cycle[waiter] - last_completion_cycle[s], latency));
++  wait_quiet(3000, what);
++endtask
++
++// The long and the short frame, queued together. Returns once the long one has issued and both
++// are loaded, so that no read of the session is outstanding.
++static task automatic race_frames(int s, ref int frames [3], input string what, output bit loaded);
++  int waited;
++  frames[0] = make_frame(s, 1, 0, 8'h01, 96, 0);
++  frames[1] = make_frame(s, 2, 0, 8'h02, 3, 16);
++  host_place(s, frames[0]);
++  host_place(s, frames[1]);
++  doorbell(s);
++  waited = 0;
++  while (!(f_issued[frames[0]] && frame_loaded(frames[0]) && frame_loaded(frames[1])) && waited < 3000) begin
++    core_cycles(1);
++    waited++;
++  end
++  loaded = waited < 3000;
++  if (!loaded) begin
++    report_stuck();
++    fail($sformatf("%s: the long frame never issued with both frames loaded", what));
++  end
++endtask
++
++// The clean try times the short frame's header from the long frame's last record beat.
++static task automatic race_clean(int s, output longint lead);
++  int frames [3];
++  bit loaded;
++  string what;
++  what = "read error meeting an issue, clean try";
++  lead = -1;
++  race_frames(s, frames, what, loaded);
++  if (!loaded)
++    return;
++  wait_frame_issued(frames[1], 2000, what);
++  if (!f_issued[frames[1]])
++    return;
++  lead = f_issue_cycle[frames[1]] - f_loaded_cycle[frames[0]];
++  note($sformatf("%s: the short frame's header shows %0d cycles after the long frame's last record beat", what, lead));
++  wait_quiet(3000, what);
++endtask
++
++static function automatic void pointer_bound(int frame, bit [15:0] pointer, longint bound, string source,
++                                             string what);
++  if (16'(pointer - f_pointer[frame] - 16'd1) >= 16'h8000)
++    return;
++  if (!f_split_done[frame])
++    fail($sformatf("%s: %s %0d and passes %s, whose split the read error cut short (%0d of %0d slices sent)",
++                   what, source, pointer, frame_text(frame), f_slices_sent[frame], command_slices(f_command[frame])));
++  else if (f_issue_cycle[frame] > bound)
++    fail($sformatf("%s: %s %0d and passes %s, which issued after the read error (header at cycle %0d, after cycle %0d)",
++                   what, source, pointer, frame_text(frame), f_issue_cycle[frame], bound));
++endfunction
++
++// The error beat is due offset cycles from the short frame's header operation in the clean try.
++static task automatic race_try(int s, int offset, int latency, longint lead, output bit failed);
++  int frames [3];
++  int waited;
++  int errors;
++  bit loaded;
++  longint target;
++  longint taken;
++  longint bound;
++  bit [39:0] entry;
++  bit [15:0] pointer;
++  string what;
++  failed = 1;
++  errors = error_count;
++  what = $sformatf("read error meeting an issue (error beat %0d cycles from the clean try's issue)", offset);
++  race_frames(s, frames, what, loaded);
++  if (!loaded)
++    return;
++  target = f_loaded_cycle[frames[0]] + lead - longint'(latency) + longint'(offset);
++  frames[2] = make_frame(s, 3, 0, 8'h04, 2, 0);
++  entry = h_ring_base[s] + 40'(64 * (int'(h_write_pointer[s]) % h_ring_entries[s]));
++  read_fault_low = entry;
++  read_fault_high = entry + 40'd64;
++  read_fault_kind = 1;
++  read_fault_session = s;
++  read_fault_due = target;
++  host_submit(s, frames[2]);
++  waited = 0;
++  while (!s_error[s] && waited < 2000) begin
++    core_cycles(1);
++    waited++;
++  end
++  read_fault_due = 0;
++  if (!s_error[s]) begin
++    fail($sformatf("%s: the failing command read was never answered", what));
++    return;
++  end
++  taken = s_error_cycle[s];
++  if (taken != target)
++    fail($sformatf("%s: the error beat was taken at cycle %0d, not at cycle %0d", what, taken, target));
++  bound = taken + 1 + longint'(latency);
++  core_cycles(120);
++  note($sformatf("%s: error beat taken at cycle %0d; the short frame %s", what, taken,
++                 f_issued[frames[1]] ? $sformatf("issued with its header at cycle %0d and sent %0d of 3 slices",
++                                                 f_issue_cycle[frames[1]], f_slices_sent[frames[1]])
++                                     : "did not issue"));
++
++  // no frame of the session issues after the cycle after the error beat
++  foreach (frames[n])
++    if (f_issued[frames[n]] && f_issue_cycle[frames[n]] > bound)
++      fail($sformatf("%s: %s issued after the read error: its header showed at cycle %0d and %0d of its %0d slices followed, but the error beat was taken at cycle %0d and no header may show after cycle %0d",
++                     what, frame_text(frames[n]), f_issue_cycle[frames[n]], f_slices_sent[frames[n]],
++                     command_slices(f_command[frames[n]]), taken, bound));
++
++  // nor is such a frame, or one cut short, passed
++  read_pointer(s, pointer);
++  foreach (frames[n]) begin
++    pointer_bound(frames[n], pointer, bound, "READ_POINTER reads", what);
++    pointer_bound(frames[n], writeback_value(s), bound, "the write-back carries", what);
++  end
++  status_expect(s, 1, 0, 1, 2, 32'h0000_00F7, what);
++  register_write(AXI_ERROR, 32'h0);
++  session_disable(s);
++  wait_idle(s, what);
++  session_restart(s, 4);
++  failed = error_count > errors;
++endtask
++
++static task automatic test_error_issue_race();
++  int s;
++  int latency;
++  longint lead;
++  bit failed;
++  s = 13;
++  session_start(s, 4, 4);
++  issue_pipeline(s, latency);
++  if (latency < 0)
++    return;
++  completion_delay_min = 20;
++  completion_delay_max = 40;
++  race_clean(s, lead);
++  if (lead < 0)
++    return;
++  // seven tries, three on either side of the one that meets the decision at both bench periods
++  for (int offset = -5; offset <= 1; offset++) begin
++    race_try(s, offset, latency, lead, failed);
++    if (failed)
++      break;
++  end
 +endtask
