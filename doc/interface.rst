@@ -491,9 +491,11 @@ a read of a draining session it sets ``AXI_ERROR`` only. The data of an error
 response is discarded and the session's staged frames are dropped. The block
 decides no read of the session later than two cycles after it takes up the
 error beat. Up to two reads already decided are still sent, and their data is
-not used. The splitter starts no item of the session later than the cycle
-after it takes up the error beat, so no frame of the session issues after
-that cycle. Of a frame that the error cuts short, the items that the
+not used. The block takes up a read beat in the cycle after it is taken
+from AXI, or later while an older beat waits in its two-entry read buffer.
+No frame of the session issues later than the cycle in which the block takes
+up the error beat, and the splitter starts no item of the session later than
+the cycle after it. Of a frame that the error cuts short, the items that the
 splitter has already started, the header first, still leave on every link,
 however long a link stalls. Its later items, references included, are
 dropped.
