@@ -8,7 +8,9 @@ Libeccio-VFE interface, and what covers it. Rows R and L are from the first
 review and rows S from the second. Row A1 is a later change to the
 architecture, entered in the same form. Rows E are faults found after release
 1.0, by reading the released RTL and by bench runs with new seeds, and are
-fixed in release 1.1. The reviews of the 1.0 GHz grade, of its low-power
+fixed in release 1.1. Rows E5 to E10 are faults found by directed runs on
+release 2.2.1, and by a probe of their repair, and are fixed in release
+2.3. The reviews of the 1.0 GHz grade, of its low-power
 revision and of the spare cells have tables of their own at the end. Bench
 runs are runs of ``vfe_tb``.
 
@@ -253,6 +255,62 @@ runs are runs of ``vfe_tb``.
      - low
      - Corrected in Libeccio-VFE verification.
      - none needed
+   * - E5
+     - One session with more than two frames queued, frame 4 staged and
+       fetching its records, frame 5 in the other half. SLVERR on frame 4's
+       second record burst drops both, but a free half names frame 6 in the
+       next cycle, which issues, and ``READ_POINTER`` moves to 5 past frames
+       that never issued.
+     - high
+     - The read-error pulse clears its session from the staging choice in
+       its own cycle and from the registered terms of the next, and no
+       naming or giving way is decided in its cycle.
+     - ``read_error_stop`` (fails on 2.2.1), the naming assertion
+   * - E6
+     - A frame whose issue is decided in the cycle in which the error beat
+       is taken issues in the pulse's cycle, which the parser checked for a
+       disable only, and is split whole and passed.
+     - high
+     - The parser stops a frame issuing in the cycle of its session's
+       read-error pulse before its header.
+     - ``error_issue_race`` (fails on 2.2.1 and on the repair without it)
+   * - E7
+     - Session A's blocked frame stays staged while 16 record fetches of
+       session B start, so B's live fetch has A's tag. A disable of A marks
+       B's bursts for discarding, and B's frame waits for its records for
+       ever, or a later frame carries the records of the one before.
+     - high
+     - A new fetch skips the tag of the other half's last fetch, so no two
+       live fetches share a tag.
+     - ``drop_other_reads`` (fails on 2.2.1), the tag assertions
+   * - E8
+     - A disable performed in the cycle in which the session's younger
+       blocked frame gives way. The give-way reaches the command buffer
+       after the disable has cleared the queue counters, and the next enable
+       reads its first command from a stale slot (``STATUS`` 0x015).
+     - high
+     - No give-way is decided while a half is dropped by a disable or read
+       error.
+     - ``give_way_race`` (fails on 2.2.1), the staged-count assertion
+   * - E9
+     - The host holds ``reg_req`` 10 cycles past ``reg_ack``, and a core
+       reset alone starts 3 ns after ``reg_ack``. The core side performs the
+       held access again after the reset, and every later access is
+       answered with the data of the one before. Row R5's cover swept resets
+       through transfers with ``reg_req`` lowered at once.
+     - high
+     - The request to the core side falls on the synchronized acknowledge,
+       an answered ``reg_req`` is not passed on again, and the core reset
+       clears the acknowledge synchronizer.
+     - ``held_request_reset`` (fails on 2.2.1), the request assertion
+   * - E10
+     - An error response on a beat that the block discards, of a disabled
+       session or of a frame that gave way, sets no ``AXI_ERROR``, and an
+       enabled session whose frame gave way goes on.
+     - medium
+     - Every error response sets ``AXI_ERROR``, and stops its session if the
+       session is enabled.
+     - ``discarded_error`` (fails on 2.2.1)
 
 The 1.0 GHz grade
 -----------------

@@ -43,6 +43,14 @@ made in metal alone on 2.2's spare cells (Release 2.2.1, below). Its base
 layers, abstract, pins and constraints are 2.2's, and its netlist,
 parasitics, timing models, GDS and clock report are its own.
 
+Release 2.3 is the current part for the 1.0 GHz slot and replaces release
+2.2.1. It has 2.2.1's function with the repairs of the erratum below, and
+is laid out again with release 2.2's flow and spare islands (Release 2.3,
+below). Its abstract, pins, pin order, supply and constraints are those of
+2.2.1, and its netlist, parasitics, timing models, GDS and clock report are
+its own. The 850 MHz releases 1.0 and 1.1 have no repaired part, so the
+erratum stands for them.
+
 Releases 1.0 to 2.0 have an erratum in their power and drop. Their figures
 counted each SRAM twice, once by the specification's estimate and once by
 the power that the SRAM views carried from the kit. The released layouts
@@ -96,6 +104,48 @@ From its cause, a session disabled only once its ring is empty and its
 frames have completed cannot meet it, but that was not tested, and work
 items sent after an AXI read error may be wrong. Release 1.1 fixes it
 (Libeccio-VFE design review, row E1).
+
+Releases 1.0 to 2.2.1 have a second erratum, of five faults in the handling
+of read errors, disables and the register crossing. Each is in the RTL of
+every release up to 2.2.1, and release 2.3 repairs all five (run 33):
+
+- A read error does not stop its session at once. When the failing read
+  belongs to a frame that is staged, or to a command burst, while more
+  frames of the session are queued, the block can stage, read and issue the
+  session's next frames after the error. The frames that the error dropped
+  are skipped, ``READ_POINTER`` passes them, and the host takes back their
+  ring entries and records although they never issued, so the cores get the
+  session's frames out of order. A frame whose issue falls in the cycle of
+  the error is also split whole. ``STATUS`` shows ``error_code`` 2, but
+  ``READ_POINTER`` and the frames sent after the error cannot be trusted.
+- A drop can discard another frame's record reads. A frame that stays
+  staged, for example blocked on a reference, while 16 or more record
+  fetches of other frames start shares its fetch tag with a live fetch. When
+  it is dropped, by a disable, a read error of its session or an ordinary
+  give-way, the live fetch's reads are discarded too. The frame that they
+  belonged to then waits for its records for ever, and no frame of any
+  session issues again until a core reset, or it issues with the records of
+  the frame before it in the same half. No status shows it.
+- A disable performed in the cycle in which one of the session's blocked
+  frames gives way leaves a stale entry at the head of its command queue.
+  When the session is enabled again, that entry is taken as its first
+  command: ``STATUS`` shows ``error_code`` 1 on a ring of good commands, or
+  the session stages a command that its ring does not hold and reads
+  records at its address.
+- A register access is answered with the data of the access before it after
+  a core reset alone, when the host held ``reg_req`` high past ``reg_ack``
+  while the core reset came. The core side performs the held access again
+  after the reset, and from then on each acknowledge answers the access
+  after its own, a write included. No status shows it.
+- An error response on read data that the block was discarding (the data of
+  a disabled session, or of a frame that gave way) sets no ``AXI_ERROR``,
+  and the enabled session of a frame that gave way goes on.
+
+No setting of the released parts avoids them. From their causes, a part
+meets none of them while no read gets an error response, no session is
+disabled with frames staged, no frame stays staged blocked while other
+frames stream, and the host lowers ``reg_req`` before any core reset alone.
+That was not tested.
 
 The 1.0 GHz grade
 -----------------
@@ -305,6 +355,55 @@ one to three cells.
 ``build/handoff-vfe_wait_records/``. Its netlist, parasitics, timing models,
 GDS and clock report are its own. Its read-back passed, within 2.7 ps of
 flat timing at SS (``cpl_valid[6]``, hold).
+
+Release 2.3
+-----------
+
+Release 2.3 repairs the five faults of the second erratum above in the RTL
+of release 2.2.1 (``eco/repair``) and is laid out again from that RTL with
+release 2.2's flow, settings and spare islands. Its function is 2.2.1's,
+``AXI_CONTROL.wait_records`` included, and what the registers and ports do
+is Libeccio-VFE interface as it stands. The repaired behaviour a driver can
+rely on:
+
+- A read error stops its session at once. No frame of the session issues
+  later than the cycle in which the block takes up the error beat,
+  ``READ_POINTER`` stays at the frame that the error cut short or dropped,
+  and the session reads nothing more, apart from up to two reads already
+  decided, until it is disabled.
+- An error response on data that the block discards sets ``AXI_ERROR``. It
+  stops its session if the session is enabled, and sets ``AXI_ERROR`` alone
+  for a draining one.
+- A disable or read error discards only its own session's reads, and the
+  next enable starts at ``READ_POINTER`` with an empty queue.
+- One host access is one core access, however long the host holds
+  ``reg_req`` and whenever a core reset alone comes (Resets, below).
+
+What is the same as 2.2.1: the outline, pins, pin order and supply pins
+(kept against 2.2's final DEF, which 2.2.1 keeps), the abstract, the
+constraints and modes, the clocks and port budgets, and the 67 spare
+islands with their mix. What is its own: the netlist (12,767 registers, one
+more ``reg_clk`` flop in the register port), the placement and clock tree,
+the parasitics, timing models, GDS and clock report. The chains run from
+1,063 to 1,064 flops, the ``reg_clk`` tail on chain 11.
+
+=========================================  ===================  ===================
+figure, at SS unless stated (run 33)       release 2.2.1        release 2.3
+=========================================  ===================  ===================
+setup slack, both modes                    +110.4 ps            +33.1 ps
+hold slack, every corner                   +8.5 ps              +8.6 ps
+mean ``core_clk`` arrival at the flops     294.3 ps             298.0 ps
+latest late arrival with OCV               332.6 ps             341.8 ps
+skew over flops and SRAM capture points    49.8 ps              53.3 ps
+standard-cell power over the window        12.453 mW            12.534 mW
+macro power over the window                48.449 mW            48.481 mW
+IR drop over the window, worst rail        1.17%                1.17%
+=========================================  ===================  ===================
+
+The setup slack is smaller because the new placement gave the fetcher's
+burst address adder (``record_length`` to ``record_address``) a capture
+clock 40 ps earlier than its launch. The repair changes no RTL on that
+path. The latest late arrival leaves 8.2 ps of the 350 ps limit.
 
 Placement
 ---------

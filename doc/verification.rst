@@ -462,6 +462,88 @@ its ``rtl`` check against the changed RTL, register by register.
   2.2's layer by layer and fails on any layer but metal and via, or on a
   moved cell; its tests fail on a gate shape, a moved cell and a cut file.
 
+Release 2.3's checks
+--------------------
+
+Release 2.3 runs the bench of release 2.2.1 with the repair's bench patch
+(``eco/repair/bench.patch``), which adds six directed tests to four of the
+twelve runs. Each test starts from both resets with the bench's defaults, so
+none depends on the test before it. Every one fails on release 2.2.1's
+sources at 1.176 and 0.998 ns and passes on the repaired sources (run 33).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 20
+
+   * - test
+     - run
+     - drives and checks
+     - covers
+   * - ``read_error_stop``
+     - ``latency``; ``disable,displace`` with the bit set
+     - twelve frames of 16 to 40 slices queued in one session, SLVERR on the
+       second or the first record burst of a staged frame or on a command
+       burst; no read of the session 8 cycles after the error beat, no frame
+       issued after the 48-cycle grace, ``READ_POINTER`` and write-backs
+       held short of the failing frame, ``STATUS`` and ``AXI_ERROR``
+     - interface, Errors; Fetching and the read pointer
+   * - ``error_issue_race``
+     - ``latency``
+     - SLVERR on a command read placed at seven offsets around the cycle in
+       which a ready three-slice frame of the session would issue; no header
+       of the session later than the take-up of the error beat plus the
+       header's latency to the port (5 cycles, measured in the test), and no
+       such frame passed by ``READ_POINTER``
+     - interface, Errors
+   * - ``discarded_error``
+     - ``backpressure +seed=2``; ``disable,displace`` with the bit set
+     - SLVERR on a command read of a session disabled while the read was
+       outstanding (``AXI_ERROR`` only), and on the record read of a frame
+       that gave way (``AXI_ERROR`` and ``error_code`` 2, nothing more of
+       the session issued)
+     - interface, Errors
+   * - ``drop_other_reads``
+     - ``backpressure +seed=2``
+     - a blocked frame staged while another session streams one- and
+       two-slice frames, its session disabled (round 0) or stopped by a read
+       error (round 1) while the 16th record fetch after its own is in
+       flight; every frame of the other session finishes with its own records
+     - interface, Session disable and Errors
+   * - ``give_way_race``
+     - ``backpressure +seed=1``
+     - a disable of a session with two blocked frames staged swept over 14
+       offsets around the moment its younger frame gives way; after each
+       try the session is enabled again on six new commands, which must all
+       issue with a clean ``STATUS``
+     - interface, Session disable
+   * - ``held_request_reset``
+     - ``latency``
+     - ``reg_req`` held 7 to 16 ``reg_clk`` cycles past ``reg_ack`` while a
+       core reset alone of 40 to 75 ns starts 0.5 to 12 ns after
+       ``reg_ack``, in 14 combinations; the next access, a read of
+       ``AXI_CONTROL`` or a write and a read-back, answered with its own data
+     - interface, Register port and Resets; review R5
+
+What stays weak:
+
+- ``read_error_stop`` allows a session 8 cycles for its last read after the
+  error beat and 48 for its last issue. The read bound of the interface
+  (two cycles after the take-up) is not checked exactly, and the issue bound
+  only by ``error_issue_race``, in its one case with every link ready.
+- ``error_issue_race`` judges frames that had not issued by the bound. The
+  later items of a frame already being split are not held to the cycle
+  after the take-up.
+- ``give_way_race`` hits the race only if the disable is performed about a
+  dozen cycles after ``reg_req`` rises. It hit at offsets 5 and 6 of 0 to
+  13. How a failure shows depends on a command-buffer word that no command
+  wrote, whose start contents are random.
+- ``drop_other_reads`` drops a frame of one session while another session's
+  fetch shares its tag. A live fetch of the same session was not tried
+  (the repair's tag rule does not depend on the session).
+- The memory model returns every burst in order, so one slow read holds up
+  every later one, and a run stops after 8 errors, which can hide the later
+  cases of a failing test.
+
 What is not checked
 -------------------
 
@@ -481,6 +563,17 @@ What is not checked
 
 Mutants
 -------
+
+On release 2.3 the sign-off's draw caught 29 of 30 and 20 of 20 in control
+(run 33). The survivor holds the register port's request low where the RTL
+keeps it, in the one case that reaches that hold with the request high:
+the synchronized acknowledge arrives while the peer-in-reset flag masks it.
+The request is then raised again two ``reg_clk`` cycles later, once the
+cleared synchronizer reads low, while the core side is still in reset,
+since a core reset lasts at least 32 ``core_clk`` cycles (about 6.4
+``reg_clk`` cycles). No input within the specified reset lengths tells the
+two apart, so no test can catch it. This rests on reasoning and was not
+proved.
 
 The sign-off mutant check left four survivors, and each now fails a run:
 
