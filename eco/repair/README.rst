@@ -1,11 +1,11 @@
 Repair
 ======
 
-This patch mends four faults of release 2.2.1 in the RTL. It applies with
-``patch -p1`` after ``eco/fetch_stop/bench.patch``, ``eco/fetch_stop/rtl.patch``,
-``eco/wait_records/bench.patch`` and ``eco/wait_records/rtl.patch``, and
-changes only files under ``rtl/``. It adds one register, ``answered`` on
-``reg_clk``; every other flop stays as it was.
+These patches mend the faults of release 2.2.1 that release 2.3 repairs.
+They apply with ``patch -p1`` after ``eco/fetch_stop/bench.patch``,
+``eco/fetch_stop/rtl.patch``, ``eco/wait_records/bench.patch`` and
+``eco/wait_records/rtl.patch``. The RTL patch adds one register,
+``answered`` on ``reg_clk``, and keeps every other flop.
 
 Read error and staging
 ----------------------
@@ -84,4 +84,12 @@ Files
 ``rtl.patch``   the changes to ``rtl/session_scheduler.sv``, ``rtl/record_parser.sv``,
                 ``rtl/ring_fetcher.sv``, ``rtl/register_port.sv`` and
                 ``rtl/command_buffer.sv``
+``bench.patch`` six directed tests, one or two for each fault, added to four of
+                the twelve runs (Libeccio-VFE verification, Release 2.3's checks)
 =============== ======================================================================
+
+``make repair-source`` copies the released sources to
+``build/vfe_repair/source`` and applies the fetch-stop and wait_records
+patches and then these. ``make repair-build`` synthesizes the copy with the
+revision's settings and lays it out with release 2.2's flow, and ``make
+repair-signoff`` judges it with ``signoff/vfe_repair.toml``.
