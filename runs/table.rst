@@ -47,7 +47,10 @@ run  netlist                      stage reached        WNS ps    TNS ps   hold p
 29   dce3146, release 2.2         GDS, release pass    +110.4    0        +8.4     0         0     8,551 (56.2%)
 30   26, working-flop trial       GDS, sign-off pass   +110.4    0        +8.1     0         0     8,551 (56.2%)
 31   26, release 2.2.1 edit list  GDS, sign-off pass   +110.4    0        +8.5     0         0     8,551 (56.2%)
-32   2ddb026, clean, 2.2.1       GDS, release pass   +110.4    0        +8.5     0         0     8,551 (56.2%)
+32   2ddb026, clean, 2.2.1        GDS, release pass    +110.4    0        +8.5     0         0     8,551 (56.2%)
+33a  2.2.1's sources, 2.2's flow  GDS                  +126.6    0        +3.4     0         0     --
+33b  release 2.3, repaired RTL    GDS                  +26.5     0        +3.9     0         0     8,576 (56.3%)
+33   33b, recorded sign-off       GDS, release pass    +33.1     0        +8.6     0         0     8,576 (56.3%)
 s1   synthesis, 16 sessions       synthesis            -138.3    -15314   --       --        --    6,723
 e1   s1, stitched scratch copy    detailed placement   -250.8    -250.8   -6.4     0         --    7,883 (55.1%)
 s2   synthesis, 5668429           synthesis            -149.4    -8435    --       --        --    6,782
@@ -116,6 +119,12 @@ layout of run 26 and judged by its level's whole sign-off with ``--record``.
 Run 32 is the clean rebuild of every level at commit 2ddb026 with release
 2.2.1 as the sixth, and the release runs on that build; its row gives
 release 2.2.1 as that build measured it.
+Runs 33a and 33b are the level of release 2.3 laid out with release 2.2's
+flow, 33a from release 2.2.1's sources before the repair's patches existed
+and 33b from the repaired ones, with setup and hold as the flow measured
+them after the ECO stage and area from its final report. 33a's folder was
+built over by 33b, so its area was not kept. Run 33 gives the layout of
+33b as its recorded sign-off and its release run measured it.
 
 Runs s1 and s2 are synthesis alone, of the RTL of commits 4ca8b37 and
 5668429 at 16 sessions. Their setup figures are those of synthesis's own
