@@ -129,6 +129,30 @@ vfe_fetch_stop,setup_slack_ns,0.131543
 vfe_fetch_stop,synth_cells,47355
 vfe_fetch_stop,timed_endpoints,55984
 vfe_fetch_stop,wire_length_um,553137
+vfe_repair,bench_cycles_per_read_beat,1
+vfe_repair,bench_cycles_per_work_item,1.3541
+vfe_repair,bench_refill_cycles_per_work_item,1.3937
+vfe_repair,bench_refill_longest_wait_cycles,66
+vfe_repair,bench_unblock_latency_cycles,12
+vfe_repair,bench_wait_cycles_per_read_beat,1
+vfe_repair,bench_wait_cycles_per_work_item,1.4853
+vfe_repair,bench_wait_refill_cycles_per_work_item,1.5921
+vfe_repair,bench_wait_refill_longest_wait_cycles,68
+vfe_repair,bench_wait_unblock_latency_cycles,12
+vfe_repair,cell_area_um2,8592.48
+vfe_repair,cell_power_mw,12.5338
+vfe_repair,core_area_um2,37658.7
+vfe_repair,die_area_um2,39796
+vfe_repair,excepted_endpoints,244
+vfe_repair,exceptions,31
+vfe_repair,hold_slack_ns,0.008561
+vfe_repair,max_delays_ns,16
+vfe_repair,period_ns,1
+vfe_repair,power_mw,61.0152
+vfe_repair,setup_slack_ns,0.033118
+vfe_repair,synth_cells,42275
+vfe_repair,timed_endpoints,56888
+vfe_repair,wire_length_um,535731
 vfe_wait_records,bench_cycles_per_read_beat,1
 vfe_wait_records,bench_cycles_per_work_item,1.339
 vfe_wait_records,bench_refill_cycles_per_work_item,1.387
