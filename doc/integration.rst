@@ -405,6 +405,11 @@ burst address adder (``record_length`` to ``record_address``) a capture
 clock 40 ps earlier than its launch. The repair changes no RTL on that
 path. The latest late arrival leaves 8.2 ps of the 350 ps limit.
 
+``make handoff`` writes 2.3's views into ``build/handoff-vfe_repair/``. Its
+``vfe.lef``, SDC files and north pin list equal 2.2.1's byte for byte. Its
+read-back passed within 8.7 ps of flat timing at SS (``cpl_ready[7]``
+setup, the model reading better than flat timing).
+
 Placement
 ---------
 

@@ -11,30 +11,39 @@ laid out as a 4:1 strip between the decode core row (north) and the memory
 fabric (south). It comes in two grades for the same slot of the core row:
 `core_clk` at 850 MHz (1.176 ns, releases 1.0 and 1.1) and at 1.0 GHz
 (release 2.0, its low-power revision 2.1, signed off as 2.1.1, release
-2.2, the revision with spare cells for later changes in metal alone, and
-release 2.2.1, which adds one control bit to 2.2 in metal alone).
+2.2, the revision with spare cells for later changes in metal alone,
+release 2.2.1, which adds one control bit to 2.2 in metal alone, and
+release 2.3, which repairs 2.2.1's handling of read errors, disables and
+the register crossing and is laid out again in the same slot).
 
-![Routed layout of release 2.2, the low-power revision with spare islands (run 26b)](doc/layout.png)
+![Routed layout of release 2.3, laid out again with spare islands (run 33)](doc/layout.png)
 
-**Status: release 2.2.1 (commit `0d732d9`) is signed off, with its release
-run passed.** It adds `AXI_CONTROL.wait_records` (bit 16) to release 2.2:
-while it is 1 a staged frame issues only once its last record beat has been
-taken from AXI. The change was made in metal alone on 2.2's final layout
-from nine spare cells, by the edit list
-`eco/wait_records/wait_records.edits` and the metal-only stage (run 31). Its
-level, `signoff/vfe_wait_records.toml`, keeps 2.2's base layers, pins and
-outline with 0 cells added, removed, moved or resized, and proves the edit
-list against the changed sources' own synthesis and RTL. Its whole sign-off
-with `--record` gave `SIGNOFF PASS` with 29 checks (run 31), and `signoff
-run --release` then gave `SIGNOFF PASS` with 30 checks on the same build.
-Commits after `0d732d9` change only records, documents and the floorplan
-that `make wait-targets` reads. A clean `make signoff` of all six levels
-from a fresh clone of `2ddb026` beside the project's folder (203 minutes at
-12 sign-off threads) gave `SIGNOFF PASS` at every level, with 1.0 to 2.2
-at run 28's netlist and DEF sums and 2.2.1 at its judged final DEF
-`cbefabcd`, and every own step passed (run 32).
-`signoff run --release` then gave `SIGNOFF PASS` on that build at 2.2.1
-(30 checks), 1.0 (29), 1.1 (30), 2.0 (30) and 2.1.1 (30) (run 32), and 2.2's passed again on the project's own build (run 31).
+**Status: release 2.3 (commit `4eee477`) is signed off, with its release
+run passed.** It is release 2.2.1's RTL with the repair of five
+faults (`eco/repair`): a read error that did not stop its session, a drop
+that could discard another frame's record reads, a disable racing a
+give-way that left a stale command at the head of the queue, a register
+access answered with the data of the access before it after a core reset
+alone, and error responses on discarded data that were not reported. Each
+has a bench test that fails on 2.2.1's sources and passes on the repair
+(run 33). The level, `signoff/vfe_repair.toml`, is laid out again with
+release 2.2's flow and spare islands and keeps the outline, pins and pin
+order of 2.2's final DEF, which 2.2.1 keeps. Its whole sign-off with
+`--record` gave `SIGNOFF PASS` with 29 checks, and `signoff run --release`
+then gave `SIGNOFF PASS` with 30 checks on the same build (run 33). The
+sources were judged as `f0a71fc`, and `4eee477` adds the recorded rows;
+later commits change documents and records alone. The releases before it
+carry the faults (Libeccio-VFE integration notes, Releases and errata).
+
+`make signoff` and `make handoff` now build release 2.3, with release 2.2's
+layout as the reference that it is frozen against. The earlier releases'
+patches, edit list and make files stay in the tree, and `make signoff`
+rebuilds and judges all six of them at commit `54f10c2`. That commit has
+the same sources, patches, edit list, flow, constraints and sign-off
+configurations as `2ddb026`, whose clean `make signoff` gave `SIGNOFF PASS`
+at every level (run 32), and adds the locked limits of the derivative on
+wider memories, which every lock check now reads. `make signoff` was not
+run at `54f10c2` itself.
 
 Release 2.2 (commit `5de72b1`) and release 2.1.1 (commit `17ae592`) are
 signed off, with their release runs passed. A clean `make
@@ -57,6 +66,39 @@ gave `SIGNOFF PASS` with 30 checks (run 31).
 
 Targets and results
 -------------------
+
+Release 2.3 holds every target of 2.2.1. Its figures come from run 33: the
+layout made by `make repair-build`, the whole sign-off of
+`signoff/vfe_repair.toml` that recorded its rows (commit `4eee477`,
+`runs/33-repair.rst`), its release run, and the scan shift check, clock
+report, gate check, spare check, four-state simulation, targets and
+hand-off on the same layout. The 2.2.1 column is run 31's, as in the table
+below.
+
+| target | limit | release 2.3 (run 33) | release 2.2.1 (run 31) | state |
+|---|---|---|---|---|
+| repair of the five faults | a test each that fails on 2.2.1 and passes | 6 tests in 4 runs: all fail on 2.2.1 at 1.176 and 0.998 ns, all pass on 2.3; 12 runs pass | -- | met |
+| sources and bench | 2.2.1's, then `eco/repair` | `make repair-source` | the grade's, then `eco/wait_records` | met |
+| coverage, lines and branches; mutants | 90%; 85% and 70% | 99.8%, 99.2%; 29 of 30, 20 of 20 | 99.6%, 98.9%; 30 of 30, 20 of 20 | met |
+| layout | release 2.2's flow, settings and spare islands | 52,942 cells placed, 8,592 um2 of cells | 2.2's final database and one edit list | met |
+| frozen against 2.2's final DEF | ports, pins, pin order, outline | all kept | base layers too | met |
+| equivalence and RTL | proved | both proved | both proved | met |
+| setup, both modes, SS, TT and FF, 5% OCV | 0 or more | +33.1 ps | +110.4 ps | met |
+| hold, both modes, every corner | 0 or more | +8.6 ps | +8.5 ps | met |
+| standard-cell and macro power over the window | 13.0 and 48.75 mW | 12.534, 48.481 mW | 12.453, 48.449 mW | met |
+| static IR drop, worst rail | 3% | 1.174% | 1.172% | met |
+| mean arrival, latest late arrival, skew | 285 to 315 ps, 350 ps, 80 ps | 300.1 ps (298.0 at the flops), 341.8 ps, 53.3 ps | 294.2 ps, 332.6 ps, 49.8 ps | met |
+| port registers about the mean | 30 ps | 12.4 ps | 14.6 ps | met |
+| SLVT share; hold cells | 25%; under 10% | 4.9%; 2.90% | 6.0%; 2.35% | met |
+| scan chains, gates | 12 within 10%, all shifting; every test enable on `scan_en` | 12 of 1,063 to 1,064 flops, all shift; 518 of 518 | 1,062 to 1,064; 518 of 518 | met |
+| spares | as release 2.2 | 67 islands, 1,273 spares, 1.85%, reach 22.9 um | 2.2's, 9 used | met |
+| read beats, work items, latency (bit 0) | 1.0, 2.0, 15 cycles | 1.00, 1.35, 12 | 1.00, 1.34, 12 | met |
+| work items, latency (bit 1) | stated; 15 cycles | 1.49, 12 | 1.50, 12 | met |
+| DRC, LVS | clean | 0 violations, LVS clean | the same | met |
+| LEF, constraints, north pin list | 2.2.1's | equal byte for byte (`vfe.lef` `b0defdb1`, `make handoff-compare`) | 2.2's | met |
+| hand-off read-back | within 10 ps of flat timing | worst +8.7 ps (`cpl_ready[7]` setup, the model above flat timing) | worst -2.7 ps | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, rows recorded | SIGNOFF PASS, 29 checks | met |
+| release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | met |
 
 Release 2.2.1 holds every target of 2.2. Its figures come from run 31: the
 layout made by `make wait-layout` on 2.2's final database, the whole
@@ -197,6 +239,29 @@ Synthesis of the release 1.1 RTL gives 47,040 logic cells (47,355 with
 buffers and ties) at 1.176 ns and 47,352 (47,670) at 1.000 ns, by the
 sign-off size check. The locked limits bound the size at 100,000 planned
 cells, a ceiling of twice the estimate rather than a target.
+
+Release 2.2.1
+-------------
+
+Release 2.2.1 (commit `0d732d9`) is signed off, with its release run
+passed. It adds `AXI_CONTROL.wait_records` (bit 16) to release 2.2:
+while it is 1 a staged frame issues only once its last record beat has been
+taken from AXI. The change was made in metal alone on 2.2's final layout
+from nine spare cells, by the edit list
+`eco/wait_records/wait_records.edits` and the metal-only stage (run 31). Its
+level, `signoff/vfe_wait_records.toml`, keeps 2.2's base layers, pins and
+outline with 0 cells added, removed, moved or resized, and proves the edit
+list against the changed sources' own synthesis and RTL. Its whole sign-off
+with `--record` gave `SIGNOFF PASS` with 29 checks (run 31), and `signoff
+run --release` then gave `SIGNOFF PASS` with 30 checks on the same build.
+Commits after `0d732d9` change only records, documents and the floorplan
+that `make wait-targets` reads. A clean `make signoff` of all six levels
+from a fresh clone of `2ddb026` beside the project's folder (203 minutes at
+12 sign-off threads) gave `SIGNOFF PASS` at every level, with 1.0 to 2.2
+at run 28's netlist and DEF sums and 2.2.1 at its judged final DEF
+`cbefabcd`, and every own step passed (run 32).
+`signoff run --release` then gave `SIGNOFF PASS` on that build at 2.2.1
+(30 checks), 1.0 (29), 1.1 (30), 2.0 (30) and 2.1.1 (30) (run 32), and 2.2's passed again on the project's own build (run 31).
 
 Release 2.2
 -----------
@@ -581,6 +646,20 @@ Open points and deviations
   release 1.0's sign-off and was then stopped to give the machine to the
   spare level; its scan shift and target steps of 1.0 were cut off by the
   stop, not failed (run 25).
+- Release 2.3 keeps +33.1 ps of setup at SS against 2.2.1's +110.4 ps, and
+  its latest late arrival with OCV is 341.8 ps of the 350 ps limit. Its
+  worst path is the fetcher's burst address adder, which the repair does
+  not change, with a capture clock 40 ps earlier than its launch (run 33).
+- One mutant of release 2.3's register port survives. It changes the
+  request's hold value only while the peer-in-reset flag masks an
+  acknowledge, and with every core reset at its minimum length or longer
+  the request is raised again before the core side leaves reset, so no
+  legal input tells it apart. This rests on reasoning, not a proof
+  (Libeccio-VFE verification, Mutants).
+- The weaknesses of the new tests are listed in Libeccio-VFE verification,
+  Release 2.3's checks: the read bound after an error is checked with an
+  8-cycle grace, the issue bound in one case, and the race of a disable
+  with a give-way only where the sweep lands.
 
 RTL freeze
 ----------
@@ -601,13 +680,13 @@ sign-off check of the constraints on the placed layout, the function checks
 of the ECO's patched sources with a sweep of ten seeds over the runs that it
 touches, the same for the 1.0 GHz grade's sources at its bench period with
 the reset-window probe, the grade's flow through placement with its
-equivalence and early checks, the low-power revision's lock, synthesis with
-gates, and release 2.2's placement from it with the spare stage, the
-floorplan and spare checks, the gate check, the equivalence check with
-synthesis's hints and the early check (the revision's and 2.2's sources,
-design and bench are the grade's, whose function checks serve all three, and
-2.2's placement stands for the revision's), and the project's own tests
-(`pytest tests`).
+equivalence and early checks, the locks of the low-power revision and of
+release 2.2 (whose sources, design and bench are the grade's), release
+2.2.1's function checks, release 2.3's function checks and its placement
+with the spare stage, the floorplan and spare checks, the gate check, the
+equivalence check with synthesis's hints and the early check (2.3 is laid
+out with 2.2's flow, so its placement stands for 2.2's and the revision's),
+and the project's own tests (`pytest tests`).
 It took 40 minutes alone on a clean clone of `dce3146` at its 8 threads,
 and 44 minutes on one of `5bad324`, twice the 20 minutes aimed at. Its steps were not timed one by one; the
 early check of the spare level's placement alone took 6 minutes in the
@@ -633,13 +712,15 @@ project's folder.
 | `make spare-metal METAL_EDITS=FILE` | a change in metal alone on release 2.2's final database, in `build/vfe_1ghz_spare/metal/NAME/` |
 | `make spare-trial`, `spare-trial-signoff`, `spare-trial-scan`, `spare-trial-clock-report` | the trial of the metal-only stage and its checks |
 | `make spare-whole-power`, `spare-power-report`, `spare-pictures` | release 2.2 over the whole run, power by class and unit with the spares apart, and the pictures in `doc/` |
-| `make handoff` | the views of release 1.1 for chip integration in `build/handoff/`, and those of the 1.0 GHz grade, of its low-power revision, of release 2.2 and of release 2.2.1 in `build/handoff-vfe_1ghz/`, `build/handoff-vfe_1ghz_lp/`, `build/handoff-vfe_1ghz_spare/` and `build/handoff-vfe_wait_records/`, read back against their layouts (`make handoff-1.0` for those of 1.0) |
+| `make handoff` | the views of the current release, 2.3, for chip integration in `build/handoff-vfe_repair/`, read back against its layout; `make handoff-1.0`, `handoff-1.1`, `grade-handoff`, `lp-handoff`, `spare-handoff` and `wait-handoff` give those of the earlier releases |
+| `make repair-source`, `repair-synth`, `repair-build`, `repair-function` | release 2.3: the repaired sources, their synthesis with the revision's settings, the layout with spare islands in `build/vfe_repair/layout/`, and the function checks |
+| `make repair-place`, `repair-gates`, `repair-equivalence`, `repair-paths`, `repair-clock-report`, `repair-signoff-run`, `repair-scan`, `repair-four-state`, `repair-targets`, `repair-handoff`, `repair-pictures` | release 2.3's placement with its checks, gate check, equivalence check, worst paths, clock report, sign-off, scan shift check, four-state simulation, targets, hand-off and the pictures in `doc/` |
 | `make handoff-compare HANDOFF_A=DIR HANDOFF_B=DIR` | two hand-offs view by view: byte for byte, the GDS record by record apart from its dates |
 | `make spare-output-arcs` | what the adders' output-to-output arcs cost every end of release 2.2, at SS and FF (`make output-arcs` in any level's own make call) |
 | `make wait-source`, `wait-synth`, `wait-layout`, `wait-function` | release 2.2.1: the changed sources, their synthesis (the equivalence reference), the metal-only change on release 2.2's final database in `build/vfe_wait_records/layout/`, and the function checks of the changed sources |
 | `make wait-gates`, `wait-masks`, `wait-paths`, `wait-clock-report`, `wait-signoff-run`, `wait-scan`, `wait-four-state`, `wait-targets`, `wait-handoff`, `wait-signoff` | release 2.2.1's checks, the layer-by-layer comparison with 2.2's GDS, its sign-off and hand-off |
 | `make spare-flop-trial`, `spare-flop-trial-signoff`, `spare-flop-trial-scan`, `spare-flop-trial-clock-report` | the working-flop trial of the metal-only stage (run 30) and its checks |
-| `make signoff` | rebuilds the layouts of release 1.0, of the ECO, of the 1.0 GHz grade, of its low-power revision, of release 2.2 and of release 2.2.1 from a clean checkout, and runs each one's whole sign-off and the project's own checks |
+| `make signoff` | rebuilds release 2.3 and the layout of release 2.2 that it is frozen against from a clean checkout, and runs 2.3's whole sign-off and the project's own checks; at commit `54f10c2` it rebuilds and judges releases 1.0 to 2.2.1 |
 | `make model` | the protocol models (not in CI) |
 | `make equivalence NETLIST=...` | equivalence of a netlist against the RTL |
 
@@ -656,8 +737,8 @@ Repository
 | `constraints/` | the SDC of each mode, `func` and `shift`, the 1.0 GHz grade's `func` and its low-power revision's synthesis constraints |
 | `flow/` | the layout scripts, a file per stage, with their settings, and the metal-only stage; `flow/vfe_1ghz/`, `flow/vfe_1ghz_lp/` and `flow/vfe_1ghz_spare/` hold the grade's, the revision's and release 2.2's settings, the last with the working-flop trial's edit list |
 | `scripts/` | SRAM timing views, floorplan and target checks, scan shift, clock-gate and spare checks, power reports, pictures |
-| `signoff/` | the sign-off configurations of release 1.0, of the ECO, of the 1.0 GHz grade, of its low-power revision, of releases 2.2 and 2.2.1 and of the two trials of the metal-only stage, the modes and checks they share, the locked limits and the open items |
-| `eco/` | each ECO's RTL and bench patches, layout script and note |
+| `signoff/` | the sign-off configurations of release 1.0, of the ECO, of the 1.0 GHz grade, of its low-power revision, of releases 2.2, 2.2.1 and 2.3 and of the two trials of the metal-only stage, the modes and checks they share, the locked limits and the open items |
+| `eco/` | each change's RTL and bench patches, with its layout script or edit list and its note; `eco/repair` is release 2.3's |
 | `doc/` | the interface, the specification, integration notes, the design review, verification and models |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | the project's own tests and their cases, and the reset-window and idle-block probes |
