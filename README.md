@@ -618,10 +618,10 @@ Open points and deviations
 - The GDS writer stamps the time of writing on the library and on each
   structure, so two builds of one layout have different GDS sums. `make
   handoff-compare` reads every other record.
-- CI took 57.5 minutes on a clean clone of `440cc0d`, beside a sign-off
-  run at 6 threads, with release 2.2.1's function checks in it: under the
-  60 minutes allowed, and nearly three times its 20-minute aim. It was not
-  timed alone this time (44 minutes before those checks).
+- CI takes about 36 minutes (run 33, on a clean clone of `f0a71fc` beside a
+  sign-off), nearly twice its 20-minute aim. Release 2.3's function checks
+  and placement came in, and release 2.2's placement and 2.2.1's early
+  check went out.
 - The clean `make signoff` of all six levels (run 32) was made on
   `2ddb026`, not on release 2.2.1's own commit `0d732d9`. The commits
   between change records, documents and the floorplan that `make
@@ -687,10 +687,10 @@ with the spare stage, the floorplan and spare checks, the gate check, the
 equivalence check with synthesis's hints and the early check (2.3 is laid
 out with 2.2's flow, so its placement stands for 2.2's and the revision's),
 and the project's own tests (`pytest tests`).
-It took 40 minutes alone on a clean clone of `dce3146` at its 8 threads,
-and 44 minutes on one of `5bad324`, twice the 20 minutes aimed at. Its steps were not timed one by one; the
-early check of the spare level's placement alone took 6 minutes in the
-project's folder.
+With release 2.3's checks in it, it passed in 36 minutes on a clean clone
+of `f0a71fc` at 5 threads (`CI_THREADS=5`), beside a whole sign-off and a
+release run, against the 20 minutes aimed at. It was not timed alone, nor
+step by step.
 
 | target | what it does |
 |---|---|
