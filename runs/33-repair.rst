@@ -190,6 +190,24 @@ beside them, 2.2.1's views (``make wait-handoff``) compare with
 north pin list and pattern and the notes are equal byte for byte, and the
 netlist, parasitics, timing models, clock report and GDS differ.
 
+Clean make signoff
+------------------
+
+Commit ``6753704`` was cloned beside the project's folder and built from
+empty with ``make signoff SIGNOFF_THREADS=12`` (layout at 8 threads). It
+built release 2.2's layout (final DEF ``3fcab8a3``, as in run 32) and
+release 2.3 (netlist ``633f2cf6``, final DEF ``d7ddb0a3``, the same as the
+judged build), and all seven steps passed in 25 minutes::
+
+   SIGNOFF PASS vfe_repair: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  spare-layout
+   PASS  repair-build
+   PASS  repair-gates
+   PASS  repair-signoff-run
+   PASS  repair-scan
+   PASS  repair-four-state
+   PASS  repair-targets
+
 Not run, and weaknesses
 -----------------------
 
@@ -198,9 +216,7 @@ Not run, and weaknesses
   read-back's 10 ps but the largest such difference of any release so far.
   Its cause was not looked into.
 
-- ``make signoff`` from a clean clone was not run for this release; the
-  layout was built once in the project's folder, and CI ran on a clean
-  clone of ``f0a71fc`` (``bash .ci/run`` with an empty ``HOME``): it
+- CI ran on a clean clone of ``f0a71fc`` (``bash .ci/run`` with an empty ``HOME``): it
   passed in 36 minutes at 5 threads, beside the recorded sign-off and the
   release run.
 - The earlier releases' ``make signoff`` now runs at ``54f10c2``, which was

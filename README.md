@@ -32,7 +32,10 @@ order of 2.2's final DEF, which 2.2.1 keeps. Its whole sign-off with
 `--record` gave `SIGNOFF PASS` with 29 checks, and `signoff run --release`
 then gave `SIGNOFF PASS` with 30 checks on the same build (run 33). The
 sources were judged as `f0a71fc`, and `4eee477` adds the recorded rows;
-later commits change documents and records alone. The releases before it
+later commits change documents and records alone. A clean `make signoff`
+of `6753704` from a fresh clone beside the project's folder rebuilt the
+same netlist and final DEF (`633f2cf6`, `d7ddb0a3`) and passed all its
+steps in 25 minutes (run 33). The releases before it
 carry the faults (Libeccio-VFE integration notes, Releases and errata).
 
 `make signoff` and `make handoff` now build release 2.3, with release 2.2's
@@ -98,6 +101,7 @@ below.
 | LEF, constraints, north pin list | 2.2.1's | equal byte for byte (`vfe.lef` `b0defdb1`, `make handoff-compare`) | 2.2's | met |
 | hand-off read-back | within 10 ps of flat timing | worst +8.7 ps (`cpl_ready[7]` setup, the model above flat timing) | worst -2.7 ps | met |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, rows recorded | SIGNOFF PASS, 29 checks | met |
+| clean `make signoff` | SIGNOFF PASS and every own step | all 7 steps pass, the same netlist and DEF (`6753704`) | -- | met |
 | release run | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | met |
 
 Release 2.2.1 holds every target of 2.2. Its figures come from run 31: the
