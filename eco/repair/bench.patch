@@ -131,7 +131,7 @@ index c8427b8..7147eb5 100644
    writeback_order(s, value[15:0]);
    s_writeback_seen[s] = 1;
 diff --git a/tb/vfe_tb_state.sv b/tb/vfe_tb_state.sv
-index 9ec7447..e26d699 100644
+index 9ec7447..a17e80a 100644
 --- a/tb/vfe_tb_state.sv
 +++ b/tb/vfe_tb_state.sv
 @@ -18,6 +18,9 @@ localparam int STOP_GRACE = 48;
@@ -157,7 +157,7 @@ index 9ec7447..e26d699 100644
  int reg_edges = 0;
  longint core_release_cycle = 0;
 +
-+// REPAIR TESTS
++// ERROR AND DISABLE TESTS
 +// A session stopped by a read error may still present reads that were decided before the block
 +// took the failing beat; after this many cycles it presents none.
 +localparam int READ_STOP_GRACE = 8;
@@ -165,7 +165,7 @@ index 9ec7447..e26d699 100644
 +int stop_watch_session = -1;      // this session reads nothing once its read error has been taken
 +bit [15:0] pointer_limit = 0;     // write-backs of stop_watch_session may not pass this command
 diff --git a/tb/vfe_tb_tests.sv b/tb/vfe_tb_tests.sv
-index a79d425..80907ac 100644
+index a79d425..e3ed318 100644
 --- a/tb/vfe_tb_tests.sv
 +++ b/tb/vfe_tb_tests.sv
 @@ -35,6 +35,7 @@ static function automatic void bench_defaults();
@@ -184,14 +184,12 @@ index a79d425..80907ac 100644
  endfunction
  
  // The next test of a run starts from both resets.
-@@ -1479,3 +1481,742 @@ static task automatic test_both_resets();
+@@ -1479,3 +1481,740 @@ static task automatic test_both_resets();
    back_pressure(0);
    check_all_done("after both resets");
  endtask
 +
-+// REPAIR OF RELEASE 2.2.1
-+// Each test below was written from Libeccio-VFE interface for one fault of release 2.2.1, and
-+// names that fault in its failing lines.
++// ERROR AND DISABLE TESTS
 +
 +// READ ERROR STOPS ITS SESSION
 +// Interface, Errors: a read error stops its session with error_code 2 and drops its staged
