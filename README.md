@@ -32,7 +32,8 @@ order of 2.2's final DEF, which 2.2.1 keeps. Its whole sign-off with
 `--record` gave `SIGNOFF PASS` with 29 checks, and `signoff run --release`
 then gave `SIGNOFF PASS` with 30 checks on the same build (run 33). The
 sources were judged as `f0a71fc`, and `4eee477` adds the recorded rows;
-later commits change documents and records alone. A clean `make signoff`
+later commits change documents, records and two section labels of the
+bench patch. A clean `make signoff`
 of `6753704` from a fresh clone beside the project's folder rebuilt the
 same netlist and final DEF (`633f2cf6`, `d7ddb0a3`) and passed all its
 steps in 25 minutes (run 33). The releases before it
