@@ -216,9 +216,10 @@ Not run, and weaknesses
   read-back's 10 ps but the largest such difference of any release so far.
   Its cause was not looked into.
 
-- CI ran on a clean clone of ``f0a71fc`` (``bash .ci/run`` with an empty ``HOME``): it
-  passed in 36 minutes at 5 threads, beside the recorded sign-off and the
-  release run.
+- CI (``bash .ci/run`` with an empty ``HOME``) passed on a clean clone of
+  ``f0a71fc`` in 36 minutes at 5 threads, beside the recorded sign-off and
+  the release run, and alone on one of ``1321773`` in 26 minutes at its 8
+  threads, over its 20-minute aim.
 - The earlier releases' ``make signoff`` now runs at ``54f10c2``, which was
   not run itself (its sources and configurations equal ``2ddb026``'s, run
   32).

@@ -623,10 +623,9 @@ Open points and deviations
 - The GDS writer stamps the time of writing on the library and on each
   structure, so two builds of one layout have different GDS sums. `make
   handoff-compare` reads every other record.
-- CI takes about 36 minutes (run 33, on a clean clone of `f0a71fc` beside a
-  sign-off), nearly twice its 20-minute aim. Release 2.3's function checks
-  and placement came in, and release 2.2's placement and 2.2.1's early
-  check went out.
+- CI takes 26 minutes alone (run 33, a clean clone of `1321773`), over its
+  20-minute aim. Release 2.3's function checks and placement came in, and
+  release 2.2's placement and 2.2.1's early check went out.
 - The clean `make signoff` of all six levels (run 32) was made on
   `2ddb026`, not on release 2.2.1's own commit `0d732d9`. The commits
   between change records, documents and the floorplan that `make
@@ -692,10 +691,10 @@ with the spare stage, the floorplan and spare checks, the gate check, the
 equivalence check with synthesis's hints and the early check (2.3 is laid
 out with 2.2's flow, so its placement stands for 2.2's and the revision's),
 and the project's own tests (`pytest tests`).
-With release 2.3's checks in it, it passed in 36 minutes on a clean clone
-of `f0a71fc` at 5 threads (`CI_THREADS=5`), beside a whole sign-off and a
-release run, against the 20 minutes aimed at. It was not timed alone, nor
-step by step.
+With release 2.3's checks in it, it passed in 26 minutes alone on a clean
+clone of `1321773` at its 8 threads, with an empty `HOME`, against the 20
+minutes aimed at, and in 36 minutes on one of `f0a71fc` at 5 threads beside
+a whole sign-off. Its steps were not timed one by one.
 
 | target | what it does |
 |---|---|
