@@ -426,12 +426,12 @@ splitter for up to ``time_slice`` frames, and gives it up at a frame
 boundary, or earlier if its next frame is not ready. The block stages two
 frames at a time, each with its slice records loaded. The splitter takes the
 oldest staged frame that can issue, so a session can keep the splitter for
-one frame more than its time slice while another session's older staged
-frame waits for its records. Until its time slice
-ends, the current session's next frame is staged ahead of other sessions'
-frames. When both staged frames are blocked and another session has a ready
-frame, the younger staged frame gives way; beats still due for it are
-accepted and discarded, and it is staged again later.
+up to two frames more than its time slice while another session's older
+staged frames wait for their records. Until its time slice ends, the current
+session's next frame is staged ahead of other sessions' frames. When both
+staged frames are blocked and another session has a ready frame, the younger
+staged frame gives way; beats still due for it are accepted and discarded,
+and it is staged again later.
 
 A staged frame that is ready can issue before all of its slice records have
 landed, once the fetcher has begun their fetch (whose first read may still

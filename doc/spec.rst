@@ -203,14 +203,19 @@ the scheduler stages, in this order of preference:
 #. a blocked frame, only when no session has a ready frame.
 
 The splitter takes the oldest staged frame that can issue, so a session can
-keep the splitter for one frame more than its time slice while another
-session's older staged frame waits for its records. A frame boundary costs no
-cycle when the next frame is already staged. A ready frame may issue before
-all its records have landed, once the fetcher has begun their fetch (whose
-first read may still wait to be presented) and at most two of them are
-missing. A record counts as landed once its bytes 0 to 47, which hold its
-fields, have been taken from AXI. Its header and reference items go out, and
-its slices wait for the last record.
+keep the splitter for up to two frames more than its time slice while another
+session's older staged frames wait for their records. One of the two extra
+frames is an older frame of its own that a younger frame of the other session
+overtook. The other is named in a later turn and overtakes the other session's
+next staged frame while that frame waits for its first records. Only one frame
+can overtake a waiting frame, because it holds the splitter until its own
+records land, and those are fetched after the waiting frame's. A frame
+boundary costs no cycle when the next frame is already staged. A ready frame
+may issue before all its records have landed, once the fetcher has begun their
+fetch (whose first read may still wait to be presented) and at most two of
+them are missing. A record counts as landed once its bytes 0 to 47, which hold
+its fields, have been taken from AXI. Its header and reference items go out,
+and its slices wait for the last record.
 
 From release 2.2.1, ``AXI_CONTROL.wait_records`` masks that early term in
 both halves' candidate terms, so a frame becomes a candidate only from the
@@ -234,8 +239,8 @@ staged only ready frames would hand the free half to another session, and a
 time slice of more than two frames would never be used.
 
 With a time slice of one frame, two sessions with ready frames alternate from
-the third frame on, except that a session can issue a second frame in a row
-while the other session's older staged frame still waits for its first
+the third frame on, except that a session can issue up to three frames in a
+row while the other session's older staged frame still waits for its first
 records. The first two frames can go either way, because the other session's
 commands may still be on their way from memory.
 
