@@ -556,6 +556,11 @@ What is not checked
   round robin from Libeccio-VFE specification, Fetching and the read pointer. The
   refill run checks the exact order, and the workload and back-pressure
   runs check that no session is written back twice while another waits.
+- The bound of two frames over the time slice (Libeccio-VFE specification,
+  Scheduling). No run counts frames in a row against it. The stream run's
+  time-slice cases expect exact alternation. No frame overtook another in
+  them, so they pass, but a design that stays within the bound could fail
+  them.
 - Pointer wrap at 2^16 commands, which would take 65,536 frames.
 - Scan. ``scan_en`` and ``test_mode`` are held at 0.
 - The random start state is given by the build (``--x-initial unique``), not
